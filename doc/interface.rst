@@ -1,0 +1,387 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers and their behaviour
+.. ===========================================================================
+
+===============================
+Monteria-MXU Interface
+===============================
+
+1 Overview
+==========
+
+The engine (``mxu_top``) computes ``OUT[p][n] = sum over K of W[n][k] * A[p][k]`` in
+INT8 by INT8 with saturating INT32 accumulation. Weights are loaded into one of two
+weight banks by a load command, activations stream in per job, and results leave
+through the result port. Software controls the engine through AXI4-Lite registers on
+``aclk``. Everything else runs on ``clk``. ``COLUMNS`` is 8 in this release, so one
+channel group holds 8 output channels and a result word holds 8 INT32 values.
+
+The numbers below are written for ``COLUMNS`` = 8. A group is 32 inputs by
+``COLUMNS`` output channels, a K-block is 32 inputs, and a pixel set is 8 pixels,
+one for each tile.
+
+2 Ports
+=======
+
+2.1 Engine ports
+----------------
+
+The engine has the following ports.
+
+=================== ====== ======= ===== ============================================
+Port                Dir    Width   Clock Description
+=================== ====== ======= ===== ============================================
+``clk``             in     1             Engine clock, 1.0 GHz
+``rst_n``           in     1       async Engine reset, active low
+``aclk``            in     1             Register clock, 500 MHz, asynchronous to clk
+``aresetn``         in     1       async Register reset, active low
+``wt_valid``        in     1       clk   Weight beat valid
+``wt_ready``        out    1       clk   Weight beat accepted
+``wt_data``         in     128     clk   16 INT8 weights
+``act_valid``       in     1       clk   Activation beat valid
+``act_ready``       out    1       clk   Activation beat accepted
+``act_data``        in     256     clk   32 INT8 activations
+``res_valid``       out    1       clk   Result word valid
+``res_ready``       in     1       clk   Result word accepted
+``res_data``        out    256     clk   8 INT32 results
+``res_last``        out    1       clk   Last word of a pixel set
+``s_axi_awvalid``   in     1       aclk  AXI4-Lite write address channel
+``s_axi_awready``   out    1       aclk
+``s_axi_awaddr``    in     8       aclk
+``s_axi_awprot``    in     3       aclk  Ignored
+``s_axi_wvalid``    in     1       aclk  AXI4-Lite write data channel
+``s_axi_wready``    out    1       aclk
+``s_axi_wdata``     in     32      aclk
+``s_axi_wstrb``     in     4       aclk  A write with any strobe low is refused
+``s_axi_bvalid``    out    1       aclk  AXI4-Lite write response channel
+``s_axi_bready``    in     1       aclk
+``s_axi_bresp``     out    2       aclk  OKAY (0) or SLVERR (2)
+``s_axi_arvalid``   in     1       aclk  AXI4-Lite read address channel
+``s_axi_arready``   out    1       aclk
+``s_axi_araddr``    in     8       aclk
+``s_axi_arprot``    in     3       aclk  Ignored
+``s_axi_rvalid``    out    1       aclk  AXI4-Lite read data channel
+``s_axi_rready``    in     1       aclk
+``s_axi_rdata``     out    32      aclk
+``s_axi_rresp``     out    2       aclk  OKAY (0) or SLVERR (2)
+``irq``             out    1       aclk  Level interrupt, see IRQ_STATUS
+``scan_en``         in     1             Scan shift enable, 0 in functional mode
+``test_mode``       in     1             Test mode, 0 in functional mode
+``scan_in``         in     10            Scan chain inputs
+``scan_out``        out    10            Scan chain outputs
+=================== ====== ======= ===== ============================================
+
+All stream ports follow the valid/ready rule: a beat moves on a rising edge of
+``clk`` where valid and ready are both 1. The source holds valid and data stable
+until the beat moves. The engine holds ``res_valid``, ``res_data`` and ``res_last``
+stable until the word is taken, except when ``rst_n`` is asserted. The engine's
+ready outputs may rise and fall without a beat.
+
+2.2 Tile ports
+--------------
+
+The tile (``mxu_tile``) is a hardened block. Eight copies sit in one row, and each
+copy's east ports drive the next copy's west ports. The tile has no index of its
+own; every address rides in the chain sidebands.
+
+=================== ====== ===== ===============================================
+Port                Dir    Width Description
+=================== ====== ===== ===============================================
+``clk``             in     1     Engine clock
+``rst_n``           in     1     Synchronized reset, active low, registered once
+``w_plane``         in     256   Bit-plane from the west
+``w_plane_ctl``     in     8     Plane sideband from the west
+``w_act``           in     256   Activation word from the west
+``w_act_ctl``       in     4     Activation sideband from the west
+``w_res``           in     256   Result word from the west
+``w_res_ctl``       in     8     Result sideband from the west
+``e_plane``         out    256   Bit-plane to the east
+``e_plane_ctl``     out    8     Plane sideband to the east
+``e_act``           out    256   Activation word to the east
+``e_act_ctl``       out    4     Activation sideband to the east
+``e_res``           out    256   Result word to the east
+``e_res_ctl``       out    8     Result sideband to the east
+``scan_en``         in     1     Scan shift enable
+``test_mode``       in     1     Test mode
+``scan_in``         in     8     Scan chain inputs, one for each column band
+``scan_out``        out    8     Scan chain outputs
+=================== ====== ===== ===============================================
+
+Every ``e_`` output comes straight from a register of the tile, and every ``w_``
+input goes to a register of the tile through buffers only. A chain therefore
+moves one tile a cycle.
+
+The plane sideband has the following fields.
+
+===== ========= ===============================================================
+Bit   Field     Meaning
+===== ========= ===============================================================
+0     valid     The plane is valid
+1     first     Sign plane of the group (p = 0)
+2     last      Last plane of the group (p = w - 1)
+4:3   group     Channel group c of the group
+5     clear     First K-block of a CLEAR job: replace the accumulator
+6     final     Last K-block of a DRAIN job: write the result store
+7     swap      First plane of a K-block: copy the shadow activations in
+===== ========= ===============================================================
+
+The activation sideband holds ``valid`` (bit 0) and ``hop`` (bits 3:1). A tile
+takes a valid word whose hop is 0 into its shadow buffer and passes nothing on.
+It passes any other valid word on with the hop decreased by 1.
+
+The result sideband holds ``slot`` (bit 0), ``full`` (bit 1), ``hop`` (bits 4:2),
+``group`` (bits 6:5) and ``last`` (bit 7, the set's last slot, passed unchanged). The sequencer issues empty slots (slot 1, full 0) with
+the target tile in hop. A tile passes an empty slot on with the hop decreased by
+1, and fills an empty slot whose hop is 0 with its result store word of that
+channel group, setting full and a hop of 0. A full slot passes every later tile
+with the hop increased by 1, so a full slot leaves tile 7 with hop ``7 - t``,
+where t is the tile that filled it.
+
+Bit ``32*c + i`` of a plane is the weight bit of input i for column c. Byte i of
+an activation word (bits ``8*i+7`` to ``8*i``) is input i. Bits ``32*j+31`` to
+``32*j`` of a result word are the INT32 result of column j.
+
+3 Operation
+===========
+
+3.1 Loading weights
+-------------------
+
+A write to LOAD names a bank and a group count n (1 to 32). The engine then
+raises ``wt_ready`` and takes exactly ``16*n`` beats, 16 for each group, in group
+order. Beat b of a group holds the weights of output channel ``b/2`` of the
+channel group, inputs ``16*(b%2)`` to ``16*(b%2)+15``, with the weight of input
+``16*(b%2)+j`` in bits ``8*j+7`` to ``8*j``. Group g of a bank serves K-block
+``g / C`` and channel group ``g % C`` of a job with C channel groups.
+
+For each group the loader finds the smallest two's-complement width w (1 to 8)
+that holds every weight of the group and stores w and the planes w-1 down to 0.
+``wt_ready`` may fall for up to 9 cycles after each group's last beat while its
+planes are written. The load ends after the last group is written. The bank then
+counts as ready with n groups, LOAD_DONE is set in IRQ_STATUS, and ``wt_ready``
+stays 0 until the next LOAD.
+
+A load replaces the bank's contents. The bank is not ready from the LOAD write
+until the load ends. A job never reads a bank that is not ready, and a load is
+never accepted for the bank of the running job, so the loader and a job never
+share a bank. Weight beats that arrive with no load in progress wait, with
+``wt_ready`` at 0.
+
+3.2 Running a job
+-----------------
+
+A job is set by JOB and PIXEL_SETS and started by a write of 1 to CONTROL.START.
+It computes, for every pixel set, every K-block k of the job and every channel
+group c, the group ``g = k*C + c`` of the job's bank.
+
+After START is accepted, the engine takes exactly ``8*K`` activation beats for
+each pixel set of the job, in set order, where K is the job's K-block count.
+Within a set, beat ``t*K + k`` holds pixel t's inputs ``32*k`` to ``32*k+31``, so
+each pixel's activations arrive together. ``act_ready`` is 0 outside a job, after
+the job's last beat, and while both activation banks hold sets that are not yet
+computed. Activation beats that arrive before START wait.
+
+A tile computes one pixel. For each group and column, the weight planes are
+applied sign plane first, and the column forms
+``acc = first ? -s : 2*acc + s``, where s is the signed sum over the 32 inputs of
+the activations whose plane bit is 1. At the group's last plane acc equals the
+exact INT8 dot product of the group. Then, for column j of channel group c:
+
+* with clear, the accumulator becomes acc;
+* without clear, the accumulator becomes ``sat(accumulator + acc)``;
+* with final, the same value goes to the result store instead of the accumulator.
+
+``sat`` saturates to the INT32 range. There is no rounding. Saturation is applied
+at each K-block, so a sum that passes the INT32 range and comes back stays at
+the bound.
+
+CLEAR marks the first job of a pixel set and DRAIN its last. A job with neither
+adds to the accumulators left by the previous job. The accumulators hold one
+pixel for each tile, so a job with more than one pixel set must have both CLEAR
+and DRAIN (see 4.3).
+
+3.3 Results
+-----------
+
+A DRAIN job gives ``8*C`` result words for each pixel set. The result port sends
+them in pixel order with channel groups inside each pixel: the word for pixel t and
+channel group c of a set is word ``t*C + c`` of that set. ``res_last`` is 1 on the
+set's last word. Words of later sets and later jobs follow in order. A job without
+DRAIN gives no result words.
+
+3.4 Timing and throughput
+-------------------------
+
+A group of width w takes w cycles in every tile. The sequencer adds stall cycles
+in two cases only:
+
+* a K-block whose planes (the sum of its groups' widths) are fewer than 8 is
+  stretched to 8 cycles, because each K-block carries 8 activation words;
+* a pixel set whose planes are fewer than 64 waits until the output buffer has
+  a free region, because each region is freed only when its words have been read.
+
+A job of 8 K-blocks, 4 channel groups and every width of 2 or more therefore runs
+without stalls, as long as activations arrive at one beat a cycle and
+``res_ready`` is 1. The first pixel set starts once all of its activation beats
+have been written.
+
+The job is done when its last accumulation has been made and, for a DRAIN job,
+its last result word has been written into the output buffer. The done event
+crosses to ``aclk`` and sets JOB_DONE. Result words may still be waiting at the
+result port at that time.
+
+4 Registers
+===========
+
+4.1 Register map
+----------------
+
+Registers are 32 bits wide at byte addresses. Reads of reserved bits return 0.
+
+======= ============ ====== ==========================================================
+Address Name         Access Fields
+======= ============ ====== ==========================================================
+0x00    ID           RO     [31:8] 0x4D5855, [7:0] COLUMNS
+0x04    CONTROL      WO     [0] START; reads return 0
+0x08    STATUS       RO     [0] BUSY, [1] LOADING, [2] BANK0_READY, [3] BANK1_READY,
+                            [4] ENGINE_RESET
+0x0C    IRQ_STATUS   RW1C   [0] JOB_DONE, [1] JOB_ABORTED, [2] LOAD_DONE,
+                            [3] LOAD_ABORTED
+0x10    IRQ_ENABLE   RW     Same bits as IRQ_STATUS
+0x14    JOB          RW     [2:0] K_BLOCKS - 1, [5:4] CHANNEL_GROUPS - 1, [8] BANK,
+                            [12] CLEAR, [13] DRAIN
+0x18    PIXEL_SETS   RW     [15:0] number of pixel sets
+0x1C    LOAD         RW     [0] BANK, [13:8] GROUPS; a write starts a load
+0x20    BANK_GROUPS  RO     [5:0] groups in bank 0, [13:8] groups in bank 1
+                            (0 while the bank is not ready)
+======= ============ ====== ==========================================================
+
+The reset values are 0, except PIXEL_SETS, which is 1. ``irq`` is 1 while any bit
+of ``IRQ_STATUS & IRQ_ENABLE`` is 1.
+
+4.2 Responses
+-------------
+
+A read of an address in the map returns OKAY. A read or write of any other address,
+or a write with any ``s_axi_wstrb`` bit at 0, returns SLVERR and changes nothing.
+Writes to ID, STATUS and BANK_GROUPS return OKAY and change nothing.
+
+The engine handles one write and one read at a time. A write needs both its address
+and its data; they may arrive in either order or together. The response follows no
+earlier than the cycle after both are taken, and the next write is taken only after
+``s_axi_bvalid`` and ``s_axi_bready`` have met. Reads are handled alike. When a read
+and a write meet in one cycle, the order between them is free: each sees the
+registers either before or after the other.
+
+4.3 Refused writes
+------------------
+
+The following writes return SLVERR and change no register.
+
+=================== ===============================================================
+Write               Refused while
+=================== ===============================================================
+JOB, PIXEL_SETS     STATUS.BUSY is 1
+CONTROL.START = 1   STATUS.BUSY is 1; or STATUS.ENGINE_RESET is 1; or PIXEL_SETS is
+                    0; or PIXEL_SETS is over 1 and CLEAR or DRAIN is 0; or the job's
+                    bank is not ready; or ``K_BLOCKS * CHANNEL_GROUPS`` is over the
+                    bank's group count
+LOAD                STATUS.LOADING is 1; or STATUS.ENGINE_RESET is 1; or GROUPS is
+                    0 or over 32; or STATUS.BUSY is 1 and BANK equals JOB.BANK
+=================== ===============================================================
+
+A write of 0 to CONTROL.START returns OKAY and does nothing.
+
+An accepted START sets STATUS.BUSY in the same cycle as its write response. BUSY
+clears in the cycle that JOB_DONE or JOB_ABORTED is set. An accepted LOAD sets
+STATUS.LOADING and clears the bank's READY bit; LOADING clears in the cycle that
+LOAD_DONE or LOAD_ABORTED is set. Because BUSY and LOADING follow the writes at
+once on ``aclk``, a write that follows in the next cycle already sees them.
+
+4.4 Shared resources
+--------------------
+
+=============================== =========================================================
+Requests that meet              Outcome
+=============================== =========================================================
+Load and job on one bank        Cannot meet: LOAD is refused for the running job's bank
+                                and START for a bank that is loading.
+Load on one bank, job on other  Both proceed; each bank has its own SRAM pair.
+START while BUSY                Refused; the running job is unchanged.
+JOB or PIXEL_SETS while BUSY    Refused; the running job is unchanged.
+Chain write and port read on    The chain's write takes the cycle; the port read waits.
+the output buffer               No result word is lost or repeated.
+Activation write and job read   Cannot meet: the writer fills a bank only after the
+on one activation bank          job has read its last word of the set it held.
+=============================== =========================================================
+
+5 Resets
+========
+
+5.1 Reset lengths
+-----------------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both are
+asynchronous inputs, and each passes a two-stage synchronizer on assertion and
+release. Both clocks must run while either reset is asserted.
+
+=========== ====================== ===============================================
+Reset       Minimum length         Reason
+=========== ====================== ===============================================
+``rst_n``   16 ``clk`` cycles      Synchronizer, tile reset register, and the
+                                   ``aclk`` side's view of the reset (3 aclk cycles)
+``aresetn`` 32 ``aclk`` cycles     Synchronizer, and the ``clk`` side's abort of a
+                                   running job until its chains are empty
+=========== ====================== ===============================================
+
+5.2 Port behaviour in reset
+---------------------------
+
+No port accepts or offers a transfer while the logic behind it is in reset. From
+the edge at which ``rst_n`` is sampled low, ``wt_ready``, ``act_ready`` and
+``res_valid`` are 0. From the edge at which ``aresetn`` is sampled low,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are 0. They stay 0 until the domain's synchronized reset has been
+released, which takes 2 to 3 cycles of its clock after the reset input rises. A
+transfer that was waiting when its reset was asserted is lost, and the source may
+drop it.
+
+5.3 Reset of one domain alone
+-----------------------------
+
+Reset of ``clk`` alone (``rst_n``):
+
+* the ``clk`` domain is reset: job, load, chains, tiles, output buffer, bank
+  widths; words at the result port are lost;
+* the ``aclk`` side sees the reset within 4 ``aclk`` cycles, sets
+  STATUS.ENGINE_RESET, ends a running job with JOB_ABORTED and a running load with
+  LOAD_ABORTED, and marks both banks not ready;
+* START and LOAD are refused until STATUS.ENGINE_RESET clears, within 4 ``aclk``
+  cycles of the ``clk`` domain's release;
+* the register contents are kept.
+
+Reset of ``aclk`` alone (``aresetn``):
+
+* the registers return to their reset values, so both banks are not ready and no
+  interrupt is pending;
+* the ``clk`` side sees the reset within 3 ``clk`` cycles and aborts: the
+  sequencer issues no further plane or activation word, a load stops taking
+  beats, and ``act_ready`` and ``wt_ready`` fall;
+* result slots already owed for pixel sets whose last K-block had been issued are
+  still issued, and those words are still sent at the result port; no other result
+  word of the aborted job is sent;
+* the ``clk`` side is idle again before the minimum ``aresetn`` length has passed,
+  so a START in the first cycle after the release is taken as usual.
+
+No reset starts, repeats or completes a job. A job is reported exactly once, as
+JOB_DONE or JOB_ABORTED, unless ``aresetn`` clears the report.
+
+6 Scan
+======
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+``scan_in[c]`` feeds chain c and ``scan_out[c]`` ends it. Chains 0 to 7 pass
+through tiles 0 to 7 in order, chain 8 holds the engine's own ``clk`` registers,
+and chain 9 holds the ``aclk`` registers. In functional mode ``scan_en`` and
+``test_mode`` are 0 and the scan outputs are not defined.

@@ -1,0 +1,26 @@
+// ---------------------------------------------------------------------------
+// mxu_sram.sv
+// 256 x 128 single-port SRAM wrapper
+// ---------------------------------------------------------------------------
+
+module mxu_sram (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  // Read data is valid in the cycle after an enabled access, and undefined
+  // after a cycle without enable.
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,23 @@
+# Monteria-MXU tile: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 40000                     # ceiling: twice the 20,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.0                 # the tile's share of the 3% static drop
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
