@@ -193,8 +193,8 @@ exact INT8 dot product of the group. Then, for column j of channel group c:
 * with final, the same value goes to the result store instead of the accumulator.
 
 ``sat`` saturates to the INT32 range. There is no rounding. Saturation is applied
-at each K-block, so a sum that passes the INT32 range and comes back stays at
-the bound.
+at each K-block, so once a sum has been held at a bound, later K-blocks add to
+the bound and the result differs from the exact sum.
 
 CLEAR marks the first job of a pixel set and DRAIN its last. A job with neither
 adds to the accumulators left by the previous job. The accumulators hold one
@@ -214,12 +214,17 @@ DRAIN gives no result words.
 -------------------------
 
 A group of width w takes w cycles in every tile. The sequencer adds stall cycles
-in two cases only:
+in three cases only:
 
 * a K-block whose planes (the sum of its groups' widths) are fewer than 8 is
   stretched to 8 cycles, because each K-block carries 8 activation words;
-* a pixel set whose planes are fewer than 64 waits until the output buffer has
-  a free region, because each region is freed only when its words have been read.
+* in a DRAIN job, the last K-block of a pixel set starts only after the previous
+  set's ``8*C`` result slots have been issued, and these start 6 cycles after the
+  previous set's last plane, so a set whose earlier K-blocks last B cycles loses
+  ``max(0, 8*C + 6 - B)`` cycles;
+* a pixel set waits until the output buffer has a free region, because each
+  region is freed only when its ``8*C`` words have been read; with ``res_ready``
+  at 1 this costs nothing while sets last at least ``16*C`` cycles.
 
 A job of 8 K-blocks, 4 channel groups and every width of 2 or more therefore runs
 without stalls, as long as activations arrive at one beat a cycle and
@@ -245,7 +250,8 @@ Address Name         Access Fields
 0x00    ID           RO     [31:8] 0x4D5855, [7:0] COLUMNS
 0x04    CONTROL      WO     [0] START; reads return 0
 0x08    STATUS       RO     [0] BUSY, [1] LOADING, [2] BANK0_READY, [3] BANK1_READY,
-                            [4] ENGINE_RESET
+                            [4] ENGINE_RESET (the ``clk`` domain is in reset,
+                            or has not reported idle since an ``aresetn``)
 0x0C    IRQ_STATUS   RW1C   [0] JOB_DONE, [1] JOB_ABORTED, [2] LOAD_DONE,
                             [3] LOAD_ABORTED
 0x10    IRQ_ENABLE   RW     Same bits as IRQ_STATUS
@@ -330,7 +336,7 @@ release. Both clocks must run while either reset is asserted.
 Reset       Minimum length         Reason
 =========== ====================== ===============================================
 ``rst_n``   16 ``clk`` cycles      Synchronizer, tile reset register, and the
-                                   ``aclk`` side's view of the reset (3 aclk cycles)
+                                   ``aclk`` side's view of the reset (4 aclk cycles)
 ``aresetn`` 32 ``aclk`` cycles     Synchronizer, and the ``clk`` side's abort of a
                                    running job until its chains are empty
 =========== ====================== ===============================================
