@@ -1,0 +1,41 @@
+# ---------------------------------------------------------------------------
+# tools.mk
+# Synthesis and layout commands of the flow
+# ---------------------------------------------------------------------------
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+
+# Versions go into every stage key, so a new tool redoes the stages
+SYNTH_VERSION  := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
+LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null | head -1)
+TOOL_VERSIONS  := SYNTH_VERSION LAYOUT_VERSION
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# $(call synthesize,TOP,RTL,SDC,OUT,DERATE) writes OUT/1_synth.v
+define synthesize
+	@mkdir -p $4/logs
+	@echo "synthesis: $1"
+	@SYNTH_RTL='$2' SYNTH_SDC='$3' SYNTH_OUT='$4' SYNTH_LATE_DERATE='$5' \
+	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEF)' \
+	SYNTH_DONT_USE='$(SYNTH_BARRED)' SYNTH_THREADS='$(THREADS)' \
+	$(SYNTH_TOOL) tools/synth.tcl $1 > $4/logs/1_synth.log 2>&1 \
+	  || { tail -40 $4/logs/1_synth.log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# $(call layout,SCRIPT,DIR,STAGE,INPUT) runs one stage script, which reads
+# DIR/INPUT (a netlist or a database) and writes DIR/STAGE.odb and .def
+define layout
+	@mkdir -p $2/logs $2/reports
+	@echo "layout: $3"
+	@STAGE_DIR='$2' STAGE='$3' STAGE_INPUT='$4' \
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -no_init -exit $1 \
+	  > $2/logs/$3.log 2>&1 || { tail -40 $2/logs/$3.log; exit 1; }
+endef
