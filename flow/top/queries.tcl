@@ -1,0 +1,138 @@
+# ---------------------------------------------------------------------------
+# queries.tcl
+# Engine queries, units and placement steps
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Settings and units
+# ===========================================================================
+
+# A setting from the environment, else its default
+proc top_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc top_um {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc top_microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Nearest multiple of grid, in database units
+proc top_snap {value grid} {
+  return [expr {round(double($value) / $grid) * $grid}]
+}
+
+proc top_snap_up {value grid} {
+  return [expr {int(ceil(double($value) / $grid)) * $grid}]
+}
+
+proc top_lcm {a b} {
+  set x $a
+  set y $b
+  while {$y != 0} {
+    lassign [list $y [expr {$x % $y}]] x y
+  }
+  return [expr {$a / $x * $b}]
+}
+
+# ===========================================================================
+# Queries
+# ===========================================================================
+
+# {index instance} of the tile instances, from g_tile[t].u_tile
+proc top_tiles {block} {
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mxu_tile"} continue
+    if {![regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+      error "tile instance [$inst getName] has no index"
+    }
+    dict set tiles $index $inst
+  }
+  if {[dict size $tiles] == 0} {
+    error "no mxu_tile instance"
+  }
+  return [dict create {*}[lsort -integer -stride 2 -index 0 $tiles]]
+}
+
+# {pair {lo instance hi instance}} of the SRAMs: weight0, weight1, act0,
+# act1 and output, from names such as u_weight_sram1_hi
+proc top_srams {block} {
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    if {![regexp {(weight|act|output)_sram(\d?)_(lo|hi)} [$inst getName] -> kind bank half]} {
+      error "SRAM instance [$inst getName] fits no pair"
+    }
+    dict set srams $kind$bank $half $inst
+  }
+  foreach pair {weight0 weight1 act0 act1 output} {
+    foreach half {lo hi} {
+      if {![dict exists $srams $pair $half]} {
+        error "no SRAM for $pair $half"
+      }
+    }
+  }
+  return $srams
+}
+
+proc top_sram_list {srams} {
+  set insts {}
+  dict for {pair halves} $srams {
+    lappend insts {*}[dict values $halves]
+  }
+  return $insts
+}
+
+# Port names that match a pattern, and a bus's bits from 0 up
+proc top_ports {pattern} {
+  return [lmap port [get_ports $pattern] { get_full_name $port }]
+}
+
+proc top_bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+
+proc top_place_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -orientation $orientation \
+    -location [list [top_microns $x] [top_microns $y]]
+  $inst setPlacementStatus FIRM
+}
+
+# Pins of names spread evenly on a side edge at x, from y0 to y1 in microns,
+# alternating between M4 and M6
+proc top_spread_pins {names x y0 y1} {
+  set step [expr {($y1 - $y0) / max(1, [llength $names] - 1)}]
+  set layers {M4 M6}
+  set i 0
+  foreach name $names {
+    place_pin -pin_name $name -layer [lindex $layers [expr {$i % 2}]] \
+      -location [list $x [expr {$y0 + $i * $step}]] -force_to_die_boundary
+    incr i
+  }
+}
+
+# An inclusive fence that holds insts, which other cells may share
+proc top_fence {block name insts x0 y0 x1 y1} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+}
