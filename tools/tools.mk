@@ -39,3 +39,8 @@ define layout
 	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -no_init -exit $1 \
 	  > $2/logs/$3.log 2>&1 || { tail -40 $2/logs/$3.log; exit 1; }
 endef
+
+# $(call clock_skew_bound,PS) gives the tree builder's options that hold
+# its skew to PS, for clock_tree_synthesis in a stage script. OpenROAD's own
+# tree builder has no such bound.
+clock_skew_bound = -max_skew $1
