@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # tile.mk
-# mxu_tile stages from synthesis to placement
+# mxu_tile stages from synthesis to GDS and hand-off views
 # ---------------------------------------------------------------------------
 
 TILE     := mxu_tile
@@ -41,6 +41,35 @@ TILE_SIGNAL_LAYERS := M2-M6
 TILE_CLOCK_LAYERS  := M4-M6
 TILE_PLACE_DENSITY := uniform
 
+# Clock tree: LVT buffers, with clock wires estimated on M5, and the
+# tile's 45 ps share of the 100 ps skew on clk
+TILE_CLOCK_ROOT_CELL  := BUFx12f_ASAP7_75t_L
+TILE_CLOCK_CELLS      := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                         BUFx12f_ASAP7_75t_L
+TILE_CLOCK_WIRE_LAYER := M5
+TILE_CLOCK_SKEW       := 45
+TILE_CLOCK_BOUNDS     := $(call clock_skew_bound,$(TILE_CLOCK_SKEW))
+
+# Repair margins in ps. The hold margin covers the change from estimated
+# to extracted wires (about 6 ps) and what flat timing of the engine loses
+# against the tile alone (4 to 6 ps). Hold repair may also use the kit's
+# delay cells, which the other steps may not.
+TILE_SETUP_MARGIN     := 0
+TILE_HOLD_MARGIN      := 15
+TILE_HOLD_CELLS       := $(foreach vt,$(VTS),HB*_ASAP7_75t_$(vt))
+
+# Routing
+TILE_ROUTE_ADJUSTMENT := 0.25
+
+# Cell layouts for the GDS
+TILE_CELL_GDS         := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Fillers of each threshold flavour, and the reach of a tap along a row
+TILE_FILL_CELLS       := $(foreach vt,$(VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 \
+                           DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+TILE_TAP_REACH        := 30
+TILE_PHYSICAL_CELLS   := $(TILE_TAP_CELL) $(TILE_FILL_CELLS)
+
 # Scan
 TILE_SCAN_FROM     := DFFHQN
 TILE_SCAN_TO       := SDFH
@@ -54,28 +83,37 @@ TILE_FLOORPLAN   := TILE_CORE_ROWS TILE_CORE_SITES TILE_MARGIN_ROWS TILE_MARGIN_
 TILE_SWAP        := TILE_SCAN_FROM TILE_SCAN_TO
 TILE_GLOBAL      := TILE_SIGNAL_LAYERS TILE_CLOCK_LAYERS TILE_PLACE_DENSITY
 TILE_STITCH      := TILE_BANDS TILE_LOCKUP_LATCH
+TILE_TREE        := TILE_CLOCK_ROOT_CELL TILE_CLOCK_CELLS TILE_CLOCK_WIRE_LAYER \
+                    TILE_CLOCK_BOUNDS TILE_SETUP_MARGIN TILE_HOLD_MARGIN TILE_HOLD_CELLS
+TILE_GLOBAL_ROUTE := TILE_CLOCK_WIRE_LAYER TILE_ROUTE_ADJUSTMENT TILE_SETUP_MARGIN \
+                     TILE_HOLD_MARGIN TILE_HOLD_CELLS
+TILE_ROUTE       := TILE_FILL_CELLS TILE_TAP_REACH
 LAYOUT_SETTINGS  := VTS LAYOUT_BARRED THREADS $(TOOL_VERSIONS)
 
 # Tile-only scripts read the TILE_ names, shared scripts these
 $(TILE_DIR)/%: export DESIGN              := $(TILE)
 $(TILE_DIR)/%: export SDC_FILE            := $(TILE_SDC)
 $(TILE_DIR)/%: export CORNER_LIBS         := $(SLOW_LIBS)
+$(TILE_DIR)/%: export FAST_CORNER_LIBS    := $(FAST_LIBS)
 $(TILE_DIR)/%: export DONT_USE            := $(LAYOUT_BARRED)
 $(TILE_DIR)/%: export SCAN_FROM           := $(TILE_SCAN_FROM)
 $(TILE_DIR)/%: export SCAN_TO             := $(TILE_SCAN_TO)
 $(TILE_DIR)/%: export PLACE_SIGNAL_LAYERS := $(TILE_SIGNAL_LAYERS)
 $(TILE_DIR)/%: export PLACE_CLOCK_LAYERS  := $(TILE_CLOCK_LAYERS)
 $(TILE_DIR)/%: export PLACE_DENSITY       := $(TILE_PLACE_DENSITY)
-export $(TILE_FLOORPLAN) $(TILE_STITCH)
+export $(TILE_FLOORPLAN) $(TILE_STITCH) $(TILE_TREE) $(TILE_GLOBAL_ROUTE) \
+       $(TILE_ROUTE) TILE_PHYSICAL_CELLS
 
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
 .PHONY: tile tile-synth tile-floorplan tile-scan-swap tile-power-grid \
-        tile-global-place tile-scan-stitch tile-place tile-picture
+        tile-global-place tile-scan-stitch tile-place tile-picture \
+        tile-clock-tree tile-global-route tile-route tile-final tile-gds \
+        tile-views tile-final-picture
 
-tile:              tile-picture
+tile:              tile-picture tile-gds tile-views tile-final-picture
 tile-synth:        $(TILE_DIR)/1_synth.v
 tile-floorplan:    $(TILE_DIR)/2_floorplan.odb
 tile-scan-swap:    $(TILE_DIR)/3_scan_swap.odb
@@ -84,6 +122,14 @@ tile-global-place: $(TILE_DIR)/5_global_place.odb
 tile-scan-stitch:  $(TILE_DIR)/6_scan_stitch.odb
 tile-place:        $(TILE_DIR)/7_place.odb
 tile-picture:      $(TILE_DIR)/7_place.png
+tile-clock-tree:   $(TILE_DIR)/8_clock_tree.odb
+tile-global-route: $(TILE_DIR)/9_global_route.odb
+tile-route:        $(TILE_DIR)/10_route.odb
+tile-final:        $(TILE_DIR)/final.def
+tile-gds:          $(TILE_DIR)/final.gds
+tile-views:        $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/final.v \
+                   $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_ff.lib
+tile-final-picture: $(TILE_DIR)/final.png
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -153,3 +199,89 @@ $(KEYS)/7_place_picture.key: $(TILE_DIR)/7_place.odb FORCE
 
 $(TILE_DIR)/7_place.png: $(KEYS)/7_place_picture.key
 	$(call picture,$(TILE_DIR)/7_place.def,$@)
+
+# Clock tree, setup repair at the slow corner and hold repair at the fast one
+$(KEYS)/8_clock_tree.key: $(TILE_DIR)/7_place.odb FORCE
+	$(call stage_key,$@,$(TILE_TREE) FAST_LIBS, \
+	  $(KEYS)/7_place.key $(TILE_SDC) flow/load_corners.tcl flow/tile_clock_tree.tcl \
+	  flow/report.tcl flow/tree_report.tcl)
+
+$(TILE_DIR)/8_clock_tree.odb: $(KEYS)/8_clock_tree.key
+	$(call layout,flow/tile_clock_tree.tcl,$(TILE_DIR),8_clock_tree,7_place.odb)
+
+# Global routing and repair on its estimates
+$(KEYS)/9_global_route.key: $(TILE_DIR)/8_clock_tree.odb FORCE
+	$(call stage_key,$@,$(TILE_GLOBAL_ROUTE), \
+	  $(KEYS)/8_clock_tree.key flow/load_corners.tcl flow/tile_global_route.tcl \
+	  flow/report.tcl flow/tree_report.tcl)
+
+$(TILE_DIR)/9_global_route.odb: $(KEYS)/9_global_route.key
+	$(call layout,flow/tile_global_route.tcl,$(TILE_DIR),9_global_route,8_clock_tree.odb)
+
+# Fillers, detailed routing and the routed checks
+$(KEYS)/10_route.key: $(TILE_DIR)/9_global_route.odb FORCE
+	$(call stage_key,$@,$(TILE_ROUTE), \
+	  $(KEYS)/9_global_route.key flow/load_corners.tcl flow/tile_route.tcl \
+	  flow/report.tcl flow/tree_report.tcl)
+
+$(TILE_DIR)/10_route.odb: $(KEYS)/10_route.key
+	$(call layout,flow/tile_route.tcl,$(TILE_DIR),10_route,9_global_route.odb)
+
+# The routed database and DEF, which sign-off reads
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def &: $(TILE_DIR)/10_route.odb
+	cp $(TILE_DIR)/10_route.odb $(TILE_DIR)/final.odb
+	cp $(TILE_DIR)/10_route.def $(TILE_DIR)/final.def
+
+# GDS: the routed DEF with the kit's cells, streamed by KLayout
+$(KEYS)/gds.key: $(TILE_DIR)/final.def FORCE
+	$(call stage_key,$@,TILE_CELL_GDS,$(KEYS)/10_route.key flow/gds_merge.py)
+
+# Pins stay on the platform's pin datatype (251) with their labels on
+# datatype 2, as the layer map of its technology file gives them
+$(TILE_DIR)/final.gds: $(KEYS)/gds.key
+	@echo "gds: $@"
+	@klayout -zz -r flow/gds_merge.py \
+	  -rd merge_def=$(TILE_DIR)/final.def -rd merge_gds=$@ \
+	  -rd merge_tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd merge_lefs='$(TECH_LEF) $(CELL_LEF)' -rd merge_cells='$(TILE_CELL_GDS)' \
+	  > $(TILE_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(TILE_DIR)/logs/final_gds.log; exit 1; }
+
+# LEF abstract and netlist
+$(KEYS)/abstract.key: $(TILE_DIR)/final.def FORCE
+	$(call stage_key,$@,TILE_PHYSICAL_CELLS, \
+	  $(KEYS)/10_route.key flow/load.tcl flow/tile_abstract.tcl)
+
+$(TILE_DIR)/$(TILE).lef $(TILE_DIR)/final.v &: $(KEYS)/abstract.key
+	$(call layout,flow/tile_abstract.tcl,$(TILE_DIR),11_abstract,final.odb)
+
+# Timing views, one session for each corner, from constraints without the
+# driving cell, which the timing model would count into every arc
+$(TILE_DIR)/views.sdc: $(TILE_SDC)
+	@mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(KEYS)/views.key: $(TILE_DIR)/final.def $(TILE_DIR)/views.sdc FORCE
+	$(call stage_key,$@,FAST_LIBS, \
+	  $(KEYS)/10_route.key $(TILE_DIR)/views.sdc flow/load.tcl flow/tile_views.tcl)
+
+$(TILE_DIR)/$(TILE)_ss.lib: private export SDC_FILE    := $(TILE_DIR)/views.sdc
+$(TILE_DIR)/$(TILE)_ss.lib: private export VIEW_CORNER := ss
+$(TILE_DIR)/$(TILE)_ss.lib: $(KEYS)/views.key
+	$(call layout,flow/tile_views.tcl,$(TILE_DIR),12_views_ss,final.odb)
+
+$(TILE_DIR)/$(TILE)_ff.lib: private export SDC_FILE    := $(TILE_DIR)/views.sdc
+$(TILE_DIR)/$(TILE)_ff.lib: private export VIEW_CORNER := ff
+$(TILE_DIR)/$(TILE)_ff.lib: private export CORNER_LIBS := $(FAST_LIBS)
+$(TILE_DIR)/$(TILE)_ff.lib: $(KEYS)/views.key
+	$(call layout,flow/tile_views.tcl,$(TILE_DIR),12_views_ff,final.odb)
+
+# Picture of the routed tile
+$(KEYS)/final_picture.key: $(TILE_DIR)/final.def FORCE
+	$(call stage_key,$@,,$(KEYS)/10_route.key flow/picture_routed.tcl)
+
+$(TILE_DIR)/final.png: $(KEYS)/final_picture.key
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(TILE_DIR)/final.def' PICTURE_PNG='$@' \
+	openroad -threads 1 -no_splash -no_init -exit flow/picture_routed.tcl \
+	  > $(TILE_DIR)/logs/final_picture.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/logs/final_picture.log; exit 1; }
