@@ -378,7 +378,8 @@ Reset of ``aclk`` alone (``aresetn``):
   still issued, and those words are still sent at the result port; no other result
   word of the aborted job is sent;
 * the ``clk`` side is idle again before the minimum ``aresetn`` length has passed,
-  so a START in the first cycle after the release is taken as usual.
+  so a LOAD in the first cycle after the release is taken as usual (a START is
+  refused until a bank has been loaded again).
 
 No reset starts, repeats or completes a job. A job is reported exactly once, as
 JOB_DONE or JOB_ABORTED, unless ``aresetn`` clears the report.

@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# run_bench.sh
+# Builds the engine testbench and runs its tests
+# ---------------------------------------------------------------------------
+#
+# Usage: scripts/run_bench.sh [RUN ...]
+#   RUN is a plusargs entry such as "+test=resets +seed=2"; with none, every
+#   entry of the run list below is run. BENCH_BUILD overrides the build folder.
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BENCH_BUILD:-/var/cache/mxu-build/bench}
+cd "$root"
+
+# Sources
+rtl_files=(
+  rtl/mxu_pkg.sv
+  rtl/mxu_sync.sv
+  rtl/mxu_reset_sync.sv
+  rtl/mxu_clock_gate.sv
+  rtl/mxu_sram.sv
+  rtl/mxu_csa_tree.sv
+  rtl/mxu_column.sv
+  rtl/mxu_tile.sv
+  rtl/mxu_control.sv
+  rtl/mxu_loader.sv
+  rtl/mxu_act_writer.sv
+  rtl/mxu_sequencer.sv
+  rtl/mxu_launch.sv
+  rtl/mxu_output.sv
+  rtl/mxu_row_pipe.sv
+  rtl/mxu_top.sv
+)
+model_files=(
+  tests/models/fakeram_256x128.v
+  tests/models/icg_asap7.v
+)
+bench_files=(
+  tb/mxu_tb.sv
+)
+
+# Run list
+runs=(
+  "+test=workload"
+  "+test=drain"
+  "+test=widths"
+  "+test=saturation"
+  "+test=outbuf"
+  "+test=backpressure +seed=1"
+  "+test=regs"
+  "+test=busy"
+  "+test=resets +seed=1"
+  "+test=resets +seed=2"
+  "+test=handshake +domain=clk"
+  "+test=handshake +domain=aclk"
+)
+
+# Build
+mkdir -p "$build"
+printf '%s\n' "${model_files[@]}" "${rtl_files[@]}" "${bench_files[@]}" > "$build/files.f"
+if [ "${BENCH_SKIP_BUILD:-0}" != 1 ]; then
+verilator --binary --timing -j 2 --threads 1 \
+  -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps \
+  -Itb \
+  --top-module mxu_tb \
+  -Mdir "$build/obj" \
+  -o mxu_tb \
+  -f "$build/files.f" > "$build/build.log" 2>&1 || {
+    tail -n 40 "$build/build.log"
+    echo "bench build failed, see $build/build.log"
+    exit 1
+  }
+fi
+
+# Runs
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
+  log="$build/${name//[=,]/_}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/mxu_tb" $run +period_ns=1.0 > "$log" 2>&1 || true
+  end=$(date +%s.%N)
+  seconds=$(echo "$end - $start" | bc)
+  last=$(grep -E 'BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
+  if grep -q 'BENCH FAIL' "$log" || [ "$last" != "BENCH PASS" ]; then
+    failed=1
+    printf '%-34s FAIL %6.2f s  %s\n' "$name" "$seconds" "$(grep -m1 'BENCH FAIL\|%Error' "$log" || tail -n 1 "$log")"
+  else
+    printf '%-34s PASS %6.2f s  %s\n' "$name" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+  fi
+done
+exit $failed

@@ -1,0 +1,23 @@
+// ---------------------------------------------------------------------------
+// icg_asap7.v
+// Behavioural clock gate model for local simulation
+// ---------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  always @(*) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
