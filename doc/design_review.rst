@@ -17,7 +17,7 @@ to S5 from a second review of the plan. The fixes are part of the Monteria-MXU
 Specification and of Monteria-MXU Interface, sections 3 to 5.
 
 A covering run is a testbench run, named by its ``+test`` argument, or a flow or
-sign-off run. None has run yet, so each is marked planned.
+sign-off run. A run whose result is not yet recorded here is marked planned.
 
 2 Findings
 ==========
@@ -29,10 +29,10 @@ ID   Failing case                             Severity  Fix, or reason for none 
 ==== ======================================== ========= ======================================== ============================
 R1   With 8 K-blocks, 4 channel groups and    serious   A four-word result store in each tile    ``+test=drain``
      every w = 2, a group's final sum stays             takes a DRAIN job's final sums. The      (back-to-back sets at all w
-     in the accumulator for only 8 cycles               slots are issued during the next set,    = 2, bit-exact) and the
-     before the next set clears it. All 32              whose final K-block waits until they     plane rate of
-     words would have to leave within 14                have been issued.                        ``+test=workload`` (planned)
-     cycles, so 18 are lost, or the next set
+     in the accumulator for only 8 cycles               slots are issued during the next set,    = 2, bit-exact, planned) and
+     before the next set clears it. All 32              whose final K-block waits until they     the plane rate of
+     words would have to leave within 14                have been issued.                        ``+test=workload`` (0.966 on
+     cycles, so 18 are lost, or the next set                                                     RTL)
      stalls 18 cycles (plane rate 0.78).
 
 R2   START written at 0 ns reaches the clk    serious   BUSY is set on the aclk side by the      ``+test=regs`` and
@@ -54,8 +54,10 @@ R4   After a START both request toggles are   serious   Each domain's reset stat
      1. A reset of either domain alone clears           other as a level, START is refused while reset alone in mid-traffic
      its own toggle, and the clk side sees a            the clk domain is in reset, and a job    and in each cycle of the
      new request and runs the last job again.           cut off by a clk reset ends as           request and acknowledge
-                                                        JOB_ABORTED. The toggle reset itself was (planned)
-                                                        replaced under S1.
+                                                        JOB_ABORTED. The toggles follow S1: the  (planned)
+                                                        request toggles are held at 0 while the
+                                                        clk reset is seen, and the done toggles
+                                                        while abort is high.
 
 R5   Clock buffers chained from channel to    serious   An H-tree from a clk pin above the       Flat skew script after
      channel put tile 7's pin about 190 ps              middle channel, with buffers in the      placement and after the
@@ -107,16 +109,20 @@ R12  The chains through the tiles hold about  moderate  The 10% rule applies to 
      about 200, so an aclk chain cannot be              their own, whose length is stated.       (planned)
      within 10% of the others.
 
-S1   With both domains in reset, each side    serious   Both toggles reset to 0, and each        ``+test=resets`` with both
-     loaded its job toggle from its copy of             domain's reset clears the other side's   resets together from a
-     the other's, so the two toggles copied             toggle through the crossed reset level.  random start, and
-     each other and never reached a known               START is refused until both sides report ``+test=handshake``
-     value.                                             clear.                                   (planned)
+S1   With both domains in reset, each side    serious   The plan's rule is replaced. All toggles ``+test=resets`` with both
+     loaded its job toggle from its copy of             reset to 0, the aclk side holds its      resets together from a
+     the other's, so the two toggles copied             request toggles at 0 while it sees the   random start, and
+     each other and never reached a known               clk reset, and the clk side holds its    ``+test=handshake``
+     value.                                             done toggles at 0 while abort is high.   (planned)
+                                                        START is refused until both sides report
+                                                        clear.
 
 S2   After an aclk reset during a job, the    serious   An aclk reset aborts the clk-side job    ``+test=resets`` with
-     next job was reported done but had never           through the crossed reset level, and     ``aresetn`` in mid-job and a
-     run.                                               START is refused until the clk side      START in the first cycle
-                                                        reports idle.                            after its release (planned)
+     next job was reported done but had never           through the crossed reset level and      ``aresetn`` in mid-job and a
+     run.                                               holds the done toggles at 0, a done      LOAD in the first cycle
+                                                        pulse that arrives after the abort is    after its release (planned)
+                                                        dropped, and START is refused until the
+                                                        clk side reports idle.
 
 S3   No rule said when a weight bank is       serious   A LOAD command names the bank and its    ``+test=regs`` with refused
      loaded or when it may be overwritten, so           group count, and only it overwrites a    LOAD and START, and

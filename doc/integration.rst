@@ -13,9 +13,9 @@ Monteria-MXU Integration Notes
 Monteria-MXU is handed to chip integration as one hardened macro, ``mxu_top``. It
 contains eight instances of the hardened tile ``mxu_tile`` in a west-to-east row and ten
 ``fakeram_256x128`` SRAMs, and the accelerator places 128 engines on its die. The
-planned outline is 640 um by 135 um. The engine's function, floorplan and clocking are
-given in the Monteria-MXU Specification, and its ports, registers and reset behaviour in
-Monteria-MXU Interface.
+outline in the trial floorplan is about 638 um by 137 um. The engine's function,
+floorplan and clocking are given in the Monteria-MXU Specification, and its ports,
+registers and reset behaviour in Monteria-MXU Interface.
 
 2 Hand-off views
 ================
@@ -104,9 +104,9 @@ lengths are given in Monteria-MXU Specification, section 9.
 
 The engine's supply pins are its M9 straps, and the chip's grid connects to them. The
 engine's signals use M1 to M7 and its supply mesh M8 and M9, so its LEF obstructs the
-whole outline and chip routing passes around it. Of the specification's 3% of static IR drop on each rail,
-2% is taken from the engine's M9 pins down and 1% inside each tile. The analysis takes
-5 mW for each SRAM.
+whole outline and chip routing passes around it. Of the specification's 3% of static
+IR drop on each rail, 2% is taken from the engine's M9 pins down and 1% inside each
+tile. The analysis takes 5 mW for each SRAM.
 
 4 Reference model
 =================

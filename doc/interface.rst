@@ -131,12 +131,12 @@ takes a valid word whose hop is 0 into its shadow buffer and passes nothing on.
 It passes any other valid word on with the hop decreased by 1.
 
 The result sideband holds ``slot`` (bit 0), ``full`` (bit 1), ``hop`` (bits 4:2),
-``group`` (bits 6:5) and ``last`` (bit 7, the set's last slot, passed unchanged). The sequencer issues empty slots (slot 1, full 0) with
-the target tile in hop. A tile passes an empty slot on with the hop decreased by
-1, and fills an empty slot whose hop is 0 with its result store word of that
-channel group, setting full and a hop of 0. A full slot passes every later tile
-with the hop increased by 1, so a full slot leaves tile 7 with hop ``7 - t``,
-where t is the tile that filled it.
+``group`` (bits 6:5) and ``last`` (bit 7, the set's last slot, passed unchanged).
+The sequencer issues empty slots (slot 1, full 0) with the target tile in hop. A
+tile passes an empty slot on with the hop decreased by 1, and fills an empty slot
+whose hop is 0 with its result store word of that channel group, setting full and
+a hop of 0. A full slot passes every later tile with the hop increased by 1, so a
+full slot leaves tile 7 with hop ``7 - t``, where t is the tile that filled it.
 
 Bit ``32*c + i`` of a plane is the weight bit of input i for column c. Byte i of
 an activation word (bits ``8*i+7`` to ``8*i``) is input i. Bits ``32*j+31`` to
@@ -157,8 +157,10 @@ channel group, inputs ``16*(b%2)`` to ``16*(b%2)+15``, with the weight of input
 
 For each group the loader finds the smallest two's-complement width w (1 to 8)
 that holds every weight of the group and stores w and the planes w-1 down to 0.
-``wt_ready`` may fall for up to 9 cycles after each group's last beat while its
-planes are written. The load ends after the last group is written. The bank then
+``wt_ready`` is 0 for exactly w + 1 cycles after each group's last beat, one cycle
+to find the width and one for each plane. With a source that offers a beat every
+cycle, ``wt_ready`` therefore has no gap inside a group and a gap of at most 9
+cycles between groups. The load ends after the last group is written. The bank then
 counts as ready with n groups, LOAD_DONE is set in IRQ_STATUS, and ``wt_ready``
 stays 0 until the next LOAD.
 
@@ -180,7 +182,9 @@ each pixel set of the job, in set order, where K is the job's K-block count.
 Within a set, beat ``t*K + k`` holds pixel t's inputs ``32*k`` to ``32*k+31``, so
 each pixel's activations arrive together. ``act_ready`` is 0 outside a job, after
 the job's last beat, and while both activation banks hold sets that are not yet
-computed. Activation beats that arrive before START wait.
+computed. Activation beats that arrive before START or after the job's last beat
+wait. Both banks are free when a job starts, so with a source that offers a beat
+every cycle ``act_ready`` has no gap in the job's first two pixel sets.
 
 A tile computes one pixel. For each group and column, the weight planes are
 applied sign plane first, and the column forms
@@ -201,6 +205,10 @@ adds to the accumulators left by the previous job. The accumulators hold one
 pixel for each tile, so a job with more than one pixel set must have both CLEAR
 and DRAIN (see 4.3).
 
+The final K-block of a DRAIN job writes only the result store, so after a DRAIN
+job the accumulators hold the sums from before that K-block. After power-up or a
+``rst_n`` reset the accumulators are undefined until a job with CLEAR has run.
+
 3.3 Results
 -----------
 
@@ -216,8 +224,10 @@ DRAIN gives no result words.
 A group of width w takes w cycles in every tile. The sequencer adds stall cycles
 in three cases only:
 
-* a K-block whose planes (the sum of its groups' widths) are fewer than 8 is
-  stretched to 8 cycles, because each K-block carries 8 activation words;
+* each K-block's first plane follows the previous K-block's first plane by at
+  least 8 cycles, because each K-block carries 8 activation words, so a K-block of
+  fewer than 8 planes (the sum of its groups' widths) is stretched to 8 cycles,
+  unless it is the job's last;
 * in a DRAIN job, the last K-block of a pixel set starts only after the previous
   set's ``8*C`` result slots have been issued, and these start 6 cycles after the
   previous set's last plane, so a set whose earlier K-blocks last B cycles loses
@@ -236,6 +246,12 @@ its last result word has been written into the output buffer. The done event
 crosses to ``aclk`` and sets JOB_DONE. Result words may still be waiting at the
 result port at that time.
 
+Throughput is given as ``plane_rate = ideal_cycles / cycles``. ``ideal_cycles``
+is the sum of w over every group of every pixel set of the job. ``cycles`` is the
+time, in ``clk`` cycles, from the ``aclk`` edge at which both the address and the
+data of the START write have been taken to the ``clk`` edge at which the job's
+last result word is taken.
+
 4 Registers
 ===========
 
@@ -248,7 +264,7 @@ Registers are 32 bits wide at byte addresses. Reads of reserved bits return 0.
 Address Name         Access Fields
 ======= ============ ====== ==========================================================
 0x00    ID           RO     [31:8] 0x4D5855, [7:0] COLUMNS
-0x04    CONTROL      WO     [0] START; reads return 0
+0x04    CONTROL      WO     [0] START, other bits ignored; reads return 0
 0x08    STATUS       RO     [0] BUSY, [1] LOADING, [2] BANK0_READY, [3] BANK1_READY,
                             [4] ENGINE_RESET (the ``clk`` domain is in reset,
                             or has not reported idle since an ``aresetn``)
@@ -263,22 +279,26 @@ Address Name         Access Fields
                             (0 while the bank is not ready)
 ======= ============ ====== ==========================================================
 
-The reset values are 0, except PIXEL_SETS, which is 1. ``irq`` is 1 while any bit
-of ``IRQ_STATUS & IRQ_ENABLE`` is 1.
+The reset values are 0, except PIXEL_SETS, which is 1. ``irq`` is the OR of
+``IRQ_STATUS & IRQ_ENABLE``, formed from the registers without a further register,
+so it changes in the cycle that they change.
 
 4.2 Responses
 -------------
 
-A read of an address in the map returns OKAY. A read or write of any other address,
-or a write with any ``s_axi_wstrb`` bit at 0, returns SLVERR and changes nothing.
-Writes to ID, STATUS and BANK_GROUPS return OKAY and change nothing.
+Only the nine byte addresses of the map are decoded. A read of one of them returns
+OKAY. A read or write of any other address, unaligned ones and 0x24 to 0xFF
+included, or a write with any ``s_axi_wstrb`` bit at 0, returns SLVERR and changes
+nothing. A read that returns SLVERR returns data 0. Writes to ID, STATUS and
+BANK_GROUPS return OKAY and change nothing.
 
 The engine handles one write and one read at a time. A write needs both its address
-and its data; they may arrive in either order or together. The response follows no
-earlier than the cycle after both are taken, and the next write is taken only after
-``s_axi_bvalid`` and ``s_axi_bready`` have met. Reads are handled alike. When a read
-and a write meet in one cycle, the order between them is free: each sees the
-registers either before or after the other.
+and its data, which may arrive in either order or together. ``s_axi_bvalid`` rises
+one ``aclk`` cycle after the later of the two handshakes, and the write takes effect
+at that edge. The next write's address and data are taken only after
+``s_axi_bvalid`` and ``s_axi_bready`` have met. ``s_axi_rvalid`` rises one ``aclk``
+cycle after the read address handshake, and the next read address is taken only
+after ``s_axi_rvalid`` and ``s_axi_rready`` have met.
 
 4.3 Refused writes
 ------------------
@@ -308,6 +328,9 @@ once on ``aclk``, a write that follows in the next cycle already sees them.
 4.4 Shared resources
 --------------------
 
+The outcome wherever two requests meet on one register, bank or buffer is listed
+below.
+
 =============================== =========================================================
 Requests that meet              Outcome
 =============================== =========================================================
@@ -318,6 +341,11 @@ START while BUSY                Refused; the running job is unchanged.
 JOB or PIXEL_SETS while BUSY    Refused; the running job is unchanged.
 Chain write and port read on    The chain's write takes the cycle; the port read waits.
 the output buffer               No result word is lost or repeated.
+Read and write of registers     A read whose address is taken at the same edge as the
+                                later handshake of a write returns the values from
+                                before that write.
+Hardware set and write clear    The bit stays set.
+of one IRQ_STATUS bit
 Activation write and job read   Cannot meet: the writer fills a bank only after the
 on one activation bank          job has read its last word of the set it held.
 =============================== =========================================================
@@ -336,7 +364,12 @@ release. Both clocks must run while either reset is asserted.
 Reset       Minimum length         Reason
 =========== ====================== ===============================================
 ``rst_n``   16 ``clk`` cycles      Synchronizer, tile reset register, and the
-                                   ``aclk`` side's view of the reset (4 aclk cycles)
+                                   request toggles, which the ``aclk`` side holds
+                                   at 0 once it sees the reset and which must
+                                   reach ``clk`` before the ``clk`` domain is
+                                   released. That takes about 10 ns at worst,
+                                   and the ``clk`` domain stays in reset for at
+                                   least 18 ns.
 ``aresetn`` 32 ``aclk`` cycles     Synchronizer, and the ``clk`` side's abort of a
                                    running job until its chains are empty
 =========== ====================== ===============================================
@@ -351,7 +384,8 @@ the edge at which ``rst_n`` is sampled low, ``wt_ready``, ``act_ready`` and
 ``s_axi_rvalid`` are 0. They stay 0 until the domain's synchronized reset has been
 released, which takes 2 to 3 cycles of its clock after the reset input rises. A
 transfer that was waiting when its reset was asserted is lost, and the source may
-drop it.
+drop it. ``irq`` is not gated by ``aresetn``. It falls when the synchronized reset
+clears the registers, 2 to 3 ``aclk`` cycles after ``aresetn`` falls.
 
 5.3 Reset of one domain alone
 -----------------------------
@@ -360,9 +394,10 @@ Reset of ``clk`` alone (``rst_n``):
 
 * the ``clk`` domain is reset: job, load, chains, tiles, output buffer, bank
   widths; words at the result port are lost;
-* the ``aclk`` side sees the reset within 4 ``aclk`` cycles, sets
-  STATUS.ENGINE_RESET, ends a running job with JOB_ABORTED and a running load with
-  LOAD_ABORTED, and marks both banks not ready;
+* the ``aclk`` side sees the reset within 4 ``aclk`` cycles, so a STATUS read
+  issued 5 or more ``aclk`` cycles after ``rst_n`` falls returns ENGINE_RESET at 1;
+* when it sees the reset, the ``aclk`` side ends a running job with JOB_ABORTED and
+  a running load with LOAD_ABORTED, and marks both banks not ready;
 * START and LOAD are refused until STATUS.ENGINE_RESET clears, within 4 ``aclk``
   cycles of the ``clk`` domain's release;
 * the register contents are kept.
@@ -371,24 +406,28 @@ Reset of ``aclk`` alone (``aresetn``):
 
 * the registers return to their reset values, so both banks are not ready and no
   interrupt is pending;
-* the ``clk`` side sees the reset within 3 ``clk`` cycles and aborts: the
-  sequencer issues no further plane or activation word, a load stops taking
-  beats, and ``act_ready`` and ``wt_ready`` fall;
-* result slots already owed for pixel sets whose last K-block had been issued are
-  still issued, and those words are still sent at the result port; no other result
-  word of the aborted job is sent;
+* the ``clk`` side aborts: the sequencer issues no further plane or activation
+  word, a load stops taking beats, and ``act_ready`` and ``wt_ready`` are 0 from the
+  fourth ``clk`` edge that samples ``aresetn`` low;
+* the aborted job still sends whole pixel sets only, and only sets whose final
+  K-block had been fully issued before the abort, which implies that all of their
+  activation beats had been taken; these follow the job's earlier words in the
+  usual order, and no other result word of the aborted job is sent;
 * the ``clk`` side is idle again before the minimum ``aresetn`` length has passed,
   so a LOAD in the first cycle after the release is taken as usual (a START is
   refused until a bank has been loaded again).
 
 No reset starts, repeats or completes a job. A job is reported exactly once, as
-JOB_DONE or JOB_ABORTED, unless ``aresetn`` clears the report.
+JOB_DONE or JOB_ABORTED, unless ``aresetn`` clears the report. A job or load cut
+off by ``rst_n`` is reported as done if its completion reached the ``aclk`` side
+in an earlier ``aclk`` cycle than the reset did, and as aborted otherwise.
 
 6 Scan
 ======
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
 ``scan_in[c]`` feeds chain c and ``scan_out[c]`` ends it. Chains 0 to 7 pass
-through tiles 0 to 7 in order, chain 8 holds the engine's own ``clk`` registers,
-and chain 9 holds the ``aclk`` registers. In functional mode ``scan_en`` and
-``test_mode`` are 0 and the scan outputs are not defined.
+through tiles 0 to 7 in order and hold some of the engine's own ``clk`` registers
+as well, chain 8 holds the rest of them, and chain 9 holds the ``aclk`` registers.
+In functional mode ``scan_en`` and ``test_mode`` are 0 and the scan outputs are not
+defined.

@@ -25,17 +25,22 @@ engine is also timed flat with all eight tiles. The levels are listed below.
 ========== ============ ============================================================ ===========
 Level      Module       Contents                                                     Cells
 ========== ============ ============================================================ ===========
-Tile       ``mxu_tile`` Chain registers, activation shadow and active buffers,       20,000 each
+Tile       ``mxu_tile`` Chain registers, activation shadow and active buffers,       20,300 each
                         ``COLUMNS`` columns, ``4*COLUMNS`` INT32 accumulators and a
                         result store of the same size
 Engine     ``mxu_top``  Eight tiles in one west-to-east row, ten ``fakeram_256x128`` 14,000 own
                         SRAMs and the units of section 1.2
 ========== ============ ============================================================ ===========
 
-The cell counts are estimates, about 174,000 placed in all. ``COLUMNS`` (in
-``mxu_pkg``) is 8. Trial synthesis may set it from 6 to 8, and throughput scales with
+The tile's count is that of the routed tile in the tile layout run of the
+trial-netlist stage. About 13,600 of those cells are the synthesized netlist, and the
+rest are taps, port buffers, the clock tree and hold buffers (section 5.1). The
+engine's own count is still planned, which gives about 176,000 placed cells in all.
+
+``COLUMNS`` (in ``mxu_pkg``) stays 8 after trial synthesis, and throughput scales with
 it. A value of 9 would need a 288-bit plane, which the 256-bit weight banks cannot
-supply.
+supply. Below 8, the plane and result registers hold ``32*COLUMNS`` bits, the upper
+``e_plane`` and ``e_res`` bits are tied to 0, and the upper ``w_`` bits are ignored.
 
 1.2 Units
 ---------
@@ -72,6 +77,14 @@ of 32 inputs by ``COLUMNS`` output channels, finds the smallest two's-complement
 (1 to 8) that holds every weight, and writes planes w-1 down to 0 into a weight bank.
 Activations enter on the west edge as one pixel's 32 inputs of one K-block per beat, and
 the activation writer fills one activation bank with one pixel set of 8 pixels.
+
+The loader spends one cycle on a group's width and then writes one plane a cycle, and
+it reports the load done when the last plane is in its SRAM write registers. Planes
+above a group's width, and the widths of groups beyond the load's count, keep their
+old contents, which no job reads. An abort drops ``wt_ready`` in its own cycle and
+returns the loader to idle. The activation writer puts set 0 of every job in
+bank 0 and alternates from there. It raises ``bank_full[b]`` with the set's last word,
+and an abort clears both flags and returns the writer to idle.
 
 The sequencer reads one plane a cycle from the job's weight bank and eight activation
 words for each K-block from the activation bank. The launch stage registers them onto the
@@ -111,7 +124,7 @@ banks on one pixel set. A DRAIN job gives ``8*C`` result words for each pixel se
 A LOAD may run on one bank while a job reads the other. Activations are taken only for a
 started job, in that job's sets. The port-level rules (beat layout, refused writes,
 order of results, done and abort reports) are given in Monteria-MXU Interface,
-sections 3 and 4, and are not repeated here.
+sections 3 to 5, and are not repeated here.
 
 3 Chains and pipeline
 =====================
@@ -136,7 +149,13 @@ Chain     Data                          Sideband  Use
 
 Every ``e_`` port is driven straight from a chain register, and every ``w_`` port feeds
 one through buffers only. A hop is therefore a register's output, the wire across the
-tile and the channel (about 51 um), and the hold buffers at the next tile's inputs.
+tile and the channel (about 49.5 um), and the hold buffers at the next tile's inputs.
+
+A plane sideband that is not valid and a result sideband that is not a slot pass a
+tile unchanged. The hop of an activation word that is not valid is still decreased,
+which is harmless. The activation data register loads only a valid word whose hop is
+not 0, so a tile that takes a word leaves its ``e_act`` at the previous data with
+valid 0.
 
 3.2 Plane latency
 -----------------
@@ -173,7 +192,10 @@ Stage  Work                                                                    R
 ====== ======================================================================= ============
 
 The sum s lies within 32 x [-128, 127], so 13 bits hold it. After 8 planes the
-accumulator lies within 32 x 128 x 128 in magnitude, which needs 21 bits.
+accumulator lies within 32 x 128 x 128 in magnitude, which needs 21 bits. Each AND
+term enters the tree with its sign bit inverted, and the tree ends in one unsigned and
+one signed row, so acc holds the exact value. The shift-accumulator keeps acc through
+planes that are not valid, so a group may have gaps between its planes.
 
 3.4 Activation words
 --------------------
@@ -183,7 +205,9 @@ launched from the swap plane of K-block k to the cycle before the swap plane of 
 k+1. Each tile takes its word into the shadow buffer and copies it to the active buffer
 with the swap plane, so the columns see the new activations together with that plane.
 The words of a job's first K-block are launched before its first plane, and those of
-K-block 0 of set s+1 during the last K-block of set s.
+K-block 0 of set s+1 during the last K-block of set s. The sequencer releases an
+activation bank in the cycle that issues the last activation read of the set it
+holds.
 
 3.5 Result drain
 ----------------
@@ -197,11 +221,20 @@ each tile. The final K-block of the next set is issued only after the last of th
 slots.
 
 The output stage writes each full slot into the output buffer. Chain writes take the
-cycle, because the chain cannot stall, and the port reads in the other cycles through
-the skid buffer. A region is freed when all of its words have been read, and the
-sequencer starts a set's final K-block only while it holds a free region (eight at
-reset). ``region_freed`` and ``set_written`` reach the sequencer through the four stages
-of ``mxu_row_pipe`` (section 5.4).
+cycle, because the chain cannot stall, and the port reads in the other cycles. A set
+becomes readable only once its last slot has been written. ``res_ready`` reaches the
+SRAM enable without a register, and the two-entry skid buffer covers the SRAM's one
+cycle of read latency.
+
+The sequencer starts a set's final K-block only while it holds a free region (eight at
+reset). It reserves the region when that K-block starts, gives it back if an abort
+comes inside the K-block, because no slots are then owed, and gets it back otherwise
+when the set's last word is read from the SRAM. ``region_freed`` and ``set_written``
+reach the sequencer through the four stages of ``mxu_row_pipe`` (section 5.4).
+
+The sequencer reports a job without DRAIN done 15 cycles after issuing its last plane,
+and a DRAIN job once its last set has been written. It ignores ``job_start`` while a
+job runs or an aborted job drains.
 
 4 Stalls and throughput
 =======================
@@ -209,18 +242,17 @@ of ``mxu_row_pipe`` (section 5.4).
 4.1 Stall rules
 ---------------
 
-A group of width w takes w cycles in every tile. Let ``P[k]`` be the planes of K-block k
-(the sum of its C widths) and ``L[k] = max(P[k], 8)`` its length in cycles. The sequencer
-adds cycles by three rules:
+The sequencer's three stall rules are stated in Monteria-MXU Interface, section 3.4.
+Let ``P[k]`` be the planes of K-block k (the sum of its C widths) and
+``L[k] = max(P[k], 8)`` its length in cycles. The rules cost a set the following:
 
-* A K-block of fewer than 8 planes is stretched to 8 cycles, because its eight
-  activation words take eight chain cycles. It loses ``8 - P[k]`` cycles.
-* In a DRAIN job, every set after the first waits before its final K-block until the
-  previous set's slots have been issued. With ``B`` the length of its earlier K-blocks,
-  it loses ``max(0, 8*C + 5 - B)`` cycles.
-* A set waits before its final K-block until an output region is free. The single-port
-  buffer writes and reads ``8*C`` words for each set, so with ``res_ready`` at 1 the job
-  settles at one set per ``16*C`` cycles once the eight regions are in use.
+* Each K-block of fewer than 8 planes, except the job's last, loses ``8 - P[k]``
+  cycles, because its eight activation words take eight chain cycles.
+* In a DRAIN job, every set after the first loses ``max(0, 8*C + 5 - B)`` cycles
+  before its final K-block, where ``B`` is the length of its earlier K-blocks.
+* The single-port buffer writes and reads ``8*C`` words for each set, so with
+  ``res_ready`` at 1 the job settles at one set per ``16*C`` cycles once the eight
+  output regions are in use.
 
 A set of the job therefore takes, in steady state with ``res_ready`` at 1,
 
@@ -266,93 +298,112 @@ w      MACs per cycle    GMAC/s
 1      1,024 (C = 4)     1,024
 ====== ================= ===============
 
-The throughput goal is ``plane_rate = ideal_cycles / cycles`` of at least 0.95 on the
-testbench's workload run. ``ideal_cycles`` is the sum of w over every group of every
-pixel set of the job, and ``cycles`` counts ``clk`` cycles from the AXI write that
-starts the job to the acceptance of its last result word. The workload has at least 32
-pixel sets at 8 K-blocks and 4 channel groups, widths drawn from 2 to 8, both streams at
-full rate and ``res_ready`` held at 1.
+The throughput goal is a ``plane_rate`` of at least 0.95 on the testbench's workload
+run, with ``plane_rate`` as defined in Monteria-MXU Interface, section 3.4. The
+workload has at least 32 pixel sets at 8 K-blocks and 4 channel groups, widths drawn
+from 2 to 8, both streams at full rate and ``res_ready`` held at 1.
+
+The workload run (``+test=workload``, on RTL) has 32 pixel sets whose groups add up to
+144 planes a set. It reports ``ideal_cycles`` 4,608 and ``cycles`` 4,769, a
+``plane_rate`` of 0.966. Each of the 31 intervals between sets is exactly 144 cycles,
+so the 161 cycles lost are fixed costs: about 78 at the start, mostly the first set's
+64 activation beats, and about 83 at the end, for the last set's slots and port reads.
 
 5 Floorplan
 ===========
 
-Values marked planned in this section come from estimates and are corrected after trial
-synthesis. The tile stays about three times taller than wide.
+The tile's values come from trial synthesis and from the tile layout run of the
+trial-netlist stage (tile layout in the tables below). The engine's come from its trial
+floorplan and will change with the engine's own flow. Values marked planned are still
+estimates.
 
 5.1 Tile
 --------
 
-About 3,800 flops are planned in a tile: 790 in the chains, 512 in the activation
-buffers, 1,024 in the accumulators, 1,024 in the result store and about 450 in the
-column pipelines. With their logic this gives about 3,250 um2 of cell area after the
-clock tree and repair. At the specification's 58% utilization (cell area over core
-area) the core needs 5,600 um2, which at a height of three widths is 43 um by 130 um.
-The tile's sizes are listed below.
+Trial synthesis gives the tile 13,583 cells of 2,216.7 um2 and 3,713 flops: 788
+in the chains, 512 in the activation buffers, 2,048 in the accumulators and result
+store, 352 in the column pipelines and 13 for flags and reset. The plan's estimate was
+about 3,800 flops and 3,250 um2 after the clock tree and repair. In the tile layout
+run, placement adds 1,201 taps and endcaps and 1,595 port buffers (17,302 cells), and
+the clock tree, hold repair and routing bring the tile to 20,294 cells and 2,930 um2
+(2,895 um2 without the taps). Of its cells 41% are LVT, 59% RVT and none SLVT. The
+tile's sizes are listed below.
 
-======================= ==================================================== ========
+======================= ==================================================== ============
 Item                    Value                                                Basis
-======================= ==================================================== ========
-Core                    43 um by 129.87 um (481 rows of 0.27 um)             planned
-Utilization             3,250 / 5,584 um2 = 58%                              planned
-Column bands            One band of about 60 rows (16.2 um) per column,      planned
-                        column 0 at the north
+======================= ==================================================== ============
+Core                    39.31 um by 129.60 um (728 sites by 480 rows)        tile layout
+Die                     41.47 um by 131.76 um, about 3.2 times taller than   tile layout
+                        wide
+Utilization             2,930 / 5,095 um2 = 57.5%                            tile layout
+Column bands            Eight bands of 60 rows (16.2 um), column 0 at the    tile layout
+                        north
 Chain registers         Near the west edge                                   fixed
 Activation buffers      Middle of the height, driving every band             fixed
 Chain pins              788 on each of the west and east edges, M4 and M6    fixed
+                        alternating within each band
+Sideband pins           ``plane_ctl`` at the south end of band 3,            fixed
+                        ``act_ctl`` and ``res_ctl`` at the north end of
+                        band 4
+North pins              M5, ``clk`` at the centre, ``scan_in`` near the      fixed
+                        west end, ``scan_out`` near the east end
 Routing layers          M1 to M6                                             fixed
 Orientation             R0 for all eight instances                           fixed
-======================= ==================================================== ========
+======================= ==================================================== ============
 
 Bit ``32*c + i`` of each chain lies in the band of column c, and each east pin sits on
 the same track as its west counterpart, so neighbors connect straight across the
-channel. A band has 337 M4 tracks and 253 M6 tracks. Its chain bits (96 data bits and a
-share of the 20 sideband bits, about 100 an edge) split between the two layers take
-about 15% of the M4 and 20% of the M6 tracks, which leaves the columns well over half of
-each. Clock, reset and scan pins are on the north edge, the clock pin at the middle.
+channel. A band has 337 M4 tracks and 253 M6 tracks. Its 96 chain data bits on each
+edge alternate between the two layers, and the sideband bits are added in the two
+middle bands, so the chain pins take 14% to 21% of a band's tracks on each layer. That
+leaves the columns well over half of each.
 
 5.2 Engine
 ----------
 
 The engine's own area is the ten SRAMs (16.72 um by 84.0 um, 1,404.5 um2 each, 14,045
-um2 in all) and about 2,400 um2 of standard cells, 16,445 um2 together. At the
-specification's 52% the west and east regions need about 31,600 um2, or 243 um of width
-at the core height. The outline is listed below.
+um2 in all) and its standard cells, planned at about 2,400 um2. The trial floorplan sizes
+the west and east regions to hold the engine at the specification's 52%, which gives
+about 194 um and 55.5 um. With the tile of section 5.1 the outline is listed below.
 
-======================= ==================================================== ========
+======================= ==================================================== ============
 Item                    Value                                                Basis
-======================= ==================================================== ========
-West region             180 um, holding the loader and activation writer at  planned
-                        the west edge, the activation and weight SRAM pairs
-                        and the launch registers against tile 0
-Tile row                8 tiles of 43 um and 7 channels of 8 um, 400 um      planned
-East region             60 um, holding the result capture, the output SRAM   planned
-                        pair, the skid buffer and the result pins
-Core                    640 um by 129.87 um                                  planned
+======================= ==================================================== ============
+West region             About 194 um: loader strip at the west edge, four    trial
+                        SRAM pairs, launch strip against tile 0
+Tile row                8 tiles of 41.47 um and 7 channels of 8.016 um,      tile layout,
+                        387.9 um                                             trial
+East region             About 55.5 um: result capture strip, output SRAM     trial
+                        pair, port strip with the skid buffer
+Core                    About 638 um by 131.76 um (488 rows, the tile's      trial
+                        height)
 North margin            About 5 um between core and die, routing only        planned
-Die                     640 um by 135 um                                     planned
-SRAM pin channels       About 8 um, one for each pair                        planned
+Die                     About 638 um by 137 um                               trial
+SRAM pin channels       8 um, one for each face-to-face pair                 trial
 Routing layers          M1 to M7, power on M8 and M9                         fixed
-======================= ==================================================== ========
+======================= ==================================================== ============
 
 Engine utilization is taken over the west and east regions, because the tile row,
-channels included, is set by the tiles and the channel rule. The planned outline gives
-16,445 / (240 x 129.87) = 52.8%. Taken over the core less the tiles, which adds the
-channels, the same outline gives 16,445 / (296 x 129.87) = 42.8%. Reaching 52% on that
-definition would leave 188 um for both regions, less than the 207 um that the SRAMs
-(167 um side by side) and five pin channels take.
+channels included, is set by the tiles and the channel rule. The plan's outline shows
+the difference. It held 16,445 um2 at 52.8% over 240 um of regions, but at only
+16,445 / (296 x 129.87) = 42.8% over the core less the tiles, which adds the channels.
+Reaching 52% on that definition would leave 188 um for both regions, less than the
+207 um that the SRAMs (167 um side by side) and five pin channels take.
 
-The SRAMs stand against the south edge in face-to-face pairs, so each bank's two SRAMs
-share one pin channel, and the pairs are placed back to back. The weight pairs are
-nearest tile 0, because the 256-bit plane read feeds the launch registers. Each SRAM is
-84 um tall, so about 46 um of rows remain north of the SRAMs across both regions for the
-engine's logic. The SRAMs block M1 to M4 only, so M5 to M7 pass over them.
+The SRAMs stand at mid-height in face-to-face pairs, so each bank's two SRAMs share one
+pin channel and each pair's read data reaches the north and south halves of tile 0
+alike. The pairs are placed back to back, activation banks 0 and 1 and then weight
+banks 0 and 1 going east, so the weight pairs are nearest tile 0, because the 256-bit
+plane read feeds the launch registers. Each SRAM is 84 um tall, which leaves about 24 um
+of rows above and below the SRAMs across both regions for the engine's logic. The
+SRAMs block M1 to M4 only, so M5 to M7 pass over them.
 
-Each channel is 8 um (148 sites a row), against the specification's limit of 10 um. It
-holds the clock tree's buffers (section 6.2), the repeaters and registers of the signals
-in section 5.4, and the scan lock-up latches. The north margin exists because the tiles
-fill the core height and the engine has no horizontal layer above them (M7 is vertical,
-M8 and M9 carry power). Its 5 um give about 104 M4 and 78 M6 tracks, several times the
-signals that run there.
+Each channel is 8.016 um, 8 um snapped to the 0.048 um track grid (148 sites a row),
+against the specification's limit of 10 um. It holds the clock tree's buffers (section
+6.2) and the repeaters and registers of the signals in section 5.4. The north margin
+exists because the tiles fill the core height and the engine has no horizontal layer
+above them (M7 is vertical, M8 and M9 carry power). Its 5 um give about 104 M4 and 78
+M6 tracks, several times the signals that run there.
 
 5.3 Pins
 --------
@@ -372,21 +423,23 @@ North   AXI4-Lite, ``irq``, ``aclk`` and ``aresetn`` over the west region, ``clk
 5.4 Signals across the tile row
 -------------------------------
 
-Apart from the chains, few signals cross the roughly 400 um tile row. They run in the
+Apart from the chains, few signals cross the roughly 390 um tile row. They run in the
 north margin with their cells in the channel rows, as listed below.
 
 =========================== ============= ============================================= ===========
 Signal                      Direction     Carried by                                    Latency
 =========================== ============= ============================================= ===========
-``region_freed``            East to west  ``mxu_row_pipe`` registers in the channels    4 cycles
-                                          after tiles 6, 4, 2 and 0
+``region_freed``            East to west  ``mxu_row_pipe`` registers fenced into the    4 cycles
+                                          top 20 um of the channels after tiles 6, 4,
+                                          2 and 0
 ``set_written``             East to west  The same four stages                          4 cycles
 Synchronized ``rst_n``      To each tile  Repeaters, then the tile's own reset          1 cycle
                                           register
 Raw ``rst_n``               To the east   Repeaters to the result port's gate           Within
                                                                                         1.0 ns
 ``scan_en``, ``test_mode``  To each tile  Buffer tree in the channels                   Set by mode
-Scan chains 0 to 7          West to east  A lock-up latch after each tile's scan output Shift only
+Scan chains 0 to 7          West to east  Wires from each tile's lock-up latch to the   Shift only
+                                          next tile
 =========================== ============= ============================================= ===========
 
 The job-done event does not cross the row, because the sequencer counts the
@@ -416,21 +469,23 @@ of setup uncertainty and 10 ps of hold uncertainty.
 ---------------
 
 Each tile builds its own tree from its north ``clk`` pin, balancing the gated branches.
-The engine drives the eight tile pins with an H-tree whose wires run in the north
-margin and whose buffers stand in the channel rows, as listed below.
+In the tile layout run the tree has 143 LVT buffers, an insertion delay of 183 ps at SS
+(135 ps at TT, 110 ps at FF) and 18 ps of skew, against the tile's 45 ps share. The
+engine drives the eight tile pins with an H-tree whose wires run in the north margin
+and whose buffers stand in the channel rows, as listed below.
 
-============ ============================================ ===========================
+============ ============================================ ==============================
 Level        Buffer place                                 Drives
-============ ============================================ ===========================
-Root         Channel between tiles 3 and 4                Two mid buffers, 102 um
-Mid          Channels between tiles 1 and 2, 5 and 6      Two leaf buffers each, 51 um
-Leaf         Channels between tiles 0 and 1, 2 and 3,     Two tile pins each, 25.5 um
+============ ============================================ ==============================
+Root         Channel between tiles 3 and 4                Two mid buffers, 99 um
+Mid          Channels between tiles 1 and 2, 5 and 6      Two leaf buffers each, 49.5 um
+Leaf         Channels between tiles 0 and 1, 2 and 3,     Two tile pins each, 24.7 um
              4 and 5, 6 and 7
-============ ============================================ ===========================
+============ ============================================ ==============================
 
-The spurs are equal because the tiles repeat at a 51 um pitch and each tile's pin is at
-the middle of its north edge. The engine's own registers hang from the root with a
-delay matched to the tile's insertion delay.
+The spurs are equal because the tiles repeat at a 49.5 um pitch (a 41.47 um tile and an
+8.016 um channel) and each tile's pin is at the middle of its north edge. The engine's
+own registers hang from the root with a delay matched to the tile's insertion delay.
 
 6.3 Skew
 --------
@@ -451,6 +506,12 @@ identical, so the part inside the tile largely cancels on those paths, and their
 margin is set by the 20 ps between tile pins, the OCV of the two tile trees and the hold
 uncertainty.
 
+The tile layout run repairs hold at FF with a 15 ps margin, which covers the change from
+estimated to extracted wires and what flat timing of the engine loses against the tile
+alone. The kit's delay cells may be used for hold repair only. The repair adds 2,849
+hold buffers, 172 um2 or 5.87% of the tile's cell area, against the specification's
+8%.
+
 The SRAM clock pins are scheduled about 40 ps early on purpose and are measured on their
 own, outside the 100 ps. ``fakeram_256x128`` requires 50 ps of hold on each of its inputs
 (1,380 over the ten SRAMs), which with balanced clocks would leave each about 30 ps short
@@ -458,18 +519,51 @@ at FF. The paths into the SRAMs give up 40 ps of setup, which they can spare, an
 read data leaves 40 ps earlier. The SRAM model has a typical view only, so every figure
 resting on it is an estimate.
 
-6.4 Clock gating
+6.4 Tile port budgets
+---------------------
+
+The tile is timed alone against the port budgets below, counted from its mean clock
+arrival. T is the clock period of the mode.
+
+=============================== ======== ================ ==========
+Ports                           Dir      Max              Min
+=============================== ======== ================ ==========
+``e_plane*``, ``e_act*``,       out      580 ps           -35 ps
+``e_res*``
+``w_plane*``, ``w_act*``,       in       450 ps           15 ps
+``w_res*``
+``rst_n``, ``scan_en``,         in       600 ps           0
+``test_mode``
+``scan_out``                    out      0.3 T            0
+``scan_in``                     in       0.7 T + 30 ps    0
+=============================== ======== ================ ==========
+
+A chain hop runs from a register in one tile through its ``e_`` pin and the channel to
+the next tile's ``w_`` pin. The output and input budgets of one hop together cover the
+period, the 20 ps between tile clock pins and 10 ps of channel wire (580 + 450 = 1,000
++ 20 + 10). The split follows the placed paths, which need about 250 ps from a register
+to its ``e_`` pin and about 350 ps from a ``w_`` pin to a register. For hold, the
+launching tile holds its ``e_`` pins 35 ps past its clock and the receiving tile takes
+its ``w_`` pins from 15 ps, which leaves the 20 ps between clock pins (35 - 15 = 20).
+
+Each of the tile's eight scan chains ends in a lock-up latch (``DLLx1``) beside its
+``scan_out`` pin, which opens on the falling edge, so the next tile captures the bit one
+edge later. The scan pair again covers the period and 30 ps.
+
+6.5 Clock gating
 ----------------
 
 Clock gates are ``ICGx*`` cells behind ``mxu_clock_gate``, with the test enable driven
-by ``scan_en``. One gate serves a group of many flops. The gated groups are the 256 data
-bits of each chain register (by the incoming valid), the activation shadow and active
-buffers (by load and swap), the accumulators and result store (by channel group at
-group end), and the SRAM-side data registers. Valid bits, flags, hop counts and every
-register with a reset value stay on the free-running clock, so a stale valid can neither
-repeat nor outlive a reset.
+by ``scan_en``. One gate serves a group of many flops. A tile has 13 gates: one for the
+256 data bits of each chain register (the plane by its valid, the activation word by a
+valid word whose hop is not 0, the result word by a slot), one each for the activation
+shadow and active buffers (by load and swap), and eight for the accumulators and the
+result store, one for each channel group of each, enabled at group end. Each of these
+eight covers all columns, 256 flops. The engine also gates its SRAM-side data
+registers. Valid bits, flags, hop counts and every register with a reset value stay
+on the free-running clock, so a stale valid can neither repeat nor outlive a reset.
 
-6.5 Clock-domain crossings
+6.6 Clock-domain crossings
 --------------------------
 
 Every crossing between ``clk`` and ``aclk`` is listed below. Each synchronizer has two
@@ -478,8 +572,10 @@ stages, and every crossing path is bounded to 1.0 ns.
 ======================== ========== ==========================================================
 Signal                   Direction  Scheme
 ======================== ========== ==========================================================
-Job request toggle       aclk to    Toggle through a synchronizer. The job fields are held
-                         clk        stable by BUSY and are sampled without one.
+Job request toggle       aclk to    Toggle through a synchronizer. ``job_start`` is a
+                         clk        one-cycle pulse 3 to 4 ``clk`` cycles after the toggle
+                                    changes. The job fields are held stable by BUSY and
+                                    are sampled without one.
 Job done toggle          clk to     Toggle through a synchronizer. BUSY clears when it
                          aclk       arrives.
 Load request toggle      aclk to    Toggle through a synchronizer. The bank and group count
@@ -489,16 +585,28 @@ Load done toggle         clk to     Toggle through a synchronizer
 ``clk`` domain reset     clk to     The synchronized ``rst_n`` through a synchronizer. It
                          aclk       sets ENGINE_RESET and holds the aclk-side request
                                     toggles at 0.
-``aresetn``              aclk to    The raw pin through a synchronizer, so the abort follows
-                         clk        within 3 ``clk`` cycles. It aborts the running job and
-                                    load and holds the clk-side done toggles at 0.
+``aresetn``              aclk to    The raw pin through a synchronizer, so ``abort`` rises
+                         clk        at most 2 ``clk`` cycles after the pin falls and falls
+                                    2 to 3 cycles after it rises. It aborts the running
+                                    job and load and holds the clk-side done toggles at 0.
 Engine idle              clk to     Level through a synchronizer. After an ``aclk`` reset,
                          aclk       ENGINE_RESET stays 1 until it is seen.
 ======================== ========== ==========================================================
 
-All four toggles reset to 0, and each domain's reset clears the other side's toggles
-through its crossed reset level. START is refused until both sides are clear, so no
-reset of one domain alone starts, repeats or completes a job.
+All four toggles reset to 0. The aclk side holds its request toggles at 0 while it sees
+the ``clk`` reset, and the clk side holds its done toggles at 0 while ``abort`` is high,
+so a reset of either domain alone leaves all four at 0 with no request pending. This
+replaces the plan's rule, under which each side loaded its toggle from its copy of the
+other's during its own reset. With both domains in reset, that rule left the two toggles
+copying each other with no known value (Monteria-MXU Design Review, finding S1). A
+``job_done`` or ``load_done`` pulse that arrives after an abort is dropped. START is
+refused until both sides are clear, so no reset of one domain alone starts, repeats or
+completes a job.
+
+``engine_idle`` is 1 except from the abort of a running job until the job's tail has
+drained. The longest drain measured in RTL simulation ends 57 ``clk`` cycles after
+``aresetn`` falls, within the 64 ``clk`` cycles of the shortest ``aresetn``, so the
+``clk`` side is idle by the time the register file leaves reset.
 
 7 Resets
 ========
@@ -507,9 +615,10 @@ reset of one domain alone starts, repeats or completes a job.
 flop has an asynchronous reset, so every register with a reset value has a synchronous
 one, and each reset input passes ``mxu_reset_sync`` on assertion and on release. In test
 mode the synchronizer is bypassed. The tile takes the synchronized ``rst_n`` and
-registers it once at its north edge. Every valid and ready output of a port is also gated
-by its raw reset input, so no port accepts or offers a transfer from the cycle its reset
-is asserted. The minimum lengths and the effect of each domain's reset alone are given in
+registers it once at its north edge, so it discards its chain inputs in the first cycle
+after its ``rst_n`` rises. Every valid and ready output of a port is also gated by its
+raw reset input, so no port accepts or offers a transfer from the cycle its reset is
+asserted. The minimum lengths and the effect of each domain's reset alone are given in
 Monteria-MXU Interface, section 5.
 
 8 Power grid
@@ -521,15 +630,20 @@ rail is shared out between the levels, because their drops add.
 ======== ================================================= ============ =========
 Level    Grid                                              Supply pins  IR drop
 ======== ================================================= ============ =========
-Tile     M1 rails, straps on M5 and M6                     M6           1%
-Engine   Straps on M7 over the tiles and SRAMs, mesh on    M9           2%
-         M8 and M9
+Tile     Rails on M1 and M2, straps on M5 and M6 every     M6           1%
+         5.4 um
+Engine   Rails on M1 and M2 and straps on M5 and M6 every  M9           2%
+         5.4 um in its own rows, straps on M7 0.544 um
+         wide every 10.8 um over the whole core, mesh on
+         M8 and M9 1.6 um wide every 5.4 um
 ======== ================================================= ============ =========
 
 The tile's drop is measured from its M6 pins to its cells, and the engine's from its M9
 pins to every cell, SRAM pin and tile pin. The engine's supply pins are its M9 straps,
-where the chip's grid connects, and the analysis feeds each rail over all of them. The
-analysis takes 5 mW for each SRAM and each tile's current from its own workload run.
+where the chip's grid connects. In the trial floorplan the engine is fed from 16 um
+bumps in two rows, at a quarter and three quarters of the core height, 32.4 um apart
+along each row, with VDD and VSS alternating, and the analysis feeds each rail at its
+bumps. It takes 5 mW for each SRAM and each tile's current from its own workload run.
 
 9 Scan
 ======
@@ -537,19 +651,23 @@ analysis takes 5 mW for each SRAM and each tile's current from its own workload 
 Every register is a scan flop, and the engine has ten chains, listed below. In ``shift``
 both clocks run at 100 MHz.
 
-====== ======= ============================================= ==================
-Chain  Clock   Path                                          Flops (planned)
-====== ======= ============================================= ==================
-0 to 7 clk     Band c of tiles 0 to 7 in order               8 x 475 = 3,800
-8      clk     The engine's own ``clk`` registers            3,420 to 4,220
-9      aclk    The ``aclk`` registers                        About 200
-====== ======= ============================================= ==================
+====== ======= ============================================= ========================
+Chain  Clock   Path                                          Flops
+====== ======= ============================================= ========================
+0 to 7 clk     Band c of tiles 0 to 7 in order, and engine   3,712 in the tiles (chain
+               ``clk`` registers that balance the chains     7: 3,720), engine's share
+                                                             planned
+8      clk     The engine's remaining ``clk`` registers      Planned
+9      aclk    The ``aclk`` registers                        About 170, planned
+====== ======= ============================================= ========================
 
-The tile has eight chains, one for each band, with its scan ports on the north edge.
-Chain c runs through tiles 0 to 7 across the north margin, and a lock-up latch follows
-each tile's scan output. The ``clk`` chains 0 to 8 are balanced within 10% of the
-longest, which bounds chain 8 as shown. Chain 9 is exempt from that rule and its length
-is stated instead. A load of the longest chain takes about 40 us.
+The tile has eight chains, one for each band, with its scan ports on the north edge. In
+the tile layout run chains 0 to 6 hold 464 flops and chain 7 holds 465, and each ends
+in the lock-up latch of section 6.4. Chain c runs through tiles 0 to 7 across the north
+margin.
+The ``clk`` chains 0 to 8 are balanced within 10% of the longest, with engine registers
+added to chains 0 to 7. Chain 9 is exempt from that rule and its length is stated
+instead. A load of the longest chain takes about 40 us.
 
 10 Targets
 ==========
