@@ -5,7 +5,7 @@
 
 .DEFAULT_GOAL := tile
 
-LEVELS := tile
+LEVELS := tile top
 
 include flow/common.mk
 include tools/tools.mk

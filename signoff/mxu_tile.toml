@@ -24,6 +24,15 @@ name = "shift"
 sdc  = ["constraints/mxu_tile.sdc"]
 
 # ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# The tile holds no SRAM; the engine's SRAMs appear only in the bench, which
+# tests the tile where it stands in the engine.
+[[macro]]
+name = "fakeram_256x128"
+
+# ---------------------------------------------------------------------------
 # Port budgets, derived in the specification's section on the chain hop
 # ---------------------------------------------------------------------------
 

@@ -19,7 +19,6 @@ set tile_insertion [top_setting TOP_TILE_INSERTION    250]
 set sram_advance   [top_setting TOP_SRAM_ADVANCE      40]
 set match_window   [top_setting TOP_CLOCK_MATCH       10]
 set delay_limit    [top_setting TOP_CLOCK_DELAY_LIMIT 24]
-set engine_skew    [top_setting TOP_ENGINE_SKEW       30]
 
 # ===========================================================================
 # Procedures
@@ -165,13 +164,11 @@ foreach {side first} {west 0 east 4} {
   }
 }
 
-# The H-tree's nets run on M6 across the north margin and M7 down into the
-# channels, at double width and spacing.
+# The H-tree's nets run at double width and spacing on M6 and M7.
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach inst $htree {
   set net [[[$inst findITerm Y] getNet] getName]
   assign_ndr -ndr clock_trunk -net $net
-  set_net_routing -layers M6-M7 $net
 }
 
 # ===========================================================================
@@ -199,7 +196,7 @@ foreach inst [$block getInsts] {
     lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $tree_roots -no_inverters -max_skew $engine_skew
+clock_tree_synthesis -clk_nets $tree_roots -no_inverters {*}$::env(CLOCK_BOUNDS)
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -177,23 +177,37 @@ tapcell \
   -halo_width_x    [top_microns $halo_x] \
   -halo_width_y    [top_microns $halo_y]
 
-# Row pipeline stages are fenced into the north end of the channels, where
-# the event wires cross the row. Stage 1 takes the channel nearest the output
-# stage and the last stage the one nearest the sequencer.
+# The clk reset synchronizer drives the ready outputs at the west edge and
+# res_valid at the east edge within half a period, so it is fenced into the
+# north end of the channel nearest the middle of the die, and rst_n enters
+# above it.
 set fence_height [top_um [top_setting TOP_CHANNEL_FENCE 20.0]]
+set reset_channel [expr {max(0, min($tile_count - 2,
+  int(floor((double($die_width) / 2 - $row_x - $tile_width) / $tile_pitch + 0.5))))}]
+set x0 [expr {$row_x + $reset_channel * $tile_pitch + $tile_width + $halo_x}]
+set x1 [expr {$row_x + ($reset_channel + 1) * $tile_pitch - $halo_x}]
+set reset_x [expr {($x0 + $x1) / 2}]
+top_fence $block clk_reset_sync [top_clk_reset_sync $block] \
+  $x0 [expr {$core_top - $fence_height}] $x1 $core_top
+
+# Row pipeline stages are fenced into the north end of the channels, where
+# the event wires cross the row, or just below the reset synchronizer. Stage
+# 1 takes the channel nearest the output stage and the last stage the one
+# nearest the sequencer.
 set stages {}
 foreach inst [$block getInsts] {
-  if {[regexp {u_row_pipe\W+g_stage\\?\[(\d+)\\?\]} [$inst getName] -> stage]} {
-    dict lappend stages $stage $inst
+  if {[regexp {u_row_pipe\W+g_stage\\?\[(\d+)\\?\]} [$inst getName] -> pipe_stage]} {
+    dict lappend stages $pipe_stage $inst
   }
 }
 set stage_count [dict size $stages]
-dict for {stage insts} $stages {
+dict for {pipe_stage insts} $stages {
   set channel [expr {$stage_count > 1 ?
-    round(double($tile_count - 2) * ($stage_count - $stage) / ($stage_count - 1)) : $tile_count / 2}]
+    round(double($tile_count - 2) * ($stage_count - $pipe_stage) / ($stage_count - 1)) : $tile_count / 2}]
   set x0 [expr {$row_x + $channel * $tile_pitch + $tile_width + $halo_x}]
   set x1 [expr {$row_x + ($channel + 1) * $tile_pitch - $halo_x}]
-  top_fence $block "row_pipe_stage$stage" $insts $x0 [expr {$core_top - $fence_height}] $x1 $core_top
+  set y1 [expr {$channel == $reset_channel ? $core_top - $fence_height : $core_top}]
+  top_fence $block "row_pipe_stage$pipe_stage" $insts $x0 [expr {$y1 - $fence_height}] $x1 $y1
 }
 
 # ===========================================================================
@@ -208,21 +222,27 @@ set clock_x [expr {$row_x + $middle_channel * $tile_pitch + $tile_width + $chann
 set pin_y   $die_height
 set pin_offset [top_um 4.32]
 place_pin -pin_name clk       -layer M7 -location [list [top_microns $clock_x] [top_microns $pin_y]] -force_to_die_boundary
-place_pin -pin_name rst_n     -layer M5 -location [list [top_microns [expr {$clock_x - $pin_offset}]] [top_microns $pin_y]] -force_to_die_boundary
 place_pin -pin_name scan_en   -layer M5 -location [list [top_microns [expr {$clock_x + $pin_offset}]] [top_microns $pin_y]] -force_to_die_boundary
 place_pin -pin_name test_mode -layer M5 -location [list [top_microns [expr {$clock_x + 2 * $pin_offset}]] [top_microns $pin_y]] -force_to_die_boundary
 
+# rst_n gates the ready and valid outputs of both stream edges through gates
+# alone, with half a period to reach either, so it enters above its
+# synchronizer near the middle of the north edge rather than beside the clock.
+place_pin -pin_name rst_n -layer M5 -location [list [top_microns $reset_x] [top_microns $pin_y]] -force_to_die_boundary
+
 # Streams: activations on the south two thirds of the west edge, weights on
-# the north third, results along the whole east edge. Bits are spread evenly
-# from bit 0 at the north end, as the tile orders its chain bits, and
-# alternate between M4 and M6.
+# the north third, results along the whole east edge. The outputs that rst_n
+# gates come first, at the north end of each edge, nearest rst_n, so the
+# activation stream's ready stands with the weight stream's. Bits follow
+# evenly from bit 0, as the tile orders its chain bits, and alternate
+# between M4 and M6.
 set edge_margin 2.0
 set south_end [expr {[top_microns $south_margin] + $edge_margin}]
 set north_end [expr {[top_microns $core_top] - $edge_margin}]
 set split     [expr {$south_end + ($north_end - $south_end) * 2.0 / 3.0}]
-set activation_pins [concat [top_bus act_data 256] act_valid act_ready]
-set weight_pins     [concat [top_bus wt_data 128] wt_valid wt_ready]
-set result_pins     [concat [top_bus res_data 256] res_valid res_last res_ready]
+set activation_pins [concat act_valid [top_bus act_data 256]]
+set weight_pins     [concat wt_ready act_ready wt_valid [top_bus wt_data 128]]
+set result_pins     [concat res_valid res_last res_ready [top_bus res_data 256]]
 top_spread_pins $weight_pins     0.0 $north_end [expr {$split + 1.0}]
 top_spread_pins $activation_pins 0.0 [expr {$split - 1.0}] $south_end
 top_spread_pins $result_pins     [top_microns $die_width] $north_end $south_end

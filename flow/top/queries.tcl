@@ -136,3 +136,85 @@ proc top_fence {block name insts x0 y0 x1 y1} {
     $group addInst $inst
   }
 }
+
+# Registers of the clk reset synchronizer
+proc top_clk_reset_sync {block} {
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_clk_reset_sync\W} [$inst getName]]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Puts the row pipeline's registers back into their fences, for steps such
+# as the scan swap that replace instances
+proc top_fence_rejoin {block} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![regexp {u_row_pipe\W+g_stage\\?\[(\d+)\\?\]} [$inst getName] -> pipe_stage]} continue
+    set group [$block findGroup "row_pipe_stage$pipe_stage"]
+    if {$group eq "NULL" || [$inst getGroup] eq $group} continue
+    $group addInst $inst
+    incr joined
+  }
+  return $joined
+}
+
+# Takes the buffers that repair puts behind a fenced register out of its
+# fence, so that they can stand along their nets
+proc top_fence_clean {block} {
+  set freed 0
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      if {![[$inst getMaster] isSequential]} {
+        $group removeInst $inst
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
+
+# Places the clk reset synchronizer's registers in the top rows of its
+# fence, one a row from the first stage down, and fixes them there in place
+# of the fence, because repair buffers would join the fence and be pulled
+# back to it
+proc top_lock_reset_sync {block} {
+  set region [$block findRegion clk_reset_sync]
+  if {$region eq "NULL"} {
+    error "no clk_reset_sync fence"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin]
+        && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+      lappend rows [list $row [$row_box yMin]]
+    }
+  }
+  set rows [lsort -integer -decreasing -index 1 $rows]
+  set flops [lmap pair [lsort -index 0 [lmap inst [top_clk_reset_sync $block] {
+    list [$inst getName] $inst
+  }]] { lindex $pair 1 }]
+  set group [$block findGroup clk_reset_sync]
+  foreach flop $flops pair $rows {
+    if {$flop eq ""} break
+    lassign $pair row y
+    # Clear of the endcap at the west end of the row
+    set site [$row getSite]
+    set origin [lindex [$row getOrigin] 0]
+    set x [expr {$origin + int(ceil(double([top_um 1.0]) / [$site getWidth])) * [$site getWidth]}]
+    if {[$flop getGroup] ne "NULL"} {
+      [$flop getGroup] removeInst $flop
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  return [llength $flops]
+}
