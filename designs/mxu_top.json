@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "constraints/mxu_top_func.sdc",
-      "constraints/mxu_top_shift.sdc"
+      "constraints/mxu_top_func.sdc"
     ]
   },
   "goal": {

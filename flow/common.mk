@@ -31,6 +31,7 @@ corner_libs = $(foreach vt,$(VTS), \
 
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
 
 export PLATFORM_DIR TECH_LEF CELL_LEF
 

@@ -128,7 +128,8 @@ tile-route:        $(TILE_DIR)/10_route.odb
 tile-final:        $(TILE_DIR)/final.def
 tile-gds:          $(TILE_DIR)/final.gds
 tile-views:        $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/final.v \
-                   $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_ff.lib
+                   $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_ff.lib \
+                   $(TILE_DIR)/$(TILE)_tt.lib
 tile-final-picture: $(TILE_DIR)/final.png
 
 # ---------------------------------------------------------------------------
@@ -274,6 +275,12 @@ $(TILE_DIR)/$(TILE)_ff.lib: private export VIEW_CORNER := ff
 $(TILE_DIR)/$(TILE)_ff.lib: private export CORNER_LIBS := $(FAST_LIBS)
 $(TILE_DIR)/$(TILE)_ff.lib: $(KEYS)/views.key
 	$(call layout,flow/tile_views.tcl,$(TILE_DIR),12_views_ff,final.odb)
+
+$(TILE_DIR)/$(TILE)_tt.lib: private export SDC_FILE    := $(TILE_DIR)/views.sdc
+$(TILE_DIR)/$(TILE)_tt.lib: private export VIEW_CORNER := tt
+$(TILE_DIR)/$(TILE)_tt.lib: private export CORNER_LIBS := $(TYPICAL_LIBS)
+$(TILE_DIR)/$(TILE)_tt.lib: $(KEYS)/views.key
+	$(call layout,flow/tile_views.tcl,$(TILE_DIR),12_views_tt,final.odb)
 
 # Picture of the routed tile
 $(KEYS)/final_picture.key: $(TILE_DIR)/final.def FORCE

@@ -35,7 +35,54 @@ name = "fakeram_256x128"
 name = "mxu_tile"
 lef  = "build/mxu_tile/mxu_tile.lef"
 gds  = "build/mxu_tile/final.gds"
-lib  = { slow = "build/mxu_tile/mxu_tile_ss.lib", fast = "build/mxu_tile/mxu_tile_ff.lib", typical = "build/mxu_tile/mxu_tile_ss.lib" }
+lib  = { slow = "build/mxu_tile/mxu_tile_ss.lib", typical = "build/mxu_tile/mxu_tile_tt.lib", fast = "build/mxu_tile/mxu_tile_ff.lib" }
+
+# ---------------------------------------------------------------------------
+# Port budgets the specification leaves to the project
+# ---------------------------------------------------------------------------
+
+# Shift mode keeps the functional ports' budgets in ns, well inside its
+# 10 ns period; the specification's budgets name the func mode only.
+[[timing.port]]
+name      = "wt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "act_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.90]
+output_ns = [0.0, 0.90]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 0.90]
+
+# In func mode the scan ports get 30% of the clk period, so that every port
+# is timed; scan_in[9] and scan_out[9] belong to aclk and get 600 ps.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.30]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.30]
 
 # ---------------------------------------------------------------------------
 # Clock-domain crossings

@@ -1,0 +1,35 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ===========================================================================
+
+===================
+Monteria-MXU Runs
+===================
+
+Each row below is one run of the flow or of the sign-off command, in the
+order they were made. Setup figures are worst slack at SS (0.63 V, 100 C)
+with 5% derates and 30 ps of uncertainty, and hold is worst slack at FF.
+A slack of 0 or more meets. Runs that decided something have a record of
+their own, named in the last column.
+
+=== =========================== ========== ======== ======= ======= ======== ===== ========= ========= ===========================
+No  Run                         Stage      WNS (ps) TNS (ps) Hold    Overflow DRC   Cells     Area um2  Record
+=== =========================== ========== ======== ======= ======= ======== ===== ========= ========= ===========================
+1   Tile trial synthesis        synthesis  +4 (est) 0       n/a     n/a      n/a   13,065    2,034     tile_trial_synthesis
+2   Tile flow, first placement  placement  +34.4    0       +12.8   n/a      n/a   17,302    2,733     tile_first_layout
+3   Tile back end               route      +34.4    0       +8.6    0        0     20,294    2,930     tile_first_layout
+4   Tile whole sign-off         sign-off   +34.1    0       +6.4    0        0     20,294    2,895     tile_signoff_1
+5   Engine first placement      placement  +17.4    0       +15.2   0.0997   n/a   21,046    3,172     engine_first_placement
+=== =========================== ========== ======== ======= ======= ======== ===== ========= ========= ===========================
+
+Notes on the columns:
+
+* Row 1 is the synthesizer's own estimate with ideal clocks, so it is
+  marked (est).
+* Row 2 has ideal clocks; its hold figure is at SS.
+* Rows 2 to 4 count taps and end caps in the cells (1,201 in the tile).
+  Row 5 counts the engine's own cells without its 14,111 taps, and the
+  overflow is the global placer's, not the router's.
+* Area is standard-cell area. The tile's 2,930 um2 counts taps, and
+  sign-off's 2,895 um2 does not.
