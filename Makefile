@@ -8,8 +8,11 @@
 LEVELS := tile top
 
 include flow/common.mk
-include tools/tools.mk
-include $(LEVELS:%=flow/%.mk)
+include tools/tools.mk tools/eqcheck.mk
+include $(LEVELS:%=flow/%.mk) flow/ci.mk
+
+# A fresh checkout has no build folder
+$(shell mkdir -p $(BUILD))
 
 .PHONY: $(LEVELS:%=clean-%)
 $(LEVELS:%=clean-%): clean-%:
