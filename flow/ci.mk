@@ -65,6 +65,7 @@ ci:
 	done; \
 	echo "=== ci: summary"; \
 	cat $(CI_DIR)/summary.txt; \
+	echo "ci: $$(grep -c ' PASS ' $(CI_DIR)/summary.txt) passed, $$(grep -c ' FAIL ' $(CI_DIR)/summary.txt) failed"; \
 	if grep -q ' FAIL ' $(CI_DIR)/summary.txt; then echo "CI FAIL"; exit 1; fi; \
 	echo "CI PASS"
 
