@@ -44,3 +44,13 @@ endef
 # its skew to PS, for clock_tree_synthesis in a stage script. OpenROAD's own
 # tree builder has no such bound.
 clock_skew_bound = -max_skew $1
+
+# $(call clock_tree_repair,PS) gives the command, for a stage script, that
+# evens out a built clock tree on the current parasitics within a skew of
+# PS. OpenROAD has no such command; there it is left empty.
+clock_tree_repair = repair_clock_tree -max_skew $1
+
+# $(call estimate_from_rules,RULES) gives the command, for a stage script,
+# that has the parasitic estimates follow the extraction rules RULES.
+# OpenROAD's estimates follow set_layer_rc alone; there it is left empty.
+estimate_from_rules = set_extraction_rules_file $1
