@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # top.mk
-# mxu_top stages from synthesis to placement
+# mxu_top stages from synthesis to GDS
 # ---------------------------------------------------------------------------
 
 TOP     := mxu_top
@@ -27,6 +27,10 @@ TOP_SRAM_LIB     := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 TOP_CELL_LEF     := $(CELL_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
 TOP_SLOW_LIBS    := $(SLOW_LIBS) $(TOP_SRAM_LIB) $(TOP_TILE_SS_LIB)
+TOP_FAST_LIBS    := $(FAST_LIBS) $(TOP_SRAM_LIB) $(TOP_TILE_FF_LIB)
+
+# The tile's routed run gives its mean insertion delay at each corner
+TOP_TILE_SUMMARY := $(TILE_DIR)/reports/10_route.summary.txt
 
 # ---------------------------------------------------------------------------
 # Settings
@@ -63,7 +67,8 @@ TOP_TAP_DISTANCE   := 25
 TOP_CHANNEL_FENCE  := 20.0
 
 # Power grid: M5 and M6 straps, M7 straps, and the M8 and M9 mesh with
-# its bumps
+# its bumps. The M7 pitch is the nearest to the one given that divides the
+# tile pitch.
 TOP_GRID_PITCH     := 5.4
 TOP_M7_PITCH       := 10.8
 TOP_MESH_PITCH     := 5.4
@@ -83,6 +88,53 @@ TOP_SCAN_FROM      := DFFHQN
 TOP_SCAN_TO        := SDFH
 TOP_SCAN_BALANCE   := 0.10
 
+# Clock: the engine's tree from LVT buffers with clock wires estimated on
+# M5 and M6, the H-tree of the tile pins, and the SRAM pins the advance
+# ahead of the engine's registers. The skew bound is the engine's own,
+# inside the 35 ps between its registers and the tiles'.
+TOP_CLOCK_TREE_ROOT_CELL := BUFx12f_ASAP7_75t_L
+TOP_CLOCK_TREE_CELLS     := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                            BUFx12f_ASAP7_75t_L
+TOP_CLOCK_ROOT_CELL      := BUFx16f_ASAP7_75t_L
+TOP_CLOCK_TRUNK_CELL     := BUFx12f_ASAP7_75t_L
+TOP_CLOCK_MATCH_CELLS    := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+                            BUFx6f_ASAP7_75t_L
+TOP_CLOCK_WIRE_LAYERS    := M5 M6
+TOP_ESTIMATE_RULES       := $(call estimate_from_rules,$(PLATFORM_DIR)/rcx_patterns.rules)
+TOP_CLOCK_SKEW           := 25
+TOP_CLOCK_BOUNDS         := $(call clock_skew_bound,$(TOP_CLOCK_SKEW))
+TOP_CLOCK_MATCH          := 5
+TOP_CLOCK_DELAY_LIMIT    := 16
+TOP_CLOCK_REPAIR         := $(call clock_tree_repair,$(TOP_CLOCK_SKEW))
+TOP_SRAM_ADVANCE         := 40
+TOP_SRAM_CLOCK_REACH     := 60
+TOP_CLOCK_SRAM_CELL      := BUFx6f_ASAP7_75t_L
+
+# Repair margins in ps. The hold margin covers the change from estimated
+# to extracted wires and what flat timing loses against the tile's views
+# (4 to 6 ps). Hold repair may also use the kit's delay cells.
+TOP_SETUP_MARGIN   := 0
+TOP_HOLD_MARGIN    := 15
+TOP_HOLD_CELLS     := $(foreach vt,$(VTS),HB*_ASAP7_75t_$(vt))
+
+# Routing: capacity kept back on every signal layer for the detailed router
+TOP_ROUTE_ADJUSTMENT := 0.25
+
+# Buffer behind an input port whose own buffer the repairs merged away
+TOP_PORT_BUFFER_CELL := BUFx3_ASAP7_75t_L
+
+# Fillers of each threshold flavour, and the reach of a tap along a row
+TOP_FILL_CELLS     := $(foreach vt,$(VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 \
+                        DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+TOP_TAP_REACH      := 30
+
+# GDS: the kit's cell layouts, the tile's own GDS in place of its abstract,
+# and the SRAM, which the kit gives no layout and which stays an empty cell
+# for its LEF pins to stand for
+TOP_CELL_GDS       := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_BLOCK_GDS      := $(TILE_DIR)/final.gds
+TOP_EMPTY_CELLS    := fakeram_256x128
+
 # Settings of each stage, which the stage scripts read
 TOP_FLOORPLAN      := TOP_SITE TOP_CHANNEL_WIDTH TOP_SOUTH_MARGIN TOP_NORTH_MARGIN \
                       TOP_UTILIZATION TOP_CELL_GROWTH TOP_HALO_X TOP_HALO_Y \
@@ -93,6 +145,17 @@ TOP_GRID           := TOP_GRID_PITCH TOP_M7_PITCH TOP_MESH_PITCH TOP_MESH_WIDTH 
                       TOP_BUMP_PITCH TOP_HALO_X TOP_HALO_Y
 TOP_GLOBAL         := TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_PLACE_DENSITY
 TOP_STITCH         := TOP_SCAN_BALANCE
+TOP_TREE           := TOP_ESTIMATE_RULES TOP_CLOCK_TREE_ROOT_CELL TOP_CLOCK_TREE_CELLS \
+                      TOP_CLOCK_ROOT_CELL TOP_CLOCK_TRUNK_CELL TOP_CLOCK_MATCH_CELLS \
+                      TOP_CLOCK_SRAM_CELL TOP_CLOCK_WIRE_LAYERS TOP_CLOCK_BOUNDS \
+                      TOP_CLOCK_MATCH TOP_CLOCK_DELAY_LIMIT TOP_SRAM_ADVANCE \
+                      TOP_SRAM_CLOCK_REACH TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
+                      TOP_HOLD_CELLS TOP_TILE_SUMMARY
+TOP_GLOBAL_ROUTE   := TOP_ESTIMATE_RULES TOP_CLOCK_WIRE_LAYERS TOP_CLOCK_REPAIR TOP_CLOCK_MATCH \
+                      TOP_CLOCK_MATCH_CELLS TOP_CLOCK_DELAY_LIMIT TOP_SRAM_ADVANCE \
+                      TOP_SRAM_CLOCK_REACH TOP_ROUTE_ADJUSTMENT TOP_PORT_BUFFER_CELL \
+                      TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_CELLS TOP_TILE_SUMMARY
+TOP_ROUTE          := TOP_FILL_CELLS TOP_TAP_REACH TOP_TILE_SUMMARY
 TOP_LAYOUT         := VTS LAYOUT_BARRED THREADS $(TOOL_VERSIONS)
 
 # Engine scripts read the TOP_ names, shared scripts these. The values are
@@ -100,11 +163,13 @@ TOP_LAYOUT         := VTS LAYOUT_BARRED THREADS $(TOOL_VERSIONS)
 # (make passes a pattern's values on to prerequisites, and exports no
 # private ones of a pattern).
 TOP_STAGES := $(addprefix $(TOP_DIR)/,2_floorplan.odb 3_scan_swap.odb 4_power_grid.odb \
-                5_global_place.odb 6_scan_stitch.odb 7_place.odb 7_place.png)
+                5_global_place.odb 6_scan_stitch.odb 7_place.odb 7_place.png \
+                8_clock_tree.odb 9_global_route.odb 10_route.odb)
 $(TOP_STAGES): private export DESIGN              := $(TOP)
 $(TOP_STAGES): private export SDC_FILE            := $(TOP_SDC)
 $(TOP_STAGES): private export CELL_LEF            := $(TOP_CELL_LEF)
 $(TOP_STAGES): private export CORNER_LIBS         := $(TOP_SLOW_LIBS)
+$(TOP_STAGES): private export FAST_CORNER_LIBS    := $(TOP_FAST_LIBS)
 $(TOP_STAGES): private export DONT_USE            := $(LAYOUT_BARRED)
 $(TOP_STAGES): private export SCAN_FROM           := $(TOP_SCAN_FROM)
 $(TOP_STAGES): private export SCAN_TO             := $(TOP_SCAN_TO)
@@ -112,16 +177,17 @@ $(TOP_STAGES): private export PLACE_SIGNAL_LAYERS := $(TOP_SIGNAL_LAYERS)
 $(TOP_STAGES): private export PLACE_CLOCK_LAYERS  := $(TOP_CLOCK_LAYERS)
 $(TOP_STAGES): private export PLACE_DENSITY       := $(TOP_PLACE_DENSITY)
 $(TOP_STAGES): private export TOP_TILE_CHAINS     := $(TOP_TILE_CHAINS)
-export $(TOP_FLOORPLAN) $(TOP_GRID) $(TOP_STITCH)
+export $(TOP_FLOORPLAN) $(TOP_GRID) $(TOP_STITCH) $(TOP_TREE) $(TOP_GLOBAL_ROUTE) $(TOP_ROUTE)
 
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
 .PHONY: top top-synth top-floorplan top-scan-swap top-power-grid \
-        top-global-place top-scan-stitch top-place top-picture
+        top-global-place top-scan-stitch top-place top-picture top-clock-tree \
+        top-global-route top-route top-final top-gds top-final-picture
 
-top:              top-picture
+top:              top-picture top-gds top-final-picture
 top-synth:        $(TOP_DIR)/1_synth.v
 top-floorplan:    $(TOP_DIR)/2_floorplan.odb
 top-scan-swap:    $(TOP_DIR)/3_scan_swap.odb
@@ -130,6 +196,12 @@ top-global-place: $(TOP_DIR)/5_global_place.odb
 top-scan-stitch:  $(TOP_DIR)/6_scan_stitch.odb
 top-place:        $(TOP_DIR)/7_place.odb
 top-picture:      $(TOP_DIR)/7_place.png
+top-clock-tree:   $(TOP_DIR)/8_clock_tree.odb
+top-global-route: $(TOP_DIR)/9_global_route.odb
+top-route:        $(TOP_DIR)/10_route.odb
+top-final:        $(TOP_DIR)/final.def
+top-gds:          $(TOP_DIR)/final.gds
+top-final-picture: $(TOP_DIR)/final.png
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -209,3 +281,67 @@ $(TOP_KEYS)/7_place_picture.key: $(TOP_DIR)/7_place.odb FORCE
 
 $(TOP_DIR)/7_place.png: $(TOP_KEYS)/7_place_picture.key
 	$(call picture,$(TOP_DIR)/7_place.def,$@)
+
+# Engine clock tree, tile H-tree and SRAM clock pins, setup repair at the
+# slow corner and hold repair at the fast one
+$(TOP_KEYS)/8_clock_tree.key: $(TOP_DIR)/7_place.odb FORCE
+	$(call stage_key,$@,$(TOP_TREE), \
+	  $(TOP_KEYS)/7_place.key $(TOP_SDC) $(TOP_TILE_FF_LIB) $(TOP_TILE_SUMMARY) \
+	  flow/load_corners.tcl flow/report.tcl flow/tree_report.tcl \
+	  flow/top/stage_clock_tree.tcl flow/top/clock.tcl flow/top/clock_figures.tcl \
+	  flow/top/clock_cells.tcl flow/top/figures.tcl flow/top/queries.tcl)
+
+$(TOP_DIR)/8_clock_tree.odb: $(TOP_KEYS)/8_clock_tree.key
+	$(call layout,flow/top/stage_clock_tree.tcl,$(TOP_DIR),8_clock_tree,7_place.odb)
+
+# Global routing and repair on its estimates
+$(TOP_KEYS)/9_global_route.key: $(TOP_DIR)/8_clock_tree.odb FORCE
+	$(call stage_key,$@,$(TOP_GLOBAL_ROUTE), \
+	  $(TOP_KEYS)/8_clock_tree.key flow/load_corners.tcl flow/report.tcl flow/tree_report.tcl \
+	  flow/top/stage_global_route.tcl flow/top/clock_figures.tcl flow/top/clock_cells.tcl \
+	  flow/top/figures.tcl flow/top/queries.tcl)
+
+$(TOP_DIR)/9_global_route.odb: $(TOP_KEYS)/9_global_route.key
+	$(call layout,flow/top/stage_global_route.tcl,$(TOP_DIR),9_global_route,8_clock_tree.odb)
+
+# Fillers, detailed routing and the routed checks
+$(TOP_KEYS)/10_route.key: $(TOP_DIR)/9_global_route.odb FORCE
+	$(call stage_key,$@,$(TOP_ROUTE), \
+	  $(TOP_KEYS)/9_global_route.key flow/load_corners.tcl flow/report.tcl flow/tree_report.tcl \
+	  flow/top/stage_route.tcl flow/top/clock_figures.tcl flow/top/figures.tcl \
+	  flow/top/queries.tcl)
+
+$(TOP_DIR)/10_route.odb: $(TOP_KEYS)/10_route.key
+	$(call layout,flow/top/stage_route.tcl,$(TOP_DIR),10_route,9_global_route.odb)
+
+# The routed database and DEF, which sign-off reads
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/10_route.odb
+	cp $(TOP_DIR)/10_route.odb $(TOP_DIR)/final.odb
+	cp $(TOP_DIR)/10_route.def $(TOP_DIR)/final.def
+
+# GDS: the routed DEF with the kit's cells and the tile's GDS, streamed by
+# KLayout
+$(TOP_KEYS)/gds.key: $(TOP_DIR)/final.def FORCE
+	$(call stage_key,$@,TOP_CELL_GDS TOP_EMPTY_CELLS, \
+	  $(TOP_KEYS)/10_route.key $(TOP_BLOCK_GDS) flow/top/gds_merge.py)
+
+$(TOP_DIR)/final.gds: $(TOP_KEYS)/gds.key
+	@echo "gds: $@"
+	@klayout -zz -r flow/top/gds_merge.py \
+	  -rd merge_def=$(TOP_DIR)/final.def -rd merge_gds=$@ \
+	  -rd merge_tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd merge_lefs='$(TECH_LEF) $(TOP_CELL_LEF)' -rd merge_cells='$(TOP_CELL_GDS)' \
+	  -rd merge_blocks='$(TOP_BLOCK_GDS)' -rd merge_empty='$(TOP_EMPTY_CELLS)' \
+	  > $(TOP_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/final_gds.log; exit 1; }
+
+# Picture of the routed engine
+$(TOP_KEYS)/final_picture.key: $(TOP_DIR)/final.def FORCE
+	$(call stage_key,$@,,$(TOP_KEYS)/10_route.key flow/top/picture.tcl)
+
+$(TOP_DIR)/final.png: private export CELL_LEF := $(TOP_CELL_LEF)
+$(TOP_DIR)/final.png: $(TOP_KEYS)/final_picture.key
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(TOP_DIR)/final.def' PICTURE_PNG='$@' \
+	openroad -threads 1 -no_splash -no_init -exit flow/top/picture.tcl \
+	  > $(TOP_DIR)/logs/final_picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/final_picture.log; exit 1; }

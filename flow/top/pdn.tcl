@@ -27,8 +27,40 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # engine's share; at 10.8 um it was 2.5%.
 set strap_pitch [top_setting TOP_GRID_PITCH 5.4]
 set m7_pitch    [top_setting TOP_M7_PITCH 10.8]
+set m7_width    0.544
 set mesh_pitch  [top_setting TOP_MESH_PITCH 5.4]
 set mesh_width  [top_setting TOP_MESH_WIDTH 1.6]
+
+# The M7 straps repeat with the tiles, a whole number of VDD and VSS pairs
+# to a tile pitch, and stand in the middle of the widest gap between the
+# tiles' edges. A strap across a tile's edge puts its vias down to the
+# channel's M6 straps beside the tile's chain pins, which the router then
+# cannot reach cleanly.
+set tiles      [top_tiles [ord::get_db_block]]
+set tile_x     [top_microns [[[dict get $tiles 0] getBBox] xMin]]
+set tile_width [top_microns [[[dict get $tiles 0] getBBox] dx]]
+set tile_pitch [expr {[top_microns [[[dict get $tiles 1] getBBox] xMin]] - $tile_x}]
+set m7_pitch   [expr {$tile_pitch / max(1, round($tile_pitch / $m7_pitch))}]
+set half       [expr {$m7_pitch / 2}]
+set edges      [lmap x [list $tile_x [expr {$tile_x + $tile_width}]] { expr {fmod($x, $half)} }]
+set m7_offset  0.0
+set clearance  -1.0
+for {set centre 0.0} {$centre < $half} {set centre [expr {$centre + 0.004}]} {
+  set nearest $half
+  foreach edge $edges {
+    set gap [expr {abs($centre - $edge)}]
+    set nearest [expr {min($nearest, $gap, $half - $gap)}]
+  }
+  if {$nearest > $clearance} {
+    set clearance $nearest
+    set m7_offset $centre
+  }
+}
+if {$m7_offset < $m7_width} {
+  set m7_offset [expr {$m7_offset + $half}]
+}
+puts [format "pdn: M7 straps every %.4f um from %.3f um, %.3f um clear of the tiles' edges" \
+  $m7_pitch $m7_offset [expr {$clearance - $m7_width / 2}]]
 
 define_pdn_grid -name engine -voltage_domains CORE -pins M9 -starts_with POWER
 
@@ -36,7 +68,7 @@ add_pdn_stripe -grid engine -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid engine -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid engine -layer M7 -width 0.544 -pitch $m7_pitch -offset 2.7
+add_pdn_stripe -grid engine -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid engine -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.7
 add_pdn_stripe -grid engine -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 2.7
 
@@ -65,8 +97,11 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # over the whole SRAM, and M6 straps join those to the M7 straps.
 set halo_x [top_setting TOP_HALO_X 1.08]
 set halo_y [top_setting TOP_HALO_Y 0.54]
+# The engine's straps stop half the rows' keep-out short of the SRAM, so
+# that they still cross the rails of the rows beside it; at the full
+# keep-out those rails got no via up along the SRAM's width.
 define_pdn_grid -name srams -macro -cells fakeram_256x128 -voltage_domains CORE \
-  -halo [list $halo_x $halo_y $halo_x $halo_y]
+  -halo [list $halo_x [expr {$halo_y / 2}] $halo_x [expr {$halo_y / 2}]]
 add_pdn_stripe -grid srams -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.6
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_connect -grid srams -layers {M4 M5}

@@ -218,3 +218,64 @@ proc top_lock_reset_sync {block} {
   odb::dbRegion_destroy $region
   return [llength $flops]
 }
+
+# Buffers between one tile's e_ pins and the next tile's w_ pins, by name
+proc top_hop_buffers {block} {
+  set tiles [top_tiles $block]
+  set buffers {}
+  dict for {t tile} $tiles {
+    if {$t == [dict size $tiles] - 1} continue
+    foreach iterm [$tile getITerms] {
+      if {![$iterm isOutputSignal] || ![string match e_* [[$iterm getMTerm] getName]]} continue
+      set nets [list [$iterm getNet]]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+          lappend buffers [$inst getName]
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+# Nets from one tile's e_ pins to the next tile's w_ pins
+proc top_hop_nets {block} {
+  set tiles [top_tiles $block]
+  set nets {}
+  dict for {t tile} $tiles {
+    if {$t == [dict size $tiles] - 1} continue
+    foreach iterm [$tile getITerms] {
+      if {[$iterm isOutputSignal] && [string match e_* [[$iterm getMTerm] getName]]} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# Puts a buffer of master right behind each input port whose net meets
+# logic or more than one cell, since repairs after buffer_ports merge some
+# port buffers into the logic; a buffer or delay cell of its own counts.
+# Returns the count.
+proc top_buffer_inputs {block master} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set spot [list [top_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                   [top_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell $master -net [$net getName] -location $spot \
+      -buffer_name input_port -net_name input_port
+    incr count
+  }
+  return $count
+}

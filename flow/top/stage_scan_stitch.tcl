@@ -67,6 +67,27 @@ proc clock_port {iterm} {
   error "no clock port behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The clock gate that a register's clock pin hangs from, or free for the
+# free-running clock
+proc clock_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return free
+}
+
 proc flop_x {flop} {
   return [lindex [$flop getLocation] 0]
 }
@@ -117,6 +138,46 @@ proc north_loop {flops x} {
   set near_from_east [expr {abs($x - [tcl::mathfunc::max {*}$near_xs]) < abs($x - [tcl::mathfunc::min {*}$near_xs])}]
   set far_from_east [expr {$x >= $middle}]
   return [concat [stripes_south $near $near_from_east] [lreverse [stripes_south $far $far_from_east]]]
+}
+
+# Flops group by group, each group in stripes from the north, the next
+# group always the one whose centre lies nearest the end of the last, from
+# a start at x on the north edge. Registers behind one clock gate share the
+# gate's own tree, so a chain that stays within a group for as long as it
+# can has few shift paths between branches of the clock tree, which would
+# need hold buffers.
+proc group_walk {flops x} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [clock_group $flop] $flop
+  }
+  set centres {}
+  dict for {name members} $groups {
+    set count [llength $members]
+    dict set centres $name [list \
+      [expr {[tcl::mathop::+ {*}[lmap flop $members { flop_x $flop }]] / $count}] \
+      [expr {[tcl::mathop::+ {*}[lmap flop $members { flop_y $flop }]] / $count}]]
+  }
+  set here [list $x [tcl::mathfunc::max {*}[lmap flop $flops { flop_y $flop }]]]
+  set order {}
+  while {[dict size $centres]} {
+    set nearest ""
+    dict for {name centre} $centres {
+      set distance [expr {abs([lindex $centre 0] - [lindex $here 0]) + abs([lindex $centre 1] - [lindex $here 1])}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $name
+        set best $distance
+      }
+    }
+    set members [dict get $groups $nearest]
+    set west [tcl::mathfunc::min {*}[lmap flop $members { flop_x $flop }]]
+    set east [tcl::mathfunc::max {*}[lmap flop $members { flop_x $flop }]]
+    set walk [stripes_south $members [expr {abs([lindex $here 0] - $east) < abs([lindex $here 0] - $west)}]]
+    lappend order {*}$walk
+    set here [list [flop_x [lindex $walk end]] [flop_y [lindex $walk end]]]
+    dict unset centres $nearest
+  }
+  return $order
 }
 
 # Connects SI of each flop in order from the net first, and returns the last
@@ -277,13 +338,14 @@ for {set c 0} {$c < $tile_chains} {incr c} {
   chain_end $c [stitch $previous $order($c)]
 }
 
-# Chains 8 and 9 loop south and back north from their ports over the west
-# region, and chain 8 also reaches the row pipeline in the channels. A
-# chain must not end on a synchronizer's first stage, which would have the
-# port capture a metastable value.
-foreach {c flops} [list $engine_chain $clk_flops $aclk_chain $aclk_flops] {
+# Chain 8 walks the west region's clock gate groups one by one from its
+# port, and also reaches the row pipeline in the channels; chain 9 loops
+# south and back north from its port. A chain must not end on a
+# synchronizer's first stage, which would have the port capture a
+# metastable value.
+foreach {c flops walk} [list $engine_chain $clk_flops group_walk $aclk_chain $aclk_flops north_loop] {
   set in_pin [[lindex [[$block findBTerm "scan_in\[$c\]"] getBPins] 0] getBBox]
-  set order($c) [north_loop $flops [expr {([$in_pin xMin] + [$in_pin xMax]) / 2}]]
+  set order($c) [$walk $flops [expr {([$in_pin xMin] + [$in_pin xMax]) / 2}]]
   if {[string match *stage1* [[lindex $order($c) end] getName]]} {
     set order($c) [linsert [lrange $order($c) 0 end-1] end-1 [lindex $order($c) end]]
   }
