@@ -188,17 +188,24 @@ def case_carry():
     rng = case.rng
     case.load(0, [exact_group(rng, rng.randint(1, 8)) for _ in range(8)])
 
-    # Chained jobs with changing shapes on one pixel set
+    # Chained jobs with changing shapes on one pixel set. In every channel
+    # group a job without CLEAR follows a DRAIN job, and it must add to the
+    # accumulators as they stood before the DRAIN job's last K-block.
     chain = [
-        Job(2, 2, clear=True, drain=False),
-        Job(1, 2, clear=False, drain=False),
-        Job(3, 2, clear=False, drain=True),
+        Job(2, 4, clear=True, drain=False),
+        Job(1, 4, clear=False, drain=True),
+        Job(2, 4, clear=False, drain=True),
+        Job(1, 3, clear=False, drain=False),
+        Job(2, 3, clear=False, drain=True),
         Job(1, 2, clear=False, drain=True),
         Job(1, 1, clear=True, drain=True),
         Job(2, 2, clear=False, drain=True),
         Job(2, 1, clear=True, drain=False),
         Job(1, 2, clear=False, drain=True),
         Job(4, 2, clear=True, drain=True),
+        Job(1, 4, clear=False, drain=True),
+        Job(8, 1, clear=True, drain=True),
+        Job(1, 4, clear=False, drain=True),
     ]
     for job in chain:
         case.job(job, random_sets(rng, job.k_blocks, 1))
@@ -225,28 +232,27 @@ def case_outbuf():
 
 
 def case_saturation():
-    """Chained jobs that saturate pixel 0 and pixel 1 at opposite bounds.
+    """Chained jobs that saturate every column of pixels 0 and 1 at both bounds.
 
-    Column 0 of bank 0 holds -128 everywhere. Pixel 0 has every activation at
-    -128 (+524,288 a K-block) and pixel 1 at 127 (-520,192 a K-block), so
-    pixel 1 needs 4,129 K-blocks to reach INT32_MIN. The last job drains from
-    bank 1, where columns 1 and 2 turn the sign around, to show that a
-    saturated sum comes back from the bound and not from the true sum.
+    Bank 0 holds -128 in the even columns and 127 in the odd ones. Pixel 0 has
+    every activation at -128 and pixel 1 at 127, so each pixel drives its even
+    columns towards one bound and its odd columns towards the other, and every
+    column reaches both bounds. The slowest column adds 127 * 127 * 32 a
+    K-block and needs 4,161 K-blocks. The last job drains from bank 1, where
+    columns 4 to 7 turn the sign around, to show that a saturated sum comes
+    back from the bound and not from the true sum, while columns 0 to 3 stay
+    at their bounds.
     """
     case = Case("saturation")
     rng = case.rng
+    low = [-128] * INPUTS
+    high = [127] * INPUTS
 
     def bank_groups(columns):
-        groups = []
-        for _ in range(8):
-            group = [list(values) for values in columns]
-            for _ in range(COLUMNS - len(columns)):
-                group.append([rng.randint(-128, 127) for _ in range(INPUTS)])
-            groups.append(group)
-        return groups
+        return [[list(values) for values in columns] for _ in range(8)]
 
-    case.load(0, bank_groups([[-128] * INPUTS, [127] * INPUTS, [-128] * INPUTS]))
-    case.load(1, bank_groups([[-128] * INPUTS, [-128] * INPUTS, [127] * INPUTS]))
+    case.load(0, bank_groups([low, high] * (COLUMNS // 2)))
+    case.load(1, bank_groups([low, high] * (COLUMNS // 4) + [high, low] * (COLUMNS // 4)))
 
     def chain_pixels():
         pixels = random_pixels(rng, 8)
@@ -256,13 +262,15 @@ def case_saturation():
         pixels[3] = [rng.randint(112, 127) for _ in range(8 * INPUTS)]
         return pixels
 
-    # Chain on bank 0 until both bounds are reached
-    accumulators = case.model.accumulators
+    def at_bounds(pixel, even_bound, odd_bound):
+        values = case.model.accumulators[pixel][0]
+        return all(values[column] == (even_bound if column % 2 == 0 else odd_bound) for column in range(COLUMNS))
+
+    # Chain on bank 0 until both pixels are at their bounds in every column
     jobs = 0
-    while not (accumulators[0][0][0] == INT32_MAX and accumulators[1][0][0] == INT32_MIN):
+    while not (at_bounds(0, INT32_MAX, INT32_MIN) and at_bounds(1, INT32_MIN, INT32_MAX)):
         case.job(Job(8, 1, 0, clear=jobs == 0, drain=False), [chain_pixels()])
         jobs += 1
-    assert accumulators[0][0][2] == INT32_MAX and accumulators[0][0][1] == INT32_MIN
     case.chained_jobs = jobs
 
     # Drain from bank 1

@@ -374,6 +374,7 @@ module mxu_tb;
     // Watchdog in simulated time
     case (test_name)
       "saturation": watchdog_us = 250;
+      "resets":     watchdog_us = 150;
       default:      watchdog_us = 80;
     endcase
     fork

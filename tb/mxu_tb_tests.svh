@@ -665,6 +665,54 @@
       clk_wait(100);
       read_expect(ADDR_IRQ_STATUS, 32'h0, 32'hF, "no second report of the job after a reset");
     end
+
+    sweep_abort_tail();
+  endtask
+
+  // ===========================================================================
+  // aresetn around the end of a set of four channel groups
+  // ===========================================================================
+
+  // aresetn at its minimum length in each clk cycle from inside the first
+  // set's final K-block until its first word leaves, so that up to 32 slots
+  // are owed. The two seeds take alternate cycles. The clk side must be idle
+  // by the release, so a LOAD in the first aclk cycle after it is taken.
+  task automatic sweep_abort_tail();
+    localparam int EARLIEST = -64;
+    localparam int LATEST   = 4;
+    int     response;
+    longint start;
+    longint first_word;
+    longint received;
+
+    read_case("drain_w2");
+    set_full_rate();
+    axi_random = 1'b0;
+    set_irq_enable_all();
+
+    // Time the job once: START handshake to its first result word
+    do_load(0, 0, 0);
+    received = result_received;
+    issue_start(0, 0, 0, RESP_OKAY, response);
+    start = job_start_cycle[job_serial % JOB_DEPTH];
+    while (result_received == received) begin
+      @(clk_tick);
+    end
+    first_word = clk_cycle - start;
+    finish_job(0);
+    drain_results(4000, "timing job");
+    note($sformatf("the first word of a set of 4 channel groups leaves %0d clk cycles after START", first_word));
+
+    for (int offset = EARLIEST + (seed % 2); offset <= LATEST; offset += 2) begin
+      note($sformatf("aresetn %0d clk cycles from the first word", offset));
+      set_irq_enable_all();
+      issue_start(0, 0, 0, RESP_OKAY, response);
+      start = job_start_cycle[job_serial % JOB_DEPTH];
+      while (clk_cycle < start + first_word + offset) begin
+        @(clk_tick);
+      end
+      reset_and_check(RESET_ACLK, 0, ARESETN_CYCLES, 0, 0);
+    end
   endtask
 
   // ===========================================================================
