@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # top.mk
-# mxu_top stages from synthesis to GDS
+# mxu_top stages from synthesis to GDS and hand-off views
 # ---------------------------------------------------------------------------
 
 TOP     := mxu_top
@@ -321,7 +321,7 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/10_route.odb
 
 # GDS: the routed DEF with the kit's cells and the tile's GDS, streamed by
 # KLayout
-$(TOP_KEYS)/gds.key: $(TOP_DIR)/final.def FORCE
+$(TOP_KEYS)/gds.key: $(TOP_DIR)/final.def $(TOP_BLOCK_GDS) FORCE
 	$(call stage_key,$@,TOP_CELL_GDS TOP_EMPTY_CELLS, \
 	  $(TOP_KEYS)/10_route.key $(TOP_BLOCK_GDS) flow/top/gds_merge.py)
 
@@ -345,3 +345,65 @@ $(TOP_DIR)/final.png: $(TOP_KEYS)/final_picture.key
 	openroad -threads 1 -no_splash -no_init -exit flow/top/picture.tcl \
 	  > $(TOP_DIR)/logs/final_picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/final_picture.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+TOP_TILE_TT_LIB    := $(TILE_DIR)/$(TILE)_tt.lib
+TOP_TYPICAL_LIBS   := $(TYPICAL_LIBS) $(TOP_SRAM_LIB) $(TOP_TILE_TT_LIB)
+TOP_PHYSICAL_CELLS := $(TOP_TAP_CELL) $(TOP_FILL_CELLS)
+TOP_VIEWS_SDC      := $(TOP_DIR)/$(TOP).sdc
+TOP_ABSTRACT       := $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/final.v
+TOP_SS_VIEWS       := $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP)_ss.spef
+TOP_TT_VIEWS       := $(TOP_DIR)/$(TOP)_tt.lib
+TOP_FF_VIEWS       := $(TOP_DIR)/$(TOP)_ff.lib $(TOP_DIR)/$(TOP)_ff.spef
+
+.PHONY: top-views
+top-views: $(TOP_ABSTRACT) $(TOP_VIEWS_SDC) $(TOP_SS_VIEWS) $(TOP_TT_VIEWS) $(TOP_FF_VIEWS)
+
+# LEF abstract and netlist
+$(TOP_KEYS)/abstract.key: $(TOP_DIR)/final.def FORCE
+	$(call stage_key,$@,TOP_SIGNAL_LAYERS TOP_PHYSICAL_CELLS, \
+	  $(TOP_KEYS)/10_route.key flow/load.tcl flow/top/stage_abstract.tcl)
+
+$(TOP_ABSTRACT): private export DESIGN              := $(TOP)
+$(TOP_ABSTRACT): private export SDC_FILE            := $(TOP_SDC)
+$(TOP_ABSTRACT): private export CORNER_LIBS         := $(TOP_SLOW_LIBS)
+$(TOP_ABSTRACT): private export DONT_USE            := $(LAYOUT_BARRED)
+$(TOP_ABSTRACT): private export PLACE_SIGNAL_LAYERS := $(TOP_SIGNAL_LAYERS)
+$(TOP_ABSTRACT): private export TOP_PHYSICAL_CELLS  := $(TOP_PHYSICAL_CELLS)
+$(TOP_ABSTRACT) &: $(TOP_KEYS)/abstract.key
+	$(call layout,flow/top/stage_abstract.tcl,$(TOP_DIR),11_abstract,final.odb)
+
+# Timing views, one session for each corner, from constraints without the
+# driving cell, which the timing model would count into every arc. The
+# constraints so written are the ones handed off with the views.
+$(TOP_VIEWS_SDC): $(TOP_SDC)
+	@mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new
+	mv -f $@.new $@
+
+$(TOP_KEYS)/views.key: $(TOP_DIR)/final.def $(TOP_VIEWS_SDC) $(TOP_TILE_TT_LIB) FORCE
+	$(call stage_key,$@,TOP_SLOW_LIBS TOP_TYPICAL_LIBS TOP_FAST_LIBS, \
+	  $(TOP_KEYS)/10_route.key $(TOP_VIEWS_SDC) $(TOP_SRAM_LIB) $(TOP_TILE_SS_LIB) \
+	  $(TOP_TILE_TT_LIB) $(TOP_TILE_FF_LIB) flow/load.tcl flow/tile_views.tcl)
+
+$(TOP_SS_VIEWS) $(TOP_TT_VIEWS) $(TOP_FF_VIEWS): private export DESIGN   := $(TOP)
+$(TOP_SS_VIEWS) $(TOP_TT_VIEWS) $(TOP_FF_VIEWS): private export SDC_FILE := $(TOP_VIEWS_SDC)
+$(TOP_SS_VIEWS) $(TOP_TT_VIEWS) $(TOP_FF_VIEWS): private export DONT_USE := $(LAYOUT_BARRED)
+
+$(TOP_SS_VIEWS): private export VIEW_CORNER := ss
+$(TOP_SS_VIEWS): private export CORNER_LIBS := $(TOP_SLOW_LIBS)
+$(TOP_SS_VIEWS) &: $(TOP_KEYS)/views.key
+	$(call layout,flow/tile_views.tcl,$(TOP_DIR),12_views_ss,final.odb)
+
+$(TOP_TT_VIEWS): private export VIEW_CORNER := tt
+$(TOP_TT_VIEWS): private export CORNER_LIBS := $(TOP_TYPICAL_LIBS)
+$(TOP_TT_VIEWS): $(TOP_KEYS)/views.key
+	$(call layout,flow/tile_views.tcl,$(TOP_DIR),12_views_tt,final.odb)
+
+$(TOP_FF_VIEWS): private export VIEW_CORNER := ff
+$(TOP_FF_VIEWS): private export CORNER_LIBS := $(TOP_FAST_LIBS)
+$(TOP_FF_VIEWS) &: $(TOP_KEYS)/views.key
+	$(call layout,flow/tile_views.tcl,$(TOP_DIR),12_views_ff,final.odb)
