@@ -1,25 +1,23 @@
 // ---------------------------------------------------------------------------
 // mxu_reset_sync.sv
-// Reset synchronizer with scan bypass
+// Reset synchronizer for one clock domain
 // ---------------------------------------------------------------------------
 
 module mxu_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
-  input  logic test_mode,
   output logic reset_n
 );
 
-  logic reset_n_sync;
-
   // Assertion and release both pass the synchronizer, because no scan flop
-  // has an asynchronous reset. In test mode the pin drives the reset directly.
+  // has an asynchronous reset. There is no test bypass: a multiplexer from
+  // the raw pin gives it a path into every register of the domain that case
+  // analysis cannot always cut. Both stages are scan flops, so scan sets the
+  // reset in test mode.
   mxu_sync u_sync (
     .clk (clk),
     .d   (reset_n_in),
-    .q   (reset_n_sync)
+    .q   (reset_n)
   );
-
-  assign reset_n = test_mode ? reset_n_in : reset_n_sync;
 
 endmodule

@@ -67,14 +67,12 @@ module mxu_top
   mxu_reset_sync u_clk_reset_sync (
     .clk        (clk),
     .reset_n_in (rst_n),
-    .test_mode  (test_mode),
     .reset_n    (clk_reset_n)
   );
 
   mxu_reset_sync u_aclk_reset_sync (
     .clk        (aclk),
     .reset_n_in (aresetn),
-    .test_mode  (test_mode),
     .reset_n    (aclk_reset_n)
   );
 

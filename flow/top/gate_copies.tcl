@@ -3,13 +3,13 @@
 # Private copies of shared gates for far loads
 # ---------------------------------------------------------------------------
 
-# Synthesis shares the reset logic of the whole engine, the raw reset gates
-# of the ports and the reset synchronizer's test bypass among them, so one
-# gate serves loads at both ends of the die and is placed among the many in
-# the west region. Paths from there to the east region and to the ports
-# cross the die twice. The loads named below get their own copies of the
-# shared gates in front of them, driven from the same sources, so that
-# placement can put each copy next to its loads.
+# Synthesis shares the reset logic of the whole engine and the raw reset
+# gates of the ports among them, so one gate serves loads at both ends of
+# the die and is placed among the many in the west region. Paths from there
+# to the east region and to the ports cross the die twice. The loads named
+# below get their own copies of the shared gates in front of them, driven
+# from the same sources, so that placement can put each copy next to its
+# loads.
 
 set block [ord::get_db_block]
 
