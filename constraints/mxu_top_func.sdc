@@ -22,7 +22,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ===========================================================================
 
 # Functional mode holds scan_en and test_mode at 0, which closes every scan
-# multiplexer and the reset synchronizer bypass.
+# multiplexer and the tiles' reset register bypass.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

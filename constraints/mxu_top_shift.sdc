@@ -22,7 +22,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ===========================================================================
 
 # Shift mode holds scan_en and test_mode at 1: every flop takes its scan
-# input, every clock gate is open and the reset synchronizers are bypassed.
+# input, every clock gate is open and the tiles' reset registers are
+# bypassed.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -87,8 +87,8 @@ either reset is asserted. ``rst_n`` must stay low for at least 16 ``clk`` cycles
 ``aresetn`` for at least 32 ``aclk`` cycles (Monteria-MXU Interface, section 5.1). They
 may be asserted alone or together, in either order. From the edge at which a reset is
 sampled low, every port behind it stops accepting and offering transfers (Monteria-MXU
-Interface, section 5.2). In test mode the synchronizers are bypassed, so the reset pins
-act on the registers directly.
+Interface, section 5.2). The synchronizers have no test bypass: in test mode the
+engine's resets come from the synchronizer flops, which scan loads like any other.
 
 3.4 Scan
 --------

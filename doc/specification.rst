@@ -613,8 +613,10 @@ drained. The longest drain measured in RTL simulation ends 57 ``clk`` cycles aft
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. No ASAP7 scan
 flop has an asynchronous reset, so every register with a reset value has a synchronous
-one, and each reset input passes ``mxu_reset_sync`` on assertion and on release. In test
-mode the synchronizer is bypassed. The tile takes the synchronized ``rst_n`` and
+one, and each reset input passes ``mxu_reset_sync`` on assertion and on release. The
+synchronizer has no test bypass, because a multiplexer from the raw pin left a path into
+every register of the domain that case analysis could not cut (engine sign-off run 7);
+in test mode scan loads its flops like any other. The tile takes the synchronized ``rst_n`` and
 registers it once at its north edge, so it discards its chain inputs in the first cycle
 after its ``rst_n`` rises. Every valid and ready output of a port is also gated by its
 raw reset input, so no port accepts or offers a transfer from the cycle its reset is
