@@ -10,9 +10,14 @@ LEVELS := tile top
 include flow/common.mk
 include tools/tools.mk tools/eqcheck.mk
 include $(LEVELS:%=flow/%.mk) flow/ci.mk
+include flow/checks.mk
 
 # A fresh checkout has no build folder
 $(shell mkdir -p $(BUILD))
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+.PHONY: views
+views: tile-gds tile-views top-gds top-views
 
 .PHONY: $(LEVELS:%=clean-%)
 $(LEVELS:%=clean-%): clean-%:

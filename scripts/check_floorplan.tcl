@@ -444,12 +444,13 @@ proc output_net {inst} {
 }
 
 # Next links of a chain from a net: a scan input, a latch, a tile's scan
-# input or a scan output port, searched through repeaters
+# input or a scan output port, searched through up to 64 repeaters, since
+# repair buffers long scan hops of the routed engine, some with over twenty
 proc chain_links {net} {
   set links {}
   set nets [list $net]
   set depth 0
-  while {[llength $nets] && $depth < 4} {
+  while {[llength $nets] && $depth < 64} {
     set next {}
     foreach net $nets {
       if {$net eq "NULL"} continue
@@ -531,10 +532,11 @@ foreach bterm [$block getBTerms] {
   set domains {}
   set net     [$bterm getNet]
   set ended   0
+  set last    scan_in\[$chain\]
   for {set step 0} {$step < 1000000} {incr step} {
     set links [chain_links $net]
     if {[llength $links] != 1} {
-      lappend faults "chain $chain splits or stops after $flops flops ([llength $links] next links)"
+      lappend faults "chain $chain splits or stops after $flops flops at $last ([llength $links] next links)"
       break
     }
     lassign [lindex $links 0] kind inst index
@@ -560,6 +562,7 @@ foreach bterm [$block getBTerms] {
       break
     }
     dict set seen [$inst getName] 1
+    set last [$inst getName]
     if {$kind eq "flop"} {
       incr flops
       dict set domains [clock_port [$inst findITerm CLK]] 1

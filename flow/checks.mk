@@ -1,0 +1,178 @@
+# ---------------------------------------------------------------------------
+# checks.mk
+# The project's own checks and the full sign-off run
+# ---------------------------------------------------------------------------
+
+CHECKS_DIR      := $(BUILD)/checks
+CHECKS_THREADS  ?= 4
+
+# ---------------------------------------------------------------------------
+# Limits
+# ---------------------------------------------------------------------------
+
+# The specification's limits. Skew on clk is in ps: over every register of
+# the tiles and the engine, inside one tile, between the tiles' clock pins
+# and between the engine's mean and the tiles' mean. The SRAM clock pins
+# are planned 40 ps ahead of the engine's registers.
+CHECK_SKEW_TOTAL    := 100
+CHECK_SKEW_TILE     := 45
+CHECK_SKEW_PINS     := 20
+CHECK_SKEW_ENGINE   := 35
+CHECK_SRAM_ADVANCE  := 40
+CHECK_HOLD_BUFFER   := 8
+CHECK_SLVT          := 25
+CHECK_PLANE_LIMIT   := 11
+CHECK_PLANE_STATED  := 9
+CHECK_TILES         := 8
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+CHECK_SRAM          := fakeram_256x128
+CHECK_SRAM_LIB      := $(LIB_DIR)/$(CHECK_SRAM).lib
+CHECK_LEFS          := $(TECH_LEF) \
+                       $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_TILE_NETLIST  := $(TILE_DIR)/final.v
+CHECK_TILE_DEF      := $(TILE_DIR)/final.def
+CHECK_TILE_CHAINS   := $(TILE_DIR)/reports/6_scan_stitch.txt
+CHECK_TOP_NETLIST   := $(TOP_DIR)/final.v
+CHECK_TOP_DEF       := $(TOP_DIR)/final.def
+CHECK_TOP_SYNTH     := $(TOP_DIR)/1_synth.v
+CHECK_TOP_CHAINS    := $(TOP_DIR)/reports/6_scan_stitch.txt
+
+# Parasitics of each level at a corner (ss or ff)
+check_tile_spef     = $(TILE_DIR)/$(TILE)_$1.spef
+check_top_spef      = $(TOP_DIR)/$(TOP)_$1.spef
+
+# Files of the engine that the checks read besides those that its flow's
+# targets give: the netlist and the parasitics of each corner
+TOP_SIGNOFF_FILES   := $(TOP_DIR)/final.v $(call check_top_spef,ss) $(call check_top_spef,ff)
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+CHECKS := flat-ss flat-ff skew-ss skew-ff hold-buffers vt-mix plane-latency \
+          scan-shift floorplan-tile floorplan-top
+
+.PHONY: checks signoff $(CHECKS:%=check-%)
+
+# $(call run_check,NAME,COMMAND) runs one check with its log in CHECKS_DIR,
+# prints its result lines and fails where the check fails
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@$2 > $(CHECKS_DIR)/$1.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|tile:| {6})|[A-Z] (PASS|FAIL)$$' $(CHECKS_DIR)/$1.log; \
+	[ $$status -eq 0 ] || { echo "check $1: exit $$status, see $(CHECKS_DIR)/$1.log"; exit 1; }
+endef
+
+# Flat timing and skew of the engine with every tile, one corner a session
+flat_inputs = FLAT_CORNER=$1 FLAT_TILES=$(CHECK_TILES) \
+  FLAT_LIBS='$(call corner_libs,$(if $(filter ss,$1),SS,FF)) $(CHECK_SRAM_LIB)' \
+  FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  FLAT_TILE_SPEF=$(call check_tile_spef,$1) FLAT_TOP_SPEF=$(call check_top_spef,$1) \
+  FLAT_SDC=$(TOP_SDC)
+
+check-flat-ss check-flat-ff: check-flat-%:
+	$(call run_check,flat_$*,$(call flat_inputs,$*) \
+	  sta -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl)
+
+check-skew-ss check-skew-ff: check-skew-%:
+	$(call run_check,skew_$*,$(call flat_inputs,$*) \
+	  SKEW_TOTAL_LIMIT=$(CHECK_SKEW_TOTAL) SKEW_TILE_LIMIT=$(CHECK_SKEW_TILE) \
+	  SKEW_PIN_LIMIT=$(CHECK_SKEW_PINS) SKEW_ENGINE_LIMIT=$(CHECK_SKEW_ENGINE) \
+	  SKEW_SRAM=$(CHECK_SRAM) SKEW_SRAM_PLAN=$(CHECK_SRAM_ADVANCE) \
+	  sta -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_skew.tcl)
+
+# Hold buffers and threshold flavours, from the routed DEFs
+check-hold-buffers:
+	$(call run_check,hold_buffers,HOLD_BUFFER_LIMIT=$(CHECK_HOLD_BUFFER) \
+	  HOLD_BUFFER_DEF=$(CHECK_TILE_DEF) HOLD_BUFFER_LEFS='$(CHECK_LEFS)' \
+	  openroad -threads 1 -no_splash -no_init -exit scripts/hold_buffers.tcl)
+
+check-vt-mix:
+	$(call run_check,vt_mix,python3 scripts/vt_mix.py --limit $(CHECK_SLVT) --block $(TILE) \
+	  --lef $(CHECK_LEFS) $(PLATFORM_DIR)/lef/$(CHECK_SRAM).lef $(TOP_TILE_LEF) \
+	  -- tile=$(CHECK_TILE_DEF) top=$(CHECK_TOP_DEF))
+
+# Plane latency, counted on the engine's synthesized netlist
+check-plane-latency:
+	$(call run_check,plane_latency,PLANE_LIMIT=$(CHECK_PLANE_LIMIT) \
+	  PLANE_STATED=$(CHECK_PLANE_STATED) PLANE_TILES=$(CHECK_TILES) \
+	  PLANE_SRAM=$(CHECK_SRAM) PLANE_WEIGHT_SRAMS='u_weight_sram*' \
+	  PLANE_LIBS='$(SLOW_LIBS) $(CHECK_SRAM_LIB)' \
+	  PLANE_TILE_NETLIST=$(CHECK_TILE_NETLIST) PLANE_TOP_NETLIST=$(CHECK_TOP_SYNTH) \
+	  sta -no_splash -threads $(CHECKS_THREADS) -exit scripts/plane_latency.tcl)
+
+# Scan shift through every chain of the tile and of the engine
+check-scan-shift:
+	$(call run_check,scan_shift,SCAN_SHIFT_BUILD=$(CHECKS_DIR)/scan_shift \
+	  SCAN_THREADS=$(CHECKS_THREADS) \
+	  SCAN_TILE_NETLIST=$(CHECK_TILE_NETLIST) SCAN_TILE_CHAINS=$(CHECK_TILE_CHAINS) \
+	  SCAN_TOP_NETLIST=$(CHECK_TOP_NETLIST) SCAN_TOP_CHAINS=$(CHECK_TOP_CHAINS) \
+	  tools/scan_shift.sh tile top)
+
+# Utilization, pins, channels, layers, keep-outs and chains of the routed
+# levels, with the settings of the landing's floorplan check. The routed
+# DEFs are taken as they stand, never rebuilt from here.
+check-floorplan-tile:
+	@$(MAKE) --no-print-directory -o $(TILE_DIR)/final.def ci-floorplan-tile-routed \
+	  CI_DIR=$(CHECKS_DIR)
+
+check-floorplan-top:
+	@$(MAKE) --no-print-directory -o $(TOP_DIR)/6_scan_stitch.odb ci-floorplan-top \
+	  CI_DIR=$(CHECKS_DIR) FLOORPLAN_DEF=$(CHECK_TOP_DEF)
+
+# Every check runs, and the target fails at the end where one failed
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/summary.txt
+	@for check in $(CHECKS); do \
+	  echo "=== check: $$check"; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory check-$$check; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; \
+	  fi; \
+	  printf '%-16s %s %6d s\n' $$check $$result $$((SECONDS - start)) >> $(CHECKS_DIR)/summary.txt; \
+	done; \
+	echo "=== checks: summary"; \
+	cat $(CHECKS_DIR)/summary.txt; \
+	if grep -q ' FAIL ' $(CHECKS_DIR)/summary.txt; then echo "CHECKS FAIL"; exit 1; fi; \
+	echo "CHECKS PASS"
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The tile, then the engine, then the checks. Each runs whatever the one
+# before gave, and the design is signed off only where both levels give
+# SIGNOFF PASS and every check passes. The sign-off runs stay on lines of
+# their own, away from the line that calls make, so that make -n does not
+# start them.
+signoff: tile top $(TOP_SIGNOFF_FILES)
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/signoff_summary.txt $(CHECKS_DIR)/summary.txt
+	@for level in $(TILE) $(TOP); do \
+	  echo "=== signoff: $$level"; \
+	  signoff run signoff/$$level.toml -j $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/signoff_$$level.log; \
+	  verdict=$$(grep '^SIGNOFF ' $(CHECKS_DIR)/signoff_$$level.log | tail -n 1); \
+	  printf '%-16s %s\n' $$level "$${verdict:-no verdict}" >> $(CHECKS_DIR)/signoff_summary.txt; \
+	done
+	-@$(MAKE) --no-print-directory checks
+	@echo "=== signoff: summary"; \
+	cat $(CHECKS_DIR)/signoff_summary.txt; \
+	if [ -f $(CHECKS_DIR)/summary.txt ] && ! grep -q ' FAIL ' $(CHECKS_DIR)/summary.txt; then \
+	  checks=PASS; \
+	else \
+	  checks=FAIL; \
+	fi; \
+	printf '%-16s %s\n' checks $$checks; \
+	if [ $$checks = FAIL ] || grep -vq 'SIGNOFF PASS$$' $(CHECKS_DIR)/signoff_summary.txt; then \
+	  echo "DESIGN NOT SIGNED OFF"; \
+	  exit 1; \
+	fi; \
+	echo "DESIGN SIGNED OFF"
