@@ -10,20 +10,47 @@ Weights are stored as bit-planes of the smallest width that holds each group,
 so a group of width w takes w cycles, and results are bit-exact saturating
 INT32 sums.
 
-![Engine after placement](doc/images/engine_placed.png)
+![Engine after routing](doc/images/engine_routed.png)
 
-The picture shows the placed engine of run 5: the activation and weight SRAM
-pairs in the west region, the eight tiles, and the output SRAM pair in the
-east region.
+The picture shows the routed engine of run 6: the activation and weight
+SRAM pairs in the west region, the eight tiles with the clock tree's
+buffers in the channels between them, and the output SRAM pair in the east
+region.
 
 ## Status
 
-The design is **not signed off**. The tile has a routed layout, a GDS and
-hand-off views, and its first whole sign-off run passed every check except
-`record`, which needs the recorded figures of a later run. The engine is
-placed; its clock tree, routing and sign-off are open. The open items stand
-in `signoff/pending` with their figures. The figures below come from commit
-`fd7673a` and the runs named in `runs/runs.rst`.
+Both levels are signed off. The sign-off command gave SIGNOFF PASS for
+`mxu_tile` (run 8, 26 checks) and for `mxu_top` (run 9, 29 checks, with the
+tile's run as its `levels` check), and the project's own checks
+(`make checks`: flat timing across all eight tiles at SS and FF, flat skew,
+SRAM clock advance, hold-buffer area, Vt mix, plane latency, scan shift
+through every chain, floorplan) all pass on the same builds. The figures
+below come from commit `932c2e2` and the runs named in `runs/runs.rst`.
+
+The RTL is frozen at commit `b41a00b`. Later RTL changes need a reason from
+a report, a review or a failing test.
+
+Timing paths through `fakeram_256x128` rest on its typical-only view with a
+10% derate, so their slack is an estimate. No ECO was needed: the routed
+databases had no violation left.
+
+## Open items
+
+Nothing stands in `signoff/pending`. These weaknesses are known and not yet
+closed:
+
+- No testbench run checks the stretched cycle counts of K-blocks under 8
+  planes (design review R9); those jobs are checked bit-exact only.
+- No run asserts `aresetn` while `s_axi_rvalid` waits (design review R8);
+  the port rule is checked at every edge of the other reset cases.
+- Six mutants that the sign-off runs drew survive. Each was reasoned to
+  change no engine port in functional mode (test-mode reset bypass of the
+  tile, invalid activation words, tile reset held, gaps inside a group,
+  activation bank flag after a job); the reasons are in the run records.
+- The engine's clock tree has about 370 ps of insertion at SS, set by the
+  H-tree's 400 um trunks from the middle pin.
+- Scan chain 8 was stitched by clock-gate group, which leaves some long
+  hops across the die through repair buffers.
 
 ## Targets and results
 
@@ -31,19 +58,23 @@ The targets are the specification's. Measured figures name their run.
 
 | Target | Specification | Tile | Engine |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz | +34.1 ps (run 4, sign-off) | +17.4 ps, ideal clocks (run 5, placement) |
-| clk hold at FF, 10 ps uncertainty | slack >= 0 | +6.4 ps (run 4) | open |
-| aclk | 500 MHz, asynchronous | n/a | met at placement (run 5) |
-| Plane rate (workload) | >= 0.95 | 4,608 / 4,769 = 0.966 (RTL bench) | same run |
-| Plane latency, SRAM read to tile 7 | <= 11 cycles | 9 cycles (design) | |
-| Skew on clk, flat | 100 ps (45 tile, 20 between tiles, 35 engine) | 18.2 ps (run 4) | open |
-| Hold buffers | < 8% of tile cell area | 5.87% (run 3) | |
-| SLVT share | <= 25% of cells | 0% (run 3) | open |
-| Utilization | tile 58%, engine 52% | 57.5% (run 4) | 51.2% over the west and east regions (run 5) |
-| Channels between tiles | <= 10 um | | 8.016 um (run 5) |
-| Routing layers | tile M1-M6, engine M1-M7, power M8-M9 | M2-M6 used (run 4) | open |
-| Static IR drop | 3% (1% tile, 2% engine) | 0.19% (run 4) | open |
-| Cells | tile ceiling 40,000, engine 28,000 | 13,583 synthesized, 20,294 routed | 11,018 synthesized |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz | +34.1 ps (run 8) | +23.0 ps (run 9) |
+| clk hold at FF, 10 ps uncertainty | slack >= 0 | +6.4 ps (run 8) | +14.2 ps (run 9) |
+| aclk | 500 MHz, asynchronous | n/a | met (run 9) |
+| Neighbor paths, flat | setup and hold met | | setup >= 258.1 ps at SS, hold >= 52.9 ps at FF (make checks) |
+| Plane rate (workload) | >= 0.95 | | 4,608 / 4,769 = 0.966 (run 9 goal) |
+| Plane latency, SRAM read to tile 7 | <= 11 cycles | | 9 cycles (make checks) |
+| Skew on clk, flat | 100 ps (45 tile, 20 between tiles, 35 engine) | 17.3 ps in a tile | 25.7 ps SS, 32.0 ps FF; tile pins 1.8 ps apart; engine +9.9 ps from tiles (make checks) |
+| SRAM clock advance | about 40 ps early | | 33.2 to 42.3 ps at SS (make checks) |
+| Hold buffers | < 8% of tile cell area | 5.87% (make checks) | |
+| SLVT share | <= 25% of cells | 0% | 0% (make checks) |
+| Utilization | tile 58%, engine 52% | 57.5% (run 8) | 51.4% over the west and east regions (make checks) |
+| Channels between tiles | <= 10 um | | 8.016 um (make checks) |
+| Routing layers | tile M1-M6, engine M1-M7, power M8-M9 | within M6 (run 8) | signals within M7, supplies to M9 (run 9) |
+| Static IR drop | 3% (1% tile, 2% engine) | 0.19% (run 8) | 1.35% (run 9) |
+| Power on the workload | | 5.32 mW (run 8) | 128.35 mW (run 9) |
+| Cells | tile ceiling 40,000, engine 28,000 | 13,583 synthesized, 20,294 routed | 10,846 synthesized |
+| Coverage | 90% of lines and branches | | 100% and 99.4% (run 9) |
 
 ## Building
 
@@ -55,7 +86,10 @@ inputs changes.
 |---|---|
 | `make tile` | Tile from RTL to GDS, LEF and SS, TT and FF Liberty in `build/mxu_tile/` |
 | `make tile-place` | Tile through placement only |
-| `make top-place` | Engine through placement, with the tile's views |
+| `make top` | Engine from RTL to GDS, with the tile's views, in `build/mxu_top/` |
+| `make views` | Hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make checks` | The project's own checks of the targets that the sign-off command does not measure |
+| `make signoff` | Both levels from RTL to GDS, `signoff run` on the tile and the engine, then `make checks` |
 | `make ci` | The test command that CI runs (see below) |
 | `scripts/run_bench.sh` | The testbench's twelve runs in Verilator |
 | `python3 model/mxu_model.py tests/cases/NAME` | Replays a test case through the reference model |
