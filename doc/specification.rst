@@ -25,21 +25,22 @@ engine is also timed flat with all eight tiles. The levels are listed below.
 ========== ============ ============================================================ ===========
 Level      Module       Contents                                                     Cells
 ========== ============ ============================================================ ===========
-Tile       ``mxu_tile`` Chain registers, activation shadow and active buffers,       20,300 each
+Tile       ``mxu_tile`` Chain registers, activation shadow and active buffers,       20,294 each
                         ``COLUMNS`` columns, ``4*COLUMNS`` INT32 accumulators and a
                         result store of the same size
-Engine     ``mxu_top``  Eight tiles in one west-to-east row, ten ``fakeram_256x128`` 14,000 own
+Engine     ``mxu_top``  Eight tiles in one west-to-east row, ten ``fakeram_256x128`` 21,951 own
                         SRAMs and the units of section 1.2
 ========== ============ ============================================================ ===========
 
-The tile's count is that of the routed tile in the tile layout run of the
-trial-netlist stage. About 13,600 of those cells are the synthesized netlist, and the
-rest are taps, port buffers, the clock tree and hold buffers (section 5.1). The
-engine's own count is still planned, which gives about 176,000 placed cells in all.
+The tile's count is that of the routed tile of run 3, which run 8 signed off. Of those
+cells 13,583 are the synthesized netlist, and the rest are taps, port buffers, the clock
+tree and hold buffers (section 5.1). The engine's own count is that of the routed engine
+signed off in run 9, taps not counted, and 10,846 of those cells are the synthesized
+netlist. Without taps the flat engine holds 174,695 cells (19,093 in each tile).
 
-``COLUMNS`` (in ``mxu_pkg``) stays 8 after trial synthesis, and throughput scales with
-it. A value of 9 would need a 288-bit plane, which the 256-bit weight banks cannot
-supply. Below 8, the plane and result registers hold ``32*COLUMNS`` bits, the upper
+``COLUMNS`` (in ``mxu_pkg``) stays 8 after the tile's trial synthesis (run 1), and
+throughput scales with it. A value of 9 would need a 288-bit plane, which the 256-bit
+weight banks cannot supply. Below 8, the plane and result registers hold ``32*COLUMNS`` bits, the upper
 ``e_plane`` and ``e_res`` bits are tied to 0, and the upper ``w_`` bits are ignored.
 
 1.2 Units
@@ -160,19 +161,23 @@ valid 0.
 3.2 Plane latency
 -----------------
 
-A plane takes 9 cycles from its SRAM read to the register of tile 7, against the
-specification's limit of 11. The stages are listed below.
+A plane takes 9 cycles from its SRAM read to the plane register of tile 7, against the
+specification's limit of 11. Cycle 0 is the clock edge at which the weight SRAMs take
+the read address from the sequencer's address register. Each register stage that the
+plane data then passes adds one cycle. The stages are listed below.
 
 ======== ================================================= ==================
 Cycle    Register                                          Unit
 ======== ================================================= ==================
-0        Read address and enable into the weight SRAMs     ``mxu_sequencer``
+0        Weight SRAMs take the read address and enable     ``mxu_sequencer``
 1        Launch register takes the SRAM read data          ``mxu_launch``
 2 to 9   Plane register of tiles 0 to 7                    ``mxu_tile``
 ======== ================================================= ==================
 
-At most two stages may be added where placement needs them. The count in this table is
-then changed with them.
+The plane-latency check of ``make checks`` counts these stages structurally, on the
+engine's synthesized netlist and the tile's routed netlist, for all 256 bits of each
+plane register. It measures 9 cycles, tile 0 at cycle 2 and tile 7 at cycle 9. Layout
+adds no register on these paths, so the two stages that the limit leaves are unused.
 
 3.3 Column pipeline
 -------------------
@@ -312,31 +317,31 @@ so the 161 cycles lost are fixed costs: about 78 at the start, mostly the first 
 5 Floorplan
 ===========
 
-The tile's values come from trial synthesis and from the tile layout run of the
-trial-netlist stage (tile layout in the tables below). The engine's come from its trial
-floorplan and will change with the engine's own flow. Values marked planned are still
-estimates.
+The tile's values come from its synthesis and from its layout in run 3, which run 8
+signed off unchanged. The engine's come from the engine signed off in run 9 and from the
+floorplan check of ``make checks`` on it. The basis column of each table names the run,
+and fixed marks a value set by the floorplan scripts.
 
 5.1 Tile
 --------
 
-Trial synthesis gives the tile 13,583 cells of 2,216.7 um2 and 3,713 flops: 788
+Synthesis gives the tile 13,583 cells of 2,216.7 um2 and 3,713 flops: 788
 in the chains, 512 in the activation buffers, 2,048 in the accumulators and result
 store, 352 in the column pipelines and 13 for flags and reset. The plan's estimate was
-about 3,800 flops and 3,250 um2 after the clock tree and repair. In the tile layout
-run, placement adds 1,201 taps and endcaps and 1,595 port buffers (17,302 cells), and
-the clock tree, hold repair and routing bring the tile to 20,294 cells and 2,930 um2
-(2,895 um2 without the taps). Of its cells 41% are LVT, 59% RVT and none SLVT. The
+about 3,800 flops and 3,250 um2 after the clock tree and repair. In run 3, placement
+adds 1,201 taps and endcaps and 1,595 port buffers (17,302 cells), and the clock tree,
+hold repair and routing bring the tile to 20,294 cells and 2,930 um2 (2,895 um2 without
+the taps). Of its cells 41% are LVT, 59% RVT and none SLVT. The
 tile's sizes are listed below.
 
 ======================= ==================================================== ============
 Item                    Value                                                Basis
 ======================= ==================================================== ============
-Core                    39.31 um by 129.60 um (728 sites by 480 rows)        tile layout
-Die                     41.47 um by 131.76 um, about 3.2 times taller than   tile layout
+Core                    39.31 um by 129.60 um (728 sites by 480 rows)        run 3
+Die                     41.47 um by 131.76 um, about 3.2 times taller than   run 3
                         wide
-Utilization             2,930 / 5,095 um2 = 57.5%                            tile layout
-Column bands            Eight bands of 60 rows (16.2 um), column 0 at the    tile layout
+Utilization             2,930 / 5,095 um2 = 57.5%                            run 3
+Column bands            Eight bands of 60 rows (16.2 um), column 0 at the    run 3
                         north
 Chain registers         Near the west edge                                   fixed
 Activation buffers      Middle of the height, driving every band             fixed
@@ -362,63 +367,87 @@ leaves the columns well over half of each.
 ----------
 
 The engine's own area is the ten SRAMs (16.72 um by 84.0 um, 1,404.5 um2 each, 14,045
-um2 in all) and its standard cells, planned at about 2,400 um2. The trial floorplan sizes
-the west and east regions to hold the engine at the specification's 52%, which gives
-about 194 um and 55.5 um. With the tile of section 5.1 the outline is listed below.
+um2 in all) and its standard cells, 3,210.9 um2 after routing (run 9). The floorplan
+sizes the west and east regions to hold the engine at the specification's 52%, counting
+twice the synthesized cell area for scan flops, repair, taps, the clock tree and hold
+buffers. The outline of the engine signed off in run 9 is listed below.
 
 ======================= ==================================================== ============
 Item                    Value                                                Basis
 ======================= ==================================================== ============
-West region             About 194 um: loader strip at the west edge, four    trial
-                        SRAM pairs, launch strip against tile 0
-Tile row                8 tiles of 41.47 um and 7 channels of 8.016 um,      tile layout,
-                        387.9 um                                             trial
-East region             About 55.5 um: result capture strip, output SRAM     trial
-                        pair, port strip with the skid buffer
-Core                    About 638 um by 131.76 um (488 rows, the tile's      trial
-                        height)
-North margin            About 5 um between core and die, routing only        planned
-Die                     About 638 um by 137 um                               trial
-SRAM pin channels       8 um, one for each face-to-face pair                 trial
+West region             204.6 um: loader strip of 24.0 um at the west edge,  run 9
+                        four SRAM pairs, launch strip against tile 0
+Tile row                8 tiles of 41.47 um at a pitch of 49.49 um, with 7   run 9
+                        channels of 8.016 um, 387.9 um
+East region             55.5 um: result capture strip, output SRAM pair,     run 9
+                        port strip with the skid buffer
+Core                    648.05 um by 132.03 um (489 rows)                    run 9
+North margin            5.13 um between core and die, routing only           run 9
+Die                     648.05 um by 137.7 um (89,237 um2)                   run 9
+Utilization             51.4% over the west and east regions                 floorplan
+                                                                             check
+SRAM pin channels       8 um, one for each face-to-face pair                 fixed
 Routing layers          M1 to M7, power on M8 and M9                         fixed
 ======================= ==================================================== ============
 
+The engine of runs 5 to 7 was 648.8 um wide, with a west region of 205.3 um. After run
+7's fixes the engine synthesized to less cell area, and the floorplan sizes the loader
+strip from that area, so the west region of the signed-off engine is 0.7 um narrower.
+The run 6 figures of section 6.2 belong to that earlier outline.
+
 Engine utilization is taken over the west and east regions, because the tile row,
-channels included, is set by the tiles and the channel rule. The plan's outline shows
-the difference. It held 16,445 um2 at 52.8% over 240 um of regions, but at only
-16,445 / (296 x 129.87) = 42.8% over the core less the tiles, which adds the channels.
-Reaching 52% on that definition would leave 188 um for both regions, less than the
-207 um that the SRAMs (167 um side by side) and five pin channels take.
+channels included, is set by the tiles and the channel rule. Over the core less the
+tiles, which adds the channels, the same engine is at 42.2%. The plan's outline showed
+the same difference, 52.8% over 240 um of regions against 16,445 / (296 x 129.87) =
+42.8% over the core less the tiles. Reaching 52% on that definition would leave 188 um
+for both regions, less than the 207 um that the SRAMs (167 um side by side) and five
+pin channels take.
 
 The SRAMs stand at mid-height in face-to-face pairs, so each bank's two SRAMs share one
 pin channel and each pair's read data reaches the north and south halves of tile 0
 alike. The pairs are placed back to back, activation banks 0 and 1 and then weight
 banks 0 and 1 going east, so the weight pairs are nearest tile 0, because the 256-bit
-plane read feeds the launch registers. Each SRAM is 84 um tall, which leaves about 24 um
-of rows above and below the SRAMs across both regions for the engine's logic. The
-SRAMs block M1 to M4 only, so M5 to M7 pass over them.
+plane read feeds the launch registers. In each pair the ``_lo`` memory is mirrored (MY)
+so that the pair faces its pin channel, and every tile is R0. Each SRAM is 84 um tall,
+which leaves about 24 um of rows above and below the SRAMs across both regions for the
+engine's logic. The SRAMs block M1 to M4 only, so M5 to M7 pass over them.
 
-Each channel is 8.016 um, 8 um snapped to the 0.048 um track grid (148 sites a row),
-against the specification's limit of 10 um. It holds the clock tree's buffers (section
-6.2) and the repeaters and registers of the signals in section 5.4. The north margin
-exists because the tiles fill the core height and the engine has no horizontal layer
-above them (M7 is vertical, M8 and M9 carry power). Its 5 um give about 104 M4 and 78
-M6 tracks, several times the signals that run there.
+Each channel is 8.016 um, 8 um snapped to the 0.048 um track grid, against the
+specification's limit of 10 um. It holds the clock tree's buffers (section 6.2) and the
+repeaters and registers of the signals in section 5.4. The north margin exists because
+the tiles fill the core height and the engine has no horizontal layer above them (M7 is
+vertical, M8 and M9 carry power). Its 5.13 um give about 106 M4 and 80 M6 tracks,
+several times the signals that run there.
 
 5.3 Pins
 --------
 
-The engine's pins are placed by edge as listed below.
+The engine's pins are placed by edge as listed below. Pins on the north edge are on M5,
+except ``clk`` on M7, and pins on the west and east edges alternate between M4 and M6.
 
 ======= ==========================================================================
 Edge    Pins
 ======= ==========================================================================
-West    Weight stream and activation stream
-East    Result stream
-North   AXI4-Lite, ``irq``, ``aclk`` and ``aresetn`` over the west region, ``clk``
-        above the channel between tiles 3 and 4, ``rst_n``, ``scan_en``,
-        ``test_mode``, scan chains
+West    Weight stream on the north third, with ``wt_ready``, ``act_ready`` and
+        ``wt_valid`` at the north end. Activation stream on the south two
+        thirds, with ``act_valid`` at its north end.
+East    Result stream along the whole edge, with ``res_valid``, ``res_last`` and
+        ``res_ready`` at the north end
+North   AXI4-Lite, ``irq``, ``aclk``, ``aresetn`` and the ends of scan chains 8
+        and 9 over the west region. ``scan_in[0]`` to ``scan_in[7]`` above the
+        west end of tile 0. ``rst_n`` above the channel between tiles 2 and 3.
+        ``clk`` above the channel between tiles 3 and 4, with ``scan_en`` and
+        ``test_mode`` beside it. ``scan_out[0]`` to ``scan_out[7]`` above the
+        east end of tile 7.
 ======= ==========================================================================
+
+``rst_n`` gates the ready and valid outputs of both stream edges through gates alone,
+within half a period. Those outputs therefore come first at the north end of each edge,
+and ``rst_n`` enters above the ``clk`` reset synchronizer, whose two flops are fenced
+into the top of the channel nearest the middle of the die. Run 5 set this placement
+after the path from ``rst_n`` to ``res_valid`` took 670 ps, and the path then took
+383 ps. The west edge holds 388 pins, the east edge 259 and the north edge 131, and the
+floorplan check finds none off its side.
 
 5.4 Signals across the tile row
 -------------------------------
@@ -469,55 +498,100 @@ of setup uncertainty and 10 ps of hold uncertainty.
 ---------------
 
 Each tile builds its own tree from its north ``clk`` pin, balancing the gated branches.
-In the tile layout run the tree has 143 LVT buffers, an insertion delay of 183 ps at SS
-(135 ps at TT, 110 ps at FF) and 18 ps of skew, against the tile's 45 ps share. The
-engine drives the eight tile pins with an H-tree whose wires run in the north margin
-and whose buffers stand in the channel rows, as listed below.
+In run 3 the tree has 143 LVT buffers, an insertion delay of 183 ps at SS (110 ps at FF)
+and 17.3 ps of skew at SS (16.8 ps at FF), against the tile's 45 ps share.
+
+The engine's clock is built in two parts. The tree builder first clocks the engine's own
+registers, its 23 clock gates (balanced) and ``aclk``, with the tiles' and the SRAMs'
+clock pins taken off. An H-tree then drives the eight tile pins from the root buffer
+under the ``clk`` pin. Its wires run in the north margin on a rule of double width and
+spacing, and its buffers stand in the channels, where channel c lies between tiles c and
+c+1. The levels are listed below.
 
 ============ ============================================ ==============================
 Level        Buffer place                                 Drives
 ============ ============================================ ==============================
-Root         Channel between tiles 3 and 4                Two mid buffers, 99 um
-Mid          Channels between tiles 1 and 2, 5 and 6      Two leaf buffers each, 49.5 um
-Leaf         Channels between tiles 0 and 1, 2 and 3,     Two tile pins each, 24.7 um
-             4 and 5, 6 and 7
+Root         Channel 3, under the ``clk`` pin             The engine's tree and the trunk
+Trunk        Channel 3                                    Two mid buffers, 99 um each way
+Mid          Channels 1 and 5                             Two leaf buffers each, 49.5 um
+Leaf         Channels 0, 2, 4 and 6                       Two tile pins each, 24.7 um
 ============ ============================================ ==============================
 
 The spurs are equal because the tiles repeat at a 49.5 um pitch (a 41.47 um tile and an
-8.016 um channel) and each tile's pin is at the middle of its north edge. The engine's
-own registers hang from the root with a delay matched to the tile's insertion delay.
+8.016 um channel) and each tile's pin is at the middle of its north edge.
+
+Each SRAM pair has a buffer of its own in its pin channel. It hangs from the branch of
+the engine's free-running tree that brings the pair's clock pins 40 ps ahead of the
+engine registers' mean at SS (section 6.3). The advance is set at SS only, and the same
+tree gives less at FF. Joining the tree at a branch keeps the common path long, so that
+little of the advance is lost to derates.
+
+Delay cells then match the engine's registers to the tiles' registers, whose arrival is
+the tile pin's plus the tile's own insertion delay. The engine's tree has more wire than
+the tiles' path and gains less at FF, so one corner cannot be matched alone. The match
+adds delay cells ahead of the trunk where the engine is late, or ahead of the engine's
+tree where it is early, while the worse of the two corners' differences falls, and stops
+once that difference is within 5 ps or no longer falls. Global routing evens out the
+engine's tree again with the tiles and SRAMs taken off, and then taps and matches them
+anew.
+
+The clock figures are listed below in ps, after routing and extraction. The run 6
+columns are those of its record, and the flat columns those of the flat clock-skew
+check of ``make checks`` on the engine signed off in run 9, with every tile in place.
+
+=================================== ========= ========= =============== ===============
+Figure                              Run 6 SS  Run 6 FF  Flat SS         Flat FF
+=================================== ========= ========= =============== ===============
+Engine register latency             368.6     229.1     341.5           214.6
+Skew over the engine's registers    13.6      18.3      n/a             n/a
+Skew inside each tile               n/a       n/a       17.3            16.8
+Spread of the tile ``clk`` pins     2.8       1.7       1.8             1.4
+Engine mean less the tiles' mean    -8.5      +4.9      +9.9            +15.2
+SRAM clock advance                  40.9      32.6      33.2 to 42.3    26.7 to 32.1
+Skew over every register, flat      n/a       n/a       25.7            32.0
+=================================== ========= ========= =============== ===============
+
+The engine's insertion delay of 340 to 370 ps at SS is the tile pins' arrival through
+the H-tree (about 157 ps in the flat check) plus the tile's own insertion delay, to which
+the engine's registers are matched. The port budgets count from the mean arrival at the
+registers, so the delay takes nothing from them, and the chip's timing reads it from the
+Liberty model.
 
 6.3 Skew
 --------
 
 The specification's 100 ps of skew is measured flat over every register clock pin of
-the tiles and the engine. It is shared as listed below.
+the tiles and the engine. It is shared as listed below, with the figures of the flat
+clock-skew check on the engine signed off in run 9.
 
-=============================================== =========
-Part                                            Budget
-=============================================== =========
-Inside a tile                                   45 ps
-Between tile clock pins                         20 ps
-Between the engine's registers and the tiles'   35 ps
-=============================================== =========
+=============================================== ========= ============ ============
+Part                                            Budget    SS           FF
+=============================================== ========= ============ ============
+Inside a tile                                   45 ps     17.3 ps      16.8 ps
+Between tile clock pins                         20 ps     1.8 ps       1.4 ps
+Between the engine's registers and the tiles'   35 ps     9.9 ps       15.2 ps
+Over every register                             100 ps    25.7 ps      32.0 ps
+=============================================== ========= ============ ============
 
 A chain path runs between the same register in neighboring tiles. The tiles are
 identical, so the part inside the tile largely cancels on those paths, and their hold
-margin is set by the 20 ps between tile pins, the OCV of the two tile trees and the hold
-uncertainty.
+margin is set by the spread between tile pins, the OCV of the two tile trees and the
+hold uncertainty. The flat timing check finds every neighbor path with at least
+52.9 ps of hold slack at FF and 258.1 ps of setup slack at SS.
 
-The tile layout run repairs hold at FF with a 15 ps margin, which covers the change from
-estimated to extracted wires and what flat timing of the engine loses against the tile
-alone. The kit's delay cells may be used for hold repair only. The repair adds 2,849
-hold buffers, 172 um2 or 5.87% of the tile's cell area, against the specification's
-8%.
+Run 3 repairs hold at FF with a 15 ps margin, which covers the change from estimated
+to extracted wires and what flat timing of the engine loses against the tile alone.
+The kit's delay cells may be used for hold repair only. The repair adds 2,849 hold
+buffers, 172 um2 or 5.87% of the tile's cell area, against the specification's 8%.
 
-The SRAM clock pins are scheduled about 40 ps early on purpose and are measured on their
+The SRAM clock pins are scheduled 40 ps early at SS on purpose and are measured on their
 own, outside the 100 ps. ``fakeram_256x128`` requires 50 ps of hold on each of its inputs
 (1,380 over the ten SRAMs), which with balanced clocks would leave each about 30 ps short
 at FF. The paths into the SRAMs give up 40 ps of setup, which they can spare, and the
-read data leaves 40 ps earlier. The SRAM model has a typical view only, so every figure
-resting on it is an estimate.
+read data leaves 40 ps earlier. The flat check measures 33.2 to 42.3 ps of advance at SS
+and 26.7 to 32.1 ps at FF over the ten SRAMs, and sign-off of run 9 met hold at FF with
+them. The SRAM model has a typical view only, so every figure resting on it, the advance
+included, is an estimate.
 
 6.4 Tile port budgets
 ---------------------
@@ -629,47 +703,66 @@ Monteria-MXU Interface, section 5.
 The grid at each level is listed below. The specification's 3% of static IR drop on each
 rail is shared out between the levels, because their drops add.
 
-======== ================================================= ============ =========
-Level    Grid                                              Supply pins  IR drop
-======== ================================================= ============ =========
-Tile     Rails on M1 and M2, straps on M5 and M6 every     M6           1%
-         5.4 um
-Engine   Rails on M1 and M2 and straps on M5 and M6 every  M9           2%
-         5.4 um in its own rows, straps on M7 0.544 um
-         wide every 10.8 um over the whole core, mesh on
+======== ================================================= ============ ======== ===========
+Level    Grid                                              Supply pins  Budget   Measured
+======== ================================================= ============ ======== ===========
+Tile     Rails on M1 and M2, straps on M5 and M6 every     M6           1%       0.19%
+         5.4 um                                                                  (run 8)
+Engine   Rails on M1 and M2 and straps on M5 and M6 every  M9           2%       1.35%
+         5.4 um in its own rows, straps on M7 0.544 um                           (run 9)
+         wide every 9.90 um over the whole core, mesh on
          M8 and M9 1.6 um wide every 5.4 um
-======== ================================================= ============ =========
+======== ================================================= ============ ======== ===========
 
 The tile's drop is measured from its M6 pins to its cells, and the engine's from its M9
 pins to every cell, SRAM pin and tile pin. The engine's supply pins are its M9 straps,
-where the chip's grid connects. In the trial floorplan the engine is fed from 16 um
-bumps in two rows, at a quarter and three quarters of the core height, 32.4 um apart
-along each row, with VDD and VSS alternating, and the analysis feeds each rail at its
-bumps. It takes 5 mW for each SRAM and each tile's current from its own workload run.
+where the chip's grid connects.
+
+The M7 straps cross the tiles' M6 straps and feed them. They repeat with the tile pitch,
+five VDD and VSS pairs to each 49.49 um, and stand 1.26 um clear of every tile edge.
+In run 6 two M7 VSS straps lay on tile edges. Their vias down to the channel's M6 straps
+stood beside the tiles' chain pins and left 75 router markers, which fitting the strap
+pitch to the tile pitch removed.
+
+The analysis feeds the engine from 16 um bumps in two rows, at a quarter and three
+quarters of the core height, 32.4 um apart along each row, with VDD and VSS alternating,
+and each rail is fed at its bumps. It takes 5 mW for each SRAM and each tile's current
+from its own workload run.
 
 9 Scan
 ======
 
-Every register is a scan flop, and the engine has ten chains, listed below. In ``shift``
-both clocks run at 100 MHz.
+Every register is a scan flop, and the engine has ten chains, listed below with their
+lengths in the engine signed off in run 9. In ``shift`` both clocks run at 100 MHz.
 
-====== ======= ============================================= ========================
+====== ======= ============================================= ============================
 Chain  Clock   Path                                          Flops
-====== ======= ============================================= ========================
-0 to 7 clk     Band c of tiles 0 to 7 in order, and engine   3,712 in the tiles (chain
-               ``clk`` registers that balance the chains     7: 3,720), engine's share
-                                                             planned
-8      clk     The engine's remaining ``clk`` registers      Planned
-9      aclk    The ``aclk`` registers                        About 170, planned
-====== ======= ============================================= ========================
+====== ======= ============================================= ============================
+0 to 7 clk     Band c of tiles 0 to 7 in order, then output  3,815 to 3,816: 3,712 in the
+               stage registers in the east region after      tiles (chain 7: 3,720) and
+               tile 7                                        95 to 104 in the output stage
+8      clk     The engine's remaining ``clk`` registers      3,636
+9      aclk    The ``aclk`` registers                        145
+====== ======= ============================================= ============================
 
 The tile has eight chains, one for each band, with its scan ports on the north edge. In
-the tile layout run chains 0 to 6 hold 464 flops and chain 7 holds 465, and each ends
-in the lock-up latch of section 6.4. Chain c runs through tiles 0 to 7 across the north
-margin.
-The ``clk`` chains 0 to 8 are balanced within 10% of the longest, with engine registers
-added to chains 0 to 7. Chain 9 is exempt from that rule and its length is stated
-instead. A load of the longest chain takes about 40 us.
+run 3 chains 0 to 6 hold 464 flops and chain 7 holds 465, and each ends in the lock-up
+latch of section 6.4. Chain c runs through tiles 0 to 7 across the north margin, then
+takes a share of the east region's ``clk`` registers, so that it ends beside its port
+above the east end of tile 7. The shares are dealt out so that the eight chains end as
+nearly equal as they can. Chain 8 walks the west region's clock-gate groups one by one,
+so that few shift paths run between branches of the clock tree, and also takes the row
+pipeline's registers in the channels. This leaves some long hops across the die, which
+repair buffers carry. Chain 9 runs south from its port and back north.
+
+The engine adds no lock-up latch. Each tile's scan outputs leave through its own latch,
+which holds them through the high phase, so the next tile and the output stage's
+registers need none, and no chain crosses between the two clocks. The ``clk`` chains 0
+to 8 lie within 4.7% of the longest, against the specification's 10%.
+Chain 9 is exempt from that rule and its length is stated instead. A load of the longest
+chain (3,816 flops) takes 38.2 us. The scan shift check of ``make checks`` shifts a
+pattern through every chain of the routed tile and engine netlists, and each chain's
+length equals its stitched length.
 
 10 Targets
 ==========

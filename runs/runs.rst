@@ -24,7 +24,7 @@ No  Run                         Stage      WNS (ps) TNS (ps) Hold    Overflow DR
 6   Engine back end             route      +15.6    0       +14.8   0        0     22,187    3,232     engine_back_end
 7   Engine whole sign-off       sign-off   +23.2    0       +14.0   0        0     22,191    3,232     engine_signoff_1
 8   Tile sign-off, recorded     sign-off   +34.1    0       +6.4    0        0     20,294    2,895     tile_signoff_2
-9   Engine sign-off, recorded   sign-off   +23.0    0       +14.2   0        0     22,187    3,211     engine_signoff_2
+9   Engine sign-off, recorded   sign-off   +23.0    0       +14.2   0        0     21,951    3,211     engine_signoff_2
 === =========================== ========== ======== ======= ======= ======== ===== ========= ========= ===========================
 
 Notes on the columns:

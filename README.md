@@ -47,7 +47,7 @@ closed:
   change no engine port in functional mode (test-mode reset bypass of the
   tile, invalid activation words, tile reset held, gaps inside a group,
   activation bank flag after a job); the reasons are in the run records.
-- The engine's clock tree has about 370 ps of insertion at SS, set by the
+- The engine's clock tree has about 340 ps of insertion at SS (run 9), set by the
   H-tree's 400 um trunks from the middle pin.
 - Scan chain 8 was stitched by clock-gate group, which leaves some long
   hops across the die through repair buffers.
