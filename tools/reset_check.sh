@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# poppy_reset_check.sh
+# reset_check.sh
 # Four-state Poppy check of control outputs after reset
 # ---------------------------------------------------------------------------
 #
-# Usage: tools/poppy_reset_check.sh
+# Usage: tools/reset_check.sh
 #   RESET_CHECK_RTL and RESET_CHECK_MODELS name other RTL and model folders,
 #   RESET_CHECK_BUILD the work folder (default build/reset_check).
 #
@@ -39,8 +39,8 @@ status=$?
 
 line=$(grep -E '^RESET CHECK (PASS|FAIL)' "$log" | tail -n 1)
 if [ $status -eq 0 ] && [[ $line == "RESET CHECK PASS"* ]]; then
-  echo "PASS poppy_reset_check: ${line#RESET CHECK PASS: }"
+  echo "PASS reset_check: ${line#RESET CHECK PASS: }"
   exit 0
 fi
-echo "FAIL poppy_reset_check: ${line:-no verdict from the simulator, exit $status}; see $log"
+echo "FAIL reset_check: ${line:-no verdict from the simulator, exit $status}; see $log"
 exit 1
