@@ -54,7 +54,7 @@ TOP_SIGNOFF_FILES   := $(TOP_DIR)/final.v $(call check_top_spef,ss) $(call check
 # ---------------------------------------------------------------------------
 
 CHECKS := flat-ss flat-ff skew-ss skew-ff hold-buffers vt-mix plane-latency \
-          scan-shift floorplan-tile floorplan-top
+          scan-shift reset-four-state floorplan-tile floorplan-top
 
 .PHONY: checks signoff $(CHECKS:%=check-%)
 
@@ -113,6 +113,12 @@ check-scan-shift:
 	  SCAN_TILE_NETLIST=$(CHECK_TILE_NETLIST) SCAN_TILE_CHAINS=$(CHECK_TILE_CHAINS) \
 	  SCAN_TOP_NETLIST=$(CHECK_TOP_NETLIST) SCAN_TOP_CHAINS=$(CHECK_TOP_CHAINS) \
 	  tools/scan_shift.sh tile top)
+
+# Four-state simulation of the RTL: no control output unknown after both
+# resets at their minimum length
+check-reset-four-state:
+	$(call run_check,reset_four_state,RESET_CHECK_BUILD=$(CHECKS_DIR)/reset_check \
+	  tools/reset_check.sh)
 
 # Utilization, pins, channels, layers, keep-outs and chains of the routed
 # levels, with the settings of the landing's floorplan check. The routed
