@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# eqcheck.sh
+# equivalence.sh
 # eqcheck proof of a layout netlist against the RTL
 # ---------------------------------------------------------------------------
 
@@ -43,7 +43,7 @@ gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" "${removed_opti
 # x, undriven nets or incomplete cases in the reference would need
 # golden_x: dont_care, which passes more than the RTL says
 if grep -Eq '^(x|z|undriven|full_case|parallel_case) ' in/ref.findings; then
-  echo "eqcheck.sh: the reference has findings that golden_x: free cannot judge:"
+  echo "equivalence.sh: the reference has findings that golden_x: free cannot judge:"
   grep -E '^(x|z|undriven|full_case|parallel_case) ' in/ref.findings
   exit 1
 fi
@@ -64,13 +64,13 @@ for port in removed:
     match = header.search(text)
     names = [name.strip() for name in match.group(2).split(',')]
     if port not in names:
-        sys.exit(f'eqcheck.sh: {port} is not a port of the netlist')
+        sys.exit(f'equivalence.sh: {port} is not a port of the netlist')
     names.remove(port)
     text = text[:match.start(2)] + ',\n    '.join(names) + text[match.end(2):]
     text, count = re.subn(r'\boutput(\s+(\[[^\]]*\]\s*)?)' + re.escape(port) + r'\s*;',
                           r'wire\1' + port + ';', text, count=1)
     if count != 1:
-        sys.exit(f'eqcheck.sh: no output declaration of {port}')
+        sys.exit(f'equivalence.sh: no output declaration of {port}')
 open(target, 'w').write(text)
 EOF
 
@@ -126,9 +126,9 @@ clocks=($EQUIV_CLOCKS)
 status=0
 eqcheck --config job.yaml || status=$?
 case $status in
-  0) echo "eqcheck.sh: $top netlist equal to the RTL" ;;
-  1) echo "eqcheck.sh: $top netlist differs from the RTL (report.json)" ;;
-  2) echo "eqcheck.sh: no answer for $top within $EQUIV_WALL s" ;;
-  *) echo "eqcheck.sh: the check of $top could not run (exit $status)" ;;
+  0) echo "equivalence.sh: $top netlist equal to the RTL" ;;
+  1) echo "equivalence.sh: $top netlist differs from the RTL (report.json)" ;;
+  2) echo "equivalence.sh: no answer for $top within $EQUIV_WALL s" ;;
+  *) echo "equivalence.sh: the check of $top could not run (exit $status)" ;;
 esac
 exit $status

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eqcheck.mk
+# equivalence.mk
 # Equivalence check of a layout netlist against the RTL
 # ---------------------------------------------------------------------------
 
@@ -19,6 +19,6 @@ define prove_equivalence
 	@EQUIV_TOP='$1' EQUIV_RTL='$2' EQUIV_NETLIST='$3' EQUIV_STAGES='$4' EQUIV_DIR='$5' \
 	EQUIV_CLOCKS='$6' EQUIV_CONSTANTS='$7' EQUIV_REMOVED='$8' EQUIV_BOXES='$9' \
 	EQUIV_LIBS='$(SLOW_LIBS)' EQUIV_THREADS='$(THREADS)' EQUIV_WALL='$(EQUIV_WALL)' \
-	bash tools/eqcheck.sh > $5.log 2>&1 || { tail -40 $5.log; exit 1; }
+	bash tools/equivalence.sh > $5.log 2>&1 || { tail -40 $5.log; exit 1; }
 	@grep -m 1 'Verdict:' $5.log | sed 's/^.*Verdict:/Verdict:/'
 endef
