@@ -8,7 +8,7 @@
 LEVELS := tile top
 
 include flow/common.mk
-include tools/tools.mk tools/eqcheck.mk
+include tools/tools.mk tools/equivalence.mk
 include $(LEVELS:%=flow/%.mk) flow/ci.mk
 include flow/checks.mk
 
