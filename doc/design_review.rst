@@ -87,8 +87,9 @@ R8   ``aresetn`` falls while RVALID waits,    moderate  Every valid and ready ou
      and the synchronized reset drops RVALID            gated by its raw reset input.            edge of every run, passes. Resets come during
      three aclk cycles later, which AXI                                                          loads, jobs, waiting words and AXI writes in
      forbids. ``wt_ready`` stays high for                                                        ``+test=resets`` and ``+test=handshake``.
-     three cycles after ``rst_n`` falls, and                                                     ``aresetn`` while RVALID waits is not covered
-     beats are dropped.
+     three cycles after ``rst_n`` falls, and                                                     ``+test=resets`` also asserts ``aresetn``
+     beats are dropped.                                                                          while a read and a write response wait,
+                                                                                                 passes
 
 R9   At 8 K-blocks, 2 channel groups and all  moderate  A K-block of fewer than 8 planes is      ``+test=widths``, 15 jobs at 1 to 4 channel
      w = 2 a K-block lasts 4 cycles, only 4             stretched to 8 cycles, and the lost      groups with most K-blocks stretched,

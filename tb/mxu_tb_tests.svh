@@ -591,6 +591,117 @@
     check_status(32'h0, 32'h13, "idle after the reset");
   endtask
 
+  // A read or write response held waiting by a low ready when aresetn falls.
+  // The hold takes no random numbers, so that the later steps of the run keep
+  // their seeds.
+  task automatic reset_with_response_waiting(bit write);
+    int    waited;
+    string channel;
+
+    channel = "read";
+    if (write) begin
+      channel = "write";
+    end
+
+    // Request with the response channel's ready held low
+    aclk_align();
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+    if (write) begin
+      s_axi_awaddr  = ADDR_IRQ_ENABLE;
+      s_axi_awprot  = 3'h0;
+      s_axi_wdata   = 32'h5;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+    end else begin
+      s_axi_araddr  = ADDR_ID;
+      s_axi_arprot  = 3'h0;
+      s_axi_arvalid = 1'b1;
+    end
+    waited = 0;
+    while (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid) begin
+      @(aclk_tick);
+      if (sampled_awvalid && sampled_awready) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (sampled_wvalid && sampled_wready) begin
+        s_axi_wvalid = 1'b0;
+      end
+      if (sampled_arvalid && sampled_arready) begin
+        s_axi_arvalid = 1'b0;
+      end
+      waited++;
+      if (waited > 20) begin
+        fail("request for a held response not taken within 20 aclk cycles");
+      end
+    end
+
+    // Response waiting for some cycles
+    waited = 0;
+    while ((write ? sampled_bvalid : sampled_rvalid) !== 1'b1) begin
+      @(aclk_tick);
+      waited++;
+      if (waited > 4) begin
+        fail($sformatf("no %s response within 4 aclk cycles of the request", channel));
+      end
+    end
+    aclk_wait(1 + (seed + int'(write)) % 4);
+    if ((write ? sampled_bvalid : sampled_rvalid) !== 1'b1 || sampled_bready !== 1'b0 || sampled_rready !== 1'b0) begin
+      fail($sformatf("the %s response was not waiting when aresetn was to be asserted", channel));
+    end
+
+    // aresetn with the response waiting
+    quiet_point();
+    aresetn = 1'b0;
+    aclk_reset_assert_time = $realtime;
+    on_aclk_reset();
+
+    // The first aclk edge that samples aresetn low must not see the waiting
+    // response. It is checked here, before that edge, so that the failure
+    // names the fault. A copy of the engine whose s_axi_rvalid lacked its
+    // aresetn term failed at this check.
+    #(aclk_skew / 2.0);
+    if (s_axi_rvalid !== 1'b0 || s_axi_bvalid !== 1'b0) begin
+      fail($sformatf("%s response still offered with aresetn asserted, before the first aclk edge that samples it: rvalid %b bvalid %b",
+                     channel, s_axi_rvalid, s_axi_bvalid));
+    end
+    @(aclk_tick);
+    if (sampled_axi_aresetn !== 1'b0 || sampled_rvalid !== 1'b0 || sampled_bvalid !== 1'b0) begin
+      fail($sformatf("first aclk edge of aresetn: aresetn %b rvalid %b bvalid %b",
+                     sampled_axi_aresetn, sampled_rvalid, sampled_bvalid));
+    end
+
+    // The lost response never comes, with ready offered after the release
+    fork
+      begin
+        #(ARESETN_CYCLES * aclk_period);
+        aresetn = 1'b1;
+        aclk_reset_release_time = $realtime;
+        aclk_align();
+        s_axi_rready = 1'b1;
+        s_axi_bready = 1'b1;
+      end
+      begin
+        while (!(sampled_axi_aresetn === 1'b1 && $realtime > aclk_reset_release_time + 16.0 * aclk_period)) begin
+          @(aclk_tick);
+          if (sampled_rvalid !== 1'b0 || sampled_bvalid !== 1'b0) begin
+            fail($sformatf("%s response cut off by aresetn was delivered: rvalid %b bvalid %b",
+                           channel, sampled_rvalid, sampled_bvalid));
+          end
+        end
+      end
+    join
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+
+    // A fresh access works
+    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "after aresetn with a response waiting: ID");
+    write_expect(ADDR_IRQ_ENABLE, 32'hF, RESP_OKAY, "after aresetn with a response waiting: IRQ_ENABLE");
+    clk_wait(100);
+    check_idle_registers("after aresetn with a response waiting");
+  endtask
+
   task automatic test_resets();
     int kind;
     int phase;
@@ -603,6 +714,8 @@
 
     read_case("outbuf");
     axi_random = 1'b1;
+    reset_with_response_waiting(1'b0);
+    reset_with_response_waiting(1'b1);
     for (int iteration = 0; iteration < 9; iteration++) begin
       kind  = ((iteration + seed) % 3) + 1;
       phase = random_range(0, 3);

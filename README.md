@@ -41,8 +41,6 @@ closed:
 
 - No testbench run checks the stretched cycle counts of K-blocks under 8
   planes (design review R9); those jobs are checked bit-exact only.
-- No run asserts `aresetn` while `s_axi_rvalid` waits (design review R8);
-  the port rule is checked at every edge of the other reset cases.
 - Six mutants that the sign-off runs drew survive. Each was reasoned to
   change no engine port in functional mode (test-mode reset bypass of the
   tile, invalid activation words, tile reset held, gaps inside a group,
