@@ -177,7 +177,7 @@ signoff: tile top $(TOP_SIGNOFF_FILES)
 	  checks=FAIL; \
 	fi; \
 	printf '%-16s %s\n' checks $$checks; \
-	if [ $$checks = FAIL ] || grep -vq 'SIGNOFF PASS$$' $(CHECKS_DIR)/signoff_summary.txt; then \
+	if [ $$checks = FAIL ] || grep -vq ' SIGNOFF PASS ' $(CHECKS_DIR)/signoff_summary.txt; then \
 	  echo "DESIGN NOT SIGNED OFF"; \
 	  exit 1; \
 	fi; \
