@@ -13,19 +13,20 @@ with 5% derates and 30 ps of uncertainty, and hold is worst slack at FF.
 A slack of 0 or more meets. Runs that decided something have a record of
 their own, named in the last column.
 
-=== =========================== ========== ======== ======= ======= ======== ===== ========= ========= ===========================
-No  Run                         Stage      WNS (ps) TNS (ps) Hold    Overflow DRC   Cells     Area um2  Record
-=== =========================== ========== ======== ======= ======= ======== ===== ========= ========= ===========================
-1   Tile trial synthesis        synthesis  +4 (est) 0       n/a     n/a      n/a   13,065    2,034     tile_trial_synthesis
-2   Tile flow, first placement  placement  +34.4    0       +12.8   n/a      n/a   17,302    2,733     tile_first_layout
-3   Tile back end               route      +34.4    0       +8.6    0        0     20,294    2,930     tile_first_layout
-4   Tile whole sign-off         sign-off   +34.1    0       +6.4    0        0     20,294    2,895     tile_signoff_1
-5   Engine first placement      placement  +17.4    0       +15.2   0.0997   n/a   21,046    3,172     engine_first_placement
-6   Engine back end             route      +15.6    0       +14.8   0        0     22,187    3,232     engine_back_end
-7   Engine whole sign-off       sign-off   +23.2    0       +14.0   0        0     22,191    3,232     engine_signoff_1
-8   Tile sign-off, recorded     sign-off   +34.1    0       +6.4    0        0     20,294    2,895     tile_signoff_2
-9   Engine sign-off, recorded   sign-off   +23.0    0       +14.2   0        0     21,951    3,211     engine_signoff_2
-=== =========================== ========== ======== ======= ======= ======== ===== ========= ========= ===========================
+== =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
+No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Cells  Area um2 Record
+== =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
+1  Tile trial synthesis        synthesis +4 (est) 0        n/a   n/a      n/a 13,065 2,034    tile_trial_synthesis
+2  Tile flow, first placement  placement +34.4    0        +12.8 n/a      n/a 17,302 2,733    tile_first_layout
+3  Tile back end               route     +34.4    0        +8.6  0        0   20,294 2,930    tile_first_layout
+4  Tile whole sign-off         sign-off  +34.1    0        +6.4  0        0   20,294 2,895    tile_signoff_1
+5  Engine first placement      placement +17.4    0        +15.2 0.0997   n/a 21,046 3,172    engine_first_placement
+6  Engine back end             route     +15.6    0        +14.8 0        0   22,187 3,232    engine_back_end
+7  Engine whole sign-off       sign-off  +23.2    0        +14.0 0        0   22,191 3,232    engine_signoff_1
+8  Tile sign-off, recorded     sign-off  +34.1    0        +6.4  0        0   20,294 2,895    tile_signoff_2
+9  Engine sign-off, recorded   sign-off  +23.0    0        +14.2 0        0   21,951 3,211    engine_signoff_2
+10 Clean-checkout make signoff sign-off  +23.0    0        +14.2 0        0   21,951 3,211    clean_signoff
+== =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
 
