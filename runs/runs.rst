@@ -26,6 +26,8 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 8  Tile sign-off, recorded     sign-off  +34.1    0        +6.4  0        0   20,294 2,895    tile_signoff_2
 9  Engine sign-off, recorded   sign-off  +23.0    0        +14.2 0        0   21,951 3,211    engine_signoff_2
 10 Clean-checkout make signoff sign-off  +23.0    0        +14.2 0        0   21,951 3,211    clean_signoff
+11 Tile final sign-off         sign-off  +34.1    0        +6.4  0        0   20,294 2,895    final_signoff
+12 Engine final sign-off       sign-off  +23.0    0        +14.2 0        0   21,951 3,211    final_signoff
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:

@@ -20,12 +20,15 @@ region.
 ## Status
 
 Both levels are signed off. The sign-off command gave SIGNOFF PASS for
-`mxu_tile` (run 8, 26 checks) and for `mxu_top` (run 9, 29 checks, with the
-tile's run as its `levels` check), and the project's own checks
-(`make checks`: flat timing across all eight tiles at SS and FF, flat skew,
-SRAM clock advance, hold-buffer area, Vt mix, plane latency, scan shift
-through every chain, floorplan) all pass on the same builds. The figures
-below come from commit `932c2e2` and the runs named in `runs/runs.rst`.
+`mxu_tile` (runs 8 and 11) and for `mxu_top` (runs 9 and 12, with the
+tile's run as its `levels` check); runs 11 and 12 used the final testbench
+and compared every main figure with `runs/signoff.csv`. A clean checkout
+rebuilt both levels and passed `make signoff`, sign-off and every own check
+included, in 53 minutes (run 10). The project's own checks (`make checks`:
+flat timing across all eight tiles at SS and FF, flat skew, SRAM clock
+advance, hold-buffer area, Vt mix, plane latency, scan shift through every
+chain, the four-state reset check, floorplan) all pass. The figures below
+come from the runs named in `runs/runs.rst`.
 
 The RTL is frozen at commit `b41a00b`. Later RTL changes need a reason from
 a report, a review or a failing test.
