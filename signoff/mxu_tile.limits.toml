@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 41.47 um by 131.76 um, the tile's 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5470

@@ -91,6 +91,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# Outline at RTL freeze: 648.05 um by 137.7 um, the engine's 52% utilization
+# over its west and east regions, with eight tiles and 8 um channels between
+[[goal]]
+figure = "die_area_um2"
+max = 89300
+
 [[goal]]
 figure = "plane_rate"
 value = "bench_ideal_cycles / bench_cycles"
