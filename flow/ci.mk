@@ -11,8 +11,9 @@ CI_THREADS ?= 4
 # Settings
 # ---------------------------------------------------------------------------
 
-# Sign-off checks of function, and the verdicts that pass here
-CI_FUNCTION := lock,design,bench,mutants
+# Sign-off checks of function, coverage included from RTL freeze on, and
+# the verdicts that pass here
+CI_FUNCTION := lock,design,bench,mutants,coverage
 CI_VERDICTS := SIGNOFF PASS|SIGNOFF OPEN|SIGNOFF PARTIAL
 
 # Counts of the placed stage's own checks, each of which must be 0
@@ -40,10 +41,11 @@ CI_CHAIN_BALANCE        := 0.10
 # ---------------------------------------------------------------------------
 
 # The steps run in this order, and the first that fails ends the run
-CI_STEPS := tools model tile-function top-function tile-flow top-flow tile-equivalence \
-            tile-early top-early floorplan
+CI_STEPS := tools model function tile-flow top-flow tile-equivalence tile-early top-early \
+            floorplan
 
-.PHONY: ci $(CI_STEPS:%=ci-%) ci-floorplan-tile ci-floorplan-tile-routed ci-floorplan-top
+.PHONY: ci $(CI_STEPS:%=ci-%) ci-tile-function ci-top-function ci-floorplan-tile \
+        ci-floorplan-tile-routed ci-floorplan-top
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -100,6 +102,10 @@ define ci_signoff
 	@grep '^SIGNOFF ' $3.log | tail -n 1 | grep -Eq '^($(CI_VERDICTS))' \
 	  || { echo "ci: the verdict is none of $(CI_VERDICTS)"; exit 1; }
 endef
+
+# The two levels' function checks run side by side, each on CI_THREADS
+ci-function:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-tile-function ci-top-function
 
 ci-tile-function:
 	$(call ci_signoff,signoff/$(TILE).toml,--only $(CI_FUNCTION),$(CI_DIR)/tile_function)
