@@ -433,12 +433,12 @@ West    Weight stream on the north third, with ``wt_ready``, ``act_ready`` and
         thirds, with ``act_valid`` at its north end.
 East    Result stream along the whole edge, with ``res_valid``, ``res_last`` and
         ``res_ready`` at the north end
-North   AXI4-Lite, ``irq``, ``aclk``, ``aresetn`` and the ends of scan chains 8
-        and 9 over the west region. ``scan_in[0]`` to ``scan_in[7]`` above the
-        west end of tile 0. ``rst_n`` above the channel between tiles 2 and 3.
-        ``clk`` above the channel between tiles 3 and 4, with ``scan_en`` and
-        ``test_mode`` beside it. ``scan_out[0]`` to ``scan_out[7]`` above the
-        east end of tile 7.
+North   AXI4-Lite, ``irq``, ``aclk``, ``aresetn``, ``scan_in[8]`` and both
+        ends of scan chain 9 over the west region. ``scan_in[0]`` to
+        ``scan_in[7]`` above the west end of tile 0. ``rst_n`` above the
+        channel between tiles 2 and 3. ``clk`` above the channel between tiles
+        3 and 4, with ``scan_en`` and ``test_mode`` beside it. ``scan_out[0]``
+        to ``scan_out[8]`` above the east end of tile 7.
 ======= ==========================================================================
 
 ``rst_n`` gates the ready and valid outputs of both stream edges through gates alone,
@@ -469,6 +469,8 @@ Raw ``rst_n``               To the east   Repeaters to the result port's gate   
 ``scan_en``, ``test_mode``  To each tile  Buffer tree in the channels                   Set by mode
 Scan chains 0 to 7          West to east  Wires from each tile's lock-up latch to the   Shift only
                                           next tile
+Scan chain 8                West to east  The row pipeline's registers in the channels, Shift only
+                                          then the port above the east end
 =========================== ============= ============================================= ===========
 
 The job-done event does not cross the row, because the sequencer counts the
@@ -750,13 +752,18 @@ run 3 chains 0 to 6 hold 464 flops and chain 7 holds 465, and each ends in the l
 latch of section 6.4. Chain c runs through tiles 0 to 7 across the north margin, then
 takes a share of the east region's ``clk`` registers, so that it ends beside its port
 above the east end of tile 7. The shares are dealt out so that the eight chains end as
-nearly equal as they can. Chain 8 walks the west region's clock-gate groups one by one,
-so that few shift paths run between branches of the clock tree, and also takes the row
-pipeline's registers in the channels. This leaves some long hops across the die, which
-repair buffers carry. Chain 9 runs south from its port and back north.
+nearly equal as they can. Chain 8 takes the west region's registers by placement from
+its port. Each step goes to the nearest register left, where a register behind another
+clock gate counts 30 um further away, so the chain stays on one branch of the clock tree
+while that branch has a register nearby. It then takes the row pipeline's registers in
+the channels from west to east and ends at its port above the east end of tile 7. Chain
+9 runs south from its port and back north.
 
-The engine adds no lock-up latch. Each tile's scan outputs leave through its own latch,
-which holds them through the high phase, so the next tile and the output stage's
+Wherever chain 8 passes from one clock branch to another (a clock gate's branch, or the
+free-running clock), its bit passes a lock-up latch (``DLLx1``) on the launching
+register's clock. The latch opens in the low phase and holds the bit through the high
+phase, so the next register may be clocked up to half a period early or late. Each
+tile's scan outputs leave through its own latch, so the next tile and the output stage's
 registers need none, and no chain crosses between the two clocks. The ``clk`` chains 0
 to 8 lie within 4.7% of the longest, against the specification's 10%.
 Chain 9 is exempt from that rule and its length is stated instead. A load of the longest

@@ -114,6 +114,16 @@ check-scan-shift:
 	  SCAN_TOP_NETLIST=$(CHECK_TOP_NETLIST) SCAN_TOP_CHAINS=$(CHECK_TOP_CHAINS) \
 	  tools/scan_shift.sh tile top)
 
+# Buffers, hold buffers, latches and lengths of the engine's scan hops, a
+# report beside the checks
+.PHONY: scan-hops
+scan-hops:
+	@mkdir -p $(CHECKS_DIR)
+	HOPS_DEF=$(CHECK_TOP_DEF) HOPS_LEFS='$(TECH_LEF) $(TOP_CELL_LEF)' \
+	openroad -threads 1 -no_splash -no_init -exit scripts/scan_hops.tcl \
+	  > $(CHECKS_DIR)/scan_hops.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan_hops.log; exit 1; }
+	@sed -n '/^chain/,$$p' $(CHECKS_DIR)/scan_hops.log
+
 # Four-state simulation of the RTL: no control output unknown after both
 # resets at their minimum length
 check-reset-four-state:
@@ -156,15 +166,18 @@ checks:
 
 # The tile, then the engine, then the checks. Each runs whatever the one
 # before gave, and the design is signed off only where both levels give
-# SIGNOFF PASS and every check passes. The sign-off runs stay on lines of
+# SIGNOFF PASS and every check passes. SIGNOFF_FLAGS passes options such as
+# --release or --record to both runs. The sign-off runs stay on lines of
 # their own, away from the line that calls make, so that make -n does not
 # start them.
+SIGNOFF_FLAGS ?=
+
 signoff: tile top $(TOP_SIGNOFF_FILES)
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/signoff_summary.txt $(CHECKS_DIR)/summary.txt
 	@for level in $(TILE) $(TOP); do \
 	  echo "=== signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/signoff_$$level.log; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/signoff_$$level.log; \
 	  verdict=$$(grep '^SIGNOFF ' $(CHECKS_DIR)/signoff_$$level.log | tail -n 1); \
 	  printf '%-16s %s\n' $$level "$${verdict:-no verdict}" >> $(CHECKS_DIR)/signoff_summary.txt; \
 	done

@@ -83,10 +83,14 @@ TOP_PLACE_DENSITY  := 0.60
 # Scan: chains 0 to 7 through the tiles, chain 8 of the engine's own clk
 # registers and chain 9 of its aclk registers, with the clk chains within
 # 10% of each other. The tiles' scan outputs have lock-up latches of their
-# own, and no chain crosses between domains, so the engine adds none.
+# own. Chain 8 is ordered by placement and gets a lock-up latch wherever it
+# changes clock branch; a flop on another branch counts the penalty in um
+# further away, which keeps those changes to a few dozen.
 TOP_SCAN_FROM      := DFFHQN
 TOP_SCAN_TO        := SDFH
 TOP_SCAN_BALANCE   := 0.10
+TOP_SCAN_BRANCH_PENALTY := 30
+TOP_LOCKUP_LATCH   := DLLx1_ASAP7_75t_R
 
 # Clock: the engine's tree from LVT buffers with clock wires estimated on
 # M5 and M6, the H-tree of the tile pins, and the SRAM pins the advance
@@ -144,7 +148,7 @@ TOP_SWAP           := TOP_SCAN_FROM TOP_SCAN_TO
 TOP_GRID           := TOP_GRID_PITCH TOP_M7_PITCH TOP_MESH_PITCH TOP_MESH_WIDTH \
                       TOP_BUMP_PITCH TOP_HALO_X TOP_HALO_Y
 TOP_GLOBAL         := TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_PLACE_DENSITY
-TOP_STITCH         := TOP_SCAN_BALANCE
+TOP_STITCH         := TOP_SCAN_BALANCE TOP_SCAN_BRANCH_PENALTY TOP_LOCKUP_LATCH
 TOP_TREE           := TOP_ESTIMATE_RULES TOP_CLOCK_TREE_ROOT_CELL TOP_CLOCK_TREE_CELLS \
                       TOP_CLOCK_ROOT_CELL TOP_CLOCK_TRUNK_CELL TOP_CLOCK_MATCH_CELLS \
                       TOP_CLOCK_SRAM_CELL TOP_CLOCK_WIRE_LAYERS TOP_CLOCK_BOUNDS \

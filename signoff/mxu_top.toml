@@ -178,6 +178,11 @@ sources.VSS = [
 # ---------------------------------------------------------------------------
 
 [[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "chain 8 passes through a lock-up latch on the falling edge wherever it changes clock branch"
+
+[[allow]]
 what   = "unread_input"
 names  = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the register file ignores the AXI protection attributes (Monteria-MXU Interface, section 2.1)"

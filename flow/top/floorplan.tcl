@@ -252,21 +252,22 @@ top_spread_pins $result_pins     [top_microns $die_width] $north_end $south_end
 # stands among them.
 set west_end [expr {[top_microns $west_width] - $edge_margin}]
 set north_west [concat [top_ports s_axi_*] irq aclk aresetn \
-  {scan_in[8]} {scan_in[9]} {scan_out[8]} {scan_out[9]}]
+  {scan_in[8]} {scan_in[9]} {scan_out[9]}]
 set_io_pin_constraint -region top:$edge_margin-$west_end -pin_names $north_west
 
-# Tile chains enter above tile 0 and leave above tile 7
+# Tile chains enter above tile 0 and leave above tile 7. Chain 8 ends with
+# the row pipeline's registers in the channels, so it leaves above tile 7 too.
 set chain_reach [top_um 8.64]
 set first_tile_x [expr {$row_x}]
 set last_tile_x  [expr {$row_x + $row_width}]
 set tile_scan_in  [lrange [top_bus scan_in 10] 0 7]
-set tile_scan_out [lrange [top_bus scan_out 10] 0 7]
+set east_scan_out [lrange [top_bus scan_out 10] 0 8]
 set_io_pin_constraint \
   -region top:[top_microns [expr {$first_tile_x - $chain_reach}]]-[top_microns [expr {$first_tile_x + $chain_reach}]] \
   -pin_names $tile_scan_in
 set_io_pin_constraint \
   -region top:[top_microns [expr {$last_tile_x - $chain_reach}]]-[top_microns [expr {$last_tile_x + $chain_reach}]] \
-  -pin_names $tile_scan_out
+  -pin_names $east_scan_out
 
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance $edge_margin -min_distance 2 -min_distance_in_tracks
 

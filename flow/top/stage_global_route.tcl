@@ -67,6 +67,15 @@ check_placement
 
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
 
+# Legalizing moves repair buffers into the channels, so setup is repaired
+# once more on the routed estimates of the legal placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
+
 # ---------------------------------------------------------------------------
 # Checks and reports
 # ---------------------------------------------------------------------------

@@ -140,42 +140,62 @@ proc north_loop {flops x} {
   return [concat [stripes_south $near $near_from_east] [lreverse [stripes_south $far $far_from_east]]]
 }
 
-# Flops group by group, each group in stripes from the north, the next
-# group always the one whose centre lies nearest the end of the last, from
-# a start at x on the north edge. Registers behind one clock gate share the
-# gate's own tree, so a chain that stays within a group for as long as it
-# can has few shift paths between branches of the clock tree, which would
-# need hold buffers.
-proc group_walk {flops x} {
-  set groups {}
+# The branch of the clock tree that a register hangs from: its clock gate,
+# or free for the free-running clock
+proc clock_branch {flop} {
+  return [clock_group $flop]
+}
+
+# Flops by placement, from the point x y: each step takes the nearest flop
+# left, where a flop on another clock branch counts penalty further away,
+# so that the chain stays on one branch while that branch has a flop
+# nearby. The search looks at bins of the die in rings around the last
+# flop, and ends once a ring lies further than the best flop found.
+proc placement_walk {flops x y penalty} {
+  set bin [expr {5 * [$::block getDbUnitsPerMicron]}]
+  set bins {}
   foreach flop $flops {
-    dict lappend groups [clock_group $flop] $flop
+    dict lappend bins "[expr {[flop_x $flop] / $bin}] [expr {[flop_y $flop] / $bin}]" $flop
+    set branch($flop) [clock_branch $flop]
   }
-  set centres {}
-  dict for {name members} $groups {
-    set count [llength $members]
-    dict set centres $name [list \
-      [expr {[tcl::mathop::+ {*}[lmap flop $members { flop_x $flop }]] / $count}] \
-      [expr {[tcl::mathop::+ {*}[lmap flop $members { flop_y $flop }]] / $count}]]
-  }
-  set here [list $x [tcl::mathfunc::max {*}[lmap flop $flops { flop_y $flop }]]]
+  set left [llength $flops]
+  set here_branch ""
   set order {}
-  while {[dict size $centres]} {
-    set nearest ""
-    dict for {name centre} $centres {
-      set distance [expr {abs([lindex $centre 0] - [lindex $here 0]) + abs([lindex $centre 1] - [lindex $here 1])}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $name
-        set best $distance
+  while {$left} {
+    set bx [expr {$x / $bin}]
+    set by [expr {$y / $bin}]
+    set best ""
+    for {set ring 0} {$best eq "" || ($ring - 1) * $bin <= $best_cost} {incr ring} {
+      for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+        for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+          if {abs($i - $bx) != $ring && abs($j - $by) != $ring} continue
+          if {![dict exists $bins "$i $j"]} continue
+          foreach flop [dict get $bins "$i $j"] {
+            set cost [expr {abs([flop_x $flop] - $x) + abs([flop_y $flop] - $y)}]
+            if {$here_branch ne "" && $branch($flop) ne $here_branch} {
+              set cost [expr {$cost + $penalty}]
+            }
+            if {$best eq "" || $cost < $best_cost} {
+              set best $flop
+              set best_cost $cost
+            }
+          }
+        }
       }
     }
-    set members [dict get $groups $nearest]
-    set west [tcl::mathfunc::min {*}[lmap flop $members { flop_x $flop }]]
-    set east [tcl::mathfunc::max {*}[lmap flop $members { flop_x $flop }]]
-    set walk [stripes_south $members [expr {abs([lindex $here 0] - $east) < abs([lindex $here 0] - $west)}]]
-    lappend order {*}$walk
-    set here [list [flop_x [lindex $walk end]] [flop_y [lindex $walk end]]]
-    dict unset centres $nearest
+    set key "[expr {[flop_x $best] / $bin}] [expr {[flop_y $best] / $bin}]"
+    set members [dict get $bins $key]
+    set members [lreplace $members [lsearch -exact $members $best] [lsearch -exact $members $best]]
+    if {[llength $members]} {
+      dict set bins $key $members
+    } else {
+      dict unset bins $key
+    }
+    lappend order $best
+    set x [flop_x $best]
+    set y [flop_y $best]
+    set here_branch $branch($best)
+    incr left -1
   }
   return $order
 }
@@ -188,6 +208,34 @@ proc stitch {first flops} {
     [$flop findITerm SI] connect $previous
     set previous [flop_output $flop]
   }
+  return $previous
+}
+
+# As stitch, with a lock-up latch wherever the order changes clock branch.
+# The latch hangs on the launching register's clock, opens in its low
+# phase and so holds the shifted bit through the high phase: the next
+# register may then be clocked up to half a period late or early, and the
+# hop needs no hold buffers.
+proc stitch_latched {first flops c} {
+  set previous $first
+  set last ""
+  set latches 0
+  foreach flop $flops {
+    if {$last ne "" && [clock_branch $last] ne [clock_branch $flop]} {
+      set latch [odb::dbInst_create $::block $::latch_master "scan_lockup_${c}_$latches"]
+      [$latch findITerm D]   connect $previous
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      set previous [chain_net "scan_lockup_${c}_${latches}_q"]
+      [$latch findITerm Q]   connect $previous
+      $latch setLocation {*}[$last getLocation]
+      $latch setPlacementStatus PLACED
+      incr latches
+    }
+    [$flop findITerm SI] connect $previous
+    set previous [flop_output $flop]
+    set last $flop
+  }
+  set ::chain_latches($c) $latches
   return $previous
 }
 
@@ -338,19 +386,40 @@ for {set c 0} {$c < $tile_chains} {incr c} {
   chain_end $c [stitch $previous $order($c)]
 }
 
-# Chain 8 walks the west region's clock gate groups one by one from its
-# port, and also reaches the row pipeline in the channels; chain 9 loops
-# south and back north from its port. A chain must not end on a
+# Chain 8 takes the west region's registers by placement from its input
+# port, then the row pipeline's registers in the channels from west to
+# east, and leaves by its output port above the east end of the row. Chain
+# 9 loops south and back north from its port. A chain must not end on a
 # synchronizer's first stage, which would have the port capture a
 # metastable value.
-foreach {c flops walk} [list $engine_chain $clk_flops group_walk $aclk_chain $aclk_flops north_loop] {
-  set in_pin [[lindex [[$block findBTerm "scan_in\[$c\]"] getBPins] 0] getBBox]
-  set order($c) [$walk $flops [expr {([$in_pin xMin] + [$in_pin xMax]) / 2}]]
+set latch_master [[ord::get_db] findMaster $::env(TOP_LOCKUP_LATCH)]
+set penalty [expr {$::env(TOP_SCAN_BRANCH_PENALTY) * [$block getDbUnitsPerMicron]}]
+set row_west [[[dict get $tiles 0] getBBox] xMin]
+set west_flops {}
+set channel_flops {}
+foreach flop $clk_flops {
+  if {[flop_x $flop] < $row_west} {
+    lappend west_flops $flop
+  } else {
+    lappend channel_flops [list $flop [flop_x $flop]]
+  }
+}
+set in_pin [[lindex [[$block findBTerm "scan_in\[$engine_chain\]"] getBPins] 0] getBBox]
+set order($engine_chain) [concat \
+  [placement_walk $west_flops [expr {([$in_pin xMin] + [$in_pin xMax]) / 2}] [$in_pin yMin] $penalty] \
+  [lmap pair [lsort -integer -index 1 $channel_flops] { lindex $pair 0 }]]
+
+set in_pin [[lindex [[$block findBTerm "scan_in\[$aclk_chain\]"] getBPins] 0] getBBox]
+set order($aclk_chain) [north_loop $aclk_flops [expr {([$in_pin xMin] + [$in_pin xMax]) / 2}]]
+set chain_latches($aclk_chain) 0
+
+foreach c [list $engine_chain $aclk_chain] {
   if {[string match *stage1* [[lindex $order($c) end] getName]]} {
     set order($c) [linsert [lrange $order($c) 0 end-1] end-1 [lindex $order($c) end]]
   }
-  chain_end $c [stitch [port_net "scan_in\[$c\]"] $order($c)]
 }
+chain_end $engine_chain [stitch_latched [port_net "scan_in\[$engine_chain\]"] $order($engine_chain) $engine_chain]
+chain_end $aclk_chain [stitch [port_net "scan_in\[$aclk_chain\]"] $order($aclk_chain)]
 
 # Ties and port buffers that now drive nothing go
 set swept 0
@@ -405,7 +474,8 @@ proc trace_chain {c} {
     set next {}
     foreach iterm [$net getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" || [string match {scan_in\[*\]} $pin]} {
+      if {$pin eq "SI" || [string match {scan_in\[*\]} $pin] \
+          || ($pin eq "D" && [string match *lockup* [[$iterm getInst] getName]])} {
         lappend next $iterm
       }
     }
@@ -413,7 +483,9 @@ proc trace_chain {c} {
       error "chain $c: [llength $next] scan inputs on [$net getName]"
     }
     set inst [[lindex $next 0] getInst]
-    if {[[$inst getMaster] isBlock]} {
+    if {[string match *lockup* [$inst getName]]} {
+      set net [[$inst findITerm Q] getNet]
+    } elseif {[[$inst getMaster] isBlock]} {
       regexp {\[(\d+)\]} [[[lindex $next 0] getMTerm] getName] -> tile_chain
       incr length [dict get $::tile_length $tile_chain]
       set net [[$inst findITerm "scan_out\[$tile_chain\]"] getNet]
@@ -424,8 +496,25 @@ proc trace_chain {c} {
   }
 }
 
+# Manhattan length of the engine's own hops, from flop to flop
+proc hop_length {flops} {
+  set length 0
+  set last ""
+  foreach flop $flops {
+    if {$last ne ""} {
+      incr length [expr {abs([flop_x $flop] - [flop_x $last]) + abs([flop_y $flop] - [flop_y $last])}]
+    }
+    set last $flop
+  }
+  return [expr {$length / double([$::block getDbUnitsPerMicron])}]
+}
+
+for {set c 0} {$c < $tile_chains} {incr c} {
+  set chain_latches($c) 0
+}
+
 set report [open $reports/$stage.txt w]
-puts $report [format "%-6s %7s %7s %7s %7s  %-44s %s" chain flops traced tiles engine first last]
+puts $report [format "%-6s %7s %7s %7s %7s %7s %9s  %-44s %s" chain flops traced tiles engine latches hops_um first last]
 for {set c 0} {$c <= $aclk_chain} {incr c} {
   set tile_flops [expr {$c < $tile_chains ? [dict get $through $c] : 0}]
   set first_name [expr {$c < $tile_chains ? "[[dict get $tiles 0] getName]/scan_in\[$c\]" : [[lindex $order($c) 0] getName]}]
@@ -434,8 +523,8 @@ for {set c 0} {$c <= $aclk_chain} {incr c} {
   if {$traced != $length} {
     error "chain $c traces $traced flops against $length stitched"
   }
-  puts $report [format "%-6d %7d %7d %7d %7d  %-44s %s" $c $length $traced $tile_flops [llength $order($c)] \
-    $first_name [[lindex $order($c) end] getName]]
+  puts $report [format "%-6d %7d %7d %7d %7d %7d %9.1f  %-44s %s" $c $length $traced $tile_flops [llength $order($c)] \
+    $chain_latches($c) [hop_length $order($c)] $first_name [[lindex $order($c) end] getName]]
 }
 puts $report ""
 puts $report [format "clk chains from %d to %d flops, %.1f%% apart; %d tie and port cells removed" \
