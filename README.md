@@ -101,8 +101,8 @@ inputs changes.
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs, in
 order and stopping at the first failure: the reference model's tests; the
-sign-off command's lock, design, bench and mutant checks of the tile and the
-engine; the tile's flow through global placement and scan stitching, and the
+sign-off command's lock, design, bench, mutant and coverage checks of the tile
+and of the engine, the two levels side by side; the tile's flow through global placement and scan stitching, and the
 engine's flow to the same point on the tile's views; a check of each stitched
 level in both modes for unconstrained endpoints, constraints that match
 nothing, illegal or overlapping macros and unconnected supply pins; an
