@@ -230,8 +230,9 @@ in three cases only:
   unless it is the job's last;
 * in a DRAIN job, the last K-block of a pixel set starts only after the previous
   set's ``8*C`` result slots have been issued, and these start 6 cycles after the
-  previous set's last plane, so a set whose earlier K-blocks last B cycles loses
-  ``max(0, 8*C + 5 - B)`` cycles;
+  previous set's last plane, so a set loses ``max(0, 8*C + 5 - G)`` cycles, where G
+  is the number of cycles after the previous set's last plane and before the set's
+  last K-block would otherwise start;
 * a pixel set waits until the output buffer has a free region, because each
   region is freed only when its ``8*C`` words have been read; with ``res_ready``
   at 1 this costs nothing while sets last at least ``16*C`` cycles.

@@ -253,15 +253,17 @@ Let ``P[k]`` be the planes of K-block k (the sum of its C widths) and
 
 * Each K-block of fewer than 8 planes, except the job's last, loses ``8 - P[k]``
   cycles, because its eight activation words take eight chain cycles.
-* In a DRAIN job, every set after the first loses ``max(0, 8*C + 5 - B)`` cycles
-  before its final K-block, where ``B`` is the length of its earlier K-blocks.
+* In a DRAIN job, every set after the first loses
+  ``max(0, P[K-1] + 8*C + 5 - L[K-1] - B)`` cycles before its final K-block, where
+  ``B`` is the length of its earlier K-blocks, because that K-block waits for the
+  previous set's last slot.
 * The single-port buffer writes and reads ``8*C`` words for each set, so with
   ``res_ready`` at 1 the job settles at one set per ``16*C`` cycles once the eight
   output regions are in use.
 
 A set of the job therefore takes, in steady state with ``res_ready`` at 1,
 
-``S = max(L[0] + ... + L[K-1],  L[K-1] + 8*C + 5,  16*C)`` cycles
+``S = max(L[0] + ... + L[K-1],  P[K-1] + 8*C + 5,  16*C)`` cycles
 
 against an ideal of ``P[0] + ... + P[K-1]``. The first set does not wait for slots, and
 the first sets may run faster than ``16*C`` until the eight regions are taken. The job's
