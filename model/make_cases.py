@@ -9,10 +9,10 @@ import random
 import sys
 from pathlib import Path
 
-from mxu_model import (COLUMNS, INPUTS, INT32_MAX, INT32_MIN, OP_END,
-                       OP_FIGURE, OP_JOB, OP_KIND_MASK, OP_LOAD, TILES, Job,
-                       MxuModel, activation_beats, read_hex, replay_case,
-                       weight_beats, write_hex)
+from mxu_model import (COLUMNS, INPUTS, INT32_MAX, INT32_MIN, OP_CYCLES,
+                       OP_END, OP_FIGURE, OP_JOB, OP_KIND_MASK, OP_LOAD,
+                       OP_SET_CYCLES, TILES, Job, MxuModel, activation_beats,
+                       read_hex, replay_case, weight_beats, write_hex)
 
 CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -24,6 +24,7 @@ SEEDS = {
     "outbuf": 53,
     "saturation": 67,
     "workload": 79,
+    "cycles": 83,
 }
 
 
@@ -94,6 +95,7 @@ class Case:
         self.last = []
         self.ideal_cycles = 0
         self.plane_cycles = 0
+        self.timings = []
 
     def load(self, bank, groups, widths=None):
         outcome = self.model.load(bank, groups)
@@ -112,6 +114,11 @@ class Case:
         if figure:
             self.ops.append(OP_FIGURE | outcome.ideal_cycles)
             self.ideal_cycles += outcome.ideal_cycles
+        if outcome.timing is not None:
+            self.ops.append(OP_CYCLES | outcome.timing.cycles)
+            if len(activations) > 1:
+                self.ops.append(OP_SET_CYCLES | outcome.timing.set_cycles)
+            self.timings.append(outcome.timing)
         self.ops += [OP_JOB | job.register, len(activations)]
         for pixels in activations:
             self.acts += activation_beats(pixels, job.k_blocks)
@@ -289,6 +296,32 @@ def case_workload():
     return case
 
 
+def case_cycles():
+    """DRAIN jobs whose K-blocks have fewer than 8 planes, for the cycle counts.
+
+    Each entry gives the group widths in group order, K, C and the pixel sets.
+    """
+    case = Case("cycles")
+    rng = case.rng
+    jobs = [
+        ([1] * 32, 8, 4, 2),
+        ([2] * 8, 8, 1, 2),
+        ([8] * 8, 8, 1, 2),
+        ([2, 3, 8, 8, 1, 1, 4, 4], 4, 2, 3),
+        ([8, 8, 1, 2, 2, 1], 3, 2, 2),
+        ([2] * 16, 8, 2, 2),
+        ([1] * 24, 8, 3, 2),
+        ([1, 1], 2, 1, 4),
+        ([8] * 4, 1, 4, 2),
+    ]
+    for index, (widths, k_blocks, channel_groups, pixel_sets) in enumerate(jobs):
+        bank = index % 2
+        case.load(bank, [exact_group(rng, width) for width in widths], widths=widths)
+        outcome = case.job(Job(k_blocks, channel_groups, bank), random_sets(rng, k_blocks, pixel_sets))
+        assert outcome.timing is not None, f"job {index} has no fixed cycle count"
+    return case
+
+
 BUILDERS = {
     "small": case_small,
     "widths": case_widths,
@@ -297,6 +330,7 @@ BUILDERS = {
     "outbuf": case_outbuf,
     "saturation": case_saturation,
     "workload": case_workload,
+    "cycles": case_cycles,
 }
 
 
@@ -331,7 +365,8 @@ def main(arguments=None):
         jobs = sum(1 for op in case.ops if op & OP_KIND_MASK == OP_JOB)
         print(f"{name:10s} {folder_size(folder):9d} bytes  jobs {jobs:3d}  weight beats {len(case.weights):4d}"
               f"  act beats {len(case.acts):5d}  result words {len(case.results):4d}"
-              f"  plane cycles {case.plane_cycles:6d}  ideal_cycles {case.ideal_cycles}")
+              f"  plane cycles {case.plane_cycles:6d}  ideal_cycles {case.ideal_cycles}"
+              f"  timed jobs {len(case.timings)}")
         if name == "saturation":
             print(f"{'':10s} chained jobs to saturate: {case.chained_jobs} on bank 0, then 1 DRAIN job on bank 1")
     return 0

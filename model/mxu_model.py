@@ -21,11 +21,20 @@ MAX_PIXEL_SETS = (1 << 16) - 1
 INT32_MIN = -(1 << 31)
 INT32_MAX = (1 << 31) - 1
 
+# Job timing at full rate, in clk cycles
+BLOCK_CYCLES = 8
+FIRST_PLANE_CYCLES = 10
+SLOT_DELAY = 6
+SLOT_TO_BUFFER_CYCLES = 11
+READ_TO_PORT_CYCLES = 2
+
 # Test case operation words
 OP_END = 0x0000_0000
 OP_LOAD = 0x1000_0000
 OP_JOB = 0x2000_0000
 OP_FIGURE = 0x3000_0000
+OP_CYCLES = 0x4000_0000
+OP_SET_CYCLES = 0x5000_0000
 OP_KIND_MASK = 0xF000_0000
 
 
@@ -83,6 +92,71 @@ def shift_accumulate(plane_sums, sign_plane_negative=True):
 
 def dot(weights, activations):
     return sum(weight * value for weight, value in zip(weights, activations))
+
+
+# ---------------------------------------------------------------------------
+# Stalls and cycle counts
+# ---------------------------------------------------------------------------
+
+@dataclass
+class JobCycles:
+    """Edges at which a DRAIN job's result words are taken.
+
+    first_set counts from the edge that takes the first set's last activation
+    beat to the edge that takes that set's last word, set_cycles is the gap
+    between the last words of consecutive sets, and cycles is the count to
+    the job's last word.
+    """
+    first_set: int
+    set_cycles: int
+    cycles: int
+
+
+def block_planes(k_blocks, channel_groups, widths):
+    """Planes of each K-block, the sum of its groups' widths."""
+    if len(widths) != k_blocks * channel_groups:
+        raise ValueError("one width is needed for each group of the job")
+    return [sum(widths[block * channel_groups:(block + 1) * channel_groups]) for block in range(k_blocks)]
+
+
+def sequencer_set_cycles(k_blocks, channel_groups, widths):
+    """Start-to-start gap of the final K-blocks of consecutive sets of a DRAIN job.
+
+    Every K-block but the job's last lasts at least 8 cycles, and a final
+    K-block waits for the previous set's slots, the last of which is issued
+    8*C + 5 cycles after that set's last plane.
+    """
+    planes = block_planes(k_blocks, channel_groups, widths)
+    lengths = [max(count, BLOCK_CYCLES) for count in planes]
+    return max(sum(lengths), planes[-1] + 8 * channel_groups + SLOT_DELAY - 1)
+
+
+def set_length(k_blocks, channel_groups, widths):
+    """Steady-state cycles per set with res_ready at 1 (S of the stall table)."""
+    return max(sequencer_set_cycles(k_blocks, channel_groups, widths), 16 * channel_groups)
+
+
+def job_cycles(k_blocks, channel_groups, widths, pixel_sets, drain=True):
+    """Cycle counts of a job with activations at one beat a cycle and res_ready at 1.
+
+    Returns None for a job without DRAIN, which sends no word, and for a job
+    of more than one set whose sets are shorter than 16*C cycles, because the
+    port reads of one set then meet the next set's buffer writes and the
+    specification fixes no count.
+    """
+    if not drain:
+        return None
+    planes = block_planes(k_blocks, channel_groups, widths)
+    set_cycles = sequencer_set_cycles(k_blocks, channel_groups, widths)
+    if pixel_sets > 1 and set_cycles < 16 * channel_groups:
+        return None
+
+    # First plane, final K-block, its last plane, the last slot, the port
+    earlier = sum(max(count, BLOCK_CYCLES) for count in planes[:-1])
+    last_plane = FIRST_PLANE_CYCLES + earlier + planes[-1] - 1
+    last_slot = last_plane + SLOT_DELAY + 8 * channel_groups - 1
+    first_set = last_slot + SLOT_TO_BUFFER_CYCLES + 8 * channel_groups + READ_TO_PORT_CYCLES
+    return JobCycles(first_set, set_cycles, first_set + (pixel_sets - 1) * set_cycles)
 
 
 # ---------------------------------------------------------------------------
@@ -208,6 +282,7 @@ class JobResult:
     order; a word is None where it depends on an accumulator that was never
     cleared. ideal_cycles is the sum of w over every group of every set, and
     stretched_cycles adds the stall that stretches a K-block to 8 planes.
+    timing is the job's JobCycles, or None where no count is fixed.
     """
     accepted: bool
     reason: str = ""
@@ -215,6 +290,7 @@ class JobResult:
     last: list = field(default_factory=list)
     ideal_cycles: int = 0
     stretched_cycles: int = 0
+    timing: object = None
 
 
 @dataclass
@@ -324,6 +400,8 @@ class MxuModel:
             widths = sum(bank.groups[block * channel_groups + group].width for group in range(channel_groups))
             result.ideal_cycles += widths * pixel_sets
             result.stretched_cycles += max(widths, 8) * pixel_sets
+        job_widths = [group.width for group in bank.groups[:k_blocks * channel_groups]]
+        result.timing = job_cycles(k_blocks, channel_groups, job_widths, pixel_sets, job.drain)
         return result
 
     def _run_set(self, job, bank, pixels):
@@ -418,6 +496,7 @@ class CaseRun:
     loads: int = 0
     jobs: int = 0
     ideal_cycles: int = 0
+    timed_jobs: int = 0
     words: list = field(default_factory=list)
     last: list = field(default_factory=list)
     labels: list = field(default_factory=list)
@@ -432,6 +511,8 @@ def replay_case(folder, model=None):
     acts = read_hex(folder / "acts.hex")
     run = CaseRun()
     figure = None
+    cycles = None
+    set_cycles = None
     position = 0
     weight_position = 0
     act_position = 0
@@ -454,6 +535,10 @@ def replay_case(folder, model=None):
             run.loads += 1
         elif kind == OP_FIGURE:
             figure = op & 0x0FFF_FFFF
+        elif kind == OP_CYCLES:
+            cycles = op & 0x0FFF_FFFF
+        elif kind == OP_SET_CYCLES:
+            set_cycles = op & 0x0FFF_FFFF
         elif kind == OP_JOB:
             job = Job.from_register(op & 0x3FFF)
             pixel_sets = ops[position]
@@ -471,6 +556,17 @@ def replay_case(folder, model=None):
             if figure is not None:
                 run.ideal_cycles += figure
             figure = None
+
+            # A count word is written exactly where the model fixes a count
+            timing = outcome.timing
+            expected_cycles = None if timing is None else timing.cycles
+            expected_set_cycles = None if timing is None or pixel_sets == 1 else timing.set_cycles
+            if (cycles, set_cycles) != (expected_cycles, expected_set_cycles):
+                raise ValueError(f"job {run.jobs}: cycle words {cycles} and {set_cycles}, "
+                                 f"the model gives {expected_cycles} and {expected_set_cycles}")
+            run.timed_jobs += cycles is not None
+            cycles = None
+            set_cycles = None
             words_per_set = TILES * job.channel_groups
             for index, word in enumerate(outcome.words):
                 pixel_set, within = divmod(index, words_per_set)
@@ -516,7 +612,7 @@ def main(arguments=None):
 
         verdict = "match" if mismatches == 0 else f"{mismatches} mismatches"
         print(f"{folder.name}: {run.loads} loads, {run.jobs} jobs, {len(run.words)} result words, "
-              f"ideal_cycles {run.ideal_cycles}, {verdict}")
+              f"ideal_cycles {run.ideal_cycles}, {run.timed_jobs} timed jobs, {verdict}")
         failures += mismatches != 0
     return 1 if failures else 0
 

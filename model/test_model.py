@@ -11,10 +11,11 @@ import traceback
 from pathlib import Path
 
 import make_cases
-from mxu_model import (INT32_MAX, INT32_MIN, Job, MxuModel, activation_beats,
-                       group_from_beats, group_planes, pack_result, pixels_from_beats,
-                       read_hex, replay_case, saturate, shift_accumulate,
-                       unpack_result, weight_beats, weight_width)
+from mxu_model import (INT32_MAX, INT32_MIN, OP_CYCLES, OP_KIND_MASK, OP_SET_CYCLES, Job,
+                       JobCycles, MxuModel, activation_beats, group_from_beats,
+                       group_planes, job_cycles, pack_result, pixels_from_beats,
+                       read_hex, replay_case, saturate, set_length,
+                       shift_accumulate, unpack_result, weight_beats, weight_width)
 
 CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -215,6 +216,76 @@ def test_undefined_accumulator():
     ones_bank(model)
     outcome = model.start(Job(1, 1, clear=False, drain=True), 1, [zero_pixels()])
     assert outcome.accepted and outcome.words == [None] * 8
+
+
+# ---------------------------------------------------------------------------
+# Stalls and cycle counts
+# ---------------------------------------------------------------------------
+
+def test_stall_table():
+    # K, C, w and cycles per set of the specification's examples
+    rows = [
+        (8, 4, 8, 256), (8, 4, 2, 64), (8, 4, 1, 64), (8, 1, 2, 64),
+        (2, 4, 8, 69), (1, 4, 8, 69), (1, 4, 2, 64),
+    ]
+    for k_blocks, channel_groups, width, cycles in rows:
+        widths = [width] * (k_blocks * channel_groups)
+        assert set_length(k_blocks, channel_groups, widths) == cycles, (k_blocks, channel_groups, width)
+
+
+def test_job_cycles_typed():
+    # K 8, C 4, w 1: first plane at 10, K-blocks of 8 cycles but the last, last
+    # plane at 10 + 56 + 3 = 69, slots 75 to 106, last buffer write 117,
+    # reads 118 to 149, last word 151
+    assert job_cycles(8, 4, [1] * 32, 1) == JobCycles(151, 64, 151)
+    assert job_cycles(8, 4, [1] * 32, 2) == JobCycles(151, 64, 215)
+
+    # C 1 at w 2 and w 8: 10 + 56 + P - 1 + 6 + 7 + 11 + 8 + 2
+    assert job_cycles(8, 1, [2] * 8, 2) == JobCycles(101, 64, 165)
+    assert job_cycles(8, 1, [8] * 8, 2) == JobCycles(107, 64, 171)
+
+    # Every K-block of 8 K-blocks at 2 channel groups of w 2 is stretched from 4 to 8
+    assert job_cycles(8, 2, [2] * 16, 2) == JobCycles(119, 64, 183)
+
+    # Stretched and full K-blocks of 5, 16, 2 and 8 planes: B = 8 + 16 + 8
+    assert job_cycles(4, 2, [2, 3, 8, 8, 1, 1, 4, 4], 3) == JobCycles(99, 40, 179)
+
+    # A stretched final K-block: the slots of 1 + 8 + 5 cycles end inside the
+    # 16 cycles of the two stretched K-blocks, so no set waits
+    assert job_cycles(2, 1, [1, 1], 4) == JobCycles(52, 16, 100)
+
+    # Slots: the final K-block of 32 planes waits 32 + 37 cycles for the previous set's
+    assert job_cycles(1, 4, [8] * 4, 2) == JobCycles(123, 69, 192)
+
+
+def test_job_cycles_not_fixed():
+    assert job_cycles(8, 4, [1] * 32, 1, drain=False) is None
+    assert job_cycles(1, 4, [2] * 4, 1) == JobCycles(99, 45, 99)
+    assert job_cycles(1, 4, [2] * 4, 2) is None
+    assert job_cycles(3, 3, [1] * 9, 2) is None
+    try:
+        job_cycles(2, 2, [1, 1, 1], 1)
+    except ValueError:
+        return
+    raise AssertionError("a width list of the wrong length was taken")
+
+
+def test_cycle_word_off_by_one_fails():
+    for kind in (OP_CYCLES, OP_SET_CYCLES):
+        with tempfile.TemporaryDirectory() as folder:
+            assert make_cases.main(["--out", folder, "cycles"]) == 0
+            ops_path = Path(folder) / "cycles" / "ops.hex"
+            lines = ops_path.read_text().splitlines()
+            index = next(number for number, line in enumerate(lines)
+                         if not line.startswith("//") and int(line, 16) & OP_KIND_MASK == kind)
+            lines[index] = f"{int(lines[index], 16) + 1:08x}"
+            ops_path.write_text("\n".join(lines) + "\n")
+            try:
+                replay_case(Path(folder) / "cycles")
+            except ValueError as error:
+                assert "cycle words" in str(error)
+                continue
+            raise AssertionError(f"a count word one cycle off was taken ({kind:08x})")
 
 
 # ---------------------------------------------------------------------------
