@@ -275,6 +275,7 @@ module mxu_tb;
   `include "mxu_tb_streams.svh"
   `include "mxu_tb_axi.svh"
   `include "mxu_tb_jobs.svh"
+  `include "mxu_tb_cycles.svh"
   `include "mxu_tb_tests.svh"
 
   // ===========================================================================

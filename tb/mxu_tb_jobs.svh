@@ -29,6 +29,8 @@
   int          job_activation_offset [JOB_DEPTH];
   int          job_result_offset     [JOB_DEPTH];
   int          job_figure            [JOB_DEPTH];
+  int          job_cycles            [JOB_DEPTH];
+  int          job_set_cycles        [JOB_DEPTH];
 
   int          beats_per_group;
   int          weights_per_beat;
@@ -159,6 +161,8 @@
     int          activation_position;
     int          result_position;
     int          figure;
+    int          cycles;
+    int          set_cycles;
     logic [31:0] op;
 
     case_name = name;
@@ -191,6 +195,8 @@
     activation_position = 0;
     result_position     = 0;
     figure              = -1;
+    cycles              = -1;
+    set_cycles          = -1;
     forever begin
       op = op_memory[position];
       position++;
@@ -218,7 +224,11 @@
           job_activation_offset[job_count] = activation_position;
           job_result_offset[job_count]     = result_position;
           job_figure[job_count]            = figure;
+          job_cycles[job_count]            = cycles;
+          job_set_cycles[job_count]        = set_cycles;
           figure                           = -1;
+          cycles                           = -1;
+          set_cycles                       = -1;
           activation_position += job_beats(job_count);
           result_position     += job_words(job_count);
           step_kind[step_count] = STEP_JOB;
@@ -228,6 +238,12 @@
         end
         4'h3: begin
           figure = int'(op[27:0]);
+        end
+        4'h4: begin
+          cycles = int'(op[27:0]);
+        end
+        4'h5: begin
+          set_cycles = int'(op[27:0]);
         end
         default: begin
           fail($sformatf("case %s: unknown operation word %h", name, op));
@@ -561,6 +577,7 @@
     drain_results(20000 + 40 * results_pending(), {"case ", case_name});
     foreach (case_serials[i]) begin
       check_set_rate(case_serials[i], case_jobs[i], banks[i]);
+      check_job_cycles(case_serials[i], case_jobs[i]);
     end
     note($sformatf("case %s passed: %0d jobs, %0d result words checked", case_name, case_jobs.size(), words));
   endtask

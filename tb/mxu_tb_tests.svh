@@ -57,6 +57,7 @@
         end
         drain_results(20000 + 40 * results_pending(), "workload");
         check_set_rate(job_serial, item, job_bank(item));
+        check_job_cycles(job_serial, item);
       end
     end
     if (serials.size() == 0) begin
@@ -86,10 +87,17 @@
   endtask
 
   task automatic test_widths();
-    read_case("widths");
+    int earlier_checks;
     set_full_rate();
     axi_random = 1'b1;
+    read_case("widths");
+    earlier_checks = cycle_checks;
     run_case(2);
+    require_cycle_checks(earlier_checks, "case widths");
+    read_case("cycles");
+    earlier_checks = cycle_checks;
+    run_case(2);
+    require_cycle_checks(earlier_checks, "case cycles");
   endtask
 
   task automatic test_saturation();
