@@ -270,7 +270,61 @@ the first sets may run faster than ``16*C`` until the eight regions are taken. T
 first plane follows the first set's ``8*K`` activation beats. No other stall is added
 while activations arrive at one beat a cycle and ``res_ready`` is 1.
 
-4.2 Examples
+4.2 Cycle counts
+----------------
+
+A DRAIN job's result words leave at fixed clk edges while activations are offered at
+one beat a cycle and ``res_ready`` is 1. Counted from the edge that takes the first
+set's last activation beat (edge 0), the last word of set s is taken at edge
+
+``R[s] = B + P[K-1] + 16*C + 27 + s*T``,  ``T = max(B + L[K-1],  P[K-1] + 8*C + 5)``
+
+where ``B = L[0] + ... + L[K-2]`` is the length of the K-blocks before the final one
+and T is the set length S of section 4.1 without the buffer term. The job's count is
+``R[N-1]`` for N pixel sets. It holds for a job of one set, and for longer jobs while T
+is at least ``16*C``. A set's port reads take the ``8*C`` cycles after its last buffer
+write, and the next set's first write comes ``T - 8*C + 1`` cycles after that last
+write, so the two meet only in shorter sets, for which no exact count is given. The
+job's last K-block is not stretched, so ``P[K-1]`` appears in the first term and
+``L[K-1]`` only in T.
+
+The first term is the sum of the fixed latencies listed below, with X the cycle of the
+first set's last plane. Plane and slot cycles are numbered as in section 3.2, where
+cycle 0 is the weight SRAMs' read.
+
+======================== ========================================================== ============
+Edge                     Event                                                      Basis
+======================== ========================================================== ============
+1                        The activation writer writes the last beat into its bank   stated here
+2 to 9                   The sequencer reads the eight words of K-block 0           section 3.4
+10                       The first plane is read                                    section 3.4
+``10 + B``               The final K-block's first plane is read                    section 4.1
+``X = 9 + B + P[K-1]``   The last plane is read                                     section 1.3
+``X + 6`` to             The ``8*C`` slots are issued, one a cycle                  section 3.5
+``X + 8*C + 5``
+slot + 9                 The slot reaches tile 7's result register                  section 3.2
+slot + 10                The output stage captures the full slot                    stated here
+slot + 11                The word is written into the output buffer                 stated here
+last write + 1 to        The port reads the set's words, one a cycle                stated here
+last write + ``8*C``
+read + 2                 The word is taken at the port, after one cycle of SRAM     stated here
+                         read latency and one in the port register
+======================== ========================================================== ============
+
+A slot moves through the launch register and the tiles in step with a plane read in
+the cycle it is issued. The last word of the first set is therefore taken at
+``X + 8*C + 5 + 11 + 8*C + 2``, which is the first term of ``R[s]``. For 8 K-blocks,
+4 channel groups and every w = 1, B is 56 and ``P[7]`` is 4, so the first set's last
+word is taken at edge 151 and the next set's 64 edges later.
+
+The reference model computes ``R[N-1]`` and T for every DRAIN job of the test cases
+where they hold, and the testbench compares them with the port exactly in the runs
+that keep both streams at full rate (``+test=widths``, ``+test=drain``,
+``+test=saturation`` and ``+test=workload``). The ``cycles`` case of ``+test=widths``
+holds the stall examples of section 4.3 at w = 1 and 2 and at C = 1, 2, 3 and 4, and
+jobs whose K-blocks mix stretched and full ones. All 36 counts of these runs match.
+
+4.3 Examples
 ------------
 
 The table below applies these rules to uniform jobs. For all w = 1 at C = 4 each K-block
@@ -288,7 +342,7 @@ K    C    w    P[k]    Ideal per set   Cycles per set (S)    Plane rate
 1    4    2    8       8               64 (region)           0.13
 ==== ==== ==== ======= =============== ===================== ===========
 
-4.3 Throughput
+4.4 Throughput
 --------------
 
 A column performs 32 MACs over the w cycles of a group. A tile has ``COLUMNS`` columns
