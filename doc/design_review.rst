@@ -92,10 +92,14 @@ R8   ``aresetn`` falls while RVALID waits,    moderate  Every valid and ready ou
                                                                                                  passes
 
 R9   At 8 K-blocks, 2 channel groups and all  moderate  A K-block of fewer than 8 planes is      ``+test=widths``, 15 jobs at 1 to 4 channel
-     w = 2 a K-block lasts 4 cycles, only 4             stretched to 8 cycles, and the lost      groups with most K-blocks stretched,
-     of its 8 activation words arrive, and              cycles are stated.                       bit-exact, passes. The stretched cycle counts
-     four tiles compute with the previous                                                        are not covered
-     K-block's activations.
+     w = 2 a K-block lasts 4 cycles, only 4             stretched to 8 cycles, and the lost      groups with most K-blocks stretched and the 9
+     of its 8 activation words arrive, and              cycles are stated.                       jobs of the cycles case, bit-exact, passes.
+     four tiles compute with the previous                                                        Each of their 22 DRAIN jobs with a stated
+     K-block's activations.                                                                      count, at 1 to 4 channel groups and w = 1
+                                                                                                 included, ends at exactly that count. The job
+                                                                                                 of 8 K-blocks at 2 channel groups of w = 2
+                                                                                                 ends its sets 119 and 183 cycles after its
+                                                                                                 first set's last beat, passes
 
 R10  The region credit and the done event     moderate  These signals run in the north margin    Engine run 6 after routing, setup +15.6 ps,
      must cross about 400 um of tile row,               with repeaters or registers in the       and flat timing, worst setup +38.1 ps at SS,
