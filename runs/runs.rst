@@ -28,6 +28,8 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 10 Clean-checkout make signoff sign-off  +23.0    0        +14.2 0        0   21,951 3,211    clean_signoff
 11 Tile final sign-off         sign-off  +34.1    0        +6.4  0        0   20,294 2,895    final_signoff
 12 Engine final sign-off       sign-off  +23.0    0        +14.2 0        0   21,951 3,211    final_signoff
+13 Engine, chain 8 by place    route     -9.5     -9.5     +14.0 0        0   n/r    n/r      engine_chain8
+14 Engine, setup repair again  route     +20.1    0        +14.0 0        0   21,372 3,156    engine_chain8
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -40,3 +42,6 @@ Notes on the columns:
   overflow is the global placer's, not the router's.
 * Area is standard-cell area. The tile's 2,930 um2 counts taps, and
   sign-off's 2,895 um2 does not.
+* Row 13's database was replaced by row 14's before its cells were
+  counted, so its cells and area are not recorded (n/r). Rows 13 and 14
+  give the route stage's own timing report.
