@@ -54,3 +54,9 @@ clock_tree_repair = repair_clock_tree -max_skew $1
 # that has the parasitic estimates follow the extraction rules RULES.
 # OpenROAD's estimates follow set_layer_rc alone; there it is left empty.
 estimate_from_rules = set_extraction_rules_file $1
+
+# $(call keep_placement) gives the options of repair_timing, for a stage
+# script, that keep every placed cell where it stands and leave room only
+# to new and resized cells. OpenROAD's repair_timing moves no placed cell;
+# there it is left empty.
+keep_placement = -skip_cell_moves -skip_placing_again
