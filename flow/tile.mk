@@ -61,6 +61,13 @@ TILE_HOLD_CELLS       := $(foreach vt,$(VTS),HB*_ASAP7_75t_$(vt))
 # Routing
 TILE_ROUTE_ADJUSTMENT := 0.25
 
+# ECO: both modes from the one constraints file. The ECO's own extraction
+# read hold at FF 1.8 to 2.5 ps above sign-off's (run record of the ECO
+# stage), so an end with under 3 ps of hold slack counts as failing.
+TILE_ECO_MODES          := func $(TILE_SDC) shift $(TILE_SDC)
+TILE_ECO_HOLD_GUARD     := 3
+TILE_ECO_KEEP_PLACEMENT := $(call keep_placement)
+
 # Cell layouts for the GDS
 TILE_CELL_GDS         := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -228,14 +235,39 @@ $(KEYS)/10_route.key: $(TILE_DIR)/9_global_route.odb FORCE
 $(TILE_DIR)/10_route.odb: $(KEYS)/10_route.key
 	$(call layout,flow/tile_route.tcl,$(TILE_DIR),10_route,9_global_route.odb)
 
-# The routed database and DEF, which sign-off reads
-$(TILE_DIR)/final.odb $(TILE_DIR)/final.def &: $(TILE_DIR)/10_route.odb
-	cp $(TILE_DIR)/10_route.odb $(TILE_DIR)/final.odb
-	cp $(TILE_DIR)/10_route.def $(TILE_DIR)/final.def
+# ECO: timing of the extracted routed database at both corners and in both
+# modes, and repair of what fails by sizing and buffering, with incremental
+# routing of the touched nets. A clean layout is taken over unchanged.
+TILE_ECO := TILE_ECO_MODES TILE_ECO_HOLD_GUARD TILE_ECO_KEEP_PLACEMENT TILE_SETUP_MARGIN \
+            TILE_HOLD_MARGIN TILE_HOLD_CELLS TILE_ROUTE_ADJUSTMENT TILE_FILL_CELLS TILE_TAP_REACH
+
+.PHONY: tile-eco
+tile-eco: $(TILE_DIR)/11_eco.odb
+
+$(KEYS)/11_eco.key: $(TILE_DIR)/10_route.odb FORCE
+	$(call stage_key,$@,$(TILE_ECO) FAST_LIBS, \
+	  $(KEYS)/10_route.key $(TILE_SDC) flow/eco.tcl)
+
+$(TILE_DIR)/11_eco.odb: private export ECO_MODES            := $(TILE_ECO_MODES)
+$(TILE_DIR)/11_eco.odb: private export ECO_KEEP_PLACEMENT   := $(TILE_ECO_KEEP_PLACEMENT)
+$(TILE_DIR)/11_eco.odb: private export ECO_HOLD_GUARD       := $(TILE_ECO_HOLD_GUARD)
+$(TILE_DIR)/11_eco.odb: private export ECO_SETUP_MARGIN     := $(TILE_SETUP_MARGIN)
+$(TILE_DIR)/11_eco.odb: private export ECO_HOLD_MARGIN      := $(TILE_HOLD_MARGIN)
+$(TILE_DIR)/11_eco.odb: private export ECO_HOLD_CELLS       := $(TILE_HOLD_CELLS)
+$(TILE_DIR)/11_eco.odb: private export ECO_ROUTE_ADJUSTMENT := $(TILE_ROUTE_ADJUSTMENT)
+$(TILE_DIR)/11_eco.odb: private export ECO_FILL_CELLS       := $(TILE_FILL_CELLS)
+$(TILE_DIR)/11_eco.odb: private export ECO_TAP_REACH        := $(TILE_TAP_REACH)
+$(TILE_DIR)/11_eco.odb: $(KEYS)/11_eco.key
+	$(call layout,flow/eco.tcl,$(TILE_DIR),11_eco,10_route.odb)
+
+# The database and DEF after the ECO, which GDS, views and sign-off read
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def &: $(TILE_DIR)/11_eco.odb
+	cp $(TILE_DIR)/11_eco.odb $(TILE_DIR)/final.odb
+	cp $(TILE_DIR)/11_eco.def $(TILE_DIR)/final.def
 
 # GDS: the routed DEF with the kit's cells, streamed by KLayout
 $(KEYS)/gds.key: $(TILE_DIR)/final.def FORCE
-	$(call stage_key,$@,TILE_CELL_GDS,$(KEYS)/10_route.key flow/gds_merge.py)
+	$(call stage_key,$@,TILE_CELL_GDS,$(KEYS)/11_eco.key flow/gds_merge.py)
 
 # Pins stay on the platform's pin datatype (251) with their labels on
 # datatype 2, as the layer map of its technology file gives them
@@ -284,7 +316,7 @@ $(TILE_DIR)/$(TILE)_tt.lib: $(KEYS)/views.key
 
 # Picture of the routed tile
 $(KEYS)/final_picture.key: $(TILE_DIR)/final.def FORCE
-	$(call stage_key,$@,,$(KEYS)/10_route.key flow/picture_routed.tcl)
+	$(call stage_key,$@,,$(KEYS)/11_eco.key flow/picture_routed.tcl)
 
 $(TILE_DIR)/final.png: $(KEYS)/final_picture.key
 	@echo "picture: $@"
