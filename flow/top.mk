@@ -120,6 +120,13 @@ TOP_HOLD_CELLS     := $(foreach vt,$(VTS),HB*_ASAP7_75t_$(vt))
 # Routing: capacity kept back on every signal layer for the detailed router
 TOP_ROUTE_ADJUSTMENT := 0.25
 
+# ECO: each mode with its own constraints. The ECO's own extraction read
+# hold at FF up to 2.5 ps above sign-off's (run record of the ECO stage), so
+# an end with under 3 ps of hold slack counts as failing.
+TOP_ECO_MODES          := func constraints/mxu_top_func.sdc shift constraints/mxu_top_shift.sdc
+TOP_ECO_HOLD_GUARD     := 3
+TOP_ECO_KEEP_PLACEMENT := $(call keep_placement)
+
 # Buffer behind an input port whose own buffer the repairs merged away
 TOP_PORT_BUFFER_CELL := BUFx3_ASAP7_75t_L
 
@@ -314,16 +321,48 @@ $(TOP_KEYS)/10_route.key: $(TOP_DIR)/9_global_route.odb FORCE
 $(TOP_DIR)/10_route.odb: $(TOP_KEYS)/10_route.key
 	$(call layout,flow/top/stage_route.tcl,$(TOP_DIR),10_route,9_global_route.odb)
 
-# The routed database and DEF, which sign-off reads
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/10_route.odb
-	cp $(TOP_DIR)/10_route.odb $(TOP_DIR)/final.odb
-	cp $(TOP_DIR)/10_route.def $(TOP_DIR)/final.def
+# ECO: timing of the extracted routed database at both corners and in both
+# modes, and repair of what fails by sizing and buffering, with incremental
+# routing of the touched nets. A clean layout is taken over unchanged.
+TOP_ECO := TOP_ECO_MODES TOP_ECO_HOLD_GUARD TOP_ECO_KEEP_PLACEMENT TOP_SETUP_MARGIN \
+           TOP_HOLD_MARGIN TOP_HOLD_CELLS TOP_ROUTE_ADJUSTMENT TOP_FILL_CELLS TOP_TAP_REACH
+
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/11_eco.odb
+
+$(TOP_KEYS)/11_eco.key: $(TOP_DIR)/10_route.odb FORCE
+	$(call stage_key,$@,$(TOP_ECO) TOP_SLOW_LIBS TOP_FAST_LIBS LAYOUT_BARRED, \
+	  $(TOP_KEYS)/10_route.key $(filter %.sdc,$(TOP_ECO_MODES)) $(TOP_TILE_SS_LIB) \
+	  $(TOP_TILE_FF_LIB) flow/eco.tcl)
+
+$(TOP_DIR)/11_eco.odb: private export DESIGN               := $(TOP)
+$(TOP_DIR)/11_eco.odb: private export CORNER_LIBS          := $(TOP_SLOW_LIBS)
+$(TOP_DIR)/11_eco.odb: private export FAST_CORNER_LIBS     := $(TOP_FAST_LIBS)
+$(TOP_DIR)/11_eco.odb: private export DONT_USE             := $(LAYOUT_BARRED)
+$(TOP_DIR)/11_eco.odb: private export PLACE_SIGNAL_LAYERS  := $(TOP_SIGNAL_LAYERS)
+$(TOP_DIR)/11_eco.odb: private export PLACE_CLOCK_LAYERS   := $(TOP_CLOCK_LAYERS)
+$(TOP_DIR)/11_eco.odb: private export ECO_MODES            := $(TOP_ECO_MODES)
+$(TOP_DIR)/11_eco.odb: private export ECO_KEEP_PLACEMENT   := $(TOP_ECO_KEEP_PLACEMENT)
+$(TOP_DIR)/11_eco.odb: private export ECO_HOLD_GUARD       := $(TOP_ECO_HOLD_GUARD)
+$(TOP_DIR)/11_eco.odb: private export ECO_SETUP_MARGIN     := $(TOP_SETUP_MARGIN)
+$(TOP_DIR)/11_eco.odb: private export ECO_HOLD_MARGIN      := $(TOP_HOLD_MARGIN)
+$(TOP_DIR)/11_eco.odb: private export ECO_HOLD_CELLS       := $(TOP_HOLD_CELLS)
+$(TOP_DIR)/11_eco.odb: private export ECO_ROUTE_ADJUSTMENT := $(TOP_ROUTE_ADJUSTMENT)
+$(TOP_DIR)/11_eco.odb: private export ECO_FILL_CELLS       := $(TOP_FILL_CELLS)
+$(TOP_DIR)/11_eco.odb: private export ECO_TAP_REACH        := $(TOP_TAP_REACH)
+$(TOP_DIR)/11_eco.odb: $(TOP_KEYS)/11_eco.key
+	$(call layout,flow/eco.tcl,$(TOP_DIR),11_eco,10_route.odb)
+
+# The database and DEF after the ECO, which GDS and sign-off read
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/11_eco.odb
+	cp $(TOP_DIR)/11_eco.odb $(TOP_DIR)/final.odb
+	cp $(TOP_DIR)/11_eco.def $(TOP_DIR)/final.def
 
 # GDS: the routed DEF with the kit's cells and the tile's GDS, streamed by
 # KLayout
 $(TOP_KEYS)/gds.key: $(TOP_DIR)/final.def $(TOP_BLOCK_GDS) FORCE
 	$(call stage_key,$@,TOP_CELL_GDS TOP_EMPTY_CELLS, \
-	  $(TOP_KEYS)/10_route.key $(TOP_BLOCK_GDS) flow/top/gds_merge.py)
+	  $(TOP_KEYS)/11_eco.key $(TOP_BLOCK_GDS) flow/top/gds_merge.py)
 
 $(TOP_DIR)/final.gds: $(TOP_KEYS)/gds.key
 	@echo "gds: $@"
@@ -336,7 +375,7 @@ $(TOP_DIR)/final.gds: $(TOP_KEYS)/gds.key
 
 # Picture of the routed engine
 $(TOP_KEYS)/final_picture.key: $(TOP_DIR)/final.def FORCE
-	$(call stage_key,$@,,$(TOP_KEYS)/10_route.key flow/top/picture.tcl)
+	$(call stage_key,$@,,$(TOP_KEYS)/11_eco.key flow/top/picture.tcl)
 
 $(TOP_DIR)/final.png: private export CELL_LEF := $(TOP_CELL_LEF)
 $(TOP_DIR)/final.png: $(TOP_KEYS)/final_picture.key
