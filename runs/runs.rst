@@ -28,6 +28,10 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 10 Clean-checkout make signoff sign-off  +23.0    0        +14.2 0        0   21,951 3,211    clean_signoff
 11 Tile final sign-off         sign-off  +34.1    0        +6.4  0        0   20,294 2,895    final_signoff
 12 Engine final sign-off       sign-off  +23.0    0        +14.2 0        0   21,951 3,211    final_signoff
+13 Tile ECO, clean layout      ECO       +33.1    0        +8.2  0        0   20,294 2,930    eco_stage
+14 Engine ECO, clean layout    ECO       +22.8    0        +14.8 0        0   21,951 3,211    eco_stage
+15 Tile ECO, no hold repair    ECO       +29.6    0        +15.0 0        0   20,342 2,949    eco_stage
+16 Tile ECO, timing sign-off   sign-off  +31.3    0        +12.5 n/a      n/a n/a    n/a      eco_stage
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -40,3 +44,8 @@ Notes on the columns:
   overflow is the global placer's, not the router's.
 * Area is standard-cell area. The tile's 2,930 um2 counts taps, and
   sign-off's 2,895 um2 does not.
+* Rows 13 and 14 repaired nothing and left the layouts of rows 11 and 12
+  unchanged, so the tile's cells and area are those of row 3 and the
+  engine's those of row 12. Row 15 is a tile
+  routed without hold repair and then repaired by the ECO stage, and row 16
+  ran only sign-off's timing checks on it.
