@@ -157,8 +157,14 @@ Router markers      0             0             n/a           0
   setup from -6.9 ps (4 ends) to -0.9 ps (1 end). Sizing and buffering
   alone did not close it, and the stage stopped with "1 violations remain"
   and wrote no database, as it is meant to.
+* The engine's repair path was tried once, outside the record, on a
+  scratch copy of its routed database with 30 ps of hold uncertainty in
+  place of 10 in both modes. FF hold went from -5.2 ps (2,029 ends under
+  3 ps) to +15.5 ps with 7,216 buffers and 83 resized cells, 13,439 nets
+  rerouted, no router marker and every routed check met, in 16 s. Sign-off
+  was not run on it.
 * Slew, capacitance and fanout repair never ran, since no layout broke a
-  limit. The engine's repair path was not run, only its clean path.
+  limit.
 * The second route after a DRT-1231 stop was never needed, so it is
   untested.
 * The figures after a repair are taken in the same session as the repair.
