@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. eco_stage.rst
-.. ECO stage on clean layouts and on a tile without hold repair
+.. Run record of the ECO stage
 .. ===========================================================================
 
 ======================================
