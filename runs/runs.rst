@@ -30,6 +30,10 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 12 Engine final sign-off       sign-off  +23.0    0        +14.2 0        0   21,951 3,211    final_signoff
 13 Engine, chain 8 by place    route     -9.5     -9.5     +14.0 0        0   n/r    n/r      engine_chain8
 14 Engine, setup repair again  route     +20.1    0        +14.0 0        0   21,372 3,156    engine_chain8
+15 Tile ECO, clean layout      ECO       +33.1    0        +8.2  0        0   20,294 2,930    eco_stage
+16 Engine ECO, clean layout    ECO       +22.8    0        +14.8 0        0   21,951 3,211    eco_stage
+17 Tile ECO, no hold repair    ECO       +29.6    0        +15.0 0        0   20,342 2,949    eco_stage
+18 Tile ECO, timing sign-off   sign-off  +31.3    0        +12.5 n/a      n/a n/a    n/a      eco_stage
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -45,3 +49,8 @@ Notes on the columns:
 * Row 13's database was replaced by row 14's before its cells were
   counted, so its cells and area are not recorded (n/r). Rows 13 and 14
   give the route stage's own timing report.
+* Rows 15 and 16 repaired nothing and left the layouts of rows 11 and 12
+  unchanged, so the tile's cells and area are those of row 3 and the
+  engine's those of row 12. Row 17 is a tile
+  routed without hold repair and then repaired by the ECO stage, and row 18
+  ran only sign-off's timing checks on it.
