@@ -430,4 +430,5 @@ In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz
 through tiles 0 to 7 in order and hold some of the engine's own ``clk`` registers
 as well, chain 8 holds the rest of them, and chain 9 holds the ``aclk`` registers.
 In functional mode ``scan_en`` and ``test_mode`` are 0 and the scan outputs are not
-defined.
+defined. With ``test_mode`` at 1 and ``scan_en`` at 0 the ports behave as in functional
+mode, and only the tiles' reset timing differs (Monteria-MXU Specification, section 7).

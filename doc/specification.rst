@@ -697,6 +697,15 @@ raw reset input, so no port accepts or offers a transfer from the cycle its rese
 asserted. The minimum lengths and the effect of each domain's reset alone are given in
 Monteria-MXU Interface, section 5.
 
+With ``test_mode`` at 1 the tile bypasses its reset register and takes its ``rst_n`` pin
+directly, so every tile is in reset exactly while the synchronizer's output is 0, and the
+synchronizer's scan flops set the tiles' reset in capture. At the release the launch
+registers hold the chains empty in the cycle that the register adds in ``func``, and at
+the assertion the job that the register's cycle would carry on is cut off in either mode.
+With ``scan_en`` at 0 the engine therefore behaves at its ports as in ``func``, and jobs,
+loads, results and both resets follow Monteria-MXU Interface, sections 3 to 5. The
+accumulators are undefined after an ``rst_n`` reset in both modes.
+
 8 Power grid
 ============
 
