@@ -100,6 +100,8 @@ module mxu_tb;
   logic [31:0]            s_axi_rdata;
   logic [1:0]             s_axi_rresp;
   logic                   irq;
+  logic                   scan_en;
+  logic                   test_mode;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   mxu_top dut (
@@ -137,8 +139,8 @@ module mxu_tb;
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .irq           (irq),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .scan_in       ({SCAN_CHAINS{1'b0}}),
     .scan_out      (scan_out)
   );
@@ -276,6 +278,7 @@ module mxu_tb;
   `include "mxu_tb_axi.svh"
   `include "mxu_tb_jobs.svh"
   `include "mxu_tb_tests.svh"
+  `include "mxu_tb_modes.svh"
 
   // ===========================================================================
   // Clocks
@@ -404,6 +407,8 @@ module mxu_tb;
     s_axi_araddr  = '0;
     s_axi_arprot  = '0;
     s_axi_rready  = 1'b0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
 
     clk_cycle              = 0;
     aclk_cycle             = 0;
