@@ -207,7 +207,8 @@ and DRAIN (see 4.3).
 
 The final K-block of a DRAIN job writes only the result store, so after a DRAIN
 job the accumulators hold the sums from before that K-block. After power-up or a
-``rst_n`` reset the accumulators are undefined until a job with CLEAR has run.
+``rst_n`` reset each channel group's accumulators are undefined until a job with
+CLEAR has written that channel group.
 
 3.3 Results
 -----------
