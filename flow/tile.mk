@@ -292,3 +292,60 @@ $(TILE_DIR)/final.png: $(KEYS)/final_picture.key
 	openroad -threads 1 -no_splash -no_init -exit flow/picture_routed.tcl \
 	  > $(TILE_DIR)/logs/final_picture.log 2>&1 \
 	  || { tail -20 $(TILE_DIR)/logs/final_picture.log; exit 1; }
+
+# Hand-off constraints, one file for each mode and corner, with the port
+# budgets resolved on the routed tree so that they name no inner pin and
+# source nothing. Each file is then read alone with the view set, and must
+# give every port the slack of the level's own constraints, or it is
+# removed again.
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_THREADS := 4
+handoff_libs_ss := $(SLOW_LIBS)
+handoff_libs_tt := $(TYPICAL_LIBS)
+handoff_libs_ff := $(FAST_LIBS)
+
+# $(call handoff_files,DIR,DESIGN) names the hand-off constraints of a level
+handoff_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                  $1/$2_$(mode)_$(corner).sdc))
+
+# $(call handoff_sdc,DESIGN,LIBS,NETLIST,SPEF,SDC,MODE,CORNER) writes the
+# target from the level's constraints SDC, times the level with both
+# and keeps the target only where every slack agrees
+define handoff_sdc
+	@mkdir -p $(dir $@)logs $(dir $@)reports
+	@echo "handoff sdc: $@"
+	@design="$(strip $1)" libs="$(strip $2)" netlist="$(strip $3)" spef="$(strip $4)" \
+	sdc="$(strip $5)" mode="$(strip $6)" corner="$(strip $7)"; \
+	name=handoff_$${mode}_$$corner; logs=$(dir $@)logs/$$name; reports=$(dir $@)reports/$$name; \
+	HANDOFF_DESIGN=$$design HANDOFF_LIBS="$$libs" HANDOFF_NETLIST=$$netlist HANDOFF_SPEF=$$spef \
+	HANDOFF_SDC=$$sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_OUT=$@ SIGNOFF_MODE=$$mode \
+	sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $$logs.log 2>&1 \
+	  || { tail -20 $$logs.log; rm -f $@; exit 1; }; \
+	export CHECK_DESIGN=$$design CHECK_LIBS="$$libs" CHECK_NETLIST=$$netlist CHECK_SPEF=$$spef \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SLACKS=$$reports.own.txt; \
+	CHECK_ROLE=own CHECK_SDC=$$sdc SIGNOFF_MODE=$$mode \
+	sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_sdc.tcl > $$logs.own.log 2>&1 \
+	  || { tail -20 $$logs.own.log; rm -f $@; exit 1; }; \
+	CHECK_ROLE=handoff CHECK_SDC=$@ \
+	sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_sdc.tcl > $$logs.check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL| {6})|^HANDOFF SDC' $$logs.check.log > $$reports.txt; \
+	grep -E '^FAIL|^HANDOFF SDC' $$reports.txt; \
+	[ $$status -eq 0 ] || { rm -f $@; exit 1; }
+endef
+
+TILE_HANDOFF_SDC := $(call handoff_files,$(TILE_DIR),$(TILE))
+
+tile-views: $(TILE_HANDOFF_SDC)
+
+$(KEYS)/handoff.key: $(TILE_DIR)/views.sdc FORCE
+	$(call stage_key,$@,SLOW_LIBS TYPICAL_LIBS FAST_LIBS HANDOFF_THREADS, \
+	  $(KEYS)/views.key $(KEYS)/abstract.key $(TILE_DIR)/views.sdc \
+	  scripts/handoff_sdc.tcl scripts/check_handoff_sdc.tcl)
+
+$(TILE_HANDOFF_SDC): $(TILE_DIR)/$(TILE)_%.sdc: $(KEYS)/handoff.key $(TILE_DIR)/final.v \
+                     $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib
+	$(call handoff_sdc,$(TILE),$(handoff_libs_$(lastword $(subst _, ,$*))), \
+	  $(TILE_DIR)/final.v,$(TILE_DIR)/$(TILE)_$(lastword $(subst _, ,$*)).spef, \
+	  $(TILE_DIR)/views.sdc,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
