@@ -99,10 +99,10 @@ foreach line [split $raw \n] {
     set arrival [expr {$side eq "-max" ? $late : $early}]
     set resolved [format %.4f [expr {$value + $sign * $arrival}]]
     lappend lines "set_${direction}_delay $resolved [regsub -all {  +} "$others $side" " "] $ports"
-  }
-  if {$direction eq "output" && [regexp {^\[get_ports \{(.*)\}\]$} $ports -> port]} {
-    dict lappend outputs $clock $port
-    dict set output_late $clock $late
+    if {$direction eq "output" && $side eq "-max" && [regexp {^\[get_ports \{(.*)\}\]$} $ports -> port]} {
+      dict lappend outputs $clock $port
+      dict set output_late $clock $late
+    }
   }
 }
 
@@ -116,7 +116,7 @@ foreach line $lines {
          $line -> from value] && [string first "get_clocks" $from] < 0} {
     dict for {clock ports} $outputs {
       set bound [format %.4f [expr {$value - [dict get $output_late $clock]}]]
-      lappend bounds "set_max_delay -ignore_clock_latency -from $from -to \[get_ports {[lsort $ports]}\] $bound"
+      lappend bounds "set_max_delay -ignore_clock_latency -from $from -to \[get_ports {[lsort -unique $ports]}\] $bound"
     }
   }
 }
