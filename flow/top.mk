@@ -407,3 +407,74 @@ $(TOP_FF_VIEWS): private export VIEW_CORNER := ff
 $(TOP_FF_VIEWS): private export CORNER_LIBS := $(TOP_FAST_LIBS)
 $(TOP_FF_VIEWS) &: $(TOP_KEYS)/views.key
 	$(call layout,flow/tile_views.tcl,$(TOP_DIR),12_views_ff,final.odb)
+
+# Hand-off constraints of both modes at each corner, written and checked as
+# the tile's are. Shift mode is timed by the integrator too, so its
+# constraints lose the driving cell in the same way.
+TOP_VIEWS_SHIFT_SDC := $(TOP_DIR)/views_shift.sdc
+TOP_HANDOFF_SDC     := $(call handoff_files,$(TOP_DIR),$(TOP))
+top_views_sdc_func  := $(TOP_VIEWS_SDC)
+top_views_sdc_shift := $(TOP_VIEWS_SHIFT_SDC)
+top_libs_ss         := $(TOP_SLOW_LIBS)
+top_libs_tt         := $(TOP_TYPICAL_LIBS)
+top_libs_ff         := $(TOP_FAST_LIBS)
+
+top-views: $(TOP_HANDOFF_SDC)
+
+$(TOP_VIEWS_SHIFT_SDC): constraints/mxu_top_shift.sdc
+	@mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new
+	mv -f $@.new $@
+
+$(TOP_KEYS)/handoff.key: $(TOP_VIEWS_SDC) $(TOP_VIEWS_SHIFT_SDC) FORCE
+	$(call stage_key,$@,TOP_SLOW_LIBS TOP_TYPICAL_LIBS TOP_FAST_LIBS HANDOFF_THREADS, \
+	  $(TOP_KEYS)/views.key $(TOP_KEYS)/abstract.key $(TOP_VIEWS_SDC) $(TOP_VIEWS_SHIFT_SDC) \
+	  scripts/handoff_sdc.tcl scripts/check_handoff_sdc.tcl)
+
+$(TOP_HANDOFF_SDC): $(TOP_DIR)/$(TOP)_%.sdc: $(TOP_KEYS)/handoff.key $(TOP_DIR)/final.v \
+                    $(TOP_SS_VIEWS) $(TOP_TT_VIEWS) $(TOP_FF_VIEWS)
+	$(call handoff_sdc,$(TOP),$(top_libs_$(lastword $(subst _, ,$*))), \
+	  $(TOP_DIR)/final.v,$(TOP_DIR)/$(TOP)_$(lastword $(subst _, ,$*)).spef, \
+	  $(top_views_sdc_$(firstword $(subst _, ,$*))),$(firstword $(subst _, ,$*)), \
+	  $(lastword $(subst _, ,$*)))
+
+# ---------------------------------------------------------------------------
+# Timing model against the routed engine
+# ---------------------------------------------------------------------------
+
+# Boundary paths of the streams and of AXI4-Lite, setup at SS and hold at
+# FF, from the engine's Liberty model in a wrapper and from the routed
+# netlist, both with the functional hand-off constraints. The model reads
+# the SRAM's Liberty too, whose cell the constraints derate by name.
+COMPARE_DIR     := $(TOP_DIR)/compare
+COMPARE_THREADS := 4
+compare_model_ss  := $(TOP_DIR)/$(TOP)_ss.lib $(TOP_SRAM_LIB)
+compare_model_ff  := $(TOP_DIR)/$(TOP)_ff.lib $(TOP_SRAM_LIB)
+compare_routed_ss := $(TOP_SLOW_LIBS)
+compare_routed_ff := $(TOP_FAST_LIBS)
+
+.PHONY: views-compare
+views-compare: $(TOP_DIR)/$(TOP)_func_ss.sdc $(TOP_DIR)/$(TOP)_func_ff.sdc $(TOP_SS_VIEWS) \
+               $(TOP_FF_VIEWS) $(TOP_DIR)/final.v
+	@mkdir -p $(COMPARE_DIR)
+	@rm -f $(COMPARE_DIR)/*.txt
+	@for role in model routed; do \
+	  for corner in ss ff; do \
+	    libs="$(compare_model_ss)"; \
+	    [ $$role$$corner = modelff ] && libs="$(compare_model_ff)"; \
+	    [ $$role$$corner = routedss ] && libs="$(compare_routed_ss)"; \
+	    [ $$role$$corner = routedff ] && libs="$(compare_routed_ff)"; \
+	    COMPARE_ROLE=$$role COMPARE_CORNER=$$corner COMPARE_DESIGN=$(TOP) COMPARE_LIBS="$$libs" \
+	    COMPARE_NETLIST=$(TOP_DIR)/final.v COMPARE_WRAPPER=$(COMPARE_DIR)/$(TOP)_wrapper.v \
+	    COMPARE_SDC=$(TOP_DIR)/$(TOP)_func_$$corner.sdc COMPARE_SPEF=$(TOP_DIR)/$(TOP)_$$corner.spef \
+	    COMPARE_SLACKS=$(COMPARE_DIR)/$${role}_$$corner.txt \
+	    sta -no_splash -threads $(COMPARE_THREADS) -exit scripts/compare_views.tcl \
+	      > $(COMPARE_DIR)/$${role}_$$corner.log 2>&1 \
+	      || { tail -5 $(COMPARE_DIR)/$${role}_$$corner.log; exit 1; }; \
+	    grep -E '^[a-z]+: [0-9]+ warnings' $(COMPARE_DIR)/$${role}_$$corner.log; \
+	  done; \
+	done
+	@COMPARE_ROLE=table COMPARE_TABLES="$(foreach name,model_ss routed_ss model_ff routed_ff, \
+	  $(name) $(COMPARE_DIR)/$(name).txt)" \
+	sta -no_splash -threads 1 -exit scripts/compare_views.tcl > $(COMPARE_DIR)/table.log 2>&1; \
+	status=$$?; cat $(COMPARE_DIR)/table.log; exit $$status
