@@ -20,6 +20,9 @@ behaviour in Monteria-MXU Interface. Runs are numbered as in Monteria-MXU Runs.
 2 Hand-off views
 ================
 
+2.1 View set
+------------
+
 ``make views`` builds every view from a clean checkout of the repository, and none is
 kept in it. The views of each level are listed below.
 
@@ -37,41 +40,148 @@ Liberty    ``mxu_tile_ss.lib``,         ``mxu_top_ss.lib``,          Timing mode
 Netlist    ``final.v``                  ``final.v``                  Routed Verilog netlist with scan
                                                                      stitched
 SPEF       ``mxu_tile_ss.spef``,        ``mxu_top_ss.spef``,         Parasitics of the routed layout
+           ``mxu_tile_tt.spef``,        ``mxu_top_tt.spef``,
            ``mxu_tile_ff.spef``         ``mxu_top_ff.spef``
-SDC        ``views.sdc``                ``mxu_top.sdc``              Constraints the Liberty models were
-                                                                     made with
+SDC        ``mxu_tile_MODE_CORNER.sdc`` ``mxu_top_MODE_CORNER.sdc``  Constraints with every budget resolved,
+                                                                     for MODE ``func`` and ``shift`` and
+                                                                     CORNER ``ss``, ``tt`` and ``ff``
 ========== ============================ ============================ =========================================
 
-The kit has one set of extraction rules, so the SS and FF SPEF files hold the same
-parasitics. The Liberty models and their SDC leave out the constraints' driving cell
-(``BUFx2_ASAP7_75t_R``), which a timing model would count into every arc. The engine's
-SDC covers the functional mode. Its shift-mode constraints stay in the repository and are
-not built as a view. The tile's SDC covers both modes and reads its mode from the
-environment variable ``SIGNOFF_MODE``, with ``func`` where that is unset.
+The kit has one set of extraction rules, so the SPEF files of the three corners hold the
+same parasitics. The Liberty models and the SDC files leave out the constraints' driving
+cell (``BUFx2_ASAP7_75t_R``), which a timing model would count into every arc. The
+Liberty models were made from the functional constraints. ``views.sdc``,
+``mxu_top.sdc`` and ``views_shift.sdc`` in the same folders are the flow's inputs to the
+views and are not handed off.
 
-Both SDC files source ``/opt/signoff/sdc.tcl``, which is installed with the sign-off
-command, for its procedure ``at_mean_arrival``. Every port budget is set through it, so
-that the budgets count from the mean clock arrival at the level's registers. Once the
-clock is propagated the procedure returns ``-clock`` with a ``-reference_pin`` option
-that names the register clock pin nearest that mean, and before the clock tree it returns
-``-clock`` alone. A chip flow that reads these SDC files needs that file, or a procedure of
-the same name that gives the same reference.
+2.2 Constraints
+---------------
 
-The engine's LEF obstructs M1 to M7 over the whole outline. On M8 and M9 it obstructs
-only the supply mesh straps, so chip wires may cross the engine on those layers between
-the straps. The tile's LEF obstructs M1 to M6 over its outline, and its supply pins are
-its M6 straps.
+The level's own constraints count every port budget from the mean clock arrival at its
+registers. They do so through a procedure of the sign-off command, which names the
+register clock pin nearest that mean. The hand-off SDC files are written from those
+constraints on the routed netlist and SPEF, one corner and one mode a session, and the
+arrival at that pin is added into each budget. Port delays therefore count from the
+clock edge at the level's clock pin, with the late arrival in each ``-max`` delay and
+the early arrival in each ``-min`` delay. Each file names the pin and the two arrivals
+in its header. The bound of 1.0 ns from ``rst_n`` and ``aresetn`` ignores clock latency,
+so for the outputs of each clock it is cut by the same late arrival and those paths stay
+timed as before.
 
-``fakeram_256x128`` has a typical timing view only, and the kit holds no GDS of it. The
-engine's GDS places an empty cell of that name, so the SRAM is a black box that stands for
-itself through its LEF pins, and the chip must supply its layout. The typical view serves
-the SS and FF models alike with a 10% derate on the SRAM's own arcs, so every timing figure
-of a path into or out of an SRAM, and the SRAM clock advance, is an estimate.
+The files name ports, clocks and one library cell only. The SRAM derate names
+``fakeram_256x128``, so the SRAM's Liberty must be read with them, as it is for the
+netlist. They source no file and name no inner pin. Times are in ps and loads in fF.
+
+Each file is checked when ``make views`` writes it (``scripts/check_handoff_sdc.tcl``).
+A fresh OpenSTA session reads the Liberty, netlist and SPEF of the level and the file,
+records every file that Tcl opens or sources while the SDC is read, and counts the
+warnings. A second session times the same netlist with the level's own constraints.
+The slack of the paths through every port, at setup and hold, must then agree, and a
+file that fails is removed again. All twelve files passed in the views comparison run
+(Monteria-MXU Runs, views comparison), as listed below.
+
+====== ===== ====== ============== ================= ================== ===========
+Level  Mode  Corner Slacks equal   Worst setup (ps)  Worst hold (ps)    Warnings
+====== ===== ====== ============== ================= ================== ===========
+Tile   func  SS     3194 of 3194   38.1              18.7               0
+Tile   func  TT     3194 of 3194   108.2             12.5               0
+Tile   func  FF     3194 of 3194   128.1             5.9                0
+Tile   shift SS     3194 of 3194   1869.8            18.8               0
+Tile   shift TT     3194 of 3194   1904.9            14.0               0
+Tile   shift FF     3194 of 3194   1923.5            10.2               0
+Engine func  SS     1558 of 1558   33.5              39.2               0
+Engine func  TT     1558 of 1558   53.4              20.4               0
+Engine func  FF     1558 of 1558   64.3              10.9               0
+Engine shift SS     1558 of 1558   670.6             44.7               0
+Engine shift TT     1558 of 1558   784.2             23.4               0
+Engine shift FF     1558 of 1558   842.7             13.5               0
+====== ===== ====== ============== ================= ================== ===========
+
+The worst slacks above are those of the views' SPEF without the driving cell, so they
+differ from the sign-off figures of section 6.
+
+2.3 Timing model against the routed engine
+------------------------------------------
+
+``make views-compare`` (``scripts/compare_views.tcl``) times boundary paths of each
+stream and of AXI4-Lite two ways. The first takes the engine as one cell of
+``mxu_top_ss.lib`` or ``mxu_top_ff.lib`` in a wrapper netlist. The second takes the
+routed netlist with its SPEF, the tile's Liberty and the SRAM's. Both read the
+functional hand-off SDC of the same corner and report the worst slack through the port,
+setup at SS and hold at FF. Outputs count only paths from a clock. Its log is in
+``build/mxu_top/compare/``. The figures of the views comparison run are listed below in
+ps. A negative difference means that the model is the more pessimistic.
+
+==================== ==== ====== ========== ========== ==========
+Port                 Dir  Check     Liberty     Routed Difference
+==================== ==== ====== ========== ========== ==========
+``wt_valid``         in   setup        64.1       64.1       +0.0
+``wt_data[0]``       in   setup       224.6      225.0       -0.4
+``wt_data[127]``     in   setup       146.3      146.4       -0.1
+``wt_ready``         out  setup        94.5       94.9       -0.4
+``act_valid``        in   setup        74.2       82.7       -8.5
+``act_data[0]``      in   setup       247.8      247.8       +0.0
+``act_data[255]``    in   setup       270.6      270.6       +0.1
+``act_ready``        out  setup       151.0      151.4       -0.4
+``res_ready``        in   setup        66.2       66.1       +0.0
+``res_valid``        out  setup       152.9      153.5       -0.6
+``res_last``         out  setup       240.7      241.5       -0.9
+``res_data[0]``      out  setup       287.4      288.3       -0.9
+``res_data[255]``    out  setup       292.6      293.5       -0.9
+``s_axi_awvalid``    in   setup       853.6      853.9       -0.4
+``s_axi_wdata[0]``   in   setup       927.6      927.6       +0.0
+``s_axi_araddr[0]``  in   setup       936.4      936.4       +0.0
+``s_axi_rready``     in   setup       925.7      926.2       -0.5
+``s_axi_awready``    out  setup       761.0      761.4       -0.5
+``s_axi_bvalid``     out  setup       794.2      794.7       -0.5
+``s_axi_rdata[0]``   out  setup       904.2      904.5       -0.3
+``s_axi_rvalid``     out  setup       767.8      768.4       -0.5
+``wt_valid``         in   hold         30.7       30.7       +0.1
+``wt_data[0]``       in   hold         29.3       29.4       -0.0
+``wt_data[127]``     in   hold         17.7       17.7       -0.0
+``wt_ready``         out  hold        132.7      132.8       -0.2
+``act_valid``        in   hold         38.6       41.2       -2.7
+``act_data[0]``      in   hold         32.9       32.9       -0.0
+``act_data[255]``    in   hold         24.7       24.7       -0.0
+``act_ready``        out  hold        114.2      114.2       -0.1
+``res_ready``        in   hold         25.8       28.4       -2.6
+``res_valid``        out  hold         67.8       67.9       -0.1
+``res_last``         out  hold         76.9       77.0       -0.2
+``res_data[0]``      out  hold         60.8       60.9       -0.1
+``res_data[255]``    out  hold         58.4       58.5       -0.1
+``s_axi_awvalid``    in   hold         15.5       18.3       -2.8
+``s_axi_wdata[0]``   in   hold         18.0       18.2       -0.2
+``s_axi_araddr[0]``  in   hold         15.8       15.9       -0.1
+``s_axi_rready``     in   hold         17.8       18.0       -0.1
+``s_axi_awready``    out  hold         72.9       72.9       -0.0
+``s_axi_bvalid``     out  hold         74.1       74.1       -0.0
+``s_axi_rdata[0]``   out  hold         54.5       54.5       -0.0
+``s_axi_rvalid``     out  hold         75.8       75.8       -0.0
+==================== ==== ====== ========== ========== ==========
+
+The model follows the routed engine within 1 ps on every output and on most inputs, and
+it is never the more optimistic by more than 0.1 ps. The largest differences are on
+single-bit controls that fan out widely, ``act_valid`` (8.5 ps at SS setup, 2.7 ps at
+FF hold), ``res_ready`` (2.6 ps at FF hold) and ``s_axi_awvalid`` (2.8 ps at FF hold).
+The model gives each input pin one setup and one hold table over all the registers that
+the pin reaches, so it takes the worst of them at every slew. Both ways read the SDC
+without a warning. The chip may therefore time the engine from its Liberty models, with
+the hand-off SDC as the engine's side of each budget.
+
+2.4 What the views leave out
+----------------------------
+
+``fakeram_256x128`` has a typical timing view only, and the kit holds no layout of it.
+The engine's GDS places an empty cell of that name for each of the ten SRAMs, so each
+SRAM is a black box that stands for itself through its LEF pins, and the chip must
+supply its layout before its own GDS is complete. The typical view serves the SS and FF
+models alike, with a 10% derate on the SRAM's own arcs. The figures that rest on it are
+estimates and are listed in section 4.
 
 The engine's Liberty model leaves out the paths inside the tiles. Those are covered by
 the flat timing across all eight tiles that ``make checks`` runs on the routed netlists
 and SPEF of both levels, in which every neighbor path between tiles must meet setup and
-hold.
+hold (section 6).
 
 3 Connection
 ============
@@ -81,7 +191,8 @@ hold.
 
 The engine's ports are grouped by edge as listed below. The delay column is the part of
 each cycle that the chip's side of the port may use, counted from the mean clock arrival
-at the engine's registers. These are the specification's port budgets.
+at the engine's registers. These are the specification's port budgets. The hand-off SDC
+holds them counted from the ``clk`` and ``aclk`` pins (section 2.2).
 
 ================= ========================================== ======= ======= ==================
 Group             Ports                                      Edge    Clock   Delay outside
@@ -100,52 +211,155 @@ Scan              ``scan_en``, ``test_mode``, ``scan_in``,   North   shift   3 n
 The stream sources must therefore sit in on-die buffers next to the west edge, while
 the result consumer may sit across the die. Sign-off timing assumes that each input is
 driven by a ``BUFx2_ASAP7_75t_R`` cell and that each output drives 4 fF (8 fF on the
-result stream). The Liberty models keep the loads and leave out the driving cell
-(section 2).
+result stream). The Liberty models and the hand-off SDC keep the loads and leave out
+the driving cell (section 2.1).
 
-3.2 Clocks
+3.2 Pins and keep-outs
+----------------------
+
+The engine is 648.05 um by 137.7 um (run 9) and is placed R0. Its pins lie on three
+edges, as listed below, and the south edge has none.
+
+====== ============ ============================================================================
+Edge   Layers       Pins
+====== ============ ============================================================================
+West   M4, M6       Weight stream on the north third, with ``wt_ready``, ``act_ready`` and
+                    ``wt_valid`` at the north end, and the activation stream on the south
+                    two thirds, with ``act_valid`` at its north end. 388 pins.
+East   M4, M6       Result stream along the whole edge, with ``res_valid``, ``res_last`` and
+                    ``res_ready`` at the north end. 259 pins.
+North  M5, ``clk``  AXI4-Lite, ``irq``, ``aclk``, ``aresetn`` and the ends of scan chains 8
+       on M7        and 9 over the west region, ``scan_in[0]`` to ``scan_in[7]`` above the
+                    west end of tile 0, ``rst_n`` above the channel between tiles 2 and 3,
+                    ``clk`` with ``scan_en`` and ``test_mode`` above the channel between
+                    tiles 3 and 4, and ``scan_out[0]`` to ``scan_out[7]`` above the east end
+                    of tile 7. 131 pins.
+====== ============ ============================================================================
+
+The pin counts are those of the floorplan check on the engine of run 9 (Monteria-MXU
+Specification, section 5.3). The engine's LEF obstructs M1 to M7 over the whole
+outline, so chip wires cannot cross it on those layers. On M8 and M9 it obstructs only
+its supply straps, so chip wires may cross it on those layers between the straps. The
+tile's LEF obstructs M1 to M6 over its outline, and its supply pins are its M6 straps.
+
+3.3 Clocks
 ----------
 
-``clk`` (1.0 GHz) enters on the north edge above the channel between tiles 3 and 4 and
-feeds the engine's own tree. ``aclk`` (500 MHz) is asynchronous to it, and every
-crossing between them is inside the engine. The port budgets count from the engine's
-registers, so the chip's timing takes the engine's clock insertion delay from its
-Liberty model. In scan shift both clocks run at 100 MHz.
+``clk`` (1.0 GHz) enters on M7 on the north edge above the channel between tiles 3 and
+4, and ``aclk`` (500 MHz) on M5 over the west region. ``aclk`` is asynchronous to
+``clk``, and every crossing between them is inside the engine. In scan shift both
+clocks run at 100 MHz.
 
-3.3 Resets
+The chip's tree drives each clock pin, and the engine's own tree carries it to the
+registers. The insertion delay from each pin to the engine's registers is listed below
+in ps, for balancing the 128 engines on the chip's tree. The mean arrival is that of the
+register nearest the mean, early and late with the 5% derates, as the hand-off SDC of
+the views comparison run holds it. The Liberty range is the model's
+``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input slew, on the
+views of the engine signed off in run 12.
+
+======== ======== ==================== ==================== ===================
+Clock    Corner   Mean arrival, early  Mean arrival, late   Liberty range
+======== ======== ==================== ==================== ===================
+``clk``  SS       300.8                349.2                279.0 to 338.7
+``clk``  FF       192.7                221.0                172.7 to 218.4
+``aclk`` SS       47.2                 55.8                 49.3 to 54.0
+``aclk`` FF       29.0                 33.9                 30.2 to 33.1
+======== ======== ==================== ==================== ===================
+
+The Liberty range is the spread over the engine's registers that the model gives the
+chip's clock tree builder. The port budgets count from the mean, so the insertion delay
+takes nothing from them, but the chip's tree must reach the clock pins of all 128 engines
+within its own skew budget.
+
+3.4 Resets
 ----------
 
 ``rst_n`` and ``aresetn`` are asynchronous, active low and synchronized inside the
 engine, so they need no timing relation to either clock. Both clocks must run while
-either reset is asserted. ``rst_n`` must stay low for at least 16 ``clk`` cycles and
-``aresetn`` for at least 32 ``aclk`` cycles (Monteria-MXU Interface, section 5.1). They
-may be asserted alone or together, in either order. From the edge at which a reset is
-sampled low, every port behind it stops accepting and offering transfers (Monteria-MXU
-Interface, section 5.2). The synchronizers have no test bypass: in test mode the
-engine's resets come from the synchronizer flops, which scan loads like any other.
+either reset is asserted. The minimum lengths are listed below (Monteria-MXU Interface,
+section 5.1).
 
-3.4 Scan
---------
+=========== ====================== =====================================================
+Reset       Minimum length         Domain
+=========== ====================== =====================================================
+``rst_n``   16 ``clk`` cycles      ``clk``: tiles, sequencer, loader, output stage
+``aresetn`` 32 ``aclk`` cycles     ``aclk``: AXI4-Lite register file, ``irq``, and the
+                                   abort of a running job on the ``clk`` side
+=========== ====================== =====================================================
 
-The engine has ten scan chains, with ``scan_in[c]`` and ``scan_out[c]`` at the ends of
-chain c. Chains 0 to 8 are clocked by ``clk`` and chain 9 by ``aclk``. In shift mode
-``scan_en`` and ``test_mode`` are 1, and in functional mode both must be held at 0.
-``scan_en`` is also the test enable of every clock gate. The chains and their lengths
-are given in Monteria-MXU Specification, section 9. The longest holds 3,816 flops, so a
-load takes 38.2 us at 100 MHz.
+They may be asserted alone or together, in either order. From the edge at which a
+reset is sampled low, every port behind it stops accepting and offering transfers
+(Monteria-MXU Interface, section 5.2). Each path from a reset pin is bounded to 1.0 ns
+with no hold check. The synchronizers have no test bypass: in test mode the engine's
+resets come from the synchronizer flops, which scan loads like any other, and shift mode
+holds both reset pins at 1.
 
 3.5 Power
 ---------
 
-The engine's supply pins are its M9 straps, and the chip's grid connects to them. The
-engine's signals use M1 to M7 and its supply mesh M8 and M9, 1.6 um straps every 5.4 um.
-Chip wires therefore cannot cross the engine on M1 to M7, and may cross it on M8 and M9
-between the straps (section 2). Of the specification's 3% of static IR drop on each rail,
-2% is taken from the engine's M9 pins down and 1% inside each tile. The analysis takes
-5 mW for each SRAM. It measured 1.35% in the engine (run 9) and 0.19% in the tile
-(run 8).
+The engine has one supply, with the pins ``VDD`` and ``VSS``. Its LEF gives each as 1.6
+um straps on M9 at a pitch of 5.4 um, VDD and VSS alternating (120 VDD and 119 VSS
+straps), which the chip's grid joins from above, and as 48 straps each on M8. The
+engine's signals use M1 to M7.
 
-4 Reference model
+The analysis of run 9 fed the grid from 16 um bumps in two rows, at a quarter and three
+quarters of the core height (y = 27.5 to 39.5 um and 93.6 to 105.6 um), 32.4 um apart
+along each row, with VDD and VSS alternating and each rail fed at its bumps on the M9
+straps under them. The chip's bumps or straps should feed the engine at points no
+sparser than these. Of the specification's 3% of static IR drop on each rail, 2% is the
+engine's share, from its M9 pins down, and 1% the tile's. The analysis takes 5 mW for
+each SRAM and each tile's current from its own workload run. It measured 1.35% in the
+engine (run 9) and 0.19% in the tile (run 8). The engine's power was 128.35 mW in run 9.
+
+3.6 Scan
+--------
+
+The engine has ten scan chains, with ``scan_in[c]`` and ``scan_out[c]`` at the ends of
+chain c. For shift, ``scan_en`` and ``test_mode`` are held at 1, ``rst_n`` and ``aresetn``
+at 1, and both clocks run at 100 MHz. Each scan input may arrive up to 3 ns after the
+mean clock arrival and each scan output is given 3 ns outside, as the shift-mode SDC
+holds them. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. ``scan_en``
+is also the test enable of every clock gate.
+
+The chains are listed below, with their lengths in the engine signed off in run 9
+(``build/mxu_top/reports/6_scan_stitch.txt``).
+
+====== ======= ========= =========================================== =====================
+Chain  Clock   Flops     Path                                        Lock-up latches
+====== ======= ========= =========================================== =====================
+0      clk     3,816     Band 0 of tiles 0 to 7, then 104 output     One in each tile, at
+                         stage registers                             its ``scan_out`` pin
+1 to 6 clk     3,815     Band c of tiles 0 to 7, then 103 output     One in each tile
+                         stage registers
+7      clk     3,815     Band 7 of tiles 0 to 7, then 95 output      One in each tile
+                         stage registers
+8      clk     3,636     The engine's remaining ``clk`` registers    None
+9      aclk    145       The ``aclk`` registers                      None
+====== ======= ========= =========================================== =====================
+
+Chain 8 is being stitched again by placement, so its length and lock-up figures in the
+table may change with the next layout. The other rows do not depend on it.
+
+Each tile's lock-up latch (``DLLx1``) opens on the falling edge, so the next tile and the
+output stage capture the bit one edge later and need none of their own. No chain crosses
+between the two clocks, so the engine adds no latch. A load of the longest chain (3,816
+flops) takes 38.2 us at 100 MHz.
+
+4 Estimates
+===========
+
+``fakeram_256x128`` has a typical view only (section 2.4), so the figures below rest on
+it and are estimates.
+
+* The timing of every path into or out of an SRAM, at SS and FF alike, and the SRAM
+  arcs of the engine's Liberty models.
+* The SRAM clock advance, 33.2 to 42.3 ps at SS and 26.7 to 32.1 ps at FF in the flat
+  clock-skew check on the engine of run 9, and the hold into the SRAMs that it buys.
+* The engine's IR drop of 1.35% (run 9) and its power of 128.35 mW (run 9), which take
+  5 mW for each SRAM.
+
+5 Reference model
 =================
 
 The reference model, ``model/mxu_model.py``, is part of the hand-off. It gives, bit for
@@ -153,7 +367,7 @@ bit, the result words that the result port sends for a sequence of loads and job
 saturation included. The testbench checks the engine against it, and the chip's own
 tests can use it the same way.
 
-5 Status
+6 Status
 ========
 
 Both levels are signed off. The sign-off command gave SIGNOFF PASS for ``mxu_tile`` in
@@ -175,4 +389,4 @@ Flat skew on ``clk``        Pass, ``make checks``        25.7 ps at SS, 32.0 ps 
                                                          100 ps
 =========================== ============================ ==========================================
 
-Timing through ``fakeram_256x128`` is an estimate (section 2).
+Timing through ``fakeram_256x128`` is an estimate (section 4).
