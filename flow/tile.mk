@@ -282,7 +282,7 @@ $(TILE_DIR)/final.gds: $(KEYS)/gds.key
 # LEF abstract and netlist
 $(KEYS)/abstract.key: $(TILE_DIR)/final.def FORCE
 	$(call stage_key,$@,TILE_PHYSICAL_CELLS, \
-	  $(KEYS)/10_route.key flow/load.tcl flow/tile_abstract.tcl)
+	  $(KEYS)/11_eco.key flow/load.tcl flow/tile_abstract.tcl)
 
 $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/final.v &: $(KEYS)/abstract.key
 	$(call layout,flow/tile_abstract.tcl,$(TILE_DIR),11_abstract,final.odb)
@@ -295,7 +295,7 @@ $(TILE_DIR)/views.sdc: $(TILE_SDC)
 
 $(KEYS)/views.key: $(TILE_DIR)/final.def $(TILE_DIR)/views.sdc FORCE
 	$(call stage_key,$@,FAST_LIBS, \
-	  $(KEYS)/10_route.key $(TILE_DIR)/views.sdc flow/load.tcl flow/tile_views.tcl)
+	  $(KEYS)/11_eco.key $(TILE_DIR)/views.sdc flow/load.tcl flow/tile_views.tcl)
 
 $(TILE_DIR)/$(TILE)_ss.lib: private export SDC_FILE    := $(TILE_DIR)/views.sdc
 $(TILE_DIR)/$(TILE)_ss.lib: private export VIEW_CORNER := ss

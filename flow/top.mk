@@ -408,7 +408,7 @@ top-views: $(TOP_ABSTRACT) $(TOP_VIEWS_SDC) $(TOP_SS_VIEWS) $(TOP_TT_VIEWS) $(TO
 # LEF abstract and netlist
 $(TOP_KEYS)/abstract.key: $(TOP_DIR)/final.def FORCE
 	$(call stage_key,$@,TOP_SIGNAL_LAYERS TOP_PHYSICAL_CELLS, \
-	  $(TOP_KEYS)/10_route.key flow/load.tcl flow/top/stage_abstract.tcl)
+	  $(TOP_KEYS)/11_eco.key flow/load.tcl flow/top/stage_abstract.tcl)
 
 $(TOP_ABSTRACT): private export DESIGN              := $(TOP)
 $(TOP_ABSTRACT): private export SDC_FILE            := $(TOP_SDC)
@@ -429,7 +429,7 @@ $(TOP_VIEWS_SDC): $(TOP_SDC)
 
 $(TOP_KEYS)/views.key: $(TOP_DIR)/final.def $(TOP_VIEWS_SDC) $(TOP_TILE_TT_LIB) FORCE
 	$(call stage_key,$@,TOP_SLOW_LIBS TOP_TYPICAL_LIBS TOP_FAST_LIBS, \
-	  $(TOP_KEYS)/10_route.key $(TOP_VIEWS_SDC) $(TOP_SRAM_LIB) $(TOP_TILE_SS_LIB) \
+	  $(TOP_KEYS)/11_eco.key $(TOP_VIEWS_SDC) $(TOP_SRAM_LIB) $(TOP_TILE_SS_LIB) \
 	  $(TOP_TILE_TT_LIB) $(TOP_TILE_FF_LIB) flow/load.tcl flow/tile_views.tcl)
 
 $(TOP_SS_VIEWS) $(TOP_TT_VIEWS) $(TOP_FF_VIEWS): private export DESIGN   := $(TOP)
