@@ -155,8 +155,10 @@ fail_on_error {
   close $stream
 }
 
-# The hand-off file rounds each delay to 0.1 fs, so the two agree exactly
-# at the printed ps
+# The hand-off file rounds each delay to 0.1 fs, and the slacks are printed
+# to 1 fs, so two slacks may differ by a few fs in the last digit where the
+# shift mode's 10 ns period leaves them near 9,000 ps. Anything over 5 fs
+# is a difference.
 set differ 0
 set compared 0
 foreach row $table {
@@ -169,7 +171,7 @@ foreach row $table {
   incr compared
   set expected [dict get $own $key]
   if {$value ne $expected && ($value eq "INF" || $expected eq "INF"
-                              || abs($value - $expected) > 0.002)} {
+                              || abs($value - $expected) > 0.005)} {
     incr differ
     if {$differ <= 20} {
       line 0 "$name $side slack $value, own constraints $expected"
