@@ -34,6 +34,7 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 16 Engine ECO, clean layout    ECO       +22.8    0        +14.8 0        0   21,951 3,211    eco_stage
 17 Tile ECO, no hold repair    ECO       +29.6    0        +15.0 0        0   20,342 2,949    eco_stage
 18 Tile ECO, timing sign-off   sign-off  +31.3    0        +12.5 n/a      n/a n/a    n/a      eco_stage
+19 Engine views comparison    views     +31.0    0        +9.3  n/a      n/a n/a    n/a      views_compare
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -54,3 +55,5 @@ Notes on the columns:
   engine's those of row 12. Row 17 is a tile
   routed without hold repair and then repaired by the ECO stage, and row 18
   ran only sign-off's timing checks on it.
+* Row 19 gives the worst port slacks of the engine's hand-off SDC at SS and
+  FF in the functional mode, not those of the whole engine.
