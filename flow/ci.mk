@@ -162,8 +162,12 @@ $(TOP_DIR)/reports/6_checks_shift.txt: private export SDC_FILE := constraints/$(
 $(TOP_DIR)/reports/6_checks_%.txt: $(TOP_DIR)/6_scan_stitch.odb FORCE
 	$(call layout,flow/ci_checks.tcl,$(TOP_DIR),6_checks_$*,6_scan_stitch.odb)
 
-# The engine's sign-off configuration names every view of the tile
-ci-top-flow: tile-views $(CI_TOP_CHECKS)
+# The engine's sign-off configuration names every timing and abstract view
+# of the tile; the tile's hand-off constraints are not needed here
+CI_TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/final.v $(TILE_DIR)/$(TILE)_ss.lib \
+                 $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib
+
+ci-top-flow: $(CI_TILE_VIEWS) $(CI_TOP_CHECKS)
 	@echo "$(TOP) in func mode:"
 	$(call ci_judge,$(TOP_DIR)/reports/6_checks_func.txt)
 	@echo "$(TOP) in shift mode:"
@@ -187,7 +191,7 @@ ci-tile-equivalence: $(TILE_DIR)/reports/6_checks_func.txt
 ci-tile-early: $(TILE_DIR)/6_scan_stitch.odb
 	$(call ci_signoff,signoff/$(TILE).toml,--early $(TILE_DIR)/6_scan_stitch.def,$(CI_DIR)/tile_early)
 
-ci-top-early: tile-views $(TOP_DIR)/6_scan_stitch.odb
+ci-top-early: $(CI_TILE_VIEWS) $(TOP_DIR)/6_scan_stitch.odb
 	$(call ci_signoff,signoff/$(TOP).toml,--early $(TOP_DIR)/6_scan_stitch.def,$(CI_DIR)/top_early)
 
 # ---------------------------------------------------------------------------
