@@ -33,6 +33,19 @@ sdc  = ["constraints/mxu_tile.sdc"]
 name = "fakeram_256x128"
 
 # ---------------------------------------------------------------------------
+# Tile testbench
+# ---------------------------------------------------------------------------
+
+# Drives the tile's own ports, which reach inputs that the engine never sends:
+# invalid activation words with a hop, plane gaps inside a group and a reset
+# with busy chains.
+[[extra_bench]]
+top      = "mxu_tile_tb"
+files    = ["tb/mxu_tile_tb.sv"]
+plusargs = ["+test=activations", "+test=reset", "+test=gaps",
+            "+test=general +seed=1", "+test=general +seed=2"]
+
+# ---------------------------------------------------------------------------
 # Port budgets, derived in the specification's section on the chain hop
 # ---------------------------------------------------------------------------
 
