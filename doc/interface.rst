@@ -112,6 +112,13 @@ Every ``e_`` output comes straight from a register of the tile, and every ``w_``
 input goes to a register of the tile through buffers only. A chain therefore
 moves one tile a cycle.
 
+The tile registers ``rst_n`` once. With ``test_mode`` at 0 its registers are reset
+at each edge that follows an edge at which ``rst_n`` was sampled low, so the
+plane valid, activation valid and result slot bits at the ``e_`` ports are 0 from
+the second edge that samples ``rst_n`` low, and the chain inputs at the first edge
+that samples it high are discarded. With ``test_mode`` at 1 the registers are
+reset at exactly the edges that sample ``rst_n`` low.
+
 The plane sideband has the following fields.
 
 ===== ========= ===============================================================
@@ -126,9 +133,13 @@ Bit   Field     Meaning
 7     swap      First plane of a K-block: copy the shadow activations in
 ===== ========= ===============================================================
 
+A plane that is not valid changes neither the activations nor the column
+arithmetic, whatever its other fields hold.
+
 The activation sideband holds ``valid`` (bit 0) and ``hop`` (bits 3:1). A tile
 takes a valid word whose hop is 0 into its shadow buffer and passes nothing on.
-It passes any other valid word on with the hop decreased by 1.
+It passes any other valid word on with the hop decreased by 1. A word that is not
+valid is neither taken nor passed on, so it leaves the tile with valid 0.
 
 The result sideband holds ``slot`` (bit 0), ``full`` (bit 1), ``hop`` (bits 4:2),
 ``group`` (bits 6:5) and ``last`` (bit 7, the set's last slot, passed unchanged).
