@@ -155,3 +155,60 @@ S5   A split-K job with more than one pixel   serious   START with more than one
 
 A later change to the architecture is reviewed in the same way, and its findings are
 added to this table.
+
+3 Findings after sign-off
+=========================
+
+The signed-off design of runs 11 and 12 was read again, with its records and layout
+pictures, before release. The findings below were fixed without a change to the RTL
+or to the architecture, and are listed with the run or test that covers each.
+
+==== ======================================== ========= ======================================== ==============================================
+ID   Failing case                             Severity  Fix, or reason for none                  Covered by
+==== ======================================== ========= ======================================== ==============================================
+C1   The outline at RTL freeze was no target, minor     Each level's outline is a goal on die    The ``goals`` check of sign-off runs 20 and
+     so a later layout could grow without a             area: the tile at most 5,470 um2, the    21, tile 5,464.35 um2 and engine 89,237 um2,
+     check failing.                                     engine at most 89,300 um2.               passes
+
+C2   Six mutants of the sign-off draw         moderate  The specification states the tile's      ``+test=resets`` at seeds 1 and 2 kill tile
+     survived: the tile's test-mode reset               reset in test mode, and the resets runs  mutant 100 and engine mutant 104. The tile
+     bypass (tile and engine), invalid                  run jobs with ``test_mode`` at 1. A      testbench's ``+test=activations`` and
+     activation words, the tile's reset                 tile testbench on the tile's own ports   ``+test=reset`` kill tile mutants 93, 102 and
+     register held, gaps inside a group and             drives invalid words, gaps inside a      106 in runs without ``--release``. Engine
+     the activation bank flag after a job.              group and resets with busy chains.       mutant 1 is not covered: no port sequence
+                                                                                                 reaches it
+
+C3   The set length of the stall rules used   moderate  The specification and Monteria-MXU       ``+test=widths``, exact cycle counts of 22
+     the stretched length of a set's final              Interface, section 3.4, take the final   DRAIN jobs; at K 2, C 1 and w 1 the sets end
+     K-block, where its slots follow its last           K-block's planes. The RTL was already    16 cycles apart, passes
+     plane. At K 2, C 1 and w 1 it gave 21              so.
+     cycles a set for 16.
+
+C4   CI did not run coverage, which the       minor     ``make ci`` runs coverage beside the     ``make ci``, function step, coverage of both
+     specification asks for from RTL freeze             lock, design, bench and mutant checks,   levels, passes
+     on.                                                both levels side by side.
+
+C5   Scan chain 8 walked the clock-gate       minor     Chain 8 is ordered by placement, with a  Runs 13 and 14, chain 8 of 8.9 mm with 10
+     groups one by one: 20.6 mm of hops, 47             lock-up latch at each of its 50 changes  hops over 50 um, engine hold buffers 1,205
+     over 50 um, one of 403 um back from the            of clock branch, and ends above the      against 1,556, and the scan shift check
+     east end of the row.                               east end of the row.                     through every chain, pass
+
+C6   After chain 8 moved, legalizing pushed   serious   The global-route stage repairs setup     Run 14, setup +20.1 ps at SS after routing,
+     the raw reset's repeaters into the                 once more after legalization, on the     and sign-off run 21, pass
+     channels in stacks, and ``rst_n`` to               legal placement.
+     ``res_valid`` took 509.5 ps of its 500
+     (run 13).
+
+C7   The routed database went straight to     moderate  An ECO stage after routing at each       Runs 15 to 18, a tile without hold repair
+     GDS and views, with no stage to repair             level times every mode at SS and FF on   mended from -31.3 to +15.0 ps of FF hold and
+     a late violation.                                  extracted wires, repairs and reroutes    passing sign-off's timing checks, and both
+                                                        what fails, and leaves a clean layout    clean layouts left unchanged
+                                                        unchanged.
+
+C8   The hand-off SDC sourced the sign-off    moderate  The hand-off SDC is written per mode     Run 19, each file read alone with no warning
+     command's helper, so no other timing               and corner with every budget resolved    and every port's slack equal to the own
+     tool could read it, and nothing                    on the routed tree, and the engine's     constraints', the model within 1 ps of the
+     compared the engine's Liberty with the             Liberty is compared with its routed      routed engine on every output
+     routed engine.                                     netlist at boundary paths.
+==== ======================================== ========= ======================================== ==============================================
+

@@ -77,8 +77,8 @@ A fresh OpenSTA session reads the Liberty, netlist and SPEF of the level and the
 records every file that Tcl opens or sources while the SDC is read, and counts the
 warnings. A second session times the same netlist with the level's own constraints.
 The slack of the paths through every port, at setup and hold, must then agree, and a
-file that fails is removed again. All twelve files passed in the views comparison run
-(Monteria-MXU Runs, views comparison), as listed below.
+file that fails is removed again. All twelve files passed in run 19
+(Monteria-MXU Runs), as listed below.
 
 ====== ===== ====== ============== ================= ================== ===========
 Level  Mode  Corner Slacks equal   Worst setup (ps)  Worst hold (ps)    Warnings
@@ -89,12 +89,12 @@ Tile   func  FF     3194 of 3194   128.1             5.9                0
 Tile   shift SS     3194 of 3194   1869.8            18.8               0
 Tile   shift TT     3194 of 3194   1904.9            14.0               0
 Tile   shift FF     3194 of 3194   1923.5            10.2               0
-Engine func  SS     1558 of 1558   33.5              39.2               0
-Engine func  TT     1558 of 1558   53.4              20.4               0
-Engine func  FF     1558 of 1558   64.3              10.9               0
-Engine shift SS     1558 of 1558   670.6             44.7               0
-Engine shift TT     1558 of 1558   784.2             23.4               0
-Engine shift FF     1558 of 1558   842.7             13.5               0
+Engine func  SS     1558 of 1558   31.0              37.4               0
+Engine func  TT     1558 of 1558   51.9              20.3               0
+Engine func  FF     1558 of 1558   63.4              9.3                0
+Engine shift SS     1558 of 1558   653.4             36.8               0
+Engine shift TT     1558 of 1558   771.8             22.5               0
+Engine shift FF     1558 of 1558   832.4             13.1               0
 ====== ===== ====== ============== ================= ================== ===========
 
 The worst slacks above are those of the views' SPEF without the driving cell, so they
@@ -109,62 +109,61 @@ stream and of AXI4-Lite two ways. The first takes the engine as one cell of
 routed netlist with its SPEF, the tile's Liberty and the SRAM's. Both read the
 functional hand-off SDC of the same corner and report the worst slack through the port,
 setup at SS and hold at FF. Outputs count only paths from a clock. Its log is in
-``build/mxu_top/compare/``. The figures of the views comparison run are listed below in
-ps. A negative difference means that the model is the more pessimistic.
+``build/mxu_top/compare/``. The figures of run 19 are listed below in ps. A negative difference means that the model is the more pessimistic.
 
 ==================== ==== ====== ========== ========== ==========
 Port                 Dir  Check     Liberty     Routed Difference
 ==================== ==== ====== ========== ========== ==========
-``wt_valid``         in   setup        64.1       64.1       +0.0
-``wt_data[0]``       in   setup       224.6      225.0       -0.4
-``wt_data[127]``     in   setup       146.3      146.4       -0.1
-``wt_ready``         out  setup        94.5       94.9       -0.4
-``act_valid``        in   setup        74.2       82.7       -8.5
-``act_data[0]``      in   setup       247.8      247.8       +0.0
-``act_data[255]``    in   setup       270.6      270.6       +0.1
-``act_ready``        out  setup       151.0      151.4       -0.4
-``res_ready``        in   setup        66.2       66.1       +0.0
-``res_valid``        out  setup       152.9      153.5       -0.6
-``res_last``         out  setup       240.7      241.5       -0.9
-``res_data[0]``      out  setup       287.4      288.3       -0.9
-``res_data[255]``    out  setup       292.6      293.5       -0.9
-``s_axi_awvalid``    in   setup       853.6      853.9       -0.4
-``s_axi_wdata[0]``   in   setup       927.6      927.6       +0.0
-``s_axi_araddr[0]``  in   setup       936.4      936.4       +0.0
-``s_axi_rready``     in   setup       925.7      926.2       -0.5
-``s_axi_awready``    out  setup       761.0      761.4       -0.5
-``s_axi_bvalid``     out  setup       794.2      794.7       -0.5
-``s_axi_rdata[0]``   out  setup       904.2      904.5       -0.3
-``s_axi_rvalid``     out  setup       767.8      768.4       -0.5
-``wt_valid``         in   hold         30.7       30.7       +0.1
-``wt_data[0]``       in   hold         29.3       29.4       -0.0
-``wt_data[127]``     in   hold         17.7       17.7       -0.0
-``wt_ready``         out  hold        132.7      132.8       -0.2
-``act_valid``        in   hold         38.6       41.2       -2.7
-``act_data[0]``      in   hold         32.9       32.9       -0.0
-``act_data[255]``    in   hold         24.7       24.7       -0.0
-``act_ready``        out  hold        114.2      114.2       -0.1
-``res_ready``        in   hold         25.8       28.4       -2.6
-``res_valid``        out  hold         67.8       67.9       -0.1
-``res_last``         out  hold         76.9       77.0       -0.2
-``res_data[0]``      out  hold         60.8       60.9       -0.1
-``res_data[255]``    out  hold         58.4       58.5       -0.1
-``s_axi_awvalid``    in   hold         15.5       18.3       -2.8
-``s_axi_wdata[0]``   in   hold         18.0       18.2       -0.2
-``s_axi_araddr[0]``  in   hold         15.8       15.9       -0.1
-``s_axi_rready``     in   hold         17.8       18.0       -0.1
-``s_axi_awready``    out  hold         72.9       72.9       -0.0
-``s_axi_bvalid``     out  hold         74.1       74.1       -0.0
-``s_axi_rdata[0]``   out  hold         54.5       54.5       -0.0
-``s_axi_rvalid``     out  hold         75.8       75.8       -0.0
+``wt_valid``         in   setup       129.4      129.4       +0.1
+``wt_data[0]``       in   setup       229.9      229.9       +0.0
+``wt_data[127]``     in   setup       161.2      161.1       +0.0
+``wt_ready``         out  setup       158.8      159.3       -0.5
+``act_valid``        in   setup        63.1       63.0       +0.1
+``act_data[0]``      in   setup       267.5      267.5       +0.0
+``act_data[255]``    in   setup       260.0      260.0       +0.0
+``act_ready``        out  setup       150.9      151.4       -0.5
+``res_ready``        in   setup       101.8      102.7       -0.9
+``res_valid``        out  setup       141.1      141.8       -0.7
+``res_last``         out  setup       209.1      210.1       -1.0
+``res_data[0]``      out  setup       284.1      284.9       -0.8
+``res_data[255]``    out  setup       256.9      257.9       -1.0
+``s_axi_awvalid``    in   setup       838.3      838.7       -0.4
+``s_axi_wdata[0]``   in   setup       938.9      938.9       +0.0
+``s_axi_araddr[0]``  in   setup       936.1      936.1       -0.0
+``s_axi_rready``     in   setup       927.8      928.3       -0.5
+``s_axi_awready``    out  setup       753.1      753.6       -0.5
+``s_axi_bvalid``     out  setup       785.5      786.0       -0.5
+``s_axi_rdata[0]``   out  setup       902.2      902.5       -0.2
+``s_axi_rvalid``     out  setup       760.8      761.4       -0.7
+``wt_valid``         in   hold         26.7       28.5       -1.9
+``wt_data[0]``       in   hold         19.7       19.7       +0.0
+``wt_data[127]``     in   hold         16.0       16.0       +0.0
+``wt_ready``         out  hold        105.4      105.5       -0.1
+``act_valid``        in   hold         43.5       43.5       +0.0
+``act_data[0]``      in   hold         21.1       21.2       -0.1
+``act_data[255]``    in   hold         24.2       24.3       -0.0
+``act_ready``        out  hold        113.7      113.7       -0.0
+``res_ready``        in   hold         29.8       29.8       -0.0
+``res_valid``        out  hold         81.4       81.5       -0.1
+``res_last``         out  hold         90.2       90.4       -0.1
+``res_data[0]``      out  hold         70.7       70.8       -0.2
+``res_data[255]``    out  hold         82.3       82.4       -0.1
+``s_axi_awvalid``    in   hold         16.8       19.6       -2.7
+``s_axi_wdata[0]``   in   hold         13.6       13.8       -0.2
+``s_axi_araddr[0]``  in   hold         15.3       15.5       -0.2
+``s_axi_rready``     in   hold         16.2       16.3       -0.1
+``s_axi_awready``    out  hold         71.2       71.3       -0.0
+``s_axi_bvalid``     out  hold         77.5       77.5       -0.0
+``s_axi_rdata[0]``   out  hold         55.8       55.8       -0.0
+``s_axi_rvalid``     out  hold         77.5       77.6       -0.0
 ==================== ==== ====== ========== ========== ==========
 
 The model follows the routed engine within 1 ps on every output and on most inputs, and
 it is never the more optimistic by more than 0.1 ps. The largest differences are on
-single-bit controls that fan out widely, ``act_valid`` (8.5 ps at SS setup, 2.7 ps at
-FF hold), ``res_ready`` (2.6 ps at FF hold) and ``s_axi_awvalid`` (2.8 ps at FF hold).
-The model gives each input pin one setup and one hold table over all the registers that
-the pin reaches, so it takes the worst of them at every slew. Both ways read the SDC
+the hold of single-bit controls that fan out widely, ``wt_valid`` (1.9 ps) and
+``s_axi_awvalid`` (2.7 ps), where the model is the more pessimistic. The model gives
+each input pin one setup and one hold table over all the registers that the pin
+reaches, so it takes the worst of them at every slew. Both ways read the SDC
 without a warning. The chip may therefore time the engine from its Liberty models, with
 the hand-off SDC as the engine's side of each budget.
 
@@ -228,15 +227,15 @@ West   M4, M6       Weight stream on the north third, with ``wt_ready``, ``act_r
                     two thirds, with ``act_valid`` at its north end. 388 pins.
 East   M4, M6       Result stream along the whole edge, with ``res_valid``, ``res_last`` and
                     ``res_ready`` at the north end. 259 pins.
-North  M5, ``clk``  AXI4-Lite, ``irq``, ``aclk``, ``aresetn`` and the ends of scan chains 8
-       on M7        and 9 over the west region, ``scan_in[0]`` to ``scan_in[7]`` above the
-                    west end of tile 0, ``rst_n`` above the channel between tiles 2 and 3,
-                    ``clk`` with ``scan_en`` and ``test_mode`` above the channel between
-                    tiles 3 and 4, and ``scan_out[0]`` to ``scan_out[7]`` above the east end
+North  M5, ``clk``  AXI4-Lite, ``irq``, ``aclk``, ``aresetn``, ``scan_in[8]`` and both ends of
+       on M7        scan chain 9 over the west region, ``scan_in[0]`` to ``scan_in[7]`` above
+                    the west end of tile 0, ``rst_n`` above the channel between tiles 2 and
+                    3, ``clk`` with ``scan_en`` and ``test_mode`` above the channel between
+                    tiles 3 and 4, and ``scan_out[0]`` to ``scan_out[8]`` above the east end
                     of tile 7. 131 pins.
 ====== ============ ============================================================================
 
-The pin counts are those of the floorplan check on the engine of run 9 (Monteria-MXU
+The pin counts are those of the floorplan check on the engine of run 21 (Monteria-MXU
 Specification, section 5.3). The engine's LEF obstructs M1 to M7 over the whole
 outline, so chip wires cannot cross it on those layers. On M8 and M9 it obstructs only
 its supply straps, so chip wires may cross it on those layers between the straps. The
@@ -254,17 +253,17 @@ The chip's tree drives each clock pin, and the engine's own tree carries it to t
 registers. The insertion delay from each pin to the engine's registers is listed below
 in ps, for balancing the 128 engines on the chip's tree. The mean arrival is that of the
 register nearest the mean, early and late with the 5% derates, as the hand-off SDC of
-the views comparison run holds it. The Liberty range is the model's
-``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input slew, on the
-views of the engine signed off in run 12.
+run 19 holds it. The Liberty range is the model's ``min_clock_tree_path`` and
+``max_clock_tree_path`` at the smallest input slew, on the views of the same engine,
+which run 21 signed off.
 
 ======== ======== ==================== ==================== ===================
 Clock    Corner   Mean arrival, early  Mean arrival, late   Liberty range
 ======== ======== ==================== ==================== ===================
-``clk``  SS       300.8                349.2                279.0 to 338.7
-``clk``  FF       192.7                221.0                172.7 to 218.4
-``aclk`` SS       47.2                 55.8                 49.3 to 54.0
-``aclk`` FF       29.0                 33.9                 30.2 to 33.1
+``clk``  SS       298.3                344.9                271.5 to 348.5
+``clk``  FF       187.8                218.2                161.2 to 222.1
+``aclk`` SS       43.5                 52.6                 45.0 to 50.6
+``aclk`` FF       27.4                 32.5                 27.9 to 31.6
 ======== ======== ==================== ==================== ===================
 
 The Liberty range is the spread over the engine's registers that the model gives the
@@ -322,29 +321,27 @@ mean clock arrival and each scan output is given 3 ns outside, as the shift-mode
 holds them. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. ``scan_en``
 is also the test enable of every clock gate.
 
-The chains are listed below, with their lengths in the engine signed off in run 9
+The chains are listed below, with their lengths in the engine signed off in run 21
 (``build/mxu_top/reports/6_scan_stitch.txt``).
 
 ====== ======= ========= =========================================== =====================
 Chain  Clock   Flops     Path                                        Lock-up latches
 ====== ======= ========= =========================================== =====================
-0      clk     3,816     Band 0 of tiles 0 to 7, then 104 output     One in each tile, at
+0 to 6 clk     3,815     Band c of tiles 0 to 7, then 103 output     One in each tile, at
                          stage registers                             its ``scan_out`` pin
-1 to 6 clk     3,815     Band c of tiles 0 to 7, then 103 output     One in each tile
-                         stage registers
 7      clk     3,815     Band 7 of tiles 0 to 7, then 95 output      One in each tile
                          stage registers
-8      clk     3,636     The engine's remaining ``clk`` registers    None
+8      clk     3,637     The engine's other ``clk`` registers, by    50, one at each change
+                         placement from ``scan_in[8]``, then the     of clock branch
+                         row pipeline in the channels
 9      aclk    145       The ``aclk`` registers                      None
 ====== ======= ========= =========================================== =====================
 
-Chain 8 is being stitched again by placement, so its length and lock-up figures in the
-table may change with the next layout. The other rows do not depend on it.
-
 Each tile's lock-up latch (``DLLx1``) opens on the falling edge, so the next tile and the
-output stage capture the bit one edge later and need none of their own. No chain crosses
-between the two clocks, so the engine adds no latch. A load of the longest chain (3,816
-flops) takes 38.2 us at 100 MHz.
+output stage capture the bit one edge later and need none of their own. Chain 8 passes a
+``DLLx1`` lock-up latch on the launching register's clock wherever it changes from one
+clock gate's branch to another or to the free-running clock. No chain crosses between the
+two clocks. A load of the longest chain (3,815 flops) takes 38.2 us at 100 MHz.
 
 4 Estimates
 ===========

@@ -800,15 +800,16 @@ from its own workload run.
 ======
 
 Every register is a scan flop, and the engine has ten chains, listed below with their
-lengths in the engine signed off in run 9. In ``shift`` both clocks run at 100 MHz.
+lengths in the engine signed off in run 21. In ``shift`` both clocks run at 100 MHz.
 
 ====== ======= ============================================= ============================
 Chain  Clock   Path                                          Flops
 ====== ======= ============================================= ============================
-0 to 7 clk     Band c of tiles 0 to 7 in order, then output  3,815 to 3,816: 3,712 in the
-               stage registers in the east region after      tiles (chain 7: 3,720) and
-               tile 7                                        95 to 104 in the output stage
-8      clk     The engine's remaining ``clk`` registers      3,636
+0 to 7 clk     Band c of tiles 0 to 7 in order, then output  3,815: 3,712 in the tiles
+               stage registers in the east region after      (chain 7: 3,720) and 103 in
+               tile 7                                        the output stage (chain 7: 95)
+8      clk     The engine's remaining ``clk`` registers, by  3,637, with 50 lock-up
+               placement, then the row pipeline              latches
 9      aclk    The ``aclk`` registers                        145
 ====== ======= ============================================= ============================
 
@@ -832,7 +833,7 @@ tile's scan outputs leave through its own latch, so the next tile and the output
 registers need none, and no chain crosses between the two clocks. The ``clk`` chains 0
 to 8 lie within 4.7% of the longest, against the specification's 10%.
 Chain 9 is exempt from that rule and its length is stated instead. A load of the longest
-chain (3,816 flops) takes 38.2 us. The scan shift check of ``make checks`` shifts a
+chain (3,815 flops) takes 38.2 us. The scan shift check of ``make checks`` shifts a
 pattern through every chain of the routed tile and engine netlists, and each chain's
 length equals its stitched length.
 

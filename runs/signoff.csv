@@ -15,17 +15,17 @@ mxu_tile,timed_endpoints,20212
 mxu_tile,wire_length_um,110470
 mxu_top,bench_cycles,4769
 mxu_top,bench_ideal_cycles,4608
-mxu_top,cell_area_um2,3210.85
+mxu_top,cell_area_um2,3156.13
 mxu_top,core_area_um2,85562.6
 mxu_top,die_area_um2,89237
 mxu_top,excepted_endpoints,170
 mxu_top,exceptions,16
-mxu_top,hold_slack_ns,0.014235
+mxu_top,hold_slack_ns,0.013287
 mxu_top,max_delays_ns,1
 mxu_top,period_ns,1
 mxu_top,plane_rate,0.96624
-mxu_top,power_mw,128.353
-mxu_top,setup_slack_ns,0.023006
+mxu_top,power_mw,128.202
+mxu_top,setup_slack_ns,0.020283
 mxu_top,synth_cells,10846
-mxu_top,timed_endpoints,34057
-mxu_top,wire_length_um,347882
+mxu_top,timed_endpoints,34157
+mxu_top,wire_length_um,335120
