@@ -17,3 +17,4 @@ hardened tiles and an engine top with ten SRAMs. Its documents are listed below.
    interface
    design_review
    integration
+   release_notes
