@@ -18,9 +18,9 @@ Specification and of Monteria-MXU Interface, sections 3 to 5.
 
 A covering run is a testbench run, named by its ``+test`` argument, a flow or
 sign-off run, numbered as in Monteria-MXU Runs, or one of the flow's own checks. The
-twelve testbench runs pass on the RTL in the bench check of sign-off run 9, which
+twelve testbench runs pass on the RTL in the bench check of sign-off run 21, which
 gave the testbench figures below, and in gate-level simulation of the final netlists
-in sign-off runs 8 and 9. Each other figure comes from the run or check named beside
+in sign-off runs 20 and 21. Each other figure comes from the run or check named beside
 it. A part of a failing case that no run checks is marked not covered.
 
 2 Findings

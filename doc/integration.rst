@@ -13,7 +13,7 @@ Monteria-MXU Integration Notes
 Monteria-MXU is handed to chip integration as one hardened macro, ``mxu_top``. It
 contains eight instances of the hardened tile ``mxu_tile`` in a west-to-east row and ten
 ``fakeram_256x128`` SRAMs, and the accelerator places 128 engines on its die. The
-signed-off engine is 648.05 um by 137.7 um (run 9). The engine's function, floorplan and
+signed-off engine is 648.05 um by 137.7 um (run 21). The engine's function, floorplan and
 clocking are given in the Monteria-MXU Specification, and its ports, registers and reset
 behaviour in Monteria-MXU Interface. Runs are numbered as in Monteria-MXU Runs.
 
@@ -216,7 +216,7 @@ the driving cell (section 2.1).
 3.2 Pins and keep-outs
 ----------------------
 
-The engine is 648.05 um by 137.7 um (run 9) and is placed R0. Its pins lie on three
+The engine is 648.05 um by 137.7 um (run 21) and is placed R0. Its pins lie on three
 edges, as listed below, and the south edge has none.
 
 ====== ============ ============================================================================
@@ -302,14 +302,15 @@ um straps on M9 at a pitch of 5.4 um, VDD and VSS alternating (120 VDD and 119 V
 straps), which the chip's grid joins from above, and as 48 straps each on M8. The
 engine's signals use M1 to M7.
 
-The analysis of run 9 fed the grid from 16 um bumps in two rows, at a quarter and three
+The analysis of run 21 fed the grid from 16 um bumps in two rows, at a quarter and three
 quarters of the core height (y = 27.5 to 39.5 um and 93.6 to 105.6 um), 32.4 um apart
 along each row, with VDD and VSS alternating and each rail fed at its bumps on the M9
 straps under them. The chip's bumps or straps should feed the engine at points no
 sparser than these. Of the specification's 3% of static IR drop on each rail, 2% is the
 engine's share, from its M9 pins down, and 1% the tile's. The analysis takes 5 mW for
 each SRAM and each tile's current from its own workload run. It measured 1.35% in the
-engine (run 9) and 0.19% in the tile (run 8). The engine's power was 128.35 mW in run 9.
+engine (run 21, 1.18% on VSS) and 0.19% in the tile (run 20). The engine's power was
+128.2 mW on the workload in run 21.
 
 3.6 Scan
 --------
@@ -351,9 +352,9 @@ it and are estimates.
 
 * The timing of every path into or out of an SRAM, at SS and FF alike, and the SRAM
   arcs of the engine's Liberty models.
-* The SRAM clock advance, 33.2 to 42.3 ps at SS and 26.7 to 32.1 ps at FF in the flat
-  clock-skew check on the engine of run 9, and the hold into the SRAMs that it buys.
-* The engine's IR drop of 1.35% (run 9) and its power of 128.35 mW (run 9), which take
+* The SRAM clock advance, 36.4 to 48.3 ps at SS and 28.2 to 40.6 ps at FF in the flat
+  clock-skew check on the engine of run 21, and the hold into the SRAMs that it buys.
+* The engine's IR drop of 1.34% (run 21) and its power of 128.2 mW (run 21), which take
   5 mW for each SRAM.
 
 5 Reference model
@@ -367,22 +368,23 @@ tests can use it the same way.
 6 Status
 ========
 
-Both levels are signed off. The sign-off command gave SIGNOFF PASS for ``mxu_tile`` in
-run 8 and for ``mxu_top`` in run 9, whose ``levels`` check found the tile's own run passing
-on the same GDS and RTL. The RTL is frozen at commit ``b41a00b``, and the views of
-section 2 are those of the signed-off layouts. No ECO was needed. The state of each
-item is listed below.
+Release 1.0 is signed off. The sign-off command gave SIGNOFF PASS for ``mxu_tile`` in
+run 20 and for ``mxu_top`` in run 21, whose ``levels`` check found the tile's own run
+passing on the same GDS and RTL, and both again with the release bars in run 22, a
+``make signoff`` from a clean checkout of the release commit. The RTL is frozen at
+commit ``b41a00b``, and the views of section 2 are those of the signed-off layouts.
+The ECO stage repaired nothing on them. The state of each item is listed below.
 
 =========================== ============================ ==========================================
 Item                        Result                       Figures
 =========================== ============================ ==========================================
-``mxu_tile``                SIGNOFF PASS, run 8,         Setup +34.1 ps at SS, hold +6.4 ps at FF,
-                            26 checks                    IR drop 0.19%
-``mxu_top``                 SIGNOFF PASS, run 9,         Setup +23.0 ps at SS, hold +14.2 ps at
-                            29 checks                    FF, IR drop 1.35%
-Flat timing, eight tiles    Pass, ``make checks``        Neighbor paths: setup at least 258.1 ps
-                                                         at SS, hold at least 52.9 ps at FF
-Flat skew on ``clk``        Pass, ``make checks``        25.7 ps at SS, 32.0 ps at FF, against
+``mxu_tile``                SIGNOFF PASS, run 20,        Setup +34.1 ps at SS, hold +6.4 ps at FF,
+                            27 checks                    IR drop 0.19%
+``mxu_top``                 SIGNOFF PASS, run 21,        Setup +20.3 ps at SS, hold +13.3 ps at
+                            29 checks                    FF, IR drop 1.34%
+Flat timing, eight tiles    Pass, ``make checks``        Neighbor paths: setup at least 259.5 ps
+                                                         at SS, hold at least 39.9 ps at FF
+Flat skew on ``clk``        Pass, ``make checks``        22.6 ps at SS, 28.7 ps at FF, against
                                                          100 ps
 =========================== ============================ ==========================================
 

@@ -28,15 +28,15 @@ Level      Module       Contents                                                
 Tile       ``mxu_tile`` Chain registers, activation shadow and active buffers,       20,294 each
                         ``COLUMNS`` columns, ``4*COLUMNS`` INT32 accumulators and a
                         result store of the same size
-Engine     ``mxu_top``  Eight tiles in one west-to-east row, ten ``fakeram_256x128`` 21,951 own
+Engine     ``mxu_top``  Eight tiles in one west-to-east row, ten ``fakeram_256x128`` 21,372 own
                         SRAMs and the units of section 1.2
 ========== ============ ============================================================ ===========
 
-The tile's count is that of the routed tile of run 3, which run 8 signed off. Of those
+The tile's count is that of the routed tile of run 3, which runs 8 and 20 signed off. Of those
 cells 13,583 are the synthesized netlist, and the rest are taps, port buffers, the clock
 tree and hold buffers (section 5.1). The engine's own count is that of the routed engine
-signed off in run 9, taps not counted, and 10,846 of those cells are the synthesized
-netlist. Without taps the flat engine holds 174,695 cells (19,093 in each tile).
+signed off in run 21, taps not counted, and 10,846 of those cells are the synthesized
+netlist. Without taps the flat engine holds 174,116 cells (19,093 in each tile).
 
 ``COLUMNS`` (in ``mxu_pkg``) stays 8 after the tile's trial synthesis (run 1), and
 throughput scales with it. A value of 9 would need a 288-bit plane, which the 256-bit
@@ -373,8 +373,8 @@ so the 161 cycles lost are fixed costs: about 78 at the start, mostly the first 
 5 Floorplan
 ===========
 
-The tile's values come from its synthesis and from its layout in run 3, which run 8
-signed off unchanged. The engine's come from the engine signed off in run 9 and from the
+The tile's values come from its synthesis and from its layout in run 3, which runs 8 and 20
+signed off unchanged. The engine's come from the engine signed off in run 21 and from the
 floorplan check of ``make checks`` on it. The basis column of each table names the run,
 and fixed marks a value set by the floorplan scripts.
 
@@ -423,10 +423,11 @@ leaves the columns well over half of each.
 ----------
 
 The engine's own area is the ten SRAMs (16.72 um by 84.0 um, 1,404.5 um2 each, 14,045
-um2 in all) and its standard cells, 3,210.9 um2 after routing (run 9). The floorplan
+um2 in all) and its standard cells, 3,156.1 um2 after routing (run 21). The floorplan
 sizes the west and east regions to hold the engine at the specification's 52%, counting
 twice the synthesized cell area for scan flops, repair, taps, the clock tree and hold
-buffers. The outline of the engine signed off in run 9 is listed below.
+buffers. The outline of the engine signed off in run 21, the same as that of run 9, is
+listed below.
 
 ======================= ==================================================== ============
 Item                    Value                                                Basis
@@ -440,7 +441,7 @@ East region             55.5 um: result capture strip, output SRAM pair,     run
 Core                    648.05 um by 132.03 um (489 rows)                    run 9
 North margin            5.13 um between core and die, routing only           run 9
 Die                     648.05 um by 137.7 um (89,237 um2)                   run 9
-Utilization             51.4% over the west and east regions                 floorplan
+Utilization             51.2% over the west and east regions                 floorplan
                                                                              check
 SRAM pin channels       8 um, one for each face-to-face pair                 fixed
 Routing layers          M1 to M7, power on M8 and M9                         fixed
@@ -595,23 +596,23 @@ anew.
 
 The clock figures are listed below in ps, after routing and extraction. The run 6
 columns are those of its record, and the flat columns those of the flat clock-skew
-check of ``make checks`` on the engine signed off in run 9, with every tile in place.
+check of ``make checks`` on the engine signed off in run 21, with every tile in place.
 
 =================================== ========= ========= =============== ===============
 Figure                              Run 6 SS  Run 6 FF  Flat SS         Flat FF
 =================================== ========= ========= =============== ===============
-Engine register latency             368.6     229.1     341.5           214.6
+Engine register latency             368.6     229.1     337.9           210.7
 Skew over the engine's registers    13.6      18.3      n/a             n/a
 Skew inside each tile               n/a       n/a       17.3            16.8
-Spread of the tile ``clk`` pins     2.8       1.7       1.8             1.4
-Engine mean less the tiles' mean    -8.5      +4.9      +9.9            +15.2
-SRAM clock advance                  40.9      32.6      33.2 to 42.3    26.7 to 32.1
-Skew over every register, flat      n/a       n/a       25.7            32.0
+Spread of the tile ``clk`` pins     2.8       1.7       1.4             0.7
+Engine mean less the tiles' mean    -8.5      +4.9      -7.1            +3.2
+SRAM clock advance                  40.9      32.6      36.4 to 48.3    28.2 to 40.6
+Skew over every register, flat      n/a       n/a       22.6            28.7
 =================================== ========= ========= =============== ===============
 
-The engine's insertion delay of 340 to 370 ps at SS is the tile pins' arrival through
-the H-tree (about 157 ps in the flat check) plus the tile's own insertion delay, to which
-the engine's registers are matched. The port budgets count from the mean arrival at the
+The engine's insertion delay of 335 to 370 ps at SS is the tile pins' arrival through
+the H-tree (about 171 ps in the flat check of run 21) plus the tile's own insertion
+delay, to which the engine's registers are matched. The port budgets count from the mean arrival at the
 registers, so the delay takes nothing from them, and the chip's timing reads it from the
 Liberty model.
 
@@ -620,22 +621,22 @@ Liberty model.
 
 The specification's 100 ps of skew is measured flat over every register clock pin of
 the tiles and the engine. It is shared as listed below, with the figures of the flat
-clock-skew check on the engine signed off in run 9.
+clock-skew check on the engine signed off in run 21.
 
 =============================================== ========= ============ ============
 Part                                            Budget    SS           FF
 =============================================== ========= ============ ============
 Inside a tile                                   45 ps     17.3 ps      16.8 ps
-Between tile clock pins                         20 ps     1.8 ps       1.4 ps
-Between the engine's registers and the tiles'   35 ps     9.9 ps       15.2 ps
-Over every register                             100 ps    25.7 ps      32.0 ps
+Between tile clock pins                         20 ps     1.4 ps       0.7 ps
+Between the engine's registers and the tiles'   35 ps     7.1 ps       3.2 ps
+Over every register                             100 ps    22.6 ps      28.7 ps
 =============================================== ========= ============ ============
 
 A chain path runs between the same register in neighboring tiles. The tiles are
 identical, so the part inside the tile largely cancels on those paths, and their hold
 margin is set by the spread between tile pins, the OCV of the two tile trees and the
 hold uncertainty. The flat timing check finds every neighbor path with at least
-52.9 ps of hold slack at FF and 258.1 ps of setup slack at SS.
+39.9 ps of hold slack at FF and 259.5 ps of setup slack at SS (engine of run 21).
 
 Run 3 repairs hold at FF with a 15 ps margin, which covers the change from estimated
 to extracted wires and what flat timing of the engine loses against the tile alone.
@@ -646,8 +647,8 @@ The SRAM clock pins are scheduled 40 ps early at SS on purpose and are measured 
 own, outside the 100 ps. ``fakeram_256x128`` requires 50 ps of hold on each of its inputs
 (1,380 over the ten SRAMs), which with balanced clocks would leave each about 30 ps short
 at FF. The paths into the SRAMs give up 40 ps of setup, which they can spare, and the
-read data leaves 40 ps earlier. The flat check measures 33.2 to 42.3 ps of advance at SS
-and 26.7 to 32.1 ps at FF over the ten SRAMs, and sign-off of run 9 met hold at FF with
+read data leaves 40 ps earlier. The flat check measures 36.4 to 48.3 ps of advance at SS
+and 28.2 to 40.6 ps at FF over the ten SRAMs, and sign-off of run 21 met hold at FF with
 them. The SRAM model has a typical view only, so every figure resting on it, the advance
 included, is an estimate.
 
@@ -774,9 +775,9 @@ rail is shared out between the levels, because their drops add.
 Level    Grid                                              Supply pins  Budget   Measured
 ======== ================================================= ============ ======== ===========
 Tile     Rails on M1 and M2, straps on M5 and M6 every     M6           1%       0.19%
-         5.4 um                                                                  (run 8)
-Engine   Rails on M1 and M2 and straps on M5 and M6 every  M9           2%       1.35%
-         5.4 um in its own rows, straps on M7 0.544 um                           (run 9)
+         5.4 um                                                                  (run 20)
+Engine   Rails on M1 and M2 and straps on M5 and M6 every  M9           2%       1.34%
+         5.4 um in its own rows, straps on M7 0.544 um                           (run 21)
          wide every 9.90 um over the whole core, mesh on
          M8 and M9 1.6 um wide every 5.4 um
 ======== ================================================= ============ ======== ===========
