@@ -11,10 +11,10 @@ Monteria-MXU Release 1.0 Notes
 =========
 
 Release 1.0 of Monteria-MXU is the hardened engine ``mxu_top`` with its hardened tile
-``mxu_tile``, built in ASAP7 for 1.0 GHz on ``clk`` and 500 MHz on ``aclk``. Both
-levels gave SIGNOFF PASS with the release bars (``signoff run --release``) in run 22,
-which rebuilt the release commit from a clean checkout with an empty build folder and
-passed every check of the project's own as well. The RTL has been frozen at commit
+``mxu_tile``, built in ASAP7 for 1.0 GHz on ``clk`` and 500 MHz on ``aclk``, at commit
+``bad4a54``. Both levels gave SIGNOFF PASS with the release bars (``signoff run
+--release``) in run 22, which rebuilt the release commit from a clean checkout with an
+empty build folder and passed every check of the project's own as well. The RTL has been frozen at commit
 ``b41a00b`` since the first sign-off, and nothing in this release changed it. Runs are
 numbered as in Monteria-MXU Runs.
 

@@ -24,11 +24,12 @@ This is release 1.0. Both levels are signed off, and the release notes
 items. The figures below come from the design at commit `e7f6f7a`, which
 the sign-off command passed for `mxu_tile` in run 20 and for `mxu_top` in
 run 21 (with the tile's run as its `levels` check), each with every main
-figure recorded in `runs/signoff.csv`. The release commit, which adds only
-this file and the release notes to it, was rebuilt from a clean checkout
-with an empty build folder by `make signoff SIGNOFF_FLAGS=--release`
-(run 22), which gave SIGNOFF PASS at both levels with the release bars and
-passed every own check. The project's own checks (`make checks`: flat
+figure recorded in `runs/signoff.csv`. The release commit is `bad4a54`,
+which adds only this file and the release notes to `e7f6f7a`. It was
+rebuilt from a clean checkout with an empty build folder by `make signoff
+SIGNOFF_FLAGS=--release` in 58 minutes (run 22), which gave SIGNOFF PASS at
+both levels with the release bars, every figure as recorded, and passed
+every own check. Later commits change only records and documents. The project's own checks (`make checks`: flat
 timing across all eight tiles at SS and FF, flat skew, SRAM clock advance,
 hold-buffer area, Vt mix, plane latency, scan shift through every chain,
 the four-state reset check, floorplan) all pass.
