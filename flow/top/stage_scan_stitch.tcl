@@ -450,6 +450,9 @@ while {[llength $tied_nets]} {
   odb::dbNet_destroy $net
 }
 
+# The lock-up latches take the supplies by the grid's own rules
+global_connect
+
 # Global placement leaves cells over the rows' ends and the macros'
 # keep-outs; the stitched placement is legalized, so that this stage's
 # database is one that the floorplan checks can judge
