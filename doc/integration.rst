@@ -370,7 +370,7 @@ tests can use it the same way.
 
 Release 1.0 is signed off. The sign-off command gave SIGNOFF PASS for ``mxu_tile`` in
 run 20 and for ``mxu_top`` in run 21, whose ``levels`` check found the tile's own run
-passing on the same GDS and RTL, and both again with the release bars in run 22, a
+passing on the same GDS and RTL, and both again with the release bars in run 23, a
 ``make signoff`` from a clean checkout of the release commit. The RTL is frozen at
 commit ``b41a00b``, and the views of section 2 are those of the signed-off layouts.
 The ECO stage repaired nothing on them. The state of each item is listed below.

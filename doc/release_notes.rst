@@ -12,8 +12,8 @@ Monteria-MXU Release 1.0 Notes
 
 Release 1.0 of Monteria-MXU is the hardened engine ``mxu_top`` with its hardened tile
 ``mxu_tile``, built in ASAP7 for 1.0 GHz on ``clk`` and 500 MHz on ``aclk``, at commit
-``bad4a54``. Both levels gave SIGNOFF PASS with the release bars (``signoff run
---release``) in run 22, which rebuilt the release commit from a clean checkout with an
+``6dc9063``. Both levels gave SIGNOFF PASS with the release bars (``signoff run
+--release``) in run 23, which rebuilt the release commit from a clean checkout with an
 empty build folder and passed every check of the project's own as well. The RTL has been frozen at commit
 ``b41a00b`` since the first sign-off, and nothing in this release changed it. Runs are
 numbered as in Monteria-MXU Runs.
@@ -78,6 +78,9 @@ RTL or the architecture, and each finding is entered in the design review, secti
   east end of the row (runs 13 and 14). The global-route stage repairs setup once more
   after legalization.
 * An ECO stage follows routing at both levels (runs 15 to 18).
+* The engine's scan stitch stage connects its lock-up latches' supplies as it adds
+  them, which CI's check of the placed stage asked for. The routed engine did not
+  change.
 * The hand-off SDC is resolved, per mode and corner, and the engine's Liberty is compared
   with the routed engine (run 19).
 * The testbench checks the exact cycle counts of DRAIN jobs, stretched K-blocks included,

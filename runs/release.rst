@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ================================================
-Runs 20 to 22: Recorded sign-off and release 1.0
+Runs 20 to 23: Recorded sign-off and release 1.0
 ================================================
 
 Runs 20 and 21
@@ -111,3 +111,56 @@ alone, and tile mutants 93, 102 and 106 survive it, within the bars (30 of
 30 over all modules, 17 of 20 in control logic against 14). The ``lock`` check was not applicable in the fresh
 folder, which has no locked copy of the limits beside it. Runs 20 and 21
 passed it in the working checkout, and CI runs it on every landing.
+
+CI on the release commit, and run 23
+====================================
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone of ``bad4a54``) then
+failed at its engine flow step, the placed stage's supply check:
+
+.. code-block:: text
+
+   FAIL  unconnected_supply_pins    100
+     scan_lockup_8_0/VDD
+     scan_lockup_8_0/VSS
+   ...
+   ci: top-flow           FAIL in 52 s
+
+The engine's scan stitch stage created chain 8's 50 lock-up latches
+without connecting their supply pins; the clock-tree and route stages
+connected them later, so the routed engine and every sign-off run were
+unaffected. The stitch stage now connects them at once (commit
+``6dc9063``). The engine rebuilt from that commit gave a DEF and a GDS
+byte-identical to those of runs 21 and 22. CI in a fresh clone of
+``6dc9063`` then passed every step in 828 s, while run 23 ran beside it
+at normal priority and CI at a lower one:
+
+.. code-block:: text
+
+   ci: function           PASS in 622 s
+   ci: top-flow           PASS in 54 s
+   ci: tile-equivalence   PASS in 5 s
+   ci: top-early          PASS in 69 s
+   ci: 9 passed, 0 failed
+   ci: 828 s in all
+
+Run 23 repeated run 22 on a fresh clone of ``6dc9063``, which is the
+release commit: ``make signoff SIGNOFF_FLAGS=--release CHECKS_THREADS=6``
+with an empty build folder.
+It took 52 minutes 55 seconds and gave the same verdicts and figures as
+run 22:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mxu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   checks           PASS
+   DESIGN SIGNED OFF
+
+Not run in these records: the hand-off views (``make views``) and their
+comparison, which run 19 made on the same layouts, are not part of
+``make signoff``.

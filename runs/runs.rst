@@ -34,10 +34,11 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 16 Engine ECO, clean layout    ECO       +22.8    0        +14.8 0        0   21,951 3,211    eco_stage
 17 Tile ECO, no hold repair    ECO       +29.6    0        +15.0 0        0   20,342 2,949    eco_stage
 18 Tile ECO, timing sign-off   sign-off  +31.3    0        +12.5 n/a      n/a n/a    n/a      eco_stage
-19 Engine views comparison    views     +31.0    0        +9.3  n/a      n/a n/a    n/a      views_compare
+19 Engine views comparison     views     +31.0    0        +9.3  n/a      n/a n/a    n/a      views_compare
 20 Tile sign-off, recorded     sign-off  +34.1    0        +6.4  0        0   20,294 2,895    release
 21 Engine sign-off, recorded   sign-off  +20.3    0        +13.3 0        0   21,372 3,156    release
 22 Release, clean make signoff sign-off  +20.3    0        +13.3 0        0   21,372 3,156    release
+23 Release commit, clean run   sign-off  +20.3    0        +13.3 0        0   21,372 3,156    release
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -60,4 +61,4 @@ Notes on the columns:
   ran only sign-off's timing checks on it.
 * Row 19 gives the worst port slacks of the engine's hand-off SDC at SS and
   FF in the functional mode, not those of the whole engine.
-* Row 22 gives the engine's figures; the tile's equal those of row 20.
+* Rows 22 and 23 give the engine's figures; the tile's equal those of row 20.

@@ -24,12 +24,15 @@ This is release 1.0. Both levels are signed off, and the release notes
 items. The figures below come from the design at commit `e7f6f7a`, which
 the sign-off command passed for `mxu_tile` in run 20 and for `mxu_top` in
 run 21 (with the tile's run as its `levels` check), each with every main
-figure recorded in `runs/signoff.csv`. The release commit is `bad4a54`,
-which adds only this file and the release notes to `e7f6f7a`. It was
-rebuilt from a clean checkout with an empty build folder by `make signoff
-SIGNOFF_FLAGS=--release` in 58 minutes (run 22), which gave SIGNOFF PASS at
-both levels with the release bars, every figure as recorded, and passed
-every own check. Later commits change only records and documents. The project's own checks (`make checks`: flat
+figure recorded in `runs/signoff.csv`. The release commit is `6dc9063`.
+It adds to `e7f6f7a` the README, the release notes, and a fix of the
+engine's scan stitch stage that connects the lock-up latches' supplies at
+once, after which the routed engine is byte-identical to that of run 21.
+A clean checkout of it, with an empty build folder, was rebuilt by `make
+signoff SIGNOFF_FLAGS=--release` (run 23), which gave SIGNOFF PASS at both
+levels with the release bars and every figure as recorded, and passed
+every own check, as run 22 had on the commit before. Later commits change
+only records and documents. The project's own checks (`make checks`: flat
 timing across all eight tiles at SS and FF, flat skew, SRAM clock advance,
 hold-buffer area, Vt mix, plane latency, scan shift through every chain,
 the four-state reset check, floorplan) all pass.
@@ -135,7 +138,8 @@ equivalence proof of the stitched tile netlist against the RTL with scan held
 off; the sign-off command's early run on each stitched DEF; and
 `scripts/check_floorplan.tcl`, which holds the tile and the engine to the
 utilization, pin-side, chain-track, macro-orientation, channel, routing-layer,
-keep-out and scan-chain targets. A run took 17 minutes on four threads.
+keep-out and scan-chain targets. A run on a clean clone of the release
+commit took 828 s, of which the function step took 622 s.
 
 ## Tools
 
