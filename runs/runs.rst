@@ -62,3 +62,6 @@ Notes on the columns:
 * Row 19 gives the worst port slacks of the engine's hand-off SDC at SS and
   FF in the functional mode, not those of the whole engine.
 * Rows 22 and 23 give the engine's figures; the tile's equal those of row 20.
+* The testbench's cycle-count checks and the answers to the surviving
+  mutants ran on the RTL outside these rows; their record is
+  closure_tests.
