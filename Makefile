@@ -11,6 +11,7 @@ include flow/common.mk
 include tools/tools.mk tools/equivalence.mk
 include $(LEVELS:%=flow/%.mk) flow/ci.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # A fresh checkout has no build folder
 $(shell mkdir -p $(BUILD))

@@ -292,9 +292,16 @@ Address Name         Access Fields
                             (0 while the bank is not ready)
 ======= ============ ====== ==========================================================
 
-The reset values are 0, except PIXEL_SETS, which is 1. ``irq`` is the OR of
-``IRQ_STATUS & IRQ_ENABLE``, formed from the registers without a further register,
-so it changes in the cycle that they change.
+The reset values are 0, except PIXEL_SETS, which is 1. ``irq`` is driven by a
+flip-flop on ``aclk`` that holds the OR of ``IRQ_STATUS & IRQ_ENABLE``, so it never
+glitches. It follows the registers one ``aclk`` cycle later. When an enabled status bit
+is set at an ``aclk`` edge, ``irq`` is 1 from the next edge on. When a write clears
+the last enabled status bit, or drops the enable of the last one that is set, at an
+edge, ``irq`` is 0 from the next edge on. When a hardware set of one enabled bit and
+a write that clears another enabled bit take effect at the same edge, ``irq`` stays
+1 in every cycle. The flip-flop is cleared by the synchronized ``aresetn`` at the
+same edge as the registers (section 5.2). Release 1.0 formed ``irq`` from the
+registers without the flip-flop, one cycle earlier.
 
 4.2 Responses
 -------------
@@ -398,7 +405,11 @@ the edge at which ``rst_n`` is sampled low, ``wt_ready``, ``act_ready`` and
 released, which takes 2 to 3 cycles of its clock after the reset input rises. A
 transfer that was waiting when its reset was asserted is lost, and the source may
 drop it. ``irq`` is not gated by ``aresetn``. It falls when the synchronized reset
-clears the registers, 2 to 3 ``aclk`` cycles after ``aresetn`` falls.
+clears the registers and its flip-flop, at the same edge, 2 to 3 ``aclk`` cycles after
+``aresetn`` falls, and stays 0 until an enabled status bit is set after the reset.
+``rst_n`` alone does not clear ``irq``: a job or load that it cuts off sets
+JOB_ABORTED or LOAD_ABORTED, and ``irq`` rises one ``aclk`` cycle later where that bit
+is enabled.
 
 5.3 Reset of one domain alone
 -----------------------------
