@@ -36,18 +36,25 @@ CHECK_LEFS          := $(TECH_LEF) \
 CHECK_TILE_NETLIST  := $(TILE_DIR)/final.v
 CHECK_TILE_DEF      := $(TILE_DIR)/final.def
 CHECK_TILE_CHAINS   := $(TILE_DIR)/reports/6_scan_stitch.txt
-CHECK_TOP_NETLIST   := $(TOP_DIR)/final.v
-CHECK_TOP_DEF       := $(TOP_DIR)/final.def
-CHECK_TOP_SYNTH     := $(TOP_DIR)/1_synth.v
-CHECK_TOP_CHAINS    := $(TOP_DIR)/reports/6_scan_stitch.txt
+
+# The engine is the one after the irq ECO, with its patched RTL. CHECK_ENGINE
+# = release checks release 1.0's engine instead.
+CHECK_ENGINE        ?= eco
+CHECK_ENGINE_DIR    := $(if $(filter release,$(CHECK_ENGINE)),$(TOP_DIR),$(ECO_DIR))
+CHECK_ENGINE_RTL    := $(if $(filter release,$(CHECK_ENGINE)),rtl,$(ECO_SRC)/rtl)
+CHECK_TOP_NETLIST   := $(CHECK_ENGINE_DIR)/final.v
+CHECK_TOP_DEF       := $(CHECK_ENGINE_DIR)/final.def
+CHECK_TOP_SYNTH     := $(CHECK_ENGINE_DIR)/1_synth.v
+CHECK_TOP_CHAINS    := $(if $(filter release,$(CHECK_ENGINE)),$(TOP_DIR)/reports/6_scan_stitch.txt, \
+                         $(ECO_DIR)/reports/12_irq_register.chains.txt)
 
 # Parasitics of each level at a corner (ss or ff)
 check_tile_spef     = $(TILE_DIR)/$(TILE)_$1.spef
-check_top_spef      = $(TOP_DIR)/$(TOP)_$1.spef
+check_top_spef      = $(CHECK_ENGINE_DIR)/$(TOP)_$1.spef
 
 # Files of the engine that the checks read besides those that its flow's
 # targets give: the netlist and the parasitics of each corner
-TOP_SIGNOFF_FILES   := $(TOP_DIR)/final.v $(call check_top_spef,ss) $(call check_top_spef,ff)
+TOP_SIGNOFF_FILES   := $(CHECK_TOP_NETLIST) $(call check_top_spef,ss) $(call check_top_spef,ff)
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -128,7 +135,7 @@ scan-hops:
 # resets at their minimum length
 check-reset-four-state:
 	$(call run_check,reset_four_state,RESET_CHECK_BUILD=$(CHECKS_DIR)/reset_check \
-	  tools/reset_check.sh)
+	  RESET_CHECK_RTL=$(abspath $(CHECK_ENGINE_RTL)) tools/reset_check.sh)
 
 # Utilization, pins, channels, layers, keep-outs and chains of the routed
 # levels, with the settings of the landing's floorplan check. The routed
@@ -164,18 +171,20 @@ checks:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The tile, then the engine, then the checks. Each runs whatever the one
-# before gave, and the design is signed off only where both levels give
-# SIGNOFF PASS and every check passes. SIGNOFF_FLAGS passes options such as
-# --release or --record to both runs. The sign-off runs stay on lines of
-# their own, away from the line that calls make, so that make -n does not
-# start them.
-SIGNOFF_FLAGS ?=
+# The tile, then the engine after the irq ECO, then the checks. The build
+# makes the tile, release 1.0's engine, which is the ECO's start, and the
+# ECO. Each sign-off runs whatever the one before gave, and the design is
+# signed off only where both give SIGNOFF PASS and every check passes.
+# SIGNOFF_FLAGS passes options such as --release or --record to both runs.
+# The sign-off runs stay on lines of their own, away from the line that
+# calls make, so that make -n does not start them.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_CONFIGS := $(TILE) $(if $(filter release,$(CHECK_ENGINE)),$(TOP),$(ECO))
 
-signoff: tile top $(TOP_SIGNOFF_FILES)
+signoff: tile top $(if $(filter release,$(CHECK_ENGINE)),,eco-src eco-gds) $(TOP_SIGNOFF_FILES)
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/signoff_summary.txt $(CHECKS_DIR)/summary.txt
-	@for level in $(TILE) $(TOP); do \
+	@for level in $(SIGNOFF_CONFIGS); do \
 	  echo "=== signoff: $$level"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/signoff_$$level.log; \
 	  verdict=$$(grep '^SIGNOFF ' $(CHECKS_DIR)/signoff_$$level.log | tail -n 1); \

@@ -103,15 +103,17 @@ define ci_signoff
 	  || { echo "ci: the verdict is none of $(CI_VERDICTS)"; exit 1; }
 endef
 
-# The two levels' function checks run side by side, each on CI_THREADS
+# The two levels' function checks run side by side, each on CI_THREADS. The
+# engine's are those of the released sources, release 1.0's RTL and bench
+# with the irq ECO's patches.
 ci-function:
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-tile-function ci-top-function
 
 ci-tile-function:
 	$(call ci_signoff,signoff/$(TILE).toml,--only $(CI_FUNCTION),$(CI_DIR)/tile_function)
 
-ci-top-function:
-	$(call ci_signoff,signoff/$(TOP).toml,--only $(CI_FUNCTION),$(CI_DIR)/top_function)
+ci-top-function: $(ECO_SRC)/patched
+	$(call ci_signoff,signoff/$(ECO).toml,--only $(CI_FUNCTION),$(CI_DIR)/top_function)
 
 # ---------------------------------------------------------------------------
 # Flow through scan stitching, and its checks in each mode

@@ -489,35 +489,43 @@ $(TOP_HANDOFF_SDC): $(TOP_DIR)/$(TOP)_%.sdc: $(TOP_KEYS)/handoff.key $(TOP_DIR)/
 # FF, from the engine's Liberty model in a wrapper and from the routed
 # netlist, both with the functional hand-off constraints. The model reads
 # the SRAM's Liberty too, whose cell the constraints derate by name.
-COMPARE_DIR     := $(TOP_DIR)/compare
 COMPARE_THREADS := 4
-compare_model_ss  := $(TOP_DIR)/$(TOP)_ss.lib $(TOP_SRAM_LIB)
-compare_model_ff  := $(TOP_DIR)/$(TOP)_ff.lib $(TOP_SRAM_LIB)
+COMPARE_PORTS   := wt_valid wt_data[0] wt_data[127] wt_ready \
+                   act_valid act_data[0] act_data[255] act_ready \
+                   res_ready res_valid res_last res_data[0] res_data[255] \
+                   s_axi_awvalid s_axi_wdata[0] s_axi_araddr[0] s_axi_rready \
+                   s_axi_awready s_axi_bvalid s_axi_rdata[0] s_axi_rvalid
 compare_routed_ss := $(TOP_SLOW_LIBS)
 compare_routed_ff := $(TOP_FAST_LIBS)
 
-.PHONY: views-compare
-views-compare: $(TOP_DIR)/$(TOP)_func_ss.sdc $(TOP_DIR)/$(TOP)_func_ff.sdc $(TOP_SS_VIEWS) \
-               $(TOP_FF_VIEWS) $(TOP_DIR)/final.v
-	@mkdir -p $(COMPARE_DIR)
-	@rm -f $(COMPARE_DIR)/*.txt
+# $(call compare_views,DIR,PORTS) compares the Liberty models in DIR with
+# its routed netlist at PORTS, in DIR/compare
+define compare_views
+	@mkdir -p $1/compare
+	@rm -f $1/compare/*.txt
 	@for role in model routed; do \
 	  for corner in ss ff; do \
-	    libs="$(compare_model_ss)"; \
-	    [ $$role$$corner = modelff ] && libs="$(compare_model_ff)"; \
+	    libs="$1/$(TOP)_$$corner.lib $(TOP_SRAM_LIB)"; \
 	    [ $$role$$corner = routedss ] && libs="$(compare_routed_ss)"; \
 	    [ $$role$$corner = routedff ] && libs="$(compare_routed_ff)"; \
 	    COMPARE_ROLE=$$role COMPARE_CORNER=$$corner COMPARE_DESIGN=$(TOP) COMPARE_LIBS="$$libs" \
-	    COMPARE_NETLIST=$(TOP_DIR)/final.v COMPARE_WRAPPER=$(COMPARE_DIR)/$(TOP)_wrapper.v \
-	    COMPARE_SDC=$(TOP_DIR)/$(TOP)_func_$$corner.sdc COMPARE_SPEF=$(TOP_DIR)/$(TOP)_$$corner.spef \
-	    COMPARE_SLACKS=$(COMPARE_DIR)/$${role}_$$corner.txt \
+	    COMPARE_NETLIST=$1/final.v COMPARE_WRAPPER=$1/compare/$(TOP)_wrapper.v \
+	    COMPARE_SDC=$1/$(TOP)_func_$$corner.sdc COMPARE_SPEF=$1/$(TOP)_$$corner.spef \
+	    COMPARE_SLACKS=$1/compare/$${role}_$$corner.txt COMPARE_PORTS='$(strip $2)' \
 	    sta -no_splash -threads $(COMPARE_THREADS) -exit scripts/compare_views.tcl \
-	      > $(COMPARE_DIR)/$${role}_$$corner.log 2>&1 \
-	      || { tail -5 $(COMPARE_DIR)/$${role}_$$corner.log; exit 1; }; \
-	    grep -E '^[a-z]+: [0-9]+ warnings' $(COMPARE_DIR)/$${role}_$$corner.log; \
+	      > $1/compare/$${role}_$$corner.log 2>&1 \
+	      || { tail -5 $1/compare/$${role}_$$corner.log; exit 1; }; \
+	    grep -E '^[a-z]+: [0-9]+ warnings' $1/compare/$${role}_$$corner.log; \
 	  done; \
 	done
-	@COMPARE_ROLE=table COMPARE_TABLES="$(foreach name,model_ss routed_ss model_ff routed_ff, \
-	  $(name) $(COMPARE_DIR)/$(name).txt)" \
-	sta -no_splash -threads 1 -exit scripts/compare_views.tcl > $(COMPARE_DIR)/table.log 2>&1; \
-	status=$$?; cat $(COMPARE_DIR)/table.log; exit $$status
+	@COMPARE_ROLE=table COMPARE_PORTS='$(strip $2)' COMPARE_TABLES="$(foreach name,model_ss routed_ss model_ff routed_ff, \
+	  $(name) $1/compare/$(name).txt)" \
+	sta -no_splash -threads 1 -exit scripts/compare_views.tcl > $1/compare/table.log 2>&1; \
+	status=$$?; cat $1/compare/table.log; exit $$status
+endef
+
+# Release 1.0's engine; make views-compare compares the changed engine
+.PHONY: top-views-compare
+top-views-compare: $(TOP_DIR)/$(TOP)_func_ss.sdc $(TOP_DIR)/$(TOP)_func_ff.sdc $(TOP_SS_VIEWS) \
+                   $(TOP_FF_VIEWS) $(TOP_DIR)/final.v
+	$(call compare_views,$(TOP_DIR),$(COMPARE_PORTS))

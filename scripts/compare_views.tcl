@@ -28,13 +28,10 @@ proc fail_on_error {script} {
   }
 }
 
-# Boundary ports of each stream and of AXI4-Lite, in and out
-set ports {
-  wt_valid wt_data[0] wt_data[127] wt_ready
-  act_valid act_data[0] act_data[255] act_ready
-  res_ready res_valid res_last res_data[0] res_data[255]
-  s_axi_awvalid s_axi_wdata[0] s_axi_araddr[0] s_axi_rready
-  s_axi_awready s_axi_bvalid s_axi_rdata[0] s_axi_rvalid
+# Boundary ports, in and out, as make names them
+set ports $::env(COMPARE_PORTS)
+if {![llength $ports]} {
+  error "no ports to compare"
 }
 
 # ---------------------------------------------------------------------------
