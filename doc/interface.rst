@@ -65,7 +65,7 @@ Port                Dir    Width   Clock Description
 ``s_axi_rready``    in     1       aclk
 ``s_axi_rdata``     out    32      aclk
 ``s_axi_rresp``     out    2       aclk  OKAY (0) or SLVERR (2)
-``irq``             out    1       aclk  Level interrupt, see IRQ_STATUS
+``irq``             out    1       aclk  Level interrupt from a flip-flop, section 4.1
 ``scan_en``         in     1             Scan shift enable, 0 in functional mode
 ``test_mode``       in     1             Test mode, 0 in functional mode
 ``scan_in``         in     10            Scan chain inputs

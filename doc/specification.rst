@@ -871,3 +871,54 @@ Plane rate                      At least 0.95                               Test
 Neighbor paths                  Setup and hold met                          Own flat timing, eight tiles
 Cells                           At most 40,000 a tile, 28,000 engine own    Sign-off
 =============================== =========================================== ================================
+
+11 Release 1.1 change
+=====================
+
+11.1 Registered ``irq``
+-----------------------
+
+Release 1.1 drives ``irq`` from a flip-flop on ``aclk``, because the chip's interrupt
+controller samples it through a synchronizer on its own clock, and the OR of changing
+terms could glitch where a hardware set and a clearing write meet at one edge. The
+register ``irq_register`` in ``mxu_control`` takes ``irq_pending``, the OR of
+``IRQ_STATUS & IRQ_ENABLE``, and is reset by the synchronized ``aresetn``. ``irq`` so
+follows the registers one ``aclk`` cycle later, and is 0 from the same edge as the
+registers in reset (Monteria-MXU Interface, sections 4.1 and 5.2). Nothing else changes
+at the ports or registers.
+
+11.2 Change by ECO
+------------------
+
+The change is made on release 1.0's routed engine, not by a new build. Release 1.0's
+RTL, testbenches, constraints and flow stay as they are, and make still rebuilds its
+routed engine, which is the start of the ECO. The RTL change and the testbench change
+are patches in ``eco/``, which make applies to a copy of ``rtl/`` and ``tb/``. The
+patched RTL marks ``irq_pending`` with the ``keep`` attribute, so that synthesis leaves
+it as a net and the register's logic meets release 1.0's logic there.
+
+``eco/irq_register.tcl`` works on the engine's database after the timing ECO stage:
+
+1. It synthesizes nothing itself, but reads the netlist of the patched RTL, synthesized
+   as the engine is, and takes the cones of the new register and of the ``irq`` port
+   from it. A net of those cones is taken from the start database where it is
+   ``irq_pending`` (the net that fed the ``irq`` port buffer in release 1.0), the
+   output of a register of the same name, or the output of an inverter or buffer that
+   the start database has on the same net. Every other cell is new.
+2. The new register becomes the scan flop ``SDFHx1``, as every register of the flow.
+   The new cells are placed at the register file under the ``irq`` pin, with every
+   start cell locked, and only fill cells near them give way.
+3. The register's clock comes from the nearest leaf buffer of the existing ``aclk``
+   tree. It joins scan chain 9 at the hop where it adds the least wire, so chain 9
+   grows by one flop.
+4. Only the nets that gained or lost a pin are routed again, incrementally. The
+   database is extracted and timed in both modes at SS and FF. Whatever fails that
+   passed at the start is repaired by sizing and buffering, with start cells in place.
+5. Fill cells close the gaps, and make writes the final database, GDS and views.
+
+The change needs three cells: the scan flop, the AND of ``irq_pending`` with the
+synchronized ``aresetn`` ahead of it, and the inverter from its ``QN`` to the port
+buffer. The synchronized reset's inverter and the OR of release 1.0 are taken over.
+The ECO's own sign-off configuration includes the engine's limits, compares the layout
+with release 1.0's (no start cell moved or removed, pins, pin order, outline and clock
+tree unchanged but for the new sink) and proves it equal to the patched netlist.

@@ -59,11 +59,15 @@ ECO_PORT       := irq
 ECO_SCAN_CHAIN := 9
 ECO_PREFIX     := eco_irq_
 
+# Repair: the timing ECO stage's guard and margins. The guard may be set
+# apart on make's command line to try the repair on this change.
+ECO_HOLD_GUARD := $(TOP_ECO_HOLD_GUARD)
+
 .PHONY: eco
 eco: $(ECO_DIR)/12_irq_register.odb
 
 $(ECO_KEYS)/12_irq_register.key: $(ECO_DIR)/1_synth.v $(ECO_START) FORCE
-	$(call stage_key,$@,$(ECO_SETTINGS) TOP_ECO_MODES TOP_ECO_HOLD_GUARD TOP_ECO_KEEP_PLACEMENT \
+	$(call stage_key,$@,$(ECO_SETTINGS) TOP_ECO_MODES ECO_HOLD_GUARD TOP_ECO_KEEP_PLACEMENT \
 	  TOP_HOLD_MARGIN TOP_HOLD_CELLS TOP_FILL_CELLS TOP_SCAN_FROM TOP_SCAN_TO TOP_SLOW_LIBS \
 	  TOP_FAST_LIBS LAYOUT_BARRED $(TOOL_VERSIONS), \
 	  $(ECO_DIR)/1_synth.v $(TOP_KEYS)/11_eco.key $(filter %.sdc,$(TOP_ECO_MODES)) \
@@ -80,7 +84,7 @@ $(ECO_DIR)/12_irq_register.odb: private export ECO_PREFIX          := $(ECO_PREF
 $(ECO_DIR)/12_irq_register.odb: private export ECO_SCAN_FROM       := $(TOP_SCAN_FROM)
 $(ECO_DIR)/12_irq_register.odb: private export ECO_SCAN_TO         := $(TOP_SCAN_TO)
 $(ECO_DIR)/12_irq_register.odb: private export ECO_MODES           := $(TOP_ECO_MODES)
-$(ECO_DIR)/12_irq_register.odb: private export ECO_HOLD_GUARD      := $(TOP_ECO_HOLD_GUARD)
+$(ECO_DIR)/12_irq_register.odb: private export ECO_HOLD_GUARD      := $(ECO_HOLD_GUARD)
 $(ECO_DIR)/12_irq_register.odb: private export ECO_KEEP_PLACEMENT  := $(TOP_ECO_KEEP_PLACEMENT)
 $(ECO_DIR)/12_irq_register.odb: private export ECO_HOLD_MARGIN     := $(TOP_HOLD_MARGIN)
 $(ECO_DIR)/12_irq_register.odb: private export ECO_HOLD_CELLS      := $(TOP_HOLD_CELLS)

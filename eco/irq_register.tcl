@@ -568,7 +568,17 @@ check_placement
 # Route the touched nets
 # ---------------------------------------------------------------------------
 
-set touched [list $kept_net $clock_net $hop_net $enable_net {*}[dict values $new_nets]]
+# Every net that gained or lost a pin: those of the new cells' pins, the
+# port buffer's input and the chain hop's
+set touched [list $kept_net $hop_net]
+foreach inst [dict values $created] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
 route_touched $touched
 
 proc routed_checks {} {

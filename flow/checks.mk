@@ -45,8 +45,9 @@ CHECK_ENGINE_RTL    := $(if $(filter release,$(CHECK_ENGINE)),rtl,$(ECO_SRC)/rtl
 CHECK_TOP_NETLIST   := $(CHECK_ENGINE_DIR)/final.v
 CHECK_TOP_DEF       := $(CHECK_ENGINE_DIR)/final.def
 CHECK_TOP_SYNTH     := $(CHECK_ENGINE_DIR)/1_synth.v
-CHECK_TOP_CHAINS    := $(if $(filter release,$(CHECK_ENGINE)),$(TOP_DIR)/reports/6_scan_stitch.txt, \
-                         $(ECO_DIR)/reports/12_irq_register.chains.txt)
+CHECK_TOP_CHAINS    := $(strip $(if $(filter release,$(CHECK_ENGINE)), \
+                         $(TOP_DIR)/reports/6_scan_stitch.txt, \
+                         $(ECO_DIR)/reports/12_irq_register.chains.txt))
 
 # Parasitics of each level at a corner (ss or ff)
 check_tile_spef     = $(TILE_DIR)/$(TILE)_$1.spef
