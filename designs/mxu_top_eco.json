@@ -63,7 +63,7 @@
       "+test=outbuf",
       "+test=backpressure +seed=1",
       "+test=regs",
-      "+test=busy",
+      "+test=busy +irq_after",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=handshake +domain=clk",

@@ -3,7 +3,7 @@
 
 --- a/tb/mxu_tb.sv
 +++ b/tb/mxu_tb.sv
-@@ -212,6 +212,9 @@ module mxu_tb;
+@@ -212,6 +212,9 @@
    logic [31:0] sampled_rdata;
    logic [1:0]  sampled_rresp;
    logic        sampled_irq;
@@ -13,20 +13,21 @@
    logic        previous_axi_aresetn;
    logic        previous_bvalid;
    logic        previous_bready;
-@@ -369,6 +372,12 @@ module mxu_tb;
+@@ -369,6 +372,13 @@
      clk_period   = period_ns;
      clk_skew     = clk_period / 10.0;
      aclk_half_ps = int'(period_ns * 1000.0) + random_range(-4, 4);
 +
 +    // The irq run repeats each report at one aclk edge from its START, LOAD
-+    // or rst_n, which needs a fixed phase between the clocks
-+    if (test_name == "irq") begin
++    // or rst_n, which needs a fixed phase between the clocks. +irq_after runs
++    // it after another test, in the same simulation.
++    if (test_name == "irq" || $test$plusargs("irq_after")) begin
 +      aclk_half_ps = int'(period_ns * 1000.0);
 +    end
      aclk_period  = 2.0 * aclk_half_ps * 0.001;
      aclk_skew    = aclk_period / 10.0;
      aclk_start   = random_range(101, 1899) * 0.001 * period_ns;
-@@ -471,6 +480,11 @@ module mxu_tb;
+@@ -471,6 +481,11 @@
  
      power_up();
  
@@ -38,14 +39,19 @@
      case (test_name)
        "workload":     test_workload();
        "drain":        test_drain();
-@@ -482,6 +496,7 @@ module mxu_tb;
+@@ -482,8 +497,12 @@
        "busy":         test_busy();
        "resets":       test_resets();
        "handshake":    test_handshake();
 +      "irq":          test_irq();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
++    if (test_name != "irq" && $test$plusargs("irq_after")) begin
++      test_irq();
++    end
  
+     final_checks();
+     $display("BENCH PASS");
 --- a/tb/mxu_tb_axi.svh
 +++ b/tb/mxu_tb_axi.svh
 @@ -14,7 +14,6 @@
@@ -92,11 +98,10 @@
    endtask
  
    function automatic string response_name(int response);
-@@ -88,6 +87,406 @@
-     return (clk_edge_time > aclk_edge_time) ? clk_cycle - 1 : clk_cycle;
+@@ -89,6 +88,406 @@
    endfunction
  
-+  // ===========================================================================
+   // ===========================================================================
 +  // Interrupt reference
 +  // ===========================================================================
 +
@@ -496,9 +501,10 @@
 +    end
 +  endtask
 +
-   // ===========================================================================
++  // ===========================================================================
    // Sampling and port rules on aclk
    // ===========================================================================
+ 
 @@ -108,6 +507,9 @@
      sampled_rdata       = s_axi_rdata;
      sampled_rresp       = s_axi_rresp;
