@@ -212,3 +212,39 @@ C8   The hand-off SDC sourced the sign-off    moderate  The hand-off SDC is writ
      routed engine.                                     netlist at boundary paths.
 ==== ======================================== ========= ======================================== ==============================================
 
+
+4 Findings on the release 1.1 change
+====================================
+
+The change to a registered ``irq`` was worked through the specification and the
+released layout before the ECO was scripted. Its findings are listed below, with the
+runs numbered as in Monteria-MXU Runs.
+
+==== ======================================== ========= ======================================== ==============================================
+ID   Failing case                             Severity  Fix                                      Covered by
+==== ======================================== ========= ======================================== ==============================================
+E1   JOB_DONE is set at the same ``aclk``     serious   ``irq`` comes from a flip-flop on        ``+test=irq``, which makes the coincidence
+     edge as a write clears LOAD_DONE, both             ``aclk`` that holds the OR, one cycle    happen and checks ``irq`` at every edge, and
+     enabled. The OR of the changing terms              later (Monteria-MXU Interface, section   the sign-off bench of run 26
+     can fall for a moment, and the                     4.1).
+     interrupt controller's synchronizer
+     takes a new edge.
+E2   A register without a reset holds its     moderate  The register is reset by the             ``+test=irq`` and ``+test=resets``, ``irq``
+     last value one cycle into the                      synchronized ``aresetn``, at the same    checked through ``aresetn`` and ``rst_n``, and
+     synchronized reset, so ``irq`` would               edge as IRQ_STATUS and IRQ_ENABLE.       the four-state reset check of ``make checks``
+     fall 3 to 4 ``aclk`` cycles after
+     ``aresetn`` falls, against the 2 to 3
+     of section 5.2.
+E3   Resynthesized, the register's logic      moderate  The patched RTL keeps ``irq_pending``    The ECO's report and the ``frozen`` check of
+     took the synchronized reset into the               as a net, so the ECO meets release       run 24: 3 cells added, none moved or removed
+     OR (an OA332, an OA22 and an                       1.0's logic there and adds only the
+     inverter). Copied as it stood, it                  register, the AND with the reset and
+     would have added four cells and left               the output inverter.
+     release 1.0's OR (an AO221 and an
+     AO32) driving nothing.
+E4   The new register is a sink of the        minor     The ECO takes the nearest ``aclk`` leaf  Run 24: leaf 2.0 um away, chain 9 one hop
+     ``aclk`` tree and a flop of chain 9. A             buffer, and the chain hop where the      longer by 1.08 um, FF hold of the hop
+     new branch would shift the tree's                  flop adds the least wire (1.08 um), and  20.4 ps, scan shift of 146 flops in
+     skew, and a far hop would cost hold                the frozen check allows only the new     ``make checks``
+     buffers.                                           sink.
+==== ======================================== ========= ======================================== ==============================================

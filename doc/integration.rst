@@ -24,28 +24,30 @@ behaviour in Monteria-MXU Interface. Runs are numbered as in Monteria-MXU Runs.
 ------------
 
 ``make views`` builds every view from a clean checkout of the repository, and none is
-kept in it. The views of each level are listed below.
+kept in it. The views of the tile and of the engine after the ``irq`` ECO of release 1.1
+are listed below. Release 1.0's engine views are built in ``build/mxu_top/`` by ``make
+top-views``.
 
-========== ============================ ============================ =========================================
-View       Tile, ``build/mxu_tile/``    Engine, ``build/mxu_top/``   Content
-========== ============================ ============================ =========================================
-GDS        ``final.gds``                ``final.gds``                Full layout. The engine's holds the
-                                                                     tile's GDS and an empty cell for each
-                                                                     SRAM.
-LEF        ``mxu_tile.lef``             ``mxu_top.lef``              Outline, pins, obstructions and supply
-                                                                     pins
-Liberty    ``mxu_tile_ss.lib``,         ``mxu_top_ss.lib``,          Timing model seen from the pins, at SS,
-           ``mxu_tile_tt.lib``,         ``mxu_top_tt.lib``,          TT and FF
+========== ============================ ================================ =========================================
+View       Tile, ``build/mxu_tile/``    Engine, ``build/mxu_top_eco/``   Content
+========== ============================ ================================ =========================================
+GDS        ``final.gds``                ``final.gds``                    Full layout. The engine's holds the
+                                                                         tile's GDS and an empty cell for each
+                                                                         SRAM.
+LEF        ``mxu_tile.lef``             ``mxu_top.lef``                  Outline, pins, obstructions and supply
+                                                                         pins
+Liberty    ``mxu_tile_ss.lib``,         ``mxu_top_ss.lib``,              Timing model seen from the pins, at SS,
+           ``mxu_tile_tt.lib``,         ``mxu_top_tt.lib``,              TT and FF
            ``mxu_tile_ff.lib``          ``mxu_top_ff.lib``
-Netlist    ``final.v``                  ``final.v``                  Routed Verilog netlist with scan
-                                                                     stitched
-SPEF       ``mxu_tile_ss.spef``,        ``mxu_top_ss.spef``,         Parasitics of the routed layout
+Netlist    ``final.v``                  ``final.v``                      Routed Verilog netlist with scan
+                                                                         stitched
+SPEF       ``mxu_tile_ss.spef``,        ``mxu_top_ss.spef``,             Parasitics of the routed layout
            ``mxu_tile_tt.spef``,        ``mxu_top_tt.spef``,
            ``mxu_tile_ff.spef``         ``mxu_top_ff.spef``
-SDC        ``mxu_tile_MODE_CORNER.sdc`` ``mxu_top_MODE_CORNER.sdc``  Constraints with every budget resolved,
-                                                                     for MODE ``func`` and ``shift`` and
-                                                                     CORNER ``ss``, ``tt`` and ``ff``
-========== ============================ ============================ =========================================
+SDC        ``mxu_tile_MODE_CORNER.sdc`` ``mxu_top_MODE_CORNER.sdc``      Constraints with every budget resolved,
+                                                                         for MODE ``func`` and ``shift`` and
+                                                                         CORNER ``ss``, ``tt`` and ``ff``
+========== ============================ ================================ =========================================
 
 The kit has one set of extraction rules, so the SPEF files of the three corners hold the
 same parasitics. The Liberty models and the SDC files leave out the constraints' driving
@@ -104,12 +106,14 @@ differ from the sign-off figures of section 6.
 ------------------------------------------
 
 ``make views-compare`` (``scripts/compare_views.tcl``) times boundary paths of each
-stream and of AXI4-Lite two ways. The first takes the engine as one cell of
+stream, of AXI4-Lite and of ``irq`` two ways. The first takes the engine as one cell of
 ``mxu_top_ss.lib`` or ``mxu_top_ff.lib`` in a wrapper netlist. The second takes the
 routed netlist with its SPEF, the tile's Liberty and the SRAM's. Both read the
 functional hand-off SDC of the same corner and report the worst slack through the port,
 setup at SS and hold at FF. Outputs count only paths from a clock. Its log is in
-``build/mxu_top/compare/``. The figures of run 19 are listed below in ps. A negative difference means that the model is the more pessimistic.
+``build/mxu_top_eco/compare/``. The figures of the changed engine (run 26) are listed
+below in ps. A negative difference means that the model is the more pessimistic. Every
+port but ``irq`` gave the same figures within 0.5 ps for release 1.0's engine (run 19).
 
 ==================== ==== ====== ========== ========== ==========
 Port                 Dir  Check     Liberty     Routed Difference
@@ -128,13 +132,14 @@ Port                 Dir  Check     Liberty     Routed Difference
 ``res_data[0]``      out  setup       284.1      284.9       -0.8
 ``res_data[255]``    out  setup       256.9      257.9       -1.0
 ``s_axi_awvalid``    in   setup       838.3      838.7       -0.4
-``s_axi_wdata[0]``   in   setup       938.9      938.9       +0.0
+``s_axi_wdata[0]``   in   setup       939.2      939.2       -0.0
 ``s_axi_araddr[0]``  in   setup       936.1      936.1       -0.0
-``s_axi_rready``     in   setup       927.8      928.3       -0.5
-``s_axi_awready``    out  setup       753.1      753.6       -0.5
-``s_axi_bvalid``     out  setup       785.5      786.0       -0.5
-``s_axi_rdata[0]``   out  setup       902.2      902.5       -0.2
-``s_axi_rvalid``     out  setup       760.8      761.4       -0.7
+``s_axi_rready``     in   setup       927.6      928.1       -0.6
+``s_axi_awready``    out  setup       753.2      753.6       -0.5
+``s_axi_bvalid``     out  setup       785.6      786.1       -0.5
+``s_axi_rdata[0]``   out  setup       901.7      902.0       -0.2
+``s_axi_rvalid``     out  setup       760.8      761.5       -0.7
+``irq``              out  setup       915.8      915.9       -0.1
 ``wt_valid``         in   hold         26.7       28.5       -1.9
 ``wt_data[0]``       in   hold         19.7       19.7       +0.0
 ``wt_data[127]``     in   hold         16.0       16.0       +0.0
@@ -148,14 +153,15 @@ Port                 Dir  Check     Liberty     Routed Difference
 ``res_last``         out  hold         90.2       90.4       -0.1
 ``res_data[0]``      out  hold         70.7       70.8       -0.2
 ``res_data[255]``    out  hold         82.3       82.4       -0.1
-``s_axi_awvalid``    in   hold         16.8       19.6       -2.7
-``s_axi_wdata[0]``   in   hold         13.6       13.8       -0.2
+``s_axi_awvalid``    in   hold         16.5       19.2       -2.7
+``s_axi_wdata[0]``   in   hold         13.4       13.6       -0.2
 ``s_axi_araddr[0]``  in   hold         15.3       15.5       -0.2
-``s_axi_rready``     in   hold         16.2       16.3       -0.1
-``s_axi_awready``    out  hold         71.2       71.3       -0.0
-``s_axi_bvalid``     out  hold         77.5       77.5       -0.0
-``s_axi_rdata[0]``   out  hold         55.8       55.8       -0.0
-``s_axi_rvalid``     out  hold         77.5       77.6       -0.0
+``s_axi_rready``     in   hold         16.2       16.3       -0.2
+``s_axi_awready``    out  hold         71.2       71.2       -0.0
+``s_axi_bvalid``     out  hold         77.6       77.7       -0.0
+``s_axi_rdata[0]``   out  hold         56.0       56.0       -0.0
+``s_axi_rvalid``     out  hold         77.5       77.5       -0.0
+``irq``              out  hold         52.3       52.3       -0.0
 ==================== ==== ====== ========== ========== ==========
 
 The model follows the routed engine within 1 ps on every output and on most inputs, and
@@ -212,6 +218,14 @@ the result consumer may sit across the die. Sign-off timing assumes that each in
 driven by a ``BUFx2_ASAP7_75t_R`` cell and that each output drives 4 fF (8 fF on the
 result stream). The Liberty models and the hand-off SDC keep the loads and leave out
 the driving cell (section 2.1).
+
+Since release 1.1, ``irq`` comes from the flip-flop ``u_control.irq_register`` through
+an inverter and the port buffer, so it changes only after a rising edge of ``aclk`` and
+never glitches (Monteria-MXU Interface, section 4.1). The chip's interrupt controller
+may sample it through a plain two-stage synchronizer on its own clock. By the models of
+section 2.3, ``irq`` reaches the pin about 154 ps after ``aclk`` at SS and 62 ps at FF
+(run 26), against 273 ps and 78 ps in release 1.0, where it came from the OR of the
+registers.
 
 3.2 Pins and keep-outs
 ----------------------
@@ -322,8 +336,9 @@ mean clock arrival and each scan output is given 3 ns outside, as the shift-mode
 holds them. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. ``scan_en``
 is also the test enable of every clock gate.
 
-The chains are listed below, with their lengths in the engine signed off in run 21
-(``build/mxu_top/reports/6_scan_stitch.txt``).
+The chains are listed below, with their lengths in the changed engine of run 26
+(``build/mxu_top_eco/reports/12_irq_register.chains.txt``). Chain 9 gained the ``irq``
+register there, and the other chains are those of release 1.0 (run 21).
 
 ====== ======= ========= =========================================== =====================
 Chain  Clock   Flops     Path                                        Lock-up latches
@@ -335,7 +350,7 @@ Chain  Clock   Flops     Path                                        Lock-up lat
 8      clk     3,637     The engine's other ``clk`` registers, by    50, one at each change
                          placement from ``scan_in[8]``, then the     of clock branch
                          row pipeline in the channels
-9      aclk    145       The ``aclk`` registers                      None
+9      aclk    146       The ``aclk`` registers                      None
 ====== ======= ========= =========================================== =====================
 
 Each tile's lock-up latch (``DLLx1``) opens on the falling edge, so the next tile and the

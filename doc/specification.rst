@@ -801,7 +801,8 @@ from its own workload run.
 ======
 
 Every register is a scan flop, and the engine has ten chains, listed below with their
-lengths in the engine signed off in run 21. In ``shift`` both clocks run at 100 MHz.
+lengths in the engine signed off in run 21 and, for chain 9, after the ``irq`` ECO of
+section 11 (run 26). In ``shift`` both clocks run at 100 MHz.
 
 ====== ======= ============================================= ============================
 Chain  Clock   Path                                          Flops
@@ -811,7 +812,7 @@ Chain  Clock   Path                                          Flops
                tile 7                                        the output stage (chain 7: 95)
 8      clk     The engine's remaining ``clk`` registers, by  3,637, with 50 lock-up
                placement, then the row pipeline              latches
-9      aclk    The ``aclk`` registers                        145
+9      aclk    The ``aclk`` registers                        146 (145 in release 1.0)
 ====== ======= ============================================= ============================
 
 The tile has eight chains, one for each band, with its scan ports on the north edge. In
@@ -824,7 +825,8 @@ its port. Each step goes to the nearest register left, where a register behind a
 clock gate counts 30 um further away, so the chain stays on one branch of the clock tree
 while that branch has a register nearby. It then takes the row pipeline's registers in
 the channels from west to east and ends at its port above the east end of tile 7. Chain
-9 runs south from its port and back north.
+9 runs south from its port and back north. The ``irq`` ECO put its new register into
+chain 9 ahead of ``irq_status[0]``, at the hop where it added the least wire.
 
 Wherever chain 8 passes from one clock branch to another (a clock gate's branch, or the
 free-running clock), its bit passes a lock-up latch (``DLLx1``) on the launching
