@@ -131,6 +131,24 @@ $(ECO_DIR)/final.png: $(ECO_KEYS)/final_picture.key
 	  > $(ECO_DIR)/logs/final_picture.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/final_picture.log; exit 1; }
 
+# Close-up of the change: the new cells and their nets around the register
+# and the irq pin
+.PHONY: eco-closeup
+eco-closeup: $(ECO_DIR)/eco_closeup.png
+
+$(ECO_KEYS)/eco_closeup.key: $(ECO_DIR)/final.def FORCE
+	$(call stage_key,$@,ECO_PORT,$(ECO_KEYS)/12_irq_register.key eco/picture.tcl)
+
+$(ECO_DIR)/eco_closeup.png: private export CELL_LEF := $(TOP_CELL_LEF)
+$(ECO_DIR)/eco_closeup.png: $(ECO_KEYS)/eco_closeup.key
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(ECO_DIR)/final.def' PICTURE_PNG='$@' \
+	ECO_REPORT='$(ECO_DIR)/reports/12_irq_register.txt' ECO_PORT='$(ECO_PORT)' \
+	PICTURE_MARGIN_UM=5 PICTURE_WIDTH=560 \
+	openroad -gui -threads 1 -no_splash -no_init -exit eco/picture.tcl \
+	  > $(ECO_DIR)/logs/eco_closeup.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/eco_closeup.log; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Hand-off views of the changed engine
 # ---------------------------------------------------------------------------
