@@ -222,10 +222,14 @@ the driving cell (section 2.1).
 Since release 1.1, ``irq`` comes from the flip-flop ``u_control.irq_register`` through
 an inverter and the port buffer, so it changes only after a rising edge of ``aclk`` and
 never glitches (Monteria-MXU Interface, section 4.1). The chip's interrupt controller
-may sample it through a plain two-stage synchronizer on its own clock. By the models of
-section 2.3, ``irq`` reaches the pin about 154 ps after ``aclk`` at SS and 62 ps at FF
-(run 26), against 273 ps and 78 ps in release 1.0, where it came from the OR of the
-registers.
+may sample it through a plain two-stage synchronizer on its own clock. The changed
+engine's Liberty models hold its clock-to-output arc from the rising edge of ``aclk``.
+By the comparison of section 2.3 (run 26), ``irq`` reaches the pin 207 ps after the
+``aclk`` edge at the engine's pin at SS, and 90 ps after it at FF, against 325 ps and
+105 ps for release 1.0's engine (``make top-views-compare`` in the build of run 26),
+where it came from the OR of the registers. Counted
+from the register clock arrival from which the hand-off SDC's budgets count (52.6 ps at
+SS and 27.4 ps at FF), that is 154 ps and 62 ps, against 273 ps and 78 ps.
 
 3.2 Pins and keep-outs
 ----------------------
@@ -383,20 +387,24 @@ tests can use it the same way.
 6 Status
 ========
 
-Release 1.0 is signed off. The sign-off command gave SIGNOFF PASS for ``mxu_tile`` in
-run 20 and for ``mxu_top`` in run 21, whose ``levels`` check found the tile's own run
-passing on the same GDS and RTL, and both again with the release bars in run 23, a
-``make signoff`` from a clean checkout of the release commit. The RTL is frozen at
-commit ``b41a00b``, and the views of section 2 are those of the signed-off layouts.
-The ECO stage repaired nothing on them. The state of each item is listed below.
+Release 1.1 is signed off. It is release 1.0 with ``irq`` from a flip-flop, made by an
+ECO on release 1.0's routed engine (Monteria-MXU Specification, section 11). The sign-off
+command gave SIGNOFF PASS for ``mxu_tile`` and for the changed engine (configuration
+``mxu_top_eco``, which includes the engine's limits) in run 26, whose ``levels`` check
+found the tile's own run passing on the same GDS and RTL. The release commit is rebuilt
+with the release bars from a clean checkout as run 27.
+The views of section 2 are those of the signed-off layouts. Release 1.0 was signed off
+in runs 20, 21 and 23, and ``make top`` still rebuilds its engine, which is the ECO's
+start. The state of each item is listed below.
 
 =========================== ============================ ==========================================
 Item                        Result                       Figures
 =========================== ============================ ==========================================
-``mxu_tile``                SIGNOFF PASS, run 20,        Setup +34.1 ps at SS, hold +6.4 ps at FF,
+``mxu_tile``                SIGNOFF PASS, run 26,        Setup +34.1 ps at SS, hold +6.4 ps at FF,
                             27 checks                    IR drop 0.19%
-``mxu_top``                 SIGNOFF PASS, run 21,        Setup +20.3 ps at SS, hold +13.3 ps at
-                            29 checks                    FF, IR drop 1.34%
+``mxu_top_eco``             SIGNOFF PASS, run 26,        Setup +20.3 ps at SS, hold +13.3 ps at
+                            30 checks                    FF, IR drop 1.34%, 3 cells added, none
+                                                         moved or removed
 Flat timing, eight tiles    Pass, ``make checks``        Neighbor paths: setup at least 259.5 ps
                                                          at SS, hold at least 39.9 ps at FF
 Flat skew on ``clk``        Pass, ``make checks``        22.6 ps at SS, 28.7 ps at FF, against

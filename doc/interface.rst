@@ -301,7 +301,9 @@ edge, ``irq`` is 0 from the next edge on. When a hardware set of one enabled bit
 a write that clears another enabled bit take effect at the same edge, ``irq`` stays
 1 in every cycle. The flip-flop is cleared by the synchronized ``aresetn`` at the
 same edge as the registers (section 5.2). Release 1.0 formed ``irq`` from the
-registers without the flip-flop, one cycle earlier.
+registers without the flip-flop, one cycle earlier. In release 1.1's engine ``irq`` reaches its pin
+207 ps after the rising edge of ``aclk`` at SS and 90 ps after it at FF, by the timing
+model of run 26 (Monteria-MXU Integration Notes, section 3.1).
 
 4.2 Responses
 -------------

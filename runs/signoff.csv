@@ -29,3 +29,19 @@ mxu_top,setup_slack_ns,0.020283
 mxu_top,synth_cells,10846
 mxu_top,timed_endpoints,34157
 mxu_top,wire_length_um,335120
+mxu_top_eco,bench_cycles,4769
+mxu_top_eco,bench_ideal_cycles,4608
+mxu_top_eco,cell_area_um2,3156.63
+mxu_top_eco,core_area_um2,85562.6
+mxu_top_eco,die_area_um2,89237
+mxu_top_eco,excepted_endpoints,170
+mxu_top_eco,exceptions,16
+mxu_top_eco,hold_slack_ns,0.013287
+mxu_top_eco,max_delays_ns,1
+mxu_top_eco,period_ns,1
+mxu_top_eco,plane_rate,0.96624
+mxu_top_eco,power_mw,128.198
+mxu_top_eco,setup_slack_ns,0.020283
+mxu_top_eco,synth_cells,10848
+mxu_top_eco,timed_endpoints,34161
+mxu_top_eco,wire_length_um,335126

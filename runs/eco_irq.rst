@@ -1,0 +1,257 @@
+.. ===========================================================================
+.. eco_irq.rst
+.. Run record of release 1.1: the registered irq by ECO
+.. ===========================================================================
+
+=====================================================
+Runs 24 to 26: Registered irq by ECO, release 1.1
+=====================================================
+
+Release 1.1 drives ``irq`` from a flip-flop on ``aclk`` (Monteria-MXU Specification,
+section 11). The change is an ECO on release 1.0's routed engine, the database after
+the timing ECO stage ``11_eco``, made by ``eco/irq_register.tcl`` (stage
+``12_irq_register``, ``make eco``). Its sign-off configuration is
+``signoff/mxu_top_eco.toml``.
+
+1 The ECO (run 24)
+==================
+
+``make eco`` applied ``eco/irq_register.patch`` and ``eco/irq_register_tb.patch`` to a
+copy of ``rtl/`` and ``tb/``, synthesized the patched RTL as the engine is, and ran the
+ECO script on release 1.0's routed engine, which ``make top`` rebuilt from the frozen
+sources. The script's report, ``build/mxu_top_eco/reports/12_irq_register.txt``, was
+the same in run 24 and in the rebuild of run 26, line for line:
+
+.. code-block:: text
+
+   register                 u_control.irq_register$_DFF_P_
+   cells_added              u_control.irq_register$_DFF_P_ (SDFHx1_ASAP7_75t_R), eco_irq_24408 (AND2x2_ASAP7_75t_R), eco_irq_18511 (INVx1_ASAP7_75t_R)
+   cell_count               3
+   kept_net                 net13457
+   port_buffer              output13457
+   clock_net                clknet_leaf_2_aclk (2.025 um)
+   chain                    9: 145 flops, now 146
+   chain_hop                _00063_ ahead of u_control.irq_status\[0\]$_DFFE_PP_, 1.08 um added
+   repair_added             0
+   repair_resized           0
+   repair_nets              0
+   fillers_removed          65
+   nets_rerouted            8: net13457, _00063_, clknet_leaf_2_aclk, eco_irq_04599, eco_irq_18192, net596, _12270_, eco_irq_irq
+   router_markers           0
+   antenna_violations       0
+
+   before           setup_ps setup_ends    hold_ps  hold_ends     slew      cap   fanout
+   func_fast            57.9          0       14.7          0        0        0        0
+   shift_fast          829.3          0       14.7          0        0        0        0
+   func_slow            20.1          0       39.4          0        0        0        0
+   shift_slow          647.1          0       39.4          0        0        0        0
+
+   after            setup_ps setup_ends    hold_ps  hold_ends     slew      cap   fanout
+   func_fast            57.9          0       14.5          0        0        0        0
+   shift_fast          829.3          0       14.5          0        0        0        0
+   func_slow            20.1          0       39.4          0        0        0        0
+   shift_slow          647.1          0       39.4          0        0        0        0
+
+   paths through the new register after
+     func_fast  u_control.irq_register$_DFF_P_/D             hold       56.6
+     func_fast  u_control.irq_register$_DFF_P_/QN            hold       20.4
+     func_slow  u_control.irq_register$_DFF_P_/D             setup    1635.5
+     func_slow  u_control.irq_register$_DFF_P_/QN            setup     915.7
+
+The ``fast`` scenes are FF and the ``slow`` scenes SS, each on the stage's own
+extraction. The three cells are the scan flop, the AND of ``irq_pending`` (kept as
+``net13457``, which fed the port buffer in release 1.0) with the synchronized reset,
+and the inverter from the flop's ``QN`` to the port buffer ``output13457``. The
+reset's inverter (net ``_12270_``) and release 1.0's OR were taken over, so no start
+cell lost its use. The flop's clock is the leaf buffer of ``clknet_leaf_2_aclk``,
+2.0 um away, and its scan input is the chain 9 hop ahead of ``irq_status[0]``, which
+grew by 1.08 um. Eight nets were routed again: four start nets that gained a pin (the
+kept OR, which also lost the port buffer's input, the reset inverter's output, the
+clock leaf and the scan enable net ``net596``), the chain hop ``_00063_``, which now
+ends at the new flop's scan input, and the three new nets (the AND to ``D``, ``QN`` to
+the inverter and to ``irq_status[0]``'s scan input, and the inverter to the port
+buffer). The 65
+fillers that the stage removed around the new cells were placed again. Worst FF hold in
+func fell by 0.2 ps (14.7 to 14.5 ps, on an end outside the change) and nothing failed,
+so the repair added nothing.
+
+In run 24 ``signoff run signoff/mxu_top_eco.toml --only logic,timing,layout,decks``
+then gave PASS in all 22 checks that it ran, the ``frozen`` check with 3 cells added,
+0 moved, 0 removed and 8 nets rerouted. A whole run followed in run 26 (section 3).
+
+2 The repair exercised (run 25)
+===============================
+
+On this change the repair had nothing to do. To see it act, the ECO ran once more in a
+scratch build folder with its hold guard raised from 3 to 25 ps (``make eco
+ECO_HOLD_GUARD=25``). The script added three hold buffers, resized one cell, routed 6
+nets again with no router marker, and then stopped with an error, as it is written to:
+3,739 ends stayed under the 25 ps guard, and they were under it at the start too, so
+they are not the change's to repair. The scratch folder was removed, and nothing of
+run 25 is in a release.
+
+3 Whole sign-off of the tile and the changed engine (run 26)
+============================================================
+
+``make signoff SIGNOFF_FLAGS=--record CHECKS_THREADS=8`` on commit ``966fbfa``, in a
+build folder emptied by the machine's replacement, rebuilt the tile, release 1.0's
+engine, the patched sources and the ECO from the committed files, then ran the sign-off
+command on the tile and on the changed engine and ``make checks`` on the changed engine.
+Some lines of its log were:
+
+.. code-block:: text
+
+   === signoff: mxu_tile
+   PASS  equiv        5 of 5 items passed, 64 s
+   PASS  slack        30 of 30 items passed, 99 s
+   PASS  mutants      2 of 2 items passed, 1196 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   === signoff: mxu_top_eco
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 131 s
+   PASS  frozen       6 of 6 items passed, 139 s
+   PASS  rtl          6 of 6 items passed, 726 s
+   PASS  equiv        6 of 6 items passed, 863 s
+   PASS  bench        16 of 16 items passed, 1335 s
+   PASS  coverage     3 of 3 items passed, 1491 s
+   PASS  ir           2 of 2 items passed, 1625 s
+   PASS  gatesim      24 of 24 items passed, 1866 s
+   PASS  mutants      2 of 2 items passed, 2585 s
+           note: survivor 1 (all): .../mxu_top_eco/src/rtl/mxu_sequencer.sv:340: the value after 'act_has_block <= 1'b0;' stuck at 1 in 'if (act_set_end) begin', in the logic of u_sequencer.act_has_block
+   PASS  drc          3 of 3 items passed, 2623 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mxu_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   === checks: summary
+   flat-ss          PASS    155 s
+   flat-ff          PASS    187 s
+   skew-ss          PASS    110 s
+   skew-ff          PASS    111 s
+   hold-buffers     PASS      2 s
+   vt-mix           PASS      1 s
+   plane-latency    PASS     30 s
+   scan-shift       PASS      5 s
+   reset-four-state PASS      0 s
+   floorplan-tile   PASS      8 s
+   floorplan-top    PASS     19 s
+   CHECKS PASS
+   DESIGN SIGNED OFF
+
+The ``frozen`` check read release 1.0's routed engine (``build/mxu_top/final.def``)
+against the changed one: pins, pin order, outline, placement and clock tree with 0
+changes each, the clock tree's one change allowed by the exception for
+``u_control.irq_register*``, and ``cells_added`` 3, ``cells_moved`` 0,
+``cells_removed`` 0, ``cells_resized`` 0 and ``nets_rerouted`` 8. The goals held
+cells moved and removed at 0 and cells added at 3. ``levels`` found the tile's run of
+the same ``make signoff`` passing. The ``mutants`` draw of the patched RTL held no
+mutant in the new logic; survivor 1 is release 1.0's, listed in the README. The
+changes of the new logic that the testbench patch was tried on (the register without
+reset, reset by the raw ``aresetn``, set one edge late, cleared by ``rst_n``, and two
+registers in a row) each failed it, in runs of the testbench on the RTL outside these
+records.
+
+Both runs wrote their main figures into ``runs/signoff.csv`` with ``--record``. The
+tile's equal those of run 20, value for value. The table below compares the changed
+engine with release 1.0's engine as run 21 signed it off.
+
+=============================== ============== ==============
+Figure                          Run 21 (1.0)   Run 26 (1.1)
+=============================== ============== ==============
+Setup slack at SS, func         +20.3 ps       +20.3 ps
+Hold slack at FF, func          +13.3 ps       +13.3 ps
+Timed endpoints                 34,157         34,161
+Synthesized cells               10,846         10,848
+Placed cells                    21,372         21,375
+Registers                       4,598          4,599
+Cell area                       3,156.13 um2   3,156.63 um2
+Wire length                     335,120 um     335,126 um
+Power on the workload           128.20 mW      128.20 mW
+Static IR drop, VDD             1.34%          1.34% (9.3 mV)
+DRC violations                  0              0
+Mutants caught, all / control   29 / 20        29 / 20
+Coverage, lines / branches      100% / 99.7%   100% / 99.7%
+Die area                        89,237 um2     89,237 um2
+=============================== ============== ==============
+
+Synthesis of the patched RTL gave 2 cells more than release 1.0's; the ECO took 3 cells
+from it, as section 1 lists. The worst slacks lie on paths that the change did not
+touch, and none of them moved.
+
+4 Views (run 26)
+================
+
+After run 26, ``make views views-compare`` built the hand-off views of the tile and of
+the changed engine in ``build/mxu_top_eco/`` (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, and the SDC of both modes at the three corners, each of which the
+hand-off SDC check passed) and compared the engine's Liberty models with its routed
+netlist at 22 ports, ``irq`` among them. The changed engine's Liberty holds ``irq``
+as an output with ``rising_edge`` arcs from ``aclk`` only. The comparison passed; its
+``irq`` rows, in ps, were:
+
+.. code-block:: text
+
+   Port             Dir  Check     Liberty     Routed Difference
+   irq              out  setup       915.8      915.9       -0.1
+   irq              out  hold         52.3       52.3       -0.0
+   VIEWS COMPARE PASS
+
+Every other row is within 0.5 ps of the same row of run 19 on release 1.0's engine.
+With the hand-off SDC's ``irq`` budgets (847.4 ps of output delay and 30 ps of
+uncertainty at SS; -27.4 ps and 10 ps at FF, on the 2 ns ``aclk``), ``irq`` reaches
+the pin 207 ps after the ``aclk`` edge at the engine's pin at SS and 90 ps after it at
+FF. For comparison, ``make top-views top-views-compare`` with ``irq`` added to its ports
+(``COMPARE_PORTS`` on the command line) timed release 1.0's engine in the same build:
+
+.. code-block:: text
+
+   irq              out  setup       797.3      798.2       -0.9
+   irq              out  hold         68.1       68.1       -0.0
+
+With release 1.0's own budgets, which differ by less than 0.1 ps, that is 325 ps at SS
+and 105 ps at FF, so the registered ``irq``
+reaches the pin 118 ps earlier at SS and 16 ps earlier at FF, since it now passes one
+flip-flop, an inverter and the port buffer instead of the status registers' OR.
+
+``make eco-picture eco-closeup`` then drew the changed engine and the close-up of its
+change, which the README shows (``doc/images/eco_irq_closeup.png``).
+
+5 CI
+====
+
+CI (``.ci/run`` with an empty HOME) ran in a fresh clone of ``966fbfa`` with an empty
+build folder after run 26, beside ``make views`` and ``make top-views`` in the working
+build, and passed every step:
+
+.. code-block:: text
+
+   ci: function           PASS in 2020 s
+   ci: tile-flow          PASS in 14 s
+   ci: top-flow           PASS in 98 s
+   ci: tile-equivalence   PASS in 8 s
+   ci: tile-early         PASS in 80 s
+   ci: top-early          PASS in 100 s
+   ci: floorplan          PASS in 30 s
+   ci: 9 passed, 0 failed
+   ci: 2373 s in all
+
+Its function step ran the sign-off command's function checks of the tile and of the
+changed engine, ``signoff/mxu_top_eco.toml`` on the patched sources. The engine's took
+2,018 s, against a function step of 622 s for release 1.0 (run 23's CI). The bench
+build of the patched sources took 16 minutes of it (the build log's times, 19:02 to
+19:18): the main test process of the testbench becomes one C++ function of about
+115,000 lines, into which every task that it calls is copied, and the bench, coverage
+and mutant checks each build it. An earlier CI run on the same commit, beside run 26's
+sign-off at lower priority, also passed, in 2,377 s. So CI misses its aim of about 20
+minutes; the README lists it as open.
+
+6 Not run, and limits
+=====================
+
+* The ECO netlist was not simulated at gate level by the project. The sign-off
+  command's ``gatesim`` check ran its own simulation of it in run 26.
+* The repair of the ECO script met nothing to repair on this change. It acted only in
+  run 25, on a raised guard.
+* The limits of the testbench's new ``irq`` checks are listed in the release notes,
+  section 7.
