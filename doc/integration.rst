@@ -391,8 +391,9 @@ Release 1.1 is signed off. It is release 1.0 with ``irq`` from a flip-flop, made
 ECO on release 1.0's routed engine (Monteria-MXU Specification, section 11). The sign-off
 command gave SIGNOFF PASS for ``mxu_tile`` and for the changed engine (configuration
 ``mxu_top_eco``, which includes the engine's limits) in run 26, whose ``levels`` check
-found the tile's own run passing on the same GDS and RTL. The release commit is rebuilt
-with the release bars from a clean checkout as run 27.
+found the tile's own run passing on the same GDS and RTL, and both again with the
+release bars in run 27, a ``make signoff`` from a clean checkout of the release commit
+``424b8af``.
 The views of section 2 are those of the signed-off layouts. Release 1.0 was signed off
 in runs 20, 21 and 23, and ``make top`` still rebuilds its engine, which is the ECO's
 start. The state of each item is listed below.

@@ -17,8 +17,11 @@ hardened tile ``mxu_tile``, built in ASAP7 for 1.0 GHz on ``clk`` and 500 MHz on
 ======= ================ ====================================================================
 Release Release commit   Content
 ======= ================ ====================================================================
-1.1     named in the     Release 1.0 with ``irq`` driven by a flip-flop, made by an ECO on
-        README           release 1.0's routed engine (section 2). The tile is unchanged.
+1.1     ``424b8af``      Release 1.0 with ``irq`` driven by a flip-flop, made by an ECO on
+                         release 1.0's routed engine (section 2). The tile is unchanged.
+                         Both levels gave SIGNOFF PASS with the release bars in run 27,
+                         from a clean checkout of the release commit beside the locked
+                         limits, and every own check passed.
 1.0     ``6dc9063``      The first release. Both levels gave SIGNOFF PASS with the release
                          bars (``signoff run --release``) in run 23, which rebuilt the
                          release commit from a clean checkout with an empty build folder
@@ -69,18 +72,22 @@ The testbench patch ``eco/irq_register_tb.patch`` holds ``irq`` to the cycle in 
 run against a reference of ``IRQ_STATUS & IRQ_ENABLE`` one edge later, with a directed
 run (``+test=irq``) of rises, falls by clearing write and by dropped enable, ``aresetn``
 and ``rst_n``, and a hardware set meeting a clearing write at one edge, in which ``irq``
-must stay 1. All thirteen runs fail on release 1.0's RTL and pass on the patched RTL.
+must stay 1. The final bench runs ``+test=irq`` after the busy run, in one simulation,
+so it keeps twelve runs. All twelve fail on release 1.0's RTL and pass on the patched
+RTL (Monteria-MXU Runs, record of runs 24 to 27, section 7).
 
 2.4 Sign-off and figures
 ------------------------
 
 The tile and the changed engine gave SIGNOFF PASS in run 26 (``make signoff
-SIGNOFF_FLAGS=--record``), and ``make checks`` passed on the changed engine. The release
-commit is rebuilt from a clean checkout with the release bars as run 27. Against release
+SIGNOFF_FLAGS=--record``), and ``make checks`` passed on the changed engine. A clean
+checkout of the release commit ``424b8af`` gave the same verdicts with the release bars
+and every figure again in run 27 (the tile 28 checks, the changed engine 31, ``lock``
+and ``record`` passing at both). Against release
 1.0 (run 21) the engine's worst setup slack at SS (+20.3 ps) and hold slack at FF
 (+13.3 ps) did not move, nor did its power (128.2 mW) or static IR drop (1.34%). Its
 cells went from 21,372 to 21,375 and its wire from 335,120 to 335,126 um. The run record
-is Monteria-MXU Runs, runs 24 and after.
+is Monteria-MXU Runs, runs 24 to 27.
 
 2.5 Rebuilding release 1.0
 --------------------------

@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 =====================================================
-Runs 24 to 26: Registered irq by ECO, release 1.1
+Runs 24 to 27: Registered irq by ECO, release 1.1
 =====================================================
 
 Release 1.1 drives ``irq`` from a flip-flop on ``aclk`` (Monteria-MXU Specification,
@@ -246,7 +246,114 @@ and mutant checks each build it. An earlier CI run on the same commit, beside ru
 sign-off at lower priority, also passed, in 2,377 s. So CI misses its aim of about 20
 minutes; the README lists it as open.
 
-6 Not run, and limits
+6 Release run (run 27)
+======================
+
+The release commit is ``424b8af``, which adds the README, the release notes, this record
+and the close-up picture to the design of run 26. It was cloned into ``/work/rel11``, a
+fresh folder beside the locked limits, with ``build`` a link to an empty folder, and
+``make signoff SIGNOFF_FLAGS=--release CHECKS_THREADS=8`` rebuilt the tile, release
+1.0's engine, the patched sources and the ECO, signed off the tile and the changed
+engine with the release bars and ran every own check on the changed engine. It ended
+with exit status 0 after 6,048 s (1 hour 41 minutes). Some lines of its log were:
+
+.. code-block:: text
+
+   === signoff: mxu_tile
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1105 s
+           note: survivor 93 (control): rtl/mxu_tile.sv:89: w_act_ctl[0] stuck at 1 in 'w_act_ctl[ACT_VALID] && (act_hop != 3'd0)', in the logic of act_forward
+           note: survivor 102 (control): rtl/mxu_tile.sv:39: rst_n_q stuck at 1
+           note: survivor 106 (control): rtl/mxu_tile.sv:176: stage1_valid stuck at 1
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   === signoff: mxu_top_eco
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 110 s
+   PASS  frozen       6 of 6 items passed, 137 s
+   PASS  equiv        6 of 6 items passed, 1504 s
+   PASS  rtl          6 of 6 items passed, 2074 s
+   PASS  bench        16 of 16 items passed, 2092 s
+   PASS  coverage     3 of 3 items passed, 2275 s
+   PASS  ir           2 of 2 items passed, 2753 s
+   PASS  mutants      2 of 2 items passed, 3105 s
+           note: survivor 1 (all): .../mxu_top_eco/src/rtl/mxu_sequencer.sv:340: the value after 'act_has_block <= 1'b0;' stuck at 1 in 'if (act_set_end) begin', in the logic of u_sequencer.act_has_block
+   PASS  drc          3 of 3 items passed, 3521 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mxu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   === checks: summary
+   CHECKS PASS
+   === signoff: summary
+   mxu_tile         SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   mxu_top_eco      SIGNOFF PASS mxu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   checks           PASS
+   DESIGN SIGNED OFF
+   exit 0 after 6048 s
+
+With the clone beside the locked limits, the ``lock`` check ran and passed at both
+levels, which runs 22 and 23 of release 1.0 could not show. The ``record`` check found
+every main figure of both levels within its bar of ``runs/signoff.csv``, that is, of run
+26. The changed engine's ``final.def`` and ``final.gds``, and release 1.0's engine's
+``final.def``, are byte for byte those of run 26's build (compared with ``cmp``).
+
+Every figure of the README's targets table was compared with run 27 and matched:
+
+=================================== ================================ =========================
+Figure                              README (run 26 and make checks)  Run 27
+=================================== ================================ =========================
+Engine setup at SS / hold at FF     +20.3 ps / +13.3 ps              +20.3 ps / +13.3 ps
+Tile setup at SS / hold at FF       +34.1 ps / +6.4 ps               +34.1 ps / +6.4 ps
+Frozen: added / moved / removed     3 / 0 / 0, 8 nets rerouted       3 / 0 / 0, 8 nets rerouted
+Engine cells, synthesized / routed  10,848 / 21,375                  10,848 / 21,375
+Engine power / IR drop              128.2 mW / 1.34%                 128.2 mW / 1.34%
+Tile power / IR drop                5.32 mW / 0.19%                  5.32 mW / 0.19%
+Coverage, engine                    100% / 99.7%                     100% / 99.7%
+Coverage, tile                      100% / 100%                      100% / 100%
+Mutants, engine                     29 of 30, 20 of 20               29 of 30, 20 of 20
+Mutants, tile (release bars)        30 of 30, 17 of 20               30 of 30, 17 of 20
+Neighbor paths                      259.5 ps SS, 39.9 ps FF          259.5 ps SS, 39.9 ps FF
+Skew on clk                         22.6 ps SS, 28.7 ps FF           22.6 ps SS, 28.7 ps FF
+SRAM clock advance at SS            36.4 to 48.3 ps                  36.4 to 48.3 ps
+Hold buffers, plane latency         5.87%, 9 cycles                  5.87%, 9 cycles
+Utilization, tile / engine          57.5% / 51.3%                    57.5% / 51.3%
+Scan chains                         clk 4.7% apart, chain 9 146      clk 4.7% apart, chain 9 146
+=================================== ================================ =========================
+
+The tile's mutant figure under the release bars (17 of 20 in control, the engine
+testbench alone) is the one that the README's table shows.
+
+7 The testbench on release 1.0's RTL
+====================================
+
+After run 27, the final patched testbench (``build/mxu_top_eco/src/tb`` of run 26's
+build, the same as the release commit's) was built with release 1.0's ``rtl/`` by
+``scripts/run_bench.sh`` in a scratch folder, and its twelve runs were made, with
+``+test=busy +irq_after`` as sign-off runs it, and then ``+test=irq`` alone. Every run
+failed, as it must, since release 1.0's ``irq`` comes one ``aclk`` cycle earlier:
+
+.. code-block:: text
+
+   test=workload                      FAIL   0.05 s  BENCH FAIL workload at 931.699 ns: irq 1 at the first rvalid of an IRQ_STATUS read, expected 0 from the read's IRQ_STATUS 00000000 and IRQ_ENABLE f after its address edge
+   test=drain                         FAIL   0.04 s  BENCH FAIL drain at 863.178 ns: irq 0 before aclk edge 433, expected 1 from IRQ_STATUS 0100, IRQ_ENABLE f after edge 431; the register write at the next edge shows on irq one edge later
+   test=widths                        FAIL   0.05 s  BENCH FAIL widths at 955.245 ns: irq 0 before aclk edge 476, ...
+   test=saturation                    FAIL   0.03 s  BENCH FAIL saturation at 420.256 ns: irq 1 at the first rvalid of an IRQ_STATUS read, ...
+   test=outbuf                        FAIL   0.03 s  BENCH FAIL outbuf at 386.893 ns: irq 0 before aclk edge 193, ...
+   test=backpressure,seed=1           FAIL   0.02 s  BENCH FAIL backpressure at 300.097 ns: irq 1 at the first rvalid of an IRQ_STATUS read, ...
+   test=regs                          FAIL   0.05 s  BENCH FAIL regs at 1665.185 ns: irq 0 before aclk edge 830, ...
+   test=busy,irq_after                FAIL   0.02 s  BENCH FAIL busy at 359.648 ns: write of 00003011 to 14 after JOB_DONE gave SLVERR, with irq seen 2 aclk edges after its handshake
+   test=resets,seed=1                 FAIL   0.04 s  BENCH FAIL resets at 1035.352 ns: irq 0 before aclk edge 516, ...
+   test=resets,seed=2                 FAIL   0.04 s  BENCH FAIL resets at 1007.835 ns: irq 1 at the first rvalid of an IRQ_STATUS read, ...
+   test=handshake,domain=clk          FAIL   0.02 s  BENCH FAIL handshake at 262.007 ns: irq 1 at the first rvalid of an IRQ_STATUS read, ...
+   test=handshake,domain=aclk         FAIL   0.02 s  BENCH FAIL handshake at 262.007 ns: irq 1 at the first rvalid of an IRQ_STATUS read, ...
+   test=irq                           FAIL   0.02 s  BENCH FAIL irq at 281.841 ns: irq 0 before aclk edge 141, expected 1 from IRQ_STATUS 0100, IRQ_ENABLE 4 after edge 139; the register write at the next edge shows on irq one edge later
+
+The busy run fails in its own part, before the ``irq`` run that follows it, so the
+``irq`` run's failure on release 1.0 is shown by the run alone. The same bench passed
+all twelve runs on the patched RTL in the ``bench`` check of runs 26 and 27.
+
+8 Not run, and limits
 =====================
 
 * The ECO netlist was not simulated at gate level by the project. The sign-off
@@ -255,3 +362,9 @@ minutes; the README lists it as open.
   run 25, on a raised guard.
 * The limits of the testbench's new ``irq`` checks are listed in the release notes,
   section 7.
+* Run 27 did not build the hand-off views or compare them, which ``make signoff`` does
+  not do; section 4 made them on run 26's layout, which run 27 rebuilt byte for byte.
+* CI misses its aim of about 20 minutes (section 5), and the README lists it as open.
+* The mutant draws of runs 26 and 27 held no mutant in the new logic. The changes of it
+  that section 3 names were tried on the testbench as it was written, before its
+  ``irq`` run moved behind the busy run.

@@ -42,6 +42,7 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 24 Engine irq ECO, partial    ECO       +20.3    0        +13.3 0        0   21,375 3,157    eco_irq
 25 irq ECO, hold guard 25 ps  ECO       n/r      n/r      n/r   n/r      0   n/r    n/r      eco_irq
 26 Tile and changed engine    sign-off  +20.3    0        +13.3 0        0   21,375 3,157    eco_irq
+27 Release 1.1, clean run     sign-off  +20.3    0        +13.3 0        0   21,375 3,157    eco_irq
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -65,12 +66,12 @@ Notes on the columns:
 * Row 19 gives the worst port slacks of the engine's hand-off SDC at SS and
   FF in the functional mode, not those of the whole engine.
 * Rows 22 and 23 give the engine's figures; the tile's equal those of row 20.
-* Rows 24 to 26 are release 1.1's, and give the engine after the ``irq`` ECO
+* Rows 24 to 27 are release 1.1's, and give the engine after the ``irq`` ECO
   (configuration ``mxu_top_eco``). Row 24 ran the sign-off command's logic,
   timing, layout and deck groups only. Row 25 ran the ECO on a scratch copy
   with a raised hold guard to exercise its repair, which then stopped as
   designed; its timing was not recorded (n/r) and its database was removed.
-  Row 26 gives the engine's figures; the tile's equal those of row 20.
+  Rows 26 and 27 give the engine's figures; the tile's equal those of row 20.
 * The testbench's cycle-count checks and the answers to the surviving
   mutants ran on the RTL outside these rows; their record is
   closure_tests.

@@ -49,9 +49,14 @@ The figures below come from the design at commit `966fbfa`, which the
 sign-off command passed for `mxu_tile` and for the changed engine
 `mxu_top_eco` in run 26 (`make signoff SIGNOFF_FLAGS=--record`), with every
 main figure recorded in `runs/signoff.csv`, and after which every own check
-of `make checks` passed on the changed engine. The release commit, which
-adds this file and the records, is rebuilt from a clean checkout with `make
-signoff SIGNOFF_FLAGS=--release` as run 27, whose record names it.
+of `make checks` passed on the changed engine. The release commit is
+`424b8af`, which adds this file, the release notes, the run record and the
+close-up picture. A clean checkout of it beside the locked limits, with an
+empty build folder, was rebuilt by `make signoff SIGNOFF_FLAGS=--release`
+in 1 hour 41 minutes (run 27): SIGNOFF PASS for the tile (28 checks) and
+the changed engine (31 checks) with the release bars, `lock` and `record`
+passing at both levels, every own check passing, and every figure of the
+table below matched. Later commits change only records and documents.
 
 The RTL of `rtl/` is frozen at commit `b41a00b`, and release 1.1 changes
 the engine's RTL only through `eco/irq_register.patch`.
@@ -140,7 +145,7 @@ the changed engine in the same `make signoff`.
 | Power on the workload | | 5.32 mW (run 26) | 128.2 mW (run 26) |
 | Cells | tile ceiling 40,000, engine 28,000 | 13,583 synthesized, 20,294 routed | 10,848 synthesized, 21,375 routed (run 26) |
 | Coverage | 90% of lines and branches | 100% and 100% (run 26) | 100% and 99.7% (run 26) |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 17 of 20 with the release bars (run 23) | 29 of 30, 20 of 20 (run 26) |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 17 of 20 with the release bars (run 27) | 29 of 30, 20 of 20 (run 26) |
 
 The tile's mutant figure is that of the release bars, with which the
 release is signed off: they count the engine testbench alone, and tile
