@@ -243,8 +243,10 @@ build of the patched sources took 16 minutes of it (the build log's times, 19:02
 19:18): the main test process of the testbench becomes one C++ function of about
 115,000 lines, into which every task that it calls is copied, and the bench, coverage
 and mutant checks each build it. An earlier CI run on the same commit, beside run 26's
-sign-off at lower priority, also passed, in 2,377 s. So CI misses its aim of about 20
-minutes; the README lists it as open.
+sign-off at lower priority, also passed, in 2,377 s. CI on the release commit ``424b8af``, in a
+fresh clone with an empty HOME after run 27, beside the scratch bench build of section 7
+for its first 15 minutes, passed every step in 2,207 s, the function step in 1,869 s.
+So CI misses its aim of about 20 minutes; the README lists it as open.
 
 6 Release run (run 27)
 ======================

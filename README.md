@@ -198,7 +198,8 @@ keep-out and scan-chain targets.
 CI does not stay near 20 minutes in release 1.1. In a fresh clone of
 `966fbfa` with an empty HOME, `.ci/run` passed every step in 2,373 s, of
 which the function step took 2,020 s (the tile's part 748 s, the changed
-engine's 2,018 s); release 1.0's took 828 s. The engine's bench with the
+engine's 2,018 s); release 1.0's took 828 s. On the release commit
+`424b8af` it passed in 2,207 s, the function step in 1,869 s. The engine's bench with the
 `irq` testbench patch builds its main test process into one C++ function
 of about 115,000 lines, whose compilation alone took 16 minutes, and the
 bench, coverage and mutant checks each build it. This is listed under the
