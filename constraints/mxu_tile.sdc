@@ -4,12 +4,17 @@
 # ---------------------------------------------------------------------------
 
 # Times in ps, loads in fF. The mode comes from sign-off's SIGNOFF_MODE and
-# is func where that is unset, as in synthesis and layout.
+# is func where that is unset, as in synthesis and layout. The 1.1 GHz grade
+# sets its func period in CLK_PERIOD_PS.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set period [dict get {func 1000 shift 10000} $mode]
+set func_period 1000
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set func_period $::env(CLK_PERIOD_PS)
+}
+set period [dict get [list func $func_period shift 10000] $mode]
 
 # ---------------------------------------------------------------------------
 # Clock
@@ -54,10 +59,11 @@ set outside [at_mean_arrival clk]
 # A hop runs from a register of one tile through its e_ pin, an 8 um
 # channel and the next tile's w_ pin to a register there.
 #
-# Setup: the two budgets cover the period, 20 ps between the tiles' clock
-# pins and 10 ps of channel (580 + 450 = 1000 + 20 + 10). The split follows
-# the placed paths, which need about 250 ps from a register to its e_ pin
-# and 350 ps from a w_ pin through the result slot's select to a register.
+# Setup: the two budgets cover the func period, 20 ps between the tiles'
+# clock pins and 10 ps of channel (580 + 450 = 1000 + 20 + 10, and
+# 489 + 450 at 909 ps). The split follows the placed paths, which need about
+# 250 ps from a register to its e_ pin and 350 ps from a w_ pin through the
+# result slot's select to a register, so the input side keeps its 450 ps.
 #
 # Hold: the launching tile, whose register drives its pin through an
 # inverter and a port buffer (about 50 ps at FF), holds the pin 35 ps past
@@ -69,9 +75,12 @@ set outside [at_mean_arrival clk]
 set chain_inputs  [get_ports {w_plane* w_act* w_res*}]
 set chain_outputs [get_ports {e_plane* e_act* e_res*}]
 
-set_input_delay  {*}$outside -max 450 $chain_inputs
-set_input_delay  {*}$outside -min 15  $chain_inputs
-set_output_delay {*}$outside -max 580 $chain_outputs
+set chain_input_max  450
+set chain_output_max [expr {$func_period + 30 - $chain_input_max}]
+
+set_input_delay  {*}$outside -max $chain_input_max  $chain_inputs
+set_input_delay  {*}$outside -min 15                $chain_inputs
+set_output_delay {*}$outside -max $chain_output_max $chain_outputs
 set_output_delay {*}$outside -min -35 $chain_outputs
 
 # ---------------------------------------------------------------------------

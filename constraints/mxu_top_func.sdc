@@ -7,7 +7,13 @@
 # Clocks
 # ===========================================================================
 
-create_clock -name clk  -period 1000 [get_ports clk]
+# The 1.1 GHz grade sets its clk period in CLK_PERIOD_PS
+set clk_period 1000
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name aclk -period 2000 [get_ports aclk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -120,9 +126,10 @@ set clk_scan_outputs [get_ports {
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
   scan_out[5] scan_out[6] scan_out[7] scan_out[8]
 }]
-set_input_delay  {*}$clk_outside  -max 300 $clk_scan_inputs
+set clk_scan_max [expr {round(0.3 * $clk_period)}]
+set_input_delay  {*}$clk_outside  -max $clk_scan_max $clk_scan_inputs
 set_input_delay  {*}$clk_outside  -min 0   $clk_scan_inputs
-set_output_delay {*}$clk_outside  -max 300 $clk_scan_outputs
+set_output_delay {*}$clk_outside  -max $clk_scan_max $clk_scan_outputs
 set_output_delay {*}$clk_outside  -min 0   $clk_scan_outputs
 set_input_delay  {*}$aclk_outside -max 600 [get_ports {scan_in[9]}]
 set_input_delay  {*}$aclk_outside -min 0   [get_ports {scan_in[9]}]
