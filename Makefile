@@ -15,6 +15,12 @@ include flow/ci.mk flow/checks.mk
 # A fresh checkout has no build folder
 $(shell mkdir -p $(BUILD))
 
+# The 1.1 GHz grade: a target of the tile's or the engine's flow with the
+# prefix grade- (grade-tile-place, grade-top) is made in the grade's folders
+# with its settings
+grade-%: FORCE
+	@$(MAKE) --no-print-directory GRADE=1100 $*
+
 # Hand-off views of the tile and the changed engine: GDS, LEF, Liberty,
 # netlist, SPEF and SDC
 .PHONY: views

@@ -11,7 +11,7 @@ ECO_DIR     := $(BUILD)/$(ECO)
 ECO_KEYS    := $(ECO_DIR)/keys
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := eco/irq_register.patch eco/irq_register_tb.patch
-ECO_RTL     := $(TOP_RTL:%=$(ECO_SRC)/%)
+ECO_RTL     := $(TOP_RTL_FILES:%=$(ECO_SRC)/%)
 ECO_START   := $(TOP_DIR)/final.odb
 
 # ---------------------------------------------------------------------------

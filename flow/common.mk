@@ -17,6 +17,12 @@ FORCE:
 
 # Threshold flavours in use: L (LVT) and R (RVT); SLVT stays out
 VTS      := L R
+
+# A speed grade (make GRADE=1100) builds in folders of its own, with its
+# settings from flow/grade_GRADE/ on top of these. GRADE_SETTINGS names
+# what its stage keys add.
+GRADE_SETTINGS :=
+include $(GRADE:%=flow/grade_%/common.mk)
 LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

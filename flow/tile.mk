@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 
 TILE     := mxu_tile
-TILE_DIR := $(BUILD)/$(TILE)
+TILE_DIR := $(BUILD)/$(TILE)$(GRADE:%=_%)
 TILE_SDC := constraints/mxu_tile.sdc
 TILE_RTL := $(addprefix rtl/,mxu_pkg.sv mxu_clock_gate.sv mxu_csa_tree.sv \
                              mxu_column.sv mxu_tile.sv)
@@ -95,7 +95,9 @@ TILE_TREE        := TILE_CLOCK_ROOT_CELL TILE_CLOCK_CELLS TILE_CLOCK_WIRE_LAYER 
 TILE_GLOBAL_ROUTE := TILE_CLOCK_WIRE_LAYER TILE_ROUTE_ADJUSTMENT TILE_SETUP_MARGIN \
                      TILE_HOLD_MARGIN TILE_HOLD_CELLS
 TILE_ROUTE       := TILE_FILL_CELLS TILE_TAP_REACH
-LAYOUT_SETTINGS  := VTS LAYOUT_BARRED THREADS $(TOOL_VERSIONS)
+LAYOUT_SETTINGS  := VTS LAYOUT_BARRED THREADS $(TOOL_VERSIONS) $(GRADE_SETTINGS)
+
+include $(GRADE:%=flow/grade_%/tile.mk)
 
 # Tile-only scripts read the TILE_ names, shared scripts these
 $(TILE_DIR)/%: export DESIGN              := $(TILE)
@@ -147,7 +149,7 @@ KEYS := $(TILE_DIR)/keys
 
 # Synthesis
 $(KEYS)/1_synth.key: FORCE
-	$(call stage_key,$@,VTS SYNTH_BARRED THREADS TILE_SYNTH_DERATE $(TOOL_VERSIONS), \
+	$(call stage_key,$@,VTS SYNTH_BARRED THREADS TILE_SYNTH_DERATE $(TOOL_VERSIONS) $(GRADE_SETTINGS), \
 	  $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk)
 
 $(TILE_DIR)/1_synth.v: $(KEYS)/1_synth.key

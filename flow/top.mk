@@ -4,12 +4,16 @@
 # ---------------------------------------------------------------------------
 
 TOP     := mxu_top
-TOP_DIR := $(BUILD)/$(TOP)
+TOP_DIR := $(BUILD)/$(TOP)$(GRADE:%=_%)
 TOP_SDC := constraints/mxu_top_func.sdc
-TOP_RTL := $(addprefix rtl/,mxu_pkg.sv mxu_sync.sv mxu_reset_sync.sv mxu_clock_gate.sv \
-                            mxu_sram.sv mxu_control.sv mxu_loader.sv mxu_act_writer.sv \
-                            mxu_sequencer.sv mxu_launch.sv mxu_output.sv mxu_row_pipe.sv \
-                            mxu_top.sv)
+TOP_RTL_FILES := $(addprefix rtl/,mxu_pkg.sv mxu_sync.sv mxu_reset_sync.sv mxu_clock_gate.sv \
+                                  mxu_sram.sv mxu_control.sv mxu_loader.sv mxu_act_writer.sv \
+                                  mxu_sequencer.sv mxu_launch.sv mxu_output.sv mxu_row_pipe.sv \
+                                  mxu_top.sv)
+
+# The sources as they stand, or a patched copy and the stamp that makes it
+TOP_RTL     := $(TOP_RTL_FILES)
+TOP_SOURCES :=
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -167,7 +171,9 @@ TOP_GLOBAL_ROUTE   := TOP_ESTIMATE_RULES TOP_CLOCK_WIRE_LAYERS TOP_CLOCK_REPAIR 
                       TOP_SRAM_CLOCK_REACH TOP_ROUTE_ADJUSTMENT TOP_PORT_BUFFER_CELL \
                       TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_CELLS TOP_TILE_SUMMARY
 TOP_ROUTE          := TOP_FILL_CELLS TOP_TAP_REACH TOP_TILE_SUMMARY
-TOP_LAYOUT         := VTS LAYOUT_BARRED THREADS $(TOOL_VERSIONS)
+TOP_LAYOUT         := VTS LAYOUT_BARRED THREADS $(TOOL_VERSIONS) $(GRADE_SETTINGS)
+
+include $(GRADE:%=flow/grade_%/top.mk)
 
 # Engine scripts read the TOP_ names, shared scripts these. The values are
 # private to the stages, so that a tile stage made on the way keeps its own
@@ -222,8 +228,8 @@ TOP_KEYS := $(TOP_DIR)/keys
 
 # Synthesis, with the tile and the SRAM as cells of their Liberty, which
 # come after the kit's
-$(TOP_KEYS)/1_synth.key: $(TOP_TILE_VIEWS) FORCE
-	$(call stage_key,$@,VTS SYNTH_BARRED THREADS TOP_SYNTH_DERATE $(TOOL_VERSIONS), \
+$(TOP_KEYS)/1_synth.key: $(TOP_TILE_VIEWS) $(TOP_SOURCES) FORCE
+	$(call stage_key,$@,VTS SYNTH_BARRED THREADS TOP_SYNTH_DERATE $(TOOL_VERSIONS) $(GRADE_SETTINGS), \
 	  $(TOP_RTL) $(TOP_SDC) $(TOP_SRAM_LIB) $(TOP_TILE_SS_LIB) tools/synth.tcl tools/tools.mk)
 
 $(TOP_DIR)/1_synth.v: private SLOW_LIBS := $(TOP_SLOW_LIBS)

@@ -106,7 +106,13 @@ set pair_order  {act0 act1 weight0 weight1}
 set pair_count  [llength $pair_order]
 set west_fixed  [expr {$pair_count * $pair_width + ($pair_count - 1) * $back_gap + $launch_width}]
 set loader_width [top_snap [expr {round($regions_width) - $east_width - $west_fixed}] $macro_x_grid]
-if {$loader_width < $loader_least} {
+
+# A speed grade gives the strip the 1.0 GHz engine's width, so that both
+# grades share one outline whatever their cell areas
+set loader_fixed [top_setting TOP_LOADER_STRIP ""]
+if {$loader_fixed ne ""} {
+  set loader_width [top_snap [top_um $loader_fixed] $macro_x_grid]
+} elseif {$loader_width < $loader_least} {
   puts "floorplan: the loader strip is held at its least width, so utilization falls below [expr {100 * $utilization}]%"
   set loader_width [top_snap $loader_least $macro_x_grid]
 }

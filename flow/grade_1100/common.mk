@@ -1,0 +1,14 @@
+# ---------------------------------------------------------------------------
+# common.mk
+# 1.1 GHz grade: clock period and threshold flavours
+# ---------------------------------------------------------------------------
+
+# clk period in ps, which the constraints read in func mode
+CLK_PERIOD_PS := 909
+export CLK_PERIOD_PS
+
+# SLVT joins the libraries for the paths that need it. Fillers come in
+# every flavour, because the filler placer matches each cell's implant.
+VTS := L R SL
+
+GRADE_SETTINGS := CLK_PERIOD_PS

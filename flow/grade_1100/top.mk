@@ -1,0 +1,18 @@
+# ---------------------------------------------------------------------------
+# top.mk
+# 1.1 GHz grade: engine settings by stage
+# ---------------------------------------------------------------------------
+
+# Synthesis: release 1.1's RTL, the sources with the irq patch applied
+TOP_SOURCES := $(BUILD)/mxu_top_eco/src/patched
+TOP_RTL     := $(TOP_RTL_FILES:%=$(dir $(TOP_SOURCES))%)
+
+# Floorplan: the loader strip of the 1.0 GHz engine, which fixes the outline
+# at 648.054 um by 137.7 um
+TOP_LOADER_STRIP := 24.048
+TOP_FLOORPLAN    += TOP_LOADER_STRIP
+export TOP_LOADER_STRIP
+
+# Clock tree and repair: hold cells stay LVT and RVT, since an SLVT delay
+# cell gives less delay for more leakage
+TOP_HOLD_CELLS := $(foreach vt,L R,HB*_ASAP7_75t_$(vt))
