@@ -3,7 +3,7 @@
 # The project's own checks and the full sign-off run
 # ---------------------------------------------------------------------------
 
-CHECKS_DIR      := $(BUILD)/checks
+CHECKS_DIR      := $(BUILD)/checks$(GRADE:%=_%)
 CHECKS_THREADS  ?= 4
 
 # ---------------------------------------------------------------------------
@@ -38,16 +38,17 @@ CHECK_TILE_DEF      := $(TILE_DIR)/final.def
 CHECK_TILE_CHAINS   := $(TILE_DIR)/reports/6_scan_stitch.txt
 
 # The engine is the one after the irq ECO, with its patched RTL. CHECK_ENGINE
-# = release checks release 1.0's engine instead.
-CHECK_ENGINE        ?= eco
-CHECK_ENGINE_DIR    := $(if $(filter release,$(CHECK_ENGINE)),$(TOP_DIR),$(ECO_DIR))
+# = release checks release 1.0's engine instead. A speed grade checks its
+# own engine, built from the patched RTL.
+CHECK_ENGINE        ?= $(if $(GRADE),grade,eco)
+CHECK_ENGINE_DIR    := $(if $(filter eco,$(CHECK_ENGINE)),$(ECO_DIR),$(TOP_DIR))
 CHECK_ENGINE_RTL    := $(if $(filter release,$(CHECK_ENGINE)),rtl,$(ECO_SRC)/rtl)
 CHECK_TOP_NETLIST   := $(CHECK_ENGINE_DIR)/final.v
 CHECK_TOP_DEF       := $(CHECK_ENGINE_DIR)/final.def
 CHECK_TOP_SYNTH     := $(CHECK_ENGINE_DIR)/1_synth.v
-CHECK_TOP_CHAINS    := $(strip $(if $(filter release,$(CHECK_ENGINE)), \
-                         $(TOP_DIR)/reports/6_scan_stitch.txt, \
-                         $(ECO_DIR)/reports/12_irq_register.chains.txt))
+CHECK_TOP_CHAINS    := $(strip $(if $(filter eco,$(CHECK_ENGINE)), \
+                         $(ECO_DIR)/reports/12_irq_register.chains.txt, \
+                         $(TOP_DIR)/reports/6_scan_stitch.txt))
 
 # Parasitics of each level at a corner (ss or ff)
 check_tile_spef     = $(TILE_DIR)/$(TILE)_$1.spef
@@ -62,7 +63,7 @@ TOP_SIGNOFF_FILES   := $(CHECK_TOP_NETLIST) $(call check_top_spef,ss) $(call che
 # ---------------------------------------------------------------------------
 
 CHECKS := flat-ss flat-ff skew-ss skew-ff hold-buffers vt-mix plane-latency \
-          scan-shift reset-four-state floorplan-tile floorplan-top
+          scan-shift reset-four-state floorplan-tile floorplan-top $(if $(GRADE),drop-in)
 
 .PHONY: checks signoff $(CHECKS:%=check-%)
 
@@ -149,6 +150,19 @@ check-floorplan-top:
 	@$(MAKE) --no-print-directory -o $(TOP_DIR)/6_scan_stitch.odb ci-floorplan-top \
 	  CI_DIR=$(CHECKS_DIR) FLOORPLAN_DEF=$(CHECK_TOP_DEF)
 
+# A grade's LEF abstracts and the engine's feed points against release
+# 1.1's: the tile's and the changed engine's views, and the feed points of
+# release 1.0's grid, which the ECO kept
+DROP_IN_TILE_LEF    := $(BUILD)/$(TILE)/$(TILE).lef
+DROP_IN_TOP_LEF     := $(BUILD)/$(ECO)/$(TOP).lef
+DROP_IN_SOURCES     := $(BUILD)/$(TOP)/reports/power_sources.toml
+
+check-drop-in: $(TILE_DIR)/$(TILE).lef $(TOP_DIR)/$(TOP).lef
+	$(call run_check,drop_in,python3 scripts/drop_in.py \
+	  --lef tile $(DROP_IN_TILE_LEF) $(TILE_DIR)/$(TILE).lef \
+	  --lef engine $(DROP_IN_TOP_LEF) $(TOP_DIR)/$(TOP).lef \
+	  --sources $(DROP_IN_SOURCES) $(TOP_DIR)/reports/power_sources.toml)
+
 # Every check runs, and the target fails at the end where one failed
 checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -180,9 +194,40 @@ checks:
 # The sign-off runs stay on lines of their own, away from the line that
 # calls make, so that make -n does not start them.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS := $(TILE) $(if $(filter release,$(CHECK_ENGINE)),$(TOP),$(ECO))
+SIGNOFF_CONFIGS := $(strip $(if $(GRADE),$(TILE)_$(GRADE) $(TOP)_$(GRADE), \
+                     $(TILE) $(if $(filter release,$(CHECK_ENGINE)),$(TOP),$(ECO))))
+SIGNOFF_BUILD   := tile top $(if $(filter release,$(CHECK_ENGINE)),,eco-src) \
+                   $(if $(GRADE),top-views,$(if $(filter release,$(CHECK_ENGINE)),,eco-gds $(ECO_DIR)/$(TOP).lef))
 
-signoff: tile top $(if $(filter release,$(CHECK_ENGINE)),,eco-src eco-gds) $(TOP_SIGNOFF_FILES)
+# The speed grades that make signoff also builds and signs off, after
+# release 1.1's levels
+SIGNOFF_GRADES  := 1100
+
+ifeq ($(GRADE),)
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-levels || status=1; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-levels || status=1; \
+	done; \
+	echo "=== signoff: every level"; \
+	cat $(CHECKS_DIR)/signoff_summary.txt $(SIGNOFF_GRADES:%=$(CHECKS_DIR)_%/signoff_summary.txt); \
+	for dir in $(CHECKS_DIR) $(SIGNOFF_GRADES:%=$(CHECKS_DIR)_%); do \
+	  if [ -f $$dir/summary.txt ] && ! grep -q ' FAIL ' $$dir/summary.txt; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; \
+	  fi; \
+	  printf '%-16s %s\n' $$(basename $$dir) "CHECKS $$result"; \
+	done; \
+	[ $$status -eq 0 ] || { echo "DESIGN NOT SIGNED OFF"; exit 1; }; \
+	echo "DESIGN SIGNED OFF"
+else
+signoff: signoff-levels
+endif
+
+.PHONY: signoff-levels
+signoff-levels: $(SIGNOFF_BUILD) $(TOP_SIGNOFF_FILES)
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/signoff_summary.txt $(CHECKS_DIR)/summary.txt
 	@for level in $(SIGNOFF_CONFIGS); do \
