@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 
 # The steps run one at a time, each tool and sign-off on four threads
-CI_DIR     := $(BUILD)/ci
+CI_DIR     := $(BUILD)/ci$(GRADE:%=_%)
 CI_THREADS ?= 4
 
 # ---------------------------------------------------------------------------
@@ -40,15 +40,18 @@ CI_CHAIN_BALANCE        := 0.10
 # Steps
 # ---------------------------------------------------------------------------
 
-# The steps run in this order, and the first that fails ends the run
-CI_STEPS := tools model function tile-flow top-flow tile-equivalence tile-early top-early \
-            floorplan
+# The steps run in this order, and the first that fails ends the run. The
+# function checks run once, on the sources that both grades share, and the
+# flow steps run for release 1.0's levels and then for the 1.1 GHz grade's.
+CI_FLOW  := tile-flow top-flow tile-equivalence tile-early top-early floorplan
+CI_GRADE := 1100
+CI_STEPS := tools model function $(CI_FLOW) $(CI_FLOW:%=grade-%)
 
-.PHONY: ci $(CI_STEPS:%=ci-%) ci-tile-function ci-top-function ci-floorplan-tile \
+.PHONY: ci $(addprefix ci-,tools model function $(CI_FLOW)) ci-tile-function ci-top-function ci-floorplan-tile \
         ci-floorplan-tile-routed ci-floorplan-top
 
 ci:
-	@rm -rf $(CI_DIR)
+	@rm -rf $(CI_DIR) $(CI_DIR)_$(CI_GRADE)
 	@mkdir -p $(CI_DIR)/logs
 	@set -o pipefail; \
 	for step in $(CI_STEPS); do \
@@ -70,6 +73,10 @@ ci:
 	echo "ci: $$(grep -c ' PASS ' $(CI_DIR)/summary.txt) passed, $$(grep -c ' FAIL ' $(CI_DIR)/summary.txt) failed"; \
 	if grep -q ' FAIL ' $(CI_DIR)/summary.txt; then echo "CI FAIL"; exit 1; fi; \
 	echo "CI PASS"
+
+# A grade's step is the same step made in the grade's folders
+ci-grade-%: FORCE
+	@$(MAKE) --no-print-directory GRADE=$(CI_GRADE) ci-$*
 
 # ---------------------------------------------------------------------------
 # Tools
@@ -190,11 +197,16 @@ ci-tile-equivalence: $(TILE_DIR)/reports/6_checks_func.txt
 # Early sign-off of the placed levels
 # ---------------------------------------------------------------------------
 
+# Release 1.0's engine and a grade's levels have configurations of their
+# own names
+CI_TILE_CONFIG := signoff/$(TILE)$(GRADE:%=_%).toml
+CI_TOP_CONFIG  := signoff/$(TOP)$(GRADE:%=_%).toml
+
 ci-tile-early: $(TILE_DIR)/6_scan_stitch.odb
-	$(call ci_signoff,signoff/$(TILE).toml,--early $(TILE_DIR)/6_scan_stitch.def,$(CI_DIR)/tile_early)
+	$(call ci_signoff,$(CI_TILE_CONFIG),--early $(TILE_DIR)/6_scan_stitch.def,$(CI_DIR)/tile_early)
 
 ci-top-early: $(CI_TILE_VIEWS) $(TOP_DIR)/6_scan_stitch.odb
-	$(call ci_signoff,signoff/$(TOP).toml,--early $(TOP_DIR)/6_scan_stitch.def,$(CI_DIR)/top_early)
+	$(call ci_signoff,$(CI_TOP_CONFIG),--early $(TOP_DIR)/6_scan_stitch.def,$(CI_DIR)/top_early)
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
