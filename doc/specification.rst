@@ -10,7 +10,8 @@ Monteria-MXU Specification
 1 Design
 ========
 
-Monteria-MXU is a bit-serial INT8 matrix engine in ASAP7, timed at 1.0 GHz. Weights
+Monteria-MXU is a bit-serial INT8 matrix engine in ASAP7, timed at 1.0 GHz and, as a
+speed grade of the same function, at 1.1 GHz (section 12). Weights
 are stored as bit-planes and streamed one plane per cycle past eight tiles. Each tile
 holds one pixel's 32 activations, and each of its columns adds the activations selected
 by one plane into a shift-accumulator, so a group of weights of width w takes w cycles.
@@ -850,6 +851,7 @@ below.
 Target                          Limit                                       Measured by
 =============================== =========================================== ================================
 ``clk`` frequency               1.0 GHz at SS, 0.63 V, 100 C, 5% OCV        Sign-off timing at each level
+                                (1.1 GHz for the grade of section 12)
 Hold                            Met at SS and FF in every mode              Sign-off timing at each level
 Clock uncertainty               Setup 30 ps, hold 10 ps                     Constraints, sign-off timing
 ``aclk``                        500 MHz, asynchronous to ``clk``            Sign-off timing and crossings
@@ -924,3 +926,189 @@ buffer. The synchronized reset's inverter and the OR of release 1.0 are taken ov
 The ECO's own sign-off configuration includes the engine's limits, compares the layout
 with release 1.0's (no start cell moved or removed, pins, pin order, outline and clock
 tree unchanged but for the new sink) and proves it equal to the patched netlist.
+
+12 The 1.1 GHz grade
+====================
+
+The engine is also built as a speed grade at 1.1 GHz, a drop-in for release 1.1. Its
+function is release 1.1's, built from the same sources (``rtl/`` with the ``irq``
+patch), and both levels keep release 1.1's outline, pins and pin order, and the
+engine its supply feed points, so that the chip can take either grade in the same
+place. Every target of section 10 holds as at 1.0 GHz but the ``clk`` period, which
+is 909 ps in func mode at SS, 0.63 V and 100 C with 5% OCV. The grade is built by
+``make GRADE=1100`` (or a target with the prefix ``grade-``) in folders of its own,
+with the settings of ``flow/grade_1100/``, and is signed off as ``mxu_tile_1100`` and
+``mxu_top_1100``.
+
+12.1 What the period changes
+----------------------------
+
+The budgets that follow from the period are listed below. The engine's port budgets
+are fixed in ps by section 10, so a ``clk`` port path keeps 91 ps less inside the
+engine. ``aclk``, shift mode and the 1.0 ns bound on the crossings and the reset
+inputs do not change, because the handshakes settle over two destination cycles.
+
+=========================================== ============ ============ ==============================
+Item                                        1.0 GHz      1.1 GHz      Rule
+=========================================== ============ ============ ==============================
+``clk`` period in func mode                 1,000 ps     909 ps       section 10
+Tile ``e_`` output budget                   580 ps       489 ps       T + 30 ps - 450 ps
+Tile ``w_`` input budget                    450 ps       450 ps       placed path from the pin
+Tile ``rst_n``, ``scan_en``, ``test_mode``  600 ps       600 ps       across the north margin
+Tile ``scan_out`` / ``scan_in`` in func     300 / 730 ps 273 / 666 ps 0.3 T and 0.7 T + 30 ps
+Engine scan ports of chains 0 to 8, func    300 ps       273 ps       0.3 T
+Engine stream, result and AXI budgets       450, 500,    unchanged    section 10
+                                            900 ps
+Crossings and reset inputs                  1.0 ns       1.0 ns       section 6.6
+=========================================== ============ ============ ==============================
+
+The chain hop keeps its 450 ps input budget, because the placed path from a ``w_`` pin
+through the result slot's select needs about 375 ps, and the output side, which
+needs about 270 ps, gives up the 91 ps (489 + 450 = 909 + 20 + 10).
+
+12.2 Path classes
+-----------------
+
+The worst setup slack of each path class at 1.0 GHz, read from release 1.1's signed-off
+databases at SS with the sign-off command's parasitics, is listed below with what it
+keeps at 909 ps if nothing else changes. A register path within ``clk`` loses 91 ps, and
+so does the inner share of a ``clk`` port path. Hold slack does not depend on the period.
+Tile figures are of the tile alone. In flat timing the tile's classes read 6 to 9 ps
+worse, because the engine's tree adds insertion below the point where launch and
+capture clocks split.
+
+=================================================== =========== =========== ================
+Class                                               1.0 GHz     909 ps      Ends below 91 ps
+=================================================== =========== =========== ================
+Tile, stage 1: carry-save tree into the row         +46.8 ps    -44.2 ps    115 of 184
+registers (``active`` to ``row_unsigned_q``)
+Tile, stage 2: shift-accumulator loop               +55.0 ps    -36.0 ps    23
+Tile, stage 3: saturating add into the              +67.2 ps    -23.8 ps    38 of 2,056
+accumulators and the result store
+Tile, ``w_`` pins to registers (450 ps)             +58.3 ps    +58.3 ps    0
+Tile, registers to ``e_`` pins (580, then 489 ps)   +125.9 ps   +34.9 ps    0
+Tile, ``scan_en`` to clock-gate enables (600 ps)    +44.8 ps    -46.2 ps    1,959
+Tile, ``rst_n`` and ``test_mode`` (600 ps)          +77.3 ps    -13.7 ps    2
+Tile, ``scan_in`` (0.7 T + 30 ps)                   +34.1 ps    +6.8 ps     0
+Engine, SRAM reads into the launch registers        +357.6 ps   +266.6 ps   0
+(estimate)
+Engine, loader and activation writer                +134.4 ps   +43.4 ps    0
+Engine, sequencer                                   +129.1 ps   +38.1 ps    0
+Engine, output stage                                +177.9 ps   +86.9 ps    0
+Flat, chain hops between tiles (worst, result)      +259.5 ps   +168.5 ps   0
+Flat, launch registers into tile 0 (activation)     +268.3 ps   +177.3 ps   0
+Engine, ``wt_`` inputs (450 ps)                     +106.1 ps   +15.1 ps    0
+Engine, ``act_valid`` to the writer's clock-gate    +26.8 ps    -64.2 ps    2
+enable (450 ps)
+Engine, ``res_ready`` to the output stage's         +85.5 ps    -5.5 ps     2
+clock-gate enables (500 ps)
+Engine, ``wt_ready``, ``act_ready``, ``res_*``      +136.1 ps   +45.1 ps    0
+outputs (450 and 500 ps)
+Engine, AXI4-Lite and ``irq`` on ``aclk``           +756.5 ps   unchanged   0
+Engine, ``aresetn`` to the AXI ready outputs        +20.3 ps    unchanged   5, but bound
+(1.0 ns bound)                                                              by 1.0 ns
+=================================================== =========== =========== ================
+
+The tile is the grade's main work: about 2,200 of its ends would fail as the layout
+stands, 1,959 of them the ``scan_en`` enables of the clock gates, which the tile's own
+constraints leave free in func mode, and 176 in the column's three stages, whose
+logic is about 770 ps of full adders (``FAx1``) and their inverters in 19 to 23
+levels. The engine has four failing ends, all on input ports into clock-gate enables.
+
+12.3 Threshold-voltage plan
+---------------------------
+
+SLVT joins LVT and RVT in the libraries of synthesis and layout. Synthesis takes an
+SLVT cell only where its leakage price pays for the time it gains, which gave 861
+SLVT cells in the tile's trial synthesis at 909 ps. Layout repair then changes cells
+to SLVT on the failing paths as one of its sizing moves. Flops keep the flavour that
+synthesis gave them. Clock-tree buffers stay LVT by name, and hold repair uses the
+LVT and RVT delay cells only, since an SLVT delay cell gives less delay for more
+leakage. Fillers come in all three flavours, because the filler placer needs a filler
+of each cell's implant.
+
+The specification allows SLVT on at most 25% of the cells at each level. The own
+Vt-mix check counts logic cells only, as before, on the routed DEF of each level and
+flat. SLVT has three costs:
+
+* Speed and FF hold. In the kit's tables an SLVT cell is 16 to 18% faster than its
+  LVT twin at SS and 11 to 13% faster at FF (``FAx1`` at a mid-table point: 36.9, 45.2
+  and 58.5 ps at SS for SLVT, LVT and RVT), so short paths through SLVT cells need
+  more hold buffers. Hold buffers must stay under 8%
+  of the tile's cell area (5.87% at 1.0 GHz). Hold is repaired at FF with the same
+  15 ps margin as at 1.0 GHz, which covers the 4 to 6 ps that flat timing loses.
+* Leakage. At TT an SLVT cell leaks about 10 times as much as its LVT twin and 100
+  times as much as its RVT twin (``INVx1``: 2.55 nW, 0.25 nW and 0.026 nW). The tile's
+  cells leaked 10.4 uW at 1.0 GHz, 87% of it in LVT, against 5.32 mW of power on the
+  workload, so a few thousand SLVT cells add tens of uW, under 1% of the tile's power.
+* Share. The place stage's repair may swap more cells than the final layout keeps,
+  because later repairs on better estimates give time back (section 12.7). The own
+  check reads the share on the routed DEFs, and the run record gives it at
+  placement too.
+
+12.4 Sizing, placement and constraints
+--------------------------------------
+
+The floorplans, densities, keep-outs, routing adjustments and repair margins are
+those of 1.0 GHz. Synthesis aims 10% beyond the late corner at both levels, as
+before. The tile's column logic is closed by sizing and SLVT in repair, not by a
+shallower tree, because the trial synthesis at 909 ps missed by only 62 ps on its
+derated estimate (section 12.7) and the RTL stays release 1.1's. A change of the
+RTL needs a path that layout was shown unable to close, a row in the review table
+and the locked testbench passing. The ``scan_en`` enables of the tile's clock gates
+keep their 600 ps budget and are repaired like any other path, because the engine
+holds ``scan_en`` at 0 in func mode and the tile alone must still meet it. The
+engine's four failing input paths into clock-gate enables are left to the same
+repair.
+
+12.5 Clock trees
+----------------
+
+The trees are built as at 1.0 GHz. The tile's tree has a mean insertion of 181 ps at
+SS and 110 ps at FF. The engine's H-tree reaches the eight tile pins 170 to 172 ps from
+the root at SS, the tile registers at a mean of 345 ps, the engine's registers at 332 to
+355 ps and the SRAM clock pins 36 to 48 ps before the engine's registers.
+
+The insertion costs no port budget, because every port budget counts from the mean
+clock arrival at the registers. It costs OCV on the part of each path's clock that
+launch and capture do not share. Timed with and without the 5% clock derate at SS,
+that part cost 12.3 ps inside one tile, 24.2 ps on a hop between tiles (the clocks
+split about 102 ps below the root) and 30.9 ps from an engine register into a tile
+(split after about 34 ps). The same costs hold at 909 ps, and the hops keep at least
+168 ps of setup after them. A shorter engine tree would give back only the OCV of the
+part below the split, so the tree is not rebuilt for the grade.
+
+12.6 Drop-in
+------------
+
+The tile's outline, rows and pins are set by the flow's settings, which the grade
+keeps. The engine's floorplan script sizes the west loader strip from the synthesized
+cell area, so the grade fixes the strip at release 1.1's 24.048 um, which keeps the
+outline at 648.054 um by 137.7 um, the tiles and SRAMs at their places, and the M9
+feed points under the same bumps. The own drop-in check compares each level's LEF
+abstract with release 1.1's (outline, pin names, layers, shapes, directions and
+uses) and the engine's feed points with release 1.1's, and fails on any difference.
+
+12.7 Trial runs
+---------------
+
+The tile was synthesized at 909 ps with LVT and RVT only and with SLVT added, and
+both levels were then placed with SLVT, before the closure plan above was written.
+The figures are listed below. Synthesis timed with ideal clocks and its 10% late
+derate, and placement with ideal clocks.
+
+=================================== ============ ============ ============ ============
+Run                                 Cells        SLVT         Worst slack  Failing ends
+=================================== ============ ============ ============ ============
+Tile synthesis at 1,000 ps, L R     13,583       0            -59.0 ps     many
+Tile synthesis at 909 ps, L R       13,809       0            -73.3 ps     many
+Tile synthesis at 909 ps, L R SL    13,522       861          -61.8 ps     many
+Tile placement at 909 ps            18,094       4,005        -6.3 ps      1
+Engine synthesis at 909 ps          10,851       n/r          -18.1 ps     1
+Engine placement at 909 ps          32,684       n/r          +21.3 ps     0
+=================================== ============ ============ ============ ============
+
+At 1.0 GHz the tile's synthesis estimate of -59.0 ps became +34.4 ps after placement,
+so the estimate of -61.8 ps at 909 ps already pointed at closure by layout. The
+tile's placement reached 23.7% SLVT of its logic cells, near the 25% limit, which
+section 12.3 watches.
