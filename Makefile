@@ -21,10 +21,10 @@ $(shell mkdir -p $(BUILD))
 grade-%: FORCE
 	@$(MAKE) --no-print-directory GRADE=1100 $*
 
-# Hand-off views of the tile and the changed engine: GDS, LEF, Liberty,
-# netlist, SPEF and SDC
+# Hand-off views of the tile and the changed engine, or of a grade's tile
+# and engine: GDS, LEF, Liberty, netlist, SPEF and SDC
 .PHONY: views
-views: tile-gds tile-views eco-views
+views: tile-gds tile-views $(if $(GRADE),top-gds top-views,eco-views)
 
 .PHONY: $(LEVELS:%=clean-%)
 $(LEVELS:%=clean-%): clean-%:

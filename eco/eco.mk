@@ -214,8 +214,15 @@ $(ECO_HANDOFF_SDC): $(ECO_DIR)/$(TOP)_%.sdc: $(ECO_KEYS)/handoff.key $(ECO_DIR)/
 	  $(lastword $(subst _, ,$*)))
 
 # The changed engine's Liberty models against its routed netlist, at the
-# boundary ports of release 1.0 and at irq
+# boundary ports of release 1.0 and at irq. A grade compares its own engine,
+# which has release 1.1's ports.
 .PHONY: views-compare
+ifeq ($(GRADE),)
 views-compare: $(ECO_DIR)/$(TOP)_func_ss.sdc $(ECO_DIR)/$(TOP)_func_ff.sdc $(ECO_SS_VIEWS) \
                $(ECO_FF_VIEWS) $(ECO_DIR)/final.v
 	$(call compare_views,$(ECO_DIR),$(COMPARE_PORTS) irq)
+else
+views-compare: $(TOP_DIR)/$(TOP)_func_ss.sdc $(TOP_DIR)/$(TOP)_func_ff.sdc $(TOP_SS_VIEWS) \
+               $(TOP_FF_VIEWS) $(TOP_DIR)/final.v
+	$(call compare_views,$(TOP_DIR),$(COMPARE_PORTS) irq)
+endif
