@@ -150,17 +150,19 @@ check-floorplan-top:
 	@$(MAKE) --no-print-directory -o $(TOP_DIR)/6_scan_stitch.odb ci-floorplan-top \
 	  CI_DIR=$(CHECKS_DIR) FLOORPLAN_DEF=$(CHECK_TOP_DEF)
 
-# A grade's LEF abstracts and the engine's feed points against release
-# 1.1's: the tile's and the changed engine's views, and the feed points of
-# release 1.0's grid, which the ECO kept
-DROP_IN_TILE_LEF    := $(BUILD)/$(TILE)/$(TILE).lef
-DROP_IN_TOP_LEF     := $(BUILD)/$(ECO)/$(TOP).lef
+# A grade's LEF abstracts, port order and the engine's feed points against
+# release 1.1's: the tile's and the changed engine's views, and the feed
+# points of release 1.0's grid, which the ECO kept
+DROP_IN_TILE        := $(BUILD)/$(TILE)
+DROP_IN_TOP         := $(BUILD)/$(ECO)
 DROP_IN_SOURCES     := $(BUILD)/$(TOP)/reports/power_sources.toml
 
 check-drop-in: $(TILE_DIR)/$(TILE).lef $(TOP_DIR)/$(TOP).lef
 	$(call run_check,drop_in,python3 scripts/drop_in.py \
-	  --lef tile $(DROP_IN_TILE_LEF) $(TILE_DIR)/$(TILE).lef \
-	  --lef engine $(DROP_IN_TOP_LEF) $(TOP_DIR)/$(TOP).lef \
+	  --lef tile $(DROP_IN_TILE)/$(TILE).lef $(TILE_DIR)/$(TILE).lef \
+	  --lef engine $(DROP_IN_TOP)/$(TOP).lef $(TOP_DIR)/$(TOP).lef \
+	  --netlist tile $(DROP_IN_TILE)/final.v $(TILE_DIR)/final.v \
+	  --netlist engine $(DROP_IN_TOP)/final.v $(TOP_DIR)/final.v \
 	  --sources $(DROP_IN_SOURCES) $(TOP_DIR)/reports/power_sources.toml)
 
 # Every check runs, and the target fails at the end where one failed

@@ -4,7 +4,8 @@
 # A grade's abstracts and feed points against release 1.1's
 # ---------------------------------------------------------------------------
 # Seen to fail on bad inputs: copies of the 1.1 GHz tile's LEF with one pin
-# moved by 0.216 um and with the outline 0.054 um wider, and a copy of the
+# moved by 0.216 um and with the outline 0.054 um wider, a copy of its
+# netlist with two ports swapped in the module header, and a copy of the
 # feed points with one VDD point moved, each gave its FAIL line and the run
 # ended in DROP-IN FAIL with exit 1.
 import argparse
@@ -66,6 +67,30 @@ def read_sources(path):
     return sources
 
 
+def read_ports(path):
+    """Ports of a netlist's first module in declaration order, with widths"""
+    with open(path) as handle:
+        text = handle.read()
+    header = re.search(r"^module\s+(\S+)\s*\((.*?)\);", text, re.M | re.S)
+    if not header:
+        raise ValueError(f"{path}: no module header")
+    names = [name.strip() for name in header.group(2).split(",")]
+    body = text[header.end():text.find("endmodule", header.end())]
+    declarations = re.findall(r"^\s*(?:input|output|inout)\s*(\[\d+:\d+\])?\s*(\S+?);", body, re.M)
+    widths = {port: width for width, port in declarations}
+    missing = [name for name in names if name not in widths]
+    if missing:
+        raise ValueError(f"{path}: no direction for {missing[:4]}")
+    return header.group(1), [(name, widths[name]) for name in names]
+
+
+def compare_ports(name, reference, grade, report):
+    ref_module, ref_ports = read_ports(reference)
+    new_module, new_ports = read_ports(grade)
+    report(name, "port order", ref_module == new_module and ref_ports == new_ports,
+           f"{len(new_ports)} ports of {new_module} (release {len(ref_ports)} of {ref_module})")
+
+
 def compare_lef(name, reference, grade, report):
     ref_macro, ref_size, ref_pins = read_lef(reference)
     new_macro, new_size, new_pins = read_lef(grade)
@@ -93,6 +118,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", nargs=3, action="append", default=[],
                         metavar=("NAME", "RELEASE", "GRADE"))
+    parser.add_argument("--netlist", nargs=3, action="append", default=[],
+                        metavar=("NAME", "RELEASE", "GRADE"))
     parser.add_argument("--sources", nargs=2, metavar=("RELEASE", "GRADE"))
     args = parser.parse_args()
 
@@ -106,6 +133,8 @@ def main():
     try:
         for name, reference, grade in args.lef:
             compare_lef(name, reference, grade, report)
+        for name, reference, grade in args.netlist:
+            compare_ports(name, reference, grade, report)
         if args.sources:
             old = read_sources(args.sources[0])
             new = read_sources(args.sources[1])
@@ -117,7 +146,7 @@ def main():
         print(f"FAIL  {error}")
         failures.append("input")
 
-    if not args.lef and not args.sources:
+    if not args.lef and not args.netlist and not args.sources:
         failures.append("nothing to compare")
     print("DROP-IN FAIL" if failures else "DROP-IN PASS")
     return 1 if failures else 0
