@@ -286,3 +286,30 @@ hold   = { scan_en = 0, test_mode = 0, "mxu_tile/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, through the tiles' scan pins"
+
+# ---------------------------------------------------------------------------
+# Faults of the irq register
+# ---------------------------------------------------------------------------
+
+# Each patch edits the patched copy of mxu_control.sv in the build folder,
+# which the bench reads. No build is given, because make eco-src would copy
+# the sources again over the fault.
+[[fault]]
+patch = "tests/cases/faults/irq_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_raw_aresetn.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_edge_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_clk_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_two_stages.patch"
+fails = "bench"
