@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 =====================================================
-Runs 24 to 27: Registered irq by ECO, release 1.1
+Runs 24 to 28: Registered irq by ECO, release 1.1
 =====================================================
 
 Release 1.1 drives ``irq`` from a flip-flop on ``aclk`` (Monteria-MXU Specification,
@@ -150,7 +150,7 @@ mutant in the new logic; survivor 1 is release 1.0's, listed in the README. The
 changes of the new logic that the testbench patch was tried on (the register without
 reset, reset by the raw ``aresetn``, set one edge late, cleared by ``rst_n``, and two
 registers in a row) each failed it, in runs of the testbench on the RTL outside these
-records.
+records. Section 8 makes them faults that sign-off plants.
 
 Both runs wrote their main figures into ``runs/signoff.csv`` with ``--record``. The
 tile's equal those of run 20, value for value. The table below compares the changed
@@ -355,7 +355,74 @@ The busy run fails in its own part, before the ``irq`` run that follows it, so t
 ``irq`` run's failure on release 1.0 is shown by the run alone. The same bench passed
 all twelve runs on the patched RTL in the ``bench`` check of runs 26 and 27.
 
-8 Not run, and limits
+8 Faults of the irq register (run 28)
+=====================================
+
+From commit ``e4527c3`` on, the five changes that section 3 names are faults of
+``signoff/mxu_top_eco.toml``. Each is a patch in ``tests/cases/faults/``, which the
+``faults`` check applies in its own copy of the project and build folder, and each
+must make the ``bench`` check fail. The patches edit the patched copy of
+``mxu_control.sv`` under ``build/mxu_top_eco/src/rtl``, which the testbench reads. They
+have no build command, because ``make eco-src`` would copy the sources again over the
+fault. The faults are listed below.
+
+=================== =============================================================
+Patch               Change
+=================== =============================================================
+``irq_no_reset``    ``irq_register`` has no reset and only follows ``irq_pending``
+``irq_raw_aresetn`` ``irq_register`` is cleared by the raw ``aresetn`` instead of
+                    ``aclk_reset_n``
+``irq_edge_late``   The AND of IRQ_STATUS and IRQ_ENABLE is registered ahead of the
+                    OR (``irq_masked``), so ``irq`` comes one ``aclk`` edge late
+``irq_clk_reset``   ``irq_register`` is cleared by ``clk_reset_n``, the clk domain's
+                    synchronized ``rst_n``
+``irq_two_stages``  A second flip-flop, ``irq_output``, follows ``irq_register`` and
+                    drives the port
+=================== =============================================================
+
+With the sources of ``make eco-src``, ``signoff run signoff/mxu_top_eco.toml --only
+faults -j 4 --out /var/cache/h_fault-build/so_faults`` on the files of ``e4527c3``
+caught every fault. Its items were, each cut before the run's last log line and the
+log's path:
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 3691 s
+   irq_no_reset     caught by bench:run/test=busy,irq_after: BENCH FAIL busy at 6245.648 ns: irq 1 before aclk edge 3123, expected 0 from the synchronized aresetn, which clears the registers and the irq flip-flop at edge 3122
+   irq_raw_aresetn  caught by bench:run/test=busy,irq_after: BENCH FAIL busy at 6241.648 ns: irq 0 before aclk edge 3121, expected 1 from IRQ_STATUS 0100, IRQ_ENABLE 5 after edge 3119
+   irq_edge_late    caught by bench:run/test=workload: BENCH FAIL workload at 945.741 ns: irq 1 before aclk edge 471, expected 0 from IRQ_STATUS 0000, IRQ_ENABLE f after edge 469, after an IRQ_STATUS write cleared the last enabled bit
+   irq_clk_reset    caught by bench:run/test=busy,irq_after: BENCH FAIL busy at 5059.648 ns: irq 0 at the first rvalid of an IRQ_STATUS read, expected 1 from the read's IRQ_STATUS 00000008 and IRQ_ENABLE 8 after its address edge
+   irq_two_stages   caught by bench:run/test=workload: BENCH FAIL workload at 945.741 ns: irq 1 before aclk edge 471, expected 0 from IRQ_STATUS 0000, IRQ_ENABLE f after edge 469, after an IRQ_STATUS write cleared the last enabled bit
+
+The check's own run of the bench without a fault passed all 16 items, its twelve runs
+among them. The runs that failed under each fault are given in the table below.
+
+=================== ====== ========================================================
+Patch               Failed Runs that failed
+=================== ====== ========================================================
+``irq_no_reset``    4      busy +irq_after, resets (seeds 1 and 2), handshake (aclk)
+``irq_raw_aresetn`` 4      busy +irq_after, resets (seeds 1 and 2), handshake (aclk)
+``irq_edge_late``   12     Every run
+``irq_clk_reset``   5      busy +irq_after, resets (seeds 1 and 2), handshake (clk
+                           and aclk)
+``irq_two_stages``  12     Every run
+=================== ====== ========================================================
+
+The three reset faults show only where a reset is asserted while ``irq`` is 1. Without
+a reset the flop clears one edge after the synchronized ``aresetn`` clears the
+registers, and with the raw ``aresetn`` it clears two edges before them. Cleared by
+``clk_reset_n``, ``irq`` falls when ``rst_n`` alone is asserted and stays up one edge
+too long when ``aresetn`` is. The two late faults are different edits with the same
+behaviour at the port, so every run fails at the first report that it checks, with the
+same message for both.
+
+The check took 3,691 s (1 hour 2 minutes). With ``-j 4`` it gives each fault one core
+and plants four at a time, and its clean bench run waits until they end, so it ran in
+three rounds of about 20 minutes: four faults, the clean run, then the fifth fault. Each
+bench check took 1,187 to 1,305 s. Of that, Verilator took about 3 minutes, the C++
+compile on one core 17 to 19 minutes, and the twelve runs some seconds.
+
+9 Not run, and limits
 =====================
 
 * The ECO netlist was not simulated at gate level by the project. The sign-off
@@ -368,5 +435,12 @@ all twelve runs on the patched RTL in the ``bench`` check of runs 26 and 27.
   not do; section 4 made them on run 26's layout, which run 27 rebuilt byte for byte.
 * CI misses its aim of about 20 minutes (section 5), and the README lists it as open.
 * The mutant draws of runs 26 and 27 held no mutant in the new logic. The changes of it
-  that section 3 names were tried on the testbench as it was written, before its
-  ``irq`` run moved behind the busy run.
+  that section 3 names are planted by the ``faults`` check since run 28 (section 8).
+* Run 28 ran the ``faults`` check alone, with ``lock`` and ``design`` in a run of their
+  own. No whole sign-off has run with the faults yet, and how much the check adds to
+  one was not measured. ``design`` passed. ``lock`` failed, because two locked limits files,
+  ``signoff/mxu_tile_1100.limits.toml`` and ``signoff/mxu_top_1100.limits.toml``, have
+  no copy in the project. The faults do not touch either.
+* The faults are tried on the RTL testbench only. A change of
+  ``eco/irq_register.patch`` near the register can keep a fault patch from applying,
+  and the ``faults`` check then fails.

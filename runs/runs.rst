@@ -39,10 +39,11 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 21 Engine sign-off, recorded   sign-off  +20.3    0        +13.3 0        0   21,372 3,156    release
 22 Release, clean make signoff sign-off  +20.3    0        +13.3 0        0   21,372 3,156    release
 23 Release commit, clean run   sign-off  +20.3    0        +13.3 0        0   21,372 3,156    release
-24 Engine irq ECO, partial    ECO       +20.3    0        +13.3 0        0   21,375 3,157    eco_irq
-25 irq ECO, hold guard 25 ps  ECO       n/r      n/r      n/r   n/r      0   n/r    n/r      eco_irq
-26 Tile and changed engine    sign-off  +20.3    0        +13.3 0        0   21,375 3,157    eco_irq
-27 Release 1.1, clean run     sign-off  +20.3    0        +13.3 0        0   21,375 3,157    eco_irq
+24 Engine irq ECO, partial     ECO       +20.3    0        +13.3 0        0   21,375 3,157    eco_irq
+25 irq ECO, hold guard 25 ps   ECO       n/r      n/r      n/r   n/r      0   n/r    n/r      eco_irq
+26 Tile and changed engine     sign-off  +20.3    0        +13.3 0        0   21,375 3,157    eco_irq
+27 Release 1.1, clean run      sign-off  +20.3    0        +13.3 0        0   21,375 3,157    eco_irq
+28 irq faults, bench only      sign-off  n/a      n/a      n/a   n/a      n/a n/a    n/a      eco_irq
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
