@@ -173,6 +173,9 @@ TOP_GLOBAL_ROUTE   := TOP_ESTIMATE_RULES TOP_CLOCK_WIRE_LAYERS TOP_CLOCK_REPAIR 
 TOP_ROUTE          := TOP_FILL_CELLS TOP_TAP_REACH TOP_TILE_SUMMARY
 TOP_LAYOUT         := VTS LAYOUT_BARRED THREADS $(TOOL_VERSIONS) $(GRADE_SETTINGS)
 
+# Files that a grade's floorplan reads beside the netlist
+TOP_FLOORPLAN_FILES :=
+
 include $(GRADE:%=flow/grade_%/top.mk)
 
 # Engine scripts read the TOP_ names, shared scripts these. The values are
@@ -238,9 +241,9 @@ $(TOP_DIR)/1_synth.v: $(TOP_KEYS)/1_synth.key
 
 # Floorplan: outline, macros, fences, taps and pins, then copies of the
 # shared reset gates for the ports and the far loads
-$(TOP_KEYS)/2_floorplan.key: $(TOP_DIR)/1_synth.v FORCE
+$(TOP_KEYS)/2_floorplan.key: $(TOP_DIR)/1_synth.v $(TOP_FLOORPLAN_FILES) FORCE
 	$(call stage_key,$@,$(TOP_LAYOUT) $(TOP_FLOORPLAN), \
-	  $(TOP_DIR)/1_synth.v $(TOP_TILE_LEF) $(TOP_TILE_SS_LIB) $(TOP_SRAM_LEF) \
+	  $(TOP_DIR)/1_synth.v $(TOP_TILE_LEF) $(TOP_TILE_SS_LIB) $(TOP_SRAM_LEF) $(TOP_FLOORPLAN_FILES) \
 	  flow/load.tcl flow/top/stage_floorplan.tcl flow/top/gate_copies.tcl \
 	  flow/top/floorplan.tcl flow/top/queries.tcl)
 

@@ -277,6 +277,45 @@ set_io_pin_constraint \
 
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance $edge_margin -min_distance 2 -min_distance_in_tracks
 
+# A speed grade takes every signal pin's layer and shape from the 1.0 GHz
+# engine's floorplan DEF, because the pin placer's choice on the north edge
+# follows the netlist, and both grades must share one pin map.
+set pin_source [top_setting TOP_PIN_SOURCE ""]
+if {$pin_source ne ""} {
+  set handle [open $pin_source]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units]
+      || $units != [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    error "floorplan: $pin_source is not in the database's units"
+  }
+  if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> pin_count pins]} {
+    error "floorplan: $pin_source has no PINS section"
+  }
+  set pattern {\n\s+- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+}
+  append pattern {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+}
+  append pattern {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set copied 0
+  foreach {match name layer x0 y0 x1 y1 status x y} [regexp -all -inline $pattern $pins] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: pin $name of $pin_source is not in the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    incr copied
+  }
+  if {$copied != $pin_count || $copied != [llength [$block getBTerms]]} {
+    error "floorplan: $copied of $pin_count pins copied from $pin_source, for [llength [$block getBTerms]] ports"
+  }
+  puts "floorplan: $copied pins copied from $pin_source"
+}
+
 # ===========================================================================
 # Record
 # ===========================================================================
