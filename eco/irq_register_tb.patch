@@ -719,7 +719,7 @@
      finish_job(0);
      drain_results(2000, "timing job");
      note($sformatf("the job reports done %0d clk cycles after its START write begins", done_offset));
-@@ -973,3 +995,434 @@
+@@ -973,3 +995,506 @@
        read_expect(ADDR_IRQ_STATUS, 32'h0, 32'hF, "no second report of the job");
      end
    endtask
@@ -801,7 +801,7 @@
 +  // before rst_n falls. Unless read_offset is NO_READ, one IRQ_STATUS read has
 +  // its address taken that many edges after the anchor. rise is the first
 +  // edge, from the anchor, before which irq is seen at 1.
-+  task automatic report_trial(int report, int read_offset, output int rise, output logic read_bit);
++  task automatic report_trial_work(int report, int read_offset, output int rise, output logic read_bit);
 +    longint      start;
 +    longint      anchor;
 +    int          response;
@@ -891,6 +891,33 @@
 +    endcase
 +  endtask
 +
++  // One process runs the trials, so that the simulator copies their body
++  // once and not into every caller
++  bit   trial_request;
++  int   trial_report;
++  int   trial_read_offset;
++  int   trial_rise;
++  logic trial_read_bit;
++
++  initial begin : irq_trial_process
++    trial_request = 1'b0;
++    forever begin
++      wait (trial_request);
++      report_trial_work(trial_report, trial_read_offset, trial_rise, trial_read_bit);
++      trial_request = 1'b0;
++    end
++  end
++
++  task automatic report_trial(int report, int read_offset, output int rise, output logic read_bit);
++    wait (!trial_request);
++    trial_report      = report;
++    trial_read_offset = read_offset;
++    trial_request     = 1'b1;
++    wait (!trial_request);
++    rise     = trial_rise;
++    read_bit = trial_read_bit;
++  endtask
++
 +  // The report's set edge from single reads swept around the irq rise; irq
 +  // must rise at the edge after it
 +  task automatic sweep_report(int report);
@@ -934,7 +961,7 @@
 +  // A LOAD_DONE or JOB_DONE set delta edges before the write that clears the
 +  // other of the two takes effect, both enabled. irq must be 1 in every cycle
 +  // when the set comes first or at the same edge.
-+  task automatic coincidence_trial(int report, int delta, inout int coincidences);
++  task automatic coincidence_trial_work(int report, int delta, inout int coincidences);
 +    logic [31:0] other;
 +    longint      start;
 +    longint      anchor;
@@ -1041,6 +1068,32 @@
 +    end
 +  endtask
 +
++  // One process runs the trials of a set and a clear at nearby edges, for the
++  // same reason
++  bit coincidence_request;
++  int coincidence_report;
++  int coincidence_delta;
++  int coincidence_count;
++
++  initial begin : irq_coincidence_process
++    coincidence_request = 1'b0;
++    forever begin
++      wait (coincidence_request);
++      coincidence_trial_work(coincidence_report, coincidence_delta, coincidence_count);
++      coincidence_request = 1'b0;
++    end
++  end
++
++  task automatic coincidence_trial(int report, int delta, inout int coincidences);
++    wait (!coincidence_request);
++    coincidence_report  = report;
++    coincidence_delta   = delta;
++    coincidence_count   = coincidences;
++    coincidence_request = 1'b1;
++    wait (!coincidence_request);
++    coincidences = coincidence_count;
++  endtask
++
 +  // Enable, disable and clear writes, and both resets, with irq at 1
 +  task automatic irq_writes_and_resets();
 +    int          response;
@@ -1119,7 +1172,7 @@
 +    finish_load(0, 1);
 +  endtask
 +
-+  task automatic test_irq();
++  task automatic test_irq_work();
 +    int coincidences [2];
 +
 +    read_case("small");
@@ -1153,4 +1206,23 @@
 +    note($sformatf("irq checked at %0d aclk edges and %0d IRQ_STATUS reads: %0d rises after an enable, %0d falls after an enable drop, %0d after a clear, %0d at aresetn, %0d edges with rst_n low",
 +                   irq_checks, irq_read_checks, irq_enable_rises, irq_enable_falls, irq_clear_falls,
 +                   irq_reset_falls, irq_rst_n_checks));
++  endtask
++
++  // The irq run has its own process, so that the simulator copies it once and
++  // not into the main process at each of its two calls
++  bit irq_test_request;
++
++  initial begin : irq_test_process
++    irq_test_request = 1'b0;
++    forever begin
++      wait (irq_test_request);
++      test_irq_work();
++      irq_test_request = 1'b0;
++    end
++  end
++
++  task automatic test_irq();
++    wait (!irq_test_request);
++    irq_test_request = 1'b1;
++    wait (!irq_test_request);
 +  endtask
