@@ -962,9 +962,15 @@ Engine stream, result and AXI budgets       450, 500,    unchanged    section 10
 Crossings and reset inputs                  1.0 ns       1.0 ns       section 6.6
 =========================================== ============ ============ ==============================
 
-The chain hop keeps its 450 ps input budget, because the placed path from a ``w_`` pin
-through the result slot's select needs about 375 ps, and the output side, which
-needs about 270 ps, gives up the 91 ps (489 + 450 = 909 + 20 + 10).
+A budget is the time that a path spends outside the level, so the level keeps the
+period less the budget. Cutting the ``e_`` budget to 489 ps (489 + 450 = 909 + 20 + 10)
+keeps the 420 ps that a register has to reach its ``e_`` pin, and the ``w_`` side gives
+up the 91 ps, from 550 to 459 ps. At 1.0 GHz the ``w_`` paths kept 58.3 ps and the
+``e_`` paths 125.9 ps, so this split leaves the ``w_`` ends to layout repair, which
+closes them (section 12.7). A balanced split of 568 and 371 ps would leave both sides
+about 46 ps, and is the alternative if a layout cannot close the ``w_`` side.
+The crossing wires between ``clk`` and ``aclk`` take at most 319 ps at SS in the grade's
+engine, well inside one ``clk`` period, so the cycle counts of section 6.6 hold.
 
 12.2 Path classes
 -----------------
@@ -973,9 +979,9 @@ The worst setup slack of each path class at 1.0 GHz, read from release 1.1's sig
 databases at SS with the sign-off command's parasitics, is listed below with what it
 keeps at 909 ps if nothing else changes. A register path within ``clk`` loses 91 ps, and
 so does the inner share of a ``clk`` port path. Hold slack does not depend on the period.
-Tile figures are of the tile alone. In flat timing the tile's classes read 6 to 9 ps
-worse, because the engine's tree adds insertion below the point where launch and
-capture clocks split.
+Tile figures are of the tile alone. At 1.0 GHz the tile's classes read 6 to 9 ps worse
+in flat timing than alone, so the grade is timed flat on every path, not only at the
+hops.
 
 =================================================== =========== =========== ================
 Class                                               1.0 GHz     909 ps      Ends below 91 ps
@@ -985,11 +991,12 @@ registers (``active`` to ``row_unsigned_q``)
 Tile, stage 2: shift-accumulator loop               +55.0 ps    -36.0 ps    23
 Tile, stage 3: saturating add into the              +67.2 ps    -23.8 ps    38 of 2,056
 accumulators and the result store
-Tile, ``w_`` pins to registers (450 ps)             +58.3 ps    +58.3 ps    0
-Tile, registers to ``e_`` pins (580, then 489 ps)   +125.9 ps   +34.9 ps    0
-Tile, ``scan_en`` to clock-gate enables (600 ps)    +44.8 ps    -46.2 ps    1,959
+Tile, ``w_`` pins to registers (450 ps)             +58.3 ps    -32.7 ps    43
+Tile, registers to ``e_`` pins (580, then 489 ps)   +125.9 ps   +125.9 ps   0
+Tile, ``scan_en`` to the scan enables (600 ps)      +44.8 ps    -46.2 ps    1,959
 Tile, ``rst_n`` and ``test_mode`` (600 ps)          +77.3 ps    -13.7 ps    2
 Tile, ``scan_in`` (0.7 T + 30 ps)                   +34.1 ps    +6.8 ps     0
+Tile, ``scan_out`` (0.3 T)                          +72.9 ps    +9.2 ps     0
 Engine, SRAM reads into the launch registers        +357.6 ps   +266.6 ps   0
 (estimate)
 Engine, loader and activation writer                +134.4 ps   +43.4 ps    0
@@ -1002,6 +1009,9 @@ Engine, ``act_valid`` to the writer's clock-gate    +26.8 ps    -64.2 ps    2
 enable (450 ps)
 Engine, ``res_ready`` to the output stage's         +85.5 ps    -5.5 ps     2
 clock-gate enables (500 ps)
+Engine, ``res_ready`` to the output SRAMs' enable   +116.3 ps   +25.3 ps    0
+(estimate)
+Engine, scan ports of chains 0 to 8 (0.3 T)         +283.7 ps   +219.7 ps   0
 Engine, ``wt_ready``, ``act_ready``, ``res_*``      +136.1 ps   +45.1 ps    0
 outputs (450 and 500 ps)
 Engine, AXI4-Lite and ``irq`` on ``aclk``           +756.5 ps   unchanged   0
@@ -1010,10 +1020,12 @@ Engine, ``aresetn`` to the AXI ready outputs        +20.3 ps    unchanged   5, b
 =================================================== =========== =========== ================
 
 The tile is the grade's main work: about 2,200 of its ends would fail as the layout
-stands, 1,959 of them the ``scan_en`` enables of the clock gates, which the tile's own
-constraints leave free in func mode, and 176 in the column's three stages, whose
-logic is about 770 ps of full adders (``FAx1``) and their inverters in 19 to 23
-levels. The engine has four failing ends, all on input ports into clock-gate enables.
+stands, 1,959 of them the scan enables that ``scan_en`` reaches, which the tile's own
+constraints leave free in func mode, 176 in the column's three stages, whose logic is
+about 770 ps of full adders (``FAx1``) and their inverters in 19 to 23 levels, and 43
+on the ``w_`` side. The engine has four failing ends, all on input ports into
+clock-gate enables. The SRAM's view gives no cycle time, so its reads and writes are
+timed only through its pin arcs, and every figure through it is an estimate.
 
 12.3 Threshold-voltage plan
 ---------------------------
@@ -1029,7 +1041,8 @@ of each cell's implant.
 
 The specification allows SLVT on at most 25% of the cells at each level. The own
 Vt-mix check counts logic cells only, as before, on the routed DEF of each level and
-flat. SLVT has three costs:
+flat, where a logic cell is every cell but taps, fillers and decaps (clock and hold
+buffers count). SLVT has three costs:
 
 * Speed and FF hold. In the kit's tables an SLVT cell is 16 to 18% faster than its
   LVT twin at SS and 11 to 13% faster at FF (``FAx1`` at a mid-table point: 36.9, 45.2
@@ -1065,17 +1078,19 @@ repair.
 ----------------
 
 The trees are built as at 1.0 GHz. The tile's tree has a mean insertion of 181 ps at
-SS and 110 ps at FF. The engine's H-tree reaches the eight tile pins 170 to 172 ps from
+SS and 110 ps at FF when the tile is timed alone, and about 174 ps at SS in flat
+timing. The engine's H-tree reaches the eight tile pins 170 to 172 ps from
 the root at SS, the tile registers at a mean of 345 ps, the engine's registers at 332 to
 355 ps and the SRAM clock pins 36 to 48 ps before the engine's registers.
 
 The insertion costs no port budget, because every port budget counts from the mean
 clock arrival at the registers. It costs OCV on the part of each path's clock that
 launch and capture do not share. Timed with and without the 5% clock derate at SS,
-that part cost 12.3 ps inside one tile, 24.2 ps on a hop between tiles (the clocks
-split about 102 ps below the root) and 30.9 ps from an engine register into a tile
-(split after about 34 ps). The same costs hold at 909 ps, and the hops keep at least
-168 ps of setup after them. A shorter engine tree would give back only the OCV of the
+that part cost 12.3 ps inside one tile, 24.2 ps on a hop between two tiles on one leaf
+buffer (the clocks split about 102 ps below the root), up to about 31 ps between tiles
+3 and 4, whose clocks split at the trunk, and 30.9 ps from an engine register into a
+tile (split after about 34 ps). The same costs hold at 909 ps, and the flat check
+times every hop with them. A shorter engine tree would give back only the OCV of the
 part below the split, so the tree is not rebuilt for the grade.
 
 12.6 Drop-in
