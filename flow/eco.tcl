@@ -41,6 +41,9 @@ proc extract_corners {} {
   dict for {scene corner} $::scenes {
     read_spef -corner $scene $::stage_dir/${::stage}_$corner.spef
   }
+  if {[info exists ::case_scene] && $::case_scene ne ""} {
+    read_spef -corner $::case_scene $::stage_dir/${::stage}_slow.spef
+  }
 }
 
 proc violations {text} {
@@ -173,7 +176,39 @@ foreach corner [dict keys $corner_libs] {
   }
 }
 
+# Nets that case analysis holds constant (the scan enable and test mode
+# trees) get no slew in the mode scenes, so the repairs leave them alone,
+# while sign-off holds their slew to the limits all the same. Where a level
+# asks, a scene of the slow corner without case analysis counts them,
+# against a limit that may stand under the kit's for the difference
+# between this stage's extraction and sign-off's.
+set case_scene {}
+if {[info exists ::env(ECO_CASE_SLEW)] && $::env(ECO_CASE_SLEW) ne ""} {
+  set case_scene case_slow
+  set_mode $case_scene
+  define_scene $case_scene -mode $case_scene -liberty [dict get $corner_libs slow]
+  read_spef -corner $case_scene $stage_dir/${stage}_slow.spef
+  set ::env(SIGNOFF_MODE) [lindex $::env(ECO_MODES) 0]
+  read_sdc -mode $case_scene [lindex $::env(ECO_MODES) 1]
+  unset_case_analysis [all_inputs]
+  set_max_transition $::env(ECO_CASE_SLEW) [current_design]
+}
+
+# Pins over their slew limit in the scene without case analysis
+proc case_slew_pins {} {
+  if {$::case_scene eq ""} {
+    return {}
+  }
+  with_output_to_variable text \
+    [list report_check_types -violators -max_slew -scenes $::case_scene]
+  return [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text]
+}
+
 set before [tally]
+set case_before {}
+foreach {match pin} [case_slew_pins] {
+  lappend case_before $pin
+}
 write_ends $reports/$stage.before_ends.txt
 
 # ===========================================================================
@@ -181,7 +216,7 @@ write_ends $reports/$stage.before_ends.txt
 # ===========================================================================
 
 # Nothing fails: the routed database and DEF are taken over as they are
-if {![failures $before]} {
+if {![failures $before] && ![llength $case_before]} {
   set report [open $reports/$stage.txt w]
   puts $report [format "%-24s %s" stage   $stage]
   puts $report [format "%-24s %s" outcome "repaired nothing, layout unchanged"]
@@ -226,6 +261,36 @@ if {[tally_sum [tally] hold_ends]} {
   unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_KEEP_PLACEMENT)
   set_dont_use $::env(DONT_USE)
+}
+
+# Drivers of the failing constant nets step up to the next stronger cell of
+# their kind and flavour until the scene without case analysis passes
+set case_steps 0
+for {set round 0} {$round < 4 && [llength [case_slew_pins]]} {incr round} {
+  set drivers {}
+  foreach {match pin} [case_slew_pins] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst ne "NULL" && $inst ni $drivers} {
+        lappend drivers $inst
+      }
+    }
+  }
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> kind drive flavour]} {
+      continue
+    }
+    foreach size {3 4f 5 6f 8 10 12f 16f} {
+      set stronger [[ord::get_db] findMaster ${kind}x${size}_ASAP7_75t_$flavour]
+      if {$stronger ne "NULL" && [string trimright $size f] > $drive} {
+        $inst swapMaster $stronger
+        incr case_steps
+        break
+      }
+    }
+  }
 }
 
 # Unchanged cells are locked, so that only new and resized cells move
@@ -390,6 +455,10 @@ write_def $stage_dir/$stage.def
 extract_corners
 set after [tally]
 write_ends $reports/$stage.after_ends.txt
+set case_after {}
+foreach {match pin} [case_slew_pins] {
+  lappend case_after $pin
+}
 
 set report [open $reports/$stage.txt w]
 puts $report [format "%-24s %s" stage   $stage]
@@ -402,14 +471,18 @@ puts $report [format "%-24s %d" router_markers     $markers]
 puts $report [format "%-24s %d" antenna_violations $antennas]
 puts $report [format "%-24s %d" cells_beyond_taps  $far_cells]
 puts $report [format "%-24s %d" free_sites         $free_sites]
+if {$case_scene ne ""} {
+  puts $report [format "%-24s %d before, %d after, %d drivers stepped up" constant_net_slew \
+    [llength $case_before] [llength $case_after] $case_steps]
+}
 write_tally $report before $before
 write_tally $report after  $after
 close $report
 
 # What still fails leaves the DEF for a look, and no database
-if {[failures $after]} {
+if {[failures $after] || [llength $case_after]} {
   file rename -force $stage_dir/$stage.def $stage_dir/$stage.failed.def
   file delete $stage_dir/$stage.odb.new
-  error "[failures $after] violations remain after the repair, see $reports/$stage.txt"
+  error "[expr {[failures $after] + [llength $case_after]}] violations remain after the repair, see $reports/$stage.txt"
 }
 file rename -force $stage_dir/$stage.odb.new $stage_dir/$stage.odb

@@ -134,6 +134,7 @@ TOP_ROUTE_ADJUSTMENT := 0.25
 TOP_ECO_MODES          := func constraints/mxu_top_func.sdc shift constraints/mxu_top_shift.sdc
 TOP_ECO_HOLD_GUARD     := 3
 TOP_ECO_KEEP_PLACEMENT := $(call keep_placement)
+TOP_ECO_CASE_SLEW       :=
 
 # Buffer behind an input port whose own buffer the repairs merged away
 TOP_PORT_BUFFER_CELL := BUFx3_ASAP7_75t_L
@@ -338,7 +339,8 @@ $(TOP_DIR)/10_route.odb: $(TOP_KEYS)/10_route.key
 # modes, and repair of what fails by sizing and buffering, with incremental
 # routing of the touched nets. A clean layout is taken over unchanged.
 TOP_ECO := TOP_ECO_MODES TOP_ECO_HOLD_GUARD TOP_ECO_KEEP_PLACEMENT TOP_SETUP_MARGIN \
-           TOP_HOLD_MARGIN TOP_HOLD_CELLS TOP_ROUTE_ADJUSTMENT TOP_FILL_CELLS TOP_TAP_REACH
+           TOP_HOLD_MARGIN TOP_HOLD_CELLS TOP_ROUTE_ADJUSTMENT TOP_FILL_CELLS TOP_TAP_REACH \
+           $(if $(TOP_ECO_CASE_SLEW),TOP_ECO_CASE_SLEW)
 
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/11_eco.odb
@@ -363,6 +365,7 @@ $(TOP_DIR)/11_eco.odb: private export ECO_HOLD_CELLS       := $(TOP_HOLD_CELLS)
 $(TOP_DIR)/11_eco.odb: private export ECO_ROUTE_ADJUSTMENT := $(TOP_ROUTE_ADJUSTMENT)
 $(TOP_DIR)/11_eco.odb: private export ECO_FILL_CELLS       := $(TOP_FILL_CELLS)
 $(TOP_DIR)/11_eco.odb: private export ECO_TAP_REACH        := $(TOP_TAP_REACH)
+$(TOP_DIR)/11_eco.odb: private export ECO_CASE_SLEW        := $(TOP_ECO_CASE_SLEW)
 $(TOP_DIR)/11_eco.odb: $(TOP_KEYS)/11_eco.key
 	$(call layout,flow/eco.tcl,$(TOP_DIR),11_eco,10_route.odb)
 

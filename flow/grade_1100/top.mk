@@ -23,3 +23,8 @@ $(TOP_PIN_SOURCE):
 # Clock tree and repair: hold cells stay LVT and RVT, since an SLVT delay
 # cell gives less delay for more leakage
 TOP_HOLD_CELLS := $(foreach vt,L R,HB*_ASAP7_75t_$(vt))
+
+# ECO: slew of the nets that case analysis holds constant, up to 310 ps
+# against the kit's 320 ps, because sign-off found the loader's scan enable
+# net at 325 ps, which the mode scenes do not time (run 36)
+TOP_ECO_CASE_SLEW := 310
