@@ -40,12 +40,13 @@ CI_CHAIN_BALANCE        := 0.10
 # Steps
 # ---------------------------------------------------------------------------
 
-# The steps run in this order, and the first that fails ends the run. The
-# function checks run once, on the sources that both grades share, and the
-# flow steps run for release 1.0's levels and then for the 1.1 GHz grade's.
+# The function checks run once, on the sources that both grades share, in
+# the background from the start, and the flow steps of the 1.1 GHz grade's
+# levels run meanwhile in this order, the first that fails ending them.
+# Release 1.0's levels are frozen, and make signoff rebuilds them.
 CI_FLOW  := tile-flow top-flow tile-equivalence tile-early top-early floorplan
 CI_GRADE := 1100
-CI_STEPS := tools model function $(CI_FLOW) $(CI_FLOW:%=grade-%)
+CI_STEPS := tools model $(CI_FLOW:%=grade-%)
 
 .PHONY: ci $(addprefix ci-,tools model function $(CI_FLOW)) ci-tile-function ci-top-function ci-floorplan-tile \
         ci-floorplan-tile-routed ci-floorplan-top
@@ -54,6 +55,15 @@ ci:
 	@rm -rf $(CI_DIR) $(CI_DIR)_$(CI_GRADE)
 	@mkdir -p $(CI_DIR)/logs
 	@set -o pipefail; \
+	( start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory THREADS=$(CI_THREADS) ci-function \
+	       > $(CI_DIR)/logs/function.log 2>&1; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; \
+	  fi; \
+	  printf '%-22s %s %6d s\n' function $$result $$((SECONDS - start)) > $(CI_DIR)/function.txt ) & \
+	function=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "=== ci: $$step"; \
 	  start=$$SECONDS; \
@@ -64,10 +74,18 @@ ci:
 	    result=FAIL; \
 	  fi; \
 	  seconds=$$((SECONDS - start)); \
-	  printf 'ci: %-18s %s in %d s\n' $$step $$result $$seconds; \
-	  printf '%-18s %s %6d s\n' $$step $$result $$seconds >> $(CI_DIR)/summary.txt; \
+	  printf 'ci: %-22s %s in %d s\n' $$step $$result $$seconds; \
+	  printf '%-22s %s %6d s\n' $$step $$result $$seconds >> $(CI_DIR)/summary.txt; \
 	  [ $$result = PASS ] || break; \
 	done; \
+	wait $$function; \
+	echo "=== ci: function"; \
+	cat $(CI_DIR)/logs/function.log; \
+	if [ -f $(CI_DIR)/function.txt ]; then \
+	  cat $(CI_DIR)/function.txt >> $(CI_DIR)/summary.txt; \
+	else \
+	  printf '%-22s %s %6d s\n' function FAIL 0 >> $(CI_DIR)/summary.txt; \
+	fi; \
 	echo "=== ci: summary"; \
 	cat $(CI_DIR)/summary.txt; \
 	echo "ci: $$(grep -c ' PASS ' $(CI_DIR)/summary.txt) passed, $$(grep -c ' FAIL ' $(CI_DIR)/summary.txt) failed"; \
