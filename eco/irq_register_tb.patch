@@ -13,21 +13,40 @@
    logic        previous_axi_aresetn;
    logic        previous_bvalid;
    logic        previous_bready;
-@@ -369,6 +372,13 @@
+@@ -340,6 +343,8 @@
+ 
+   task automatic setup_run();
+     real period_ns;
++    real aclk_ns;
++    bit  aclk_set;
+     int  watchdog_us;
+ 
+     if (!$value$plusargs("test=%s", test_name)) begin
+@@ -369,6 +374,23 @@
      clk_period   = period_ns;
      clk_skew     = clk_period / 10.0;
      aclk_half_ps = int'(period_ns * 1000.0) + random_range(-4, 4);
 +
++    // +aclk_ns sets aclk's period apart from clk's, with the same offset
++    aclk_set = $value$plusargs("aclk_ns=%f", aclk_ns);
++    if (aclk_set) begin
++      if (aclk_ns <= 0.0) begin
++        fail($sformatf("aclk_ns %0.3f is no period", aclk_ns));
++      end
++      aclk_half_ps += int'(aclk_ns * 500.0) - int'(period_ns * 1000.0);
++    end
++
 +    // The irq run repeats each report at one aclk edge from its START, LOAD
-+    // or rst_n, which needs a fixed phase between the clocks. +irq_after runs
-+    // it after another test, in the same simulation.
++    // or rst_n, and takes aclk without the offset. The clk generator rounds
++    // its half period to the ps, so aclk at twice clk is twice that rounded
++    // half. +irq_after runs it after another test, in the same simulation.
 +    if (test_name == "irq" || $test$plusargs("irq_after")) begin
-+      aclk_half_ps = int'(period_ns * 1000.0);
++      aclk_half_ps = aclk_set ? int'(aclk_ns * 500.0) : 2 * int'(period_ns * 500.0);
 +    end
      aclk_period  = 2.0 * aclk_half_ps * 0.001;
      aclk_skew    = aclk_period / 10.0;
      aclk_start   = random_range(101, 1899) * 0.001 * period_ns;
-@@ -471,6 +481,11 @@
+@@ -471,6 +493,11 @@
  
      power_up();
  
@@ -39,7 +58,7 @@
      case (test_name)
        "workload":     test_workload();
        "drain":        test_drain();
-@@ -482,8 +497,12 @@
+@@ -482,8 +509,12 @@
        "busy":         test_busy();
        "resets":       test_resets();
        "handshake":    test_handshake();
@@ -719,7 +738,7 @@
      finish_job(0);
      drain_results(2000, "timing job");
      note($sformatf("the job reports done %0d clk cycles after its START write begins", done_offset));
-@@ -973,3 +995,506 @@
+@@ -973,3 +995,560 @@
        read_expect(ADDR_IRQ_STATUS, 32'h0, 32'hF, "no second report of the job");
      end
    endtask
@@ -736,6 +755,58 @@
 +
 +  // Edge that sets each report, counted from its anchor
 +  int report_set_edge [4];
++
++  // Phase of clk at the first trial's start edge: ps from the clk edge at
++  // or before it, -1 until that trial
++  int      trial_phase_ps;
++  int      trial_count;
++  longint  trial_wait_edges;
++  realtime clk_rise_time [2];
++
++  initial begin : clk_rise_recorder
++    trial_phase_ps   = -1;
++    trial_count      = 0;
++    trial_wait_edges = 0;
++    clk_rise_time[0] = -1.0;
++    clk_rise_time[1] = -1.0;
++    forever begin
++      @(posedge clk);
++      clk_rise_time[1] = clk_rise_time[0];
++      clk_rise_time[0] = $realtime;
++    end
++  end
++
++  function automatic int clk_phase_ps();
++    realtime clk_rise;
++    clk_rise = (clk_rise_time[0] <= aclk_edge_time) ? clk_rise_time[0] : clk_rise_time[1];
++    return int'((aclk_edge_time - clk_rise) * 1000.0);
++  endfunction
++
++  // Every trial starts at an aclk edge with the first trial's clk phase, so
++  // that the engine's crossings take the same clk edges in each. Where aclk
++  // is no whole multiple of clk the phase moves at every edge and returns
++  // within as many aclk edges as clk has ps.
++  task automatic trial_align(string what);
++    int edges;
++    int limit;
++    aclk_align();
++    trial_count++;
++    if (trial_phase_ps < 0) begin
++      trial_phase_ps = clk_phase_ps();
++      note($sformatf("trials start at aclk edges %0d ps after a clk edge", trial_phase_ps));
++      return;
++    end
++    edges = 0;
++    limit = 2 * int'(clk_period * 1000.0);
++    while (clk_phase_ps() != trial_phase_ps) begin
++      @(aclk_tick);
++      edges++;
++      if (edges > limit) begin
++        fail($sformatf("%s: no aclk edge %0d ps after a clk edge within %0d edges", what, trial_phase_ps, limit));
++      end
++    end
++    trial_wait_edges += edges;
++  endtask
 +
 +  function automatic logic [31:0] report_bit(int report);
 +    case (report)
@@ -829,7 +900,7 @@
 +      end
 +    endcase
 +    clk_wait(8);
-+    aclk_align();
++    trial_align(what);
 +    start    = aclk_cycle;
 +    anchor   = start + 2;
 +    read_bit = 1'bx;
@@ -1000,7 +1071,7 @@
 +      fail($sformatf("%s: irq %b with %h set and enabled", what, sampled_irq, other));
 +    end
 +
-+    aclk_align();
++    trial_align(what);
 +    start      = aclk_cycle;
 +    anchor     = start + 2;
 +    set_edge   = anchor + report_set_edge[report];
@@ -1203,6 +1274,8 @@
 +                     coincidences[0], coincidences[1]));
 +    end
 +
++    note($sformatf("%0d trials started %0d ps after a clk edge, after %0d aclk edges of waiting for that phase",
++                   trial_count, trial_phase_ps, trial_wait_edges));
 +    note($sformatf("irq checked at %0d aclk edges and %0d IRQ_STATUS reads: %0d rises after an enable, %0d falls after an enable drop, %0d after a clear, %0d at aresetn, %0d edges with rst_n low",
 +                   irq_checks, irq_read_checks, irq_enable_rises, irq_enable_falls, irq_clear_falls,
 +                   irq_reset_falls, irq_rst_n_checks));
