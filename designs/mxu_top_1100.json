@@ -56,18 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=drain",
-      "+test=widths",
-      "+test=saturation",
-      "+test=outbuf",
-      "+test=backpressure +seed=1",
-      "+test=regs",
-      "+test=busy +irq_after",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=handshake +domain=clk",
-      "+test=handshake +domain=aclk"
+      "+test=workload +aclk_ns=2.0",
+      "+test=drain +aclk_ns=2.0",
+      "+test=widths +aclk_ns=2.0",
+      "+test=saturation +aclk_ns=2.0",
+      "+test=outbuf +aclk_ns=2.0",
+      "+test=backpressure +seed=1 +aclk_ns=2.0",
+      "+test=regs +aclk_ns=2.0",
+      "+test=busy +irq_after +aclk_ns=2.0",
+      "+test=resets +seed=1 +aclk_ns=2.0",
+      "+test=resets +seed=2 +aclk_ns=2.0",
+      "+test=handshake +domain=clk +aclk_ns=2.0",
+      "+test=handshake +domain=aclk +aclk_ns=2.0"
     ]
   },
   "spec": "doc/specification.rst",
