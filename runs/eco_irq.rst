@@ -444,3 +444,67 @@ compile on one core 17 to 19 minutes, and the twelve runs some seconds.
 * The faults are tried on the RTL testbench only. A change of
   ``eco/irq_register.patch`` near the register can keep a fault patch from applying,
   and the ``faults`` check then fails.
+
+10 The testbench at the 1.1 GHz grade's clocks
+==============================================
+
+The grade's sign-off configuration, ``signoff/mxu_top_1100.toml``, runs release 1.1's
+sources and bench with ``clk`` at 0.909 ns and ``aclk`` at 2.0 ns. Its sign-off run
+failed the busy run (``JOB_DONE: irq seen 32 aclk edges after the anchor in one trial
+and 33 in another``) and the ``clock/aclk`` check, because every run applied ``aclk``
+near twice ``clk``, and the power check needs the workload with ``aclk`` at 2.0 ns. Two
+changes of ``eco/irq_register_tb.patch`` answer them, at commit ``908c066``;
+``rtl/``, ``tb/`` and ``eco/irq_register.patch`` are unchanged.
+
+* The simulator rounds ``clk``'s half period to the ps, so at ``+period_ns=0.909``
+  ``clk`` ran at 0.910 ns while the ``irq`` run's ``aclk`` was 1.818 ns, and the phase
+  of ``clk`` at an ``aclk`` edge fell by 2 ps at each edge. The traffic inside a trial
+  was already fixed (streams at full rate, or stopped in the abort trials, results
+  taken in every cycle, no random AXI waits); its random draws change only idle data
+  and protection bits. With notes added to a scratch copy of the bench, the six
+  LOAD_DONE trials of ``+test=irq`` started 805 to 453 ps after a ``clk`` edge and all
+  saw ``irq`` at edge 17. The JOB_DONE trials started 303, 207 and 111 ps after one and
+  saw it at edge 32, and the fourth, 15 ps after one, at edge 33. At 1.0 ns all 24
+  report trials started 141 ps after one. Each trial now starts at an ``aclk`` edge
+  with the first trial's ``clk`` phase, waiting for it where the clocks slip, and the
+  ``irq`` run's ``aclk`` at twice ``clk`` is twice ``clk``'s rounded half period. The
+  checks of the trials are as they were.
+* ``+aclk_ns`` sets ``aclk``'s period apart from ``clk``'s, with the run's own offset
+  of -4 to +4 ps on the half period, which the ``irq`` run leaves out. Without it the
+  bench draws the same numbers in the same order.
+
+``designs/mxu_top_1100.json`` gives all twelve runs ``+aclk_ns=2.0`` (commit
+``71010e2``). No part of the bench needs ``aclk`` at twice ``clk``: every run passed
+at the grade's clocks. The power check's default workload, the run named after
+``workload``, is ``+test=workload +aclk_ns=2.0``, so ``[power]`` is unchanged.
+
+The runs were the following.
+
+* Benches built with sign-off's Verilator and compile commands in a scratch folder:
+  with the previous patch, ``+test=irq`` at 0.909 ns failed at 1,011.556 ns with the
+  message above. With the new patch, the twelve runs and ``+test=irq``, each with
+  ``+seed`` 1 to 12, passed at 1.0 ns, at 0.909 ns, at 0.909 ns with ``+aclk_ns=2.0``
+  and at 1.0 ns with ``+aclk_ns=2.0`` (576 runs). The ``irq`` part waited 1,257 to
+  1,301 ``aclk`` edges over its 34 trials at 0.909 ns with ``aclk`` at 2.0 ns, and none
+  at the other three. At 1.0 ns the twelve runs of ``designs/mxu_top_eco.json`` gave
+  the previous patch's logs line for line, but for two new notes of the busy run and
+  the simulator's own closing lines.
+* The new patched bench on release 1.0's RTL: the twelve runs at 1.0 ns failed with
+  the messages and times of section 7, and the twelve runs at 0.909 ns with
+  ``+aclk_ns=2.0`` all failed too, the busy run at 355.607 ns on ``irq 0 before aclk
+  edge 178``. ``+test=irq`` alone failed at 1.0 ns (281.841 ns), at 0.909 ns and at
+  0.909 ns with ``+aclk_ns=2.0``, each on ``irq 0 before aclk edge`` 141, 141 and 136.
+* ``signoff run signoff/mxu_top_eco.toml --only design,bench -j 4`` (release 1.1):
+  ``design`` 14 of 14 and ``bench`` 16 of 16 items passed, ``clock/aclk`` with 1.992 to
+  2.006 ns applied.
+* ``signoff run signoff/mxu_top_1100.toml --only design,bench,coverage -j 4``: ``design``
+  14 of 14, ``bench`` 16 of 16 and ``coverage`` 3 of 3 items passed, ``clock/clk`` with
+  0.91 ns and ``clock/aclk`` with 1.992 to 2.006 ns applied. Lines were 100% covered
+  (772) and branches 99.687% (318 of 319, the ``else`` at ``mxu_control.sv`` line 509
+  not). It needed no build file of the grade's layout.
+* ``signoff run signoff/mxu_top_1100.toml --only mutants -j 4``: 29 of 30 mutants and
+  20 of 20 in control logic caught, in 590 s. The survivor is release 1.0's survivor 1
+  (section 3).
+
+Not run on this change: the grade's ``gatesim``, ``power`` and layout checks, and
+the ``faults`` check of release 1.1.
