@@ -445,7 +445,122 @@ compile on one core 17 to 19 minutes, and the twelve runs some seconds.
   ``eco/irq_register.patch`` near the register can keep a fault patch from applying,
   and the ``faults`` check then fails.
 
-10 The testbench at the 1.1 GHz grade's clocks
+10 The testbench patch in processes
+===================================
+
+After run 27 the slow build of the engine bench was traced in the C++ that Verilator
+writes for ``mxu_tb``. It copies every task into the process that calls it, and a
+process becomes one C++ function. With the release's testbench patch the main test
+process became a function of 115,125 lines, the ``irq`` run copied into it once, and the
+second call of the ``irq`` run (``+irq_after``) a function of 44,975 lines. Release
+1.0's main process is 70,145 lines. The ``irq`` model of every ``aclk`` edge and the
+checks at each ``IRQ_STATUS`` read were not among them: they run in the ``aclk`` agent
+and in the read process, whose functions stay under 1,000 lines.
+
+Commit ``ec5414c`` changes only ``eco/irq_register_tb.patch``. The text of every check
+stays as it was; three bodies move into processes of their own, which a task wakes
+through a request flag as ``register_check_process`` is woken: the ``irq`` run
+(``irq_test_process``, for both of its calls), its report trials (``irq_trial_process``,
+called 24 times by the four sweeps) and its trials of a set and a clear at nearby edges
+(``irq_coincidence_process``, 10 calls). The main process now compiles to 70,195 lines
+and the three processes to 3,894 to 4,248 lines. ``tb/`` is unchanged.
+
+Build times, each with the Verilator command line that the sign-off command's bench
+check keeps (``bench/build.log.cmd``), only the source folders changed, and then its
+make step (``make -s -C obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=``),
+timed with ``date``, one build at a time, on the 15-core machine beside other work
+(load average 6 to 22):
+
+.. code-block:: text
+
+   sources                                      Verilator   make -j 4   total
+   rtl/ and tb/ (release 1.0)                       42 s       211 s    253 s
+   patched, testbench patch of 424b8af             166 s       648 s    814 s
+   patched, testbench patch of ec5414c              56 s       221 s    278 s
+
+``signoff run signoff/mxu_top_eco.toml --only bench -j 4`` with the patch of ``424b8af``
+passed its bench check in 884 s (build and twelve runs).
+
+The two patched benches were run on the patched RTL over the twelve sign-off runs and
+``+test=irq``, with the sign-off command's run line: all 13 passed with both, and their
+logs are the same line for line, times and counts of ``irq`` checks included, but for
+the simulator's own time and memory lines. With release 1.0's ``rtl/`` the new bench
+failed all 13 with the messages and times of section 7.
+
+``signoff run signoff/mxu_top_eco.toml --only bench,coverage,mutants -j 4`` on the
+patched sources of ``ec5414c`` ended in 18 minutes (bench at 508 s, coverage at 527 s,
+mutants at 1,079 s):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 508 s
+   PASS  coverage     3 of 3 items passed, 527 s
+   PASS  mutants      2 of 2 items passed, 1079 s
+           note: survivor 1 (all): .../mxu_sequencer.sv:340: the value after 'act_has_block <= 1'b0;' stuck at 1 ...
+
+Coverage was 100% of lines (772 of 772) and 99.7% of branches (318 of 319), and 29 of
+30 mutants and 20 of 20 in control were caught, as in run 26.
+
+Each check of the patch was then made to fail. A scratch copy of the patched RTL, never
+committed, held 28 hand edits of the ``irq`` logic, each chosen by a plusarg and
+optionally limited to a window of simulated time: release 1.0's ``irq``, the flip-flop
+without reset, reset by the raw ``aresetn``, cleared by ``rst_n``, two flip-flops in a
+row, on the falling edge, ``IRQ_ENABLE`` ignored, a fall that misses an enable drop or
+a clear, a one-cycle drop where a set and a clear meet, ``irq`` held at 0 or 1, a short
+low pulse after a clearing write, late rises on alternate sets, and reads of
+``IRQ_STATUS`` or ``STATUS`` that hide, add or delay bits or responses. Both patched
+benches were built with it: over all 28 edits and none, on the 13 runs, their logs are
+the same line for line (377 pairs). Where an earlier check always catches an edit first,
+a scratch copy of the new bench let named earlier checks pass, printing them, so that the
+later check could be seen on the same edit.
+
+Where each check runs now, and what it was seen failing on (all on the new bench; *
+marks an edit seen with named earlier checks let pass in the bench's scratch copy):
+
+* ``aclk`` agent, at every edge, as before: ``irq`` against the registers two edges back,
+  with its rise after an enable and its falls after an enable drop and after a clear
+  (release 1.0 in 6 runs; two flip-flops in a row in 12 runs; a missed clear in 13; a
+  missed enable drop; ``irq`` at 0 in a window after an enable); ``irq`` changing between
+  edges (a falling-edge flip-flop, all 13 runs); ``irq`` with ``IRQ_ENABLE`` at 0
+  (``irq`` at 1, all 13); ``irq`` at the synchronized ``aresetn`` (no reset, the 5 runs
+  with ``aresetn``).
+* Read process, as before: ``irq`` at the first ``rvalid`` of each ``IRQ_STATUS`` read
+  (release 1.0 in 6 runs, ``irq`` at 0 in 5 more, a hidden read bit in the busy and
+  ``irq`` runs); a bit read 1 with nothing outstanding, or more reports than STARTs or
+  LOADs (an added or a doubled bit, all 13); a bit read 0 after 1 (hidden on its second
+  read*).
+* Main process, as before: in the busy run the response two edges after the handshake
+  (a write response one edge late) and writes refused exactly until ``irq`` is seen
+  (release 1.0); ``check_irq_low`` one edge after the response (in ``regs``, a missed
+  clear*).
+* ``irq_test_process`` and ``irq_trial_process``, the four sweeps: the rise one edge
+  after the set (a bit hidden at its set edge*), the same rise in every trial (late rises
+  on alternate sets), reads that hold the set edge (a bit added while loading*) with no
+  0 after 1 (a bit hidden one edge after its set*), the planned handshakes (ready one edge
+  late), the abort bit alone (an added bit*), ENGINE_RESET clearing (a STATUS edit) and a
+  rise within 4,000 cycles (``irq`` at 0).
+* ``irq_coincidence_process``, a set and a clear at nearby edges: ``irq`` 1 in every
+  cycle (a drop where they meet*), no fall (a short low pulse*), the report at its edge
+  (a late set*), the planned edges (ready one edge late) and ``irq`` with the other bit
+  set (``irq`` at 0*).
+* ``irq_test_process``, writes and resets: the rise after an enable, the falls after an
+  enable drop and after a clear, and the rise after an enable following ``aresetn``
+  (``IRQ_STATUS`` reads 20 edges late, the last in a window; two of them*); in windows
+  of the run, ``rst_n`` keeping ``irq`` (``irq`` at 0*) and ``IRQ_STATUS`` (an added
+  bit*), ``irq`` 0 with ``IRQ_ENABLE`` 0 (enable ignored*), ``irq`` 1 at ``aresetn``
+  (late reads with ``irq`` at 0*) and ``irq`` 0 after it until enabled (``irq`` at 1*).
+
+The ``irq`` run after the busy run (``+test=busy +irq_after``) failed in its ``irq`` part
+on 12 edits. Three checks of the bench's own stimulus were not seen failing, since no
+change of the RTL moves them: that ``aresetn`` fell 2 to 3 ``aclk`` cycles before the
+third edge that samples it, that ``rst_n`` fell at the abort trial's anchor, and that
+the set and clear trials met at one edge.
+
+Not run: CI (``.ci/run``) after this change, so its time with the new patch is not
+measured; the sign-off command's other checks and ``make checks`` on the new patch,
+which changes neither the RTL nor the layout.
+
+11 The testbench at the 1.1 GHz grade's clocks
 ==============================================
 
 The grade's sign-off configuration, ``signoff/mxu_top_1100.toml``, runs release 1.1's

@@ -200,10 +200,18 @@ CI does not stay near 20 minutes in release 1.1. In a fresh clone of
 which the function step took 2,020 s (the tile's part 748 s, the changed
 engine's 2,018 s); release 1.0's took 828 s. On the release commit
 `424b8af` it passed in 2,207 s, the function step in 1,869 s. The engine's bench with the
-`irq` testbench patch builds its main test process into one C++ function
-of about 115,000 lines, whose compilation alone took 16 minutes, and the
+release's `irq` testbench patch builds its main test process into one C++
+function of 115,125 lines, whose compilation alone took 16 minutes, and the
 bench, coverage and mutant checks each build it. This is listed under the
-open items.
+open items. Since commit `ec5414c` the patch runs the `irq` test and its
+trials in processes of their own, and the main process compiles to 70,195
+lines, as release 1.0's does to 70,145. With the sign-off command's Verilator
+command line and its make step (`-j 4`), one build at a time beside other work on the
+machine, the patched bench built in 278 s, against 814 s with the release's
+patch and 253 s for release 1.0's sources, and `signoff run
+signoff/mxu_top_eco.toml --only bench,coverage,mutants -j 4` passed in 18
+minutes (`runs/eco_irq.rst`, section 10). CI has not been run on it, so its
+time with the new patch is not measured.
 
 ## Tools
 
