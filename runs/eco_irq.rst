@@ -468,15 +468,16 @@ and the three processes to 3,894 to 4,248 lines. ``tb/`` is unchanged.
 Build times, each with the Verilator command line that the sign-off command's bench
 check keeps (``bench/build.log.cmd``), only the source folders changed, and then its
 make step (``make -s -C obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=``),
-timed with ``date``, one build at a time, on the 15-core machine beside other work
-(load average 6 to 22):
+timed with ``date``, one build at a time, on the 15-core machine beside other work, in
+two rounds (load average 6 to 22 in the first, 2 to 11 in the second):
 
 .. code-block:: text
 
-   sources                                      Verilator   make -j 4   total
-   rtl/ and tb/ (release 1.0)                       42 s       211 s    253 s
-   patched, testbench patch of 424b8af             166 s       648 s    814 s
-   patched, testbench patch of ec5414c              56 s       221 s    278 s
+                                                  first round                second round
+   sources                                Verilator  make -j 4  total   Verilator  make -j 4  total
+   rtl/ and tb/ (release 1.0)                  42 s      211 s  253 s        29 s      171 s  200 s
+   patched, testbench patch of 424b8af        166 s      648 s  814 s       173 s      528 s  701 s
+   patched, testbench patch of ec5414c         56 s      221 s  278 s        31 s      171 s  202 s
 
 ``signoff run signoff/mxu_top_eco.toml --only bench -j 4`` with the patch of ``424b8af``
 passed its bench check in 884 s (build and twelve runs).
@@ -499,7 +500,11 @@ mutants at 1,079 s):
            note: survivor 1 (all): .../mxu_sequencer.sv:340: the value after 'act_has_block <= 1'b0;' stuck at 1 ...
 
 Coverage was 100% of lines (772 of 772) and 99.7% of branches (318 of 319), and 29 of
-30 mutants and 20 of 20 in control were caught, as in run 26.
+30 mutants and 20 of 20 in control were caught, as in run 26. The same command on the
+sources of the release's patch, through a scratch copy of the configuration that
+differs only in the source folders, passed with the same figures in 38 minutes (bench at
+1,957 s, coverage at 1,968 s, mutants at 2,288 s), at a load average of 13 to 16
+against 8 to 13 for the new patch.
 
 Each check of the patch was then made to fail. A scratch copy of the patched RTL, never
 committed, held 28 hand edits of the ``irq`` logic, each chosen by a plusarg and

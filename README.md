@@ -207,11 +207,12 @@ open items. Since commit `ec5414c` the patch runs the `irq` test and its
 trials in processes of their own, and the main process compiles to 70,195
 lines, as release 1.0's does to 70,145. With the sign-off command's Verilator
 command line and its make step (`-j 4`), one build at a time beside other work on the
-machine, the patched bench built in 278 s, against 814 s with the release's
-patch and 253 s for release 1.0's sources, and `signoff run
-signoff/mxu_top_eco.toml --only bench,coverage,mutants -j 4` passed in 18
-minutes (`runs/eco_irq.rst`, section 10). CI has not been run on it, so its
-time with the new patch is not measured.
+machine, the patched bench built in 278 s and 202 s in two rounds, against
+814 s and 701 s with the release's patch and 253 s and 200 s for release
+1.0's sources, and `signoff run signoff/mxu_top_eco.toml --only
+bench,coverage,mutants -j 4` passed in 18 minutes, against 38 minutes with
+the release's patch (`runs/eco_irq.rst`, section 10). CI has not been run on
+it, so its time with the new patch is not measured.
 
 ## Tools
 
