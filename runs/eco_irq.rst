@@ -506,7 +506,7 @@ differs only in the source folders, passed with the same figures in 38 minutes (
 1,957 s, coverage at 1,968 s, mutants at 2,288 s), at a load average of 13 to 16
 against 8 to 13 for the new patch.
 
-Each check of the patch was then made to fail. A scratch copy of the patched RTL, never
+The patch's checks were then made to fail. A scratch copy of the patched RTL, never
 committed, held 28 hand edits of the ``irq`` logic, each chosen by a plusarg and
 optionally limited to a window of simulated time: release 1.0's ``irq``, the flip-flop
 without reset, reset by the raw ``aresetn``, cleared by ``rst_n``, two flip-flops in a
