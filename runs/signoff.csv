@@ -13,6 +13,20 @@ mxu_tile,setup_slack_ns,0.03407
 mxu_tile,synth_cells,13583
 mxu_tile,timed_endpoints,20212
 mxu_tile,wire_length_um,110470
+mxu_tile_1100,bench_cycles,4769
+mxu_tile_1100,bench_ideal_cycles,4608
+mxu_tile_1100,cell_area_um2,2922.93
+mxu_tile_1100,core_area_um2,5094.84
+mxu_tile_1100,die_area_um2,5464.35
+mxu_tile_1100,excepted_endpoints,0
+mxu_tile_1100,exceptions,2
+mxu_tile_1100,hold_slack_ns,0.011244
+mxu_tile_1100,period_ns,0.909
+mxu_tile_1100,power_mw,6.04279
+mxu_tile_1100,setup_slack_ns,0.006792
+mxu_tile_1100,synth_cells,13522
+mxu_tile_1100,timed_endpoints,20212
+mxu_tile_1100,wire_length_um,109813
 mxu_top,bench_cycles,4769
 mxu_top,bench_ideal_cycles,4608
 mxu_top,cell_area_um2,3156.13
@@ -29,6 +43,22 @@ mxu_top,setup_slack_ns,0.020283
 mxu_top,synth_cells,10846
 mxu_top,timed_endpoints,34157
 mxu_top,wire_length_um,335120
+mxu_top_1100,bench_cycles,4769
+mxu_top_1100,bench_ideal_cycles,4608
+mxu_top_1100,cell_area_um2,3179.01
+mxu_top_1100,core_area_um2,85562.6
+mxu_top_1100,die_area_um2,89237
+mxu_top_1100,excepted_endpoints,170
+mxu_top_1100,exceptions,16
+mxu_top_1100,hold_slack_ns,0.009207
+mxu_top_1100,max_delays_ns,1
+mxu_top_1100,period_ns,0.909
+mxu_top_1100,plane_rate,0.96624
+mxu_top_1100,power_mw,137.615
+mxu_top_1100,setup_slack_ns,0.023285
+mxu_top_1100,synth_cells,10833
+mxu_top_1100,timed_endpoints,34157
+mxu_top_1100,wire_length_um,334172
 mxu_top_eco,bench_cycles,4769
 mxu_top_eco,bench_ideal_cycles,4608
 mxu_top_eco,cell_area_um2,3156.63
