@@ -3,9 +3,9 @@
 .. Run record of release 1.1: the registered irq by ECO
 .. ===========================================================================
 
-=====================================================
-Runs 24 to 28: Registered irq by ECO, release 1.1
-=====================================================
+===========================================================
+Runs 24 to 29 and 46: Registered irq by ECO, release 1.1
+===========================================================
 
 Release 1.1 drives ``irq`` from a flip-flop on ``aclk`` (Monteria-MXU Specification,
 section 11). The change is an ECO on release 1.0's routed engine, the database after
@@ -445,8 +445,8 @@ compile on one core 17 to 19 minutes, and the twelve runs some seconds.
   ``eco/irq_register.patch`` near the register can keep a fault patch from applying,
   and the ``faults`` check then fails.
 
-10 The testbench patch in processes
-===================================
+10 The testbench patch in processes (run 29)
+============================================
 
 After run 27 the slow build of the engine bench was traced in the C++ that Verilator
 writes for ``mxu_tb``. It copies every task into the process that calls it, and a
@@ -565,8 +565,8 @@ Not run: CI (``.ci/run``) after this change, so its time with the new patch is n
 measured; the sign-off command's other checks and ``make checks`` on the new patch,
 which changes neither the RTL nor the layout.
 
-11 The testbench at the 1.1 GHz grade's clocks
-==============================================
+11 The testbench at the 1.1 GHz grade's clocks (run 46)
+=======================================================
 
 The grade's sign-off configuration, ``signoff/mxu_top_1100.toml``, runs release 1.1's
 sources and bench with ``clk`` at 0.909 ns and ``aclk`` at 2.0 ns. Its sign-off run

@@ -44,6 +44,24 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 26 Tile and changed engine     sign-off  +20.3    0        +13.3 0        0   21,375 3,157    eco_irq
 27 Release 1.1, clean run      sign-off  +20.3    0        +13.3 0        0   21,375 3,157    eco_irq
 28 irq faults, bench only      sign-off  n/a      n/a      n/a   n/a      n/a n/a    n/a      eco_irq
+29 Testbench patch, processes  function  n/a      n/a      n/a   n/a      n/a n/a    n/a      eco_irq
+30 Grade trial synthesis       synthesis -61.8    -7,873   n/a   n/a      n/a 13,522 2,216    grade_1100
+31 Grade tile flow             ECO       +4.8     0        +12.0 0        0   20,315 2,958    grade_1100
+32 Grade engine flow, first    ECO       +26.7    0        +14.2 0        0   21,444 n/r      grade_1100
+33 Grade tile sign-off         sign-off  +6.8     0        +11.2 0        0   19,114 2,923    grade_1100
+34 Grade checks, first         checks    +8.7     n/a      +12.7 n/a      n/a n/a    n/a      grade_1100
+35 Grade tile, recorded        sign-off  +6.8     0        +11.2 0        0   19,114 2,923    grade_1100
+36 Grade engine, release pins  ECO       +22.6    0        +13.4 0        0   n/r    n/r      grade_1100
+37 Grade engine sign-off       sign-off  n/r      n/r      n/r   0        n/r n/r    n/r      grade_1100
+38 Grade engine, slew ECO      ECO       +22.6    0        +13.4 0        0   21,435 n/r      grade_1100
+39 Grade checks                checks    +8.7     n/a      +12.7 n/a      n/a n/a    n/a      grade_1100
+40 CI, both grades in a row    CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
+41 CI, grade flow steps        CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
+42 Release levels rebuilt      ECO       +20.3    0        +13.3 0        0   21,375 3,157    grade_1100
+43 Grade engine, recorded      sign-off  +23.3    0        +9.2  0        0   21,435 3,179    grade_1100
+44 Grade engine views          views     +52.6    0        +12.7 n/a      n/a n/a    n/a      grade_1100
+45 Release 1.1 faults, bench   function  n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
+46 Grade bench at its clocks   function  n/a      n/a      n/a   n/a      n/a n/a    n/a      eco_irq
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -73,6 +91,25 @@ Notes on the columns:
   with a raised hold guard to exercise its repair, which then stopped as
   designed; its timing was not recorded (n/r) and its database was removed.
   Rows 26 and 27 give the engine's figures; the tile's equal those of row 20.
+* Row 28 ran the ``faults`` check alone, and rows 29, 45 and 46 the
+  sign-off command's function checks only (design, bench, coverage,
+  mutants, and for row 45 the faults), so they give no timing.
+* Rows 30 to 46 are the 1.1 GHz grade's (configurations ``mxu_tile_1100``
+  and ``mxu_top_1100``, a 909 ps period). Row 30 is the synthesizer's own
+  estimate with ideal clocks and its 10% late derate for the tile with SLVT.
+  Rows 31, 32, 36 and 38 give the ECO stage's figures on its own extraction.
+  Rows 33 and 35 count the tile's logic cells without taps, as sign-off
+  does, and rows 32 and 38 the engine's.
+* Rows 34 and 39 give the flat check's worst register path at SS and its
+  worst hold at FF over all eight tiles and the engine. Row 34 failed on the
+  drop-in comparison alone, which rows 36 and 38 mended.
+* Row 37 was stopped once its failures were known, so its figures were not
+  recorded (n/r); it failed on slew, on the bench and on power.
+* Rows 40 and 41 are CI runs in fresh clones, and row 44 gives the grade
+  engine's worst port slacks from its Liberty model at SS and FF.
+* Row 42 rebuilt release 1.0's tile and engine and release 1.1's changed
+  engine with the scripts that the grade changed, byte for byte as in row
+  26, whose figures it repeats.
 * The testbench's cycle-count checks and the answers to the surviving
   mutants ran on the RTL outside these rows; their record is
   closure_tests.
