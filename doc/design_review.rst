@@ -262,8 +262,8 @@ ID   Failing case                             Severity  Fix, or reason for none 
 ==== ======================================== ========= ======================================== ==============================================
 G1   A port budget is time outside the tile.  serious   Section 12.1 and the path table now say  Tile sign-off of runs 33 and 35 meets every
      Cutting ``e_`` from 580 to 489 ps keeps            that the ``w_`` side gives up the 91 ps  ``w_`` and ``e_`` end at SS and FF. The flat
-     the 420 ps from a register to its pin,             and the register-to-pin side keeps its   check of run 34 finds every neighbor path at
-     and the ``w_`` side falls from 550 to              420 ps. The split is kept, because       252.5 ps or more of setup
+     the 420 ps from a register to its pin,             and the register-to-pin side keeps its   check of run 39 finds every neighbor path at
+     and the ``w_`` side falls from 550 to              420 ps. The split is kept, because       251.2 ps or more of setup
      459 ps. Its worst end (+58.3 ps at                 layout repairs the ``w_`` ends that
      1.0 GHz) would miss by 32.7 ps, and the            miss, and the flat hop has the margin.
      plan said the reverse.                             The balanced split of 568 and 371 ps
@@ -274,48 +274,49 @@ G2   The 1,959 ends behind ``scan_en`` in     moderate  The text names them. ``s
      enables (a tile has 13 gates). They are            1.0 GHz, so that layout also repairs
      the flops' scan enables, and they must             hold on the shift paths, and the
      gain 46.2 ps.                                      repair closes these ends.
-G3   The trial placement of the tile has      moderate  The Vt-mix check counts every cell but   ``make checks`` of run 34: 11.7% in the tile,
-     23.7% SLVT of its logic cells, 218                 taps, fillers and decaps, clock and      1.5% in the engine and 10.5% flat
+G3   The trial placement of the tile has      moderate  The Vt-mix check counts every cell but   ``make checks`` of run 39: 11.7% in the tile,
+     23.7% SLVT of its logic cells, 218                 taps, fillers and decaps, clock and      1.7% in the engine and 10.5% flat
      cells under the 25% limit, and the plan            hold buffers included. The share after
      gives no later figure.                             routing is given in section 12.7.
 G4   The tile's outline is fixed, and at      moderate  The routed figures are given. The        Runs 33 and 35: 58.1% of the core (cells
      58% it leaves 24.9 um2 over release                grade's tile reaches 58.1%, 0.1 point    and taps), hold buffers 5.70% of cell area;
-     1.1's cell area, while the grade adds              over the plan's 58% and inside the       floorplan check of run 34 within its 60% bar
+     1.1's cell area, while the grade adds              over the plan's 58% and inside the       floorplan check of run 39 within its 60% bar
      repair and hold cells.                             floorplan check's 60% bar, because the
                                                         outline may not grow. It is listed
                                                         as an open item.
-G5   The tile's classes read 6 to 9 ps worse  moderate  The grade is timed flat on every path,   Flat check of run 34: worst flat register
+G5   The tile's classes read 6 to 9 ps worse  moderate  The grade is timed flat on every path,   Flat check of run 39: worst flat register
      flat than alone, and the plan sets no              not only at the hops, and the plan       path +8.7 ps at SS (accumulator loop of
      setup margin for it. The stated cause              gives the measured figure instead of     tile 0), against +6.8 ps for the tile alone
      cannot act inside one tile.                        the cause.                               in run 33
-G6   ``act_valid`` into the writer's clock-   moderate  The engine's repair closes it, as the    Engine flow of run 32 (+26.7 ps worst setup
+G6   ``act_valid`` into the writer's clock-   moderate  The engine's repair closes it, as the    Engine flow of run 36 (+22.6 ps worst setup
      gate enable must gain 64.2 ps, and the             routed engine shows, so the RTL stays    on extracted wires) and the engine's
-     trial's ideal clocks say nothing of the            release 1.1's.                           sign-off of run 36
+     trial's ideal clocks say nothing of the            release 1.1's.                           sign-off of run 43
      gate's early clock.
-G7   ``rst_n`` gates the stream outputs       moderate  Measured on the routed engine against    Run 32: ``rst_n`` reaches ``res_valid`` in
-     "within half a period" (section 5.3),              T - budget: 409 ps for ``res_valid``,    284 ps, ``wt_ready`` in 290 ps and
-     454.5 ps at 909 ps, and no port may                459 ps for the ready outputs. The        ``act_ready`` in 317 ps at SS
+G7   ``rst_n`` gates the stream outputs       moderate  Measured on the routed engine against    Run 38: ``rst_n`` reaches ``res_valid`` in
+     "within half a period" (section 5.3),              T - budget: 409 ps for ``res_valid``,    250 ps, ``wt_ready`` in 405 ps and
+     454.5 ps at 909 ps, and no port may                459 ps for the ready outputs. The        ``act_ready`` in 383 ps at SS
      offer a transfer from the cycle of its             1.0 ns bound stays the constraint.
      reset, which leaves 409 ps for
      ``res_valid``.
-G8   A crossing bound of 1.0 ns is longer     minor     The crossing wires are far shorter than  Run 32: worst ``aclk`` to ``clk`` crossing
-     than the 909 ps ``clk`` period, so a               a period, which section 12.1 now says.   319 ps, ``clk`` to ``aclk`` 191 ps at SS
+G8   A crossing bound of 1.0 ns is longer     minor     The crossing wires are far shorter than  Run 38: worst ``aclk`` to ``clk`` crossing
+     than the 909 ps ``clk`` period, so a               a period, which section 12.1 now says.   314 ps, ``clk`` to ``aclk`` 192 ps at SS
      toggle could be caught one edge late               The bound is the specification's and
      and ``job_start`` come 5 cycles after              stays.
      the toggle.
-G9   With the loader strip fixed, nothing     moderate  The engine's utilization is measured on  Floorplan check of run 34
-     holds the engine at 52%.                           the routed grade.
-G10  The engine's cell count against its      minor     Counted as at 1.0 GHz, without taps.     Sign-off ``size`` check of run 36, and the
-     28,000 limit cannot be checked from                                                         Vt-mix check of run 34: 21,426 cells
+G9   With the loader strip fixed, nothing     moderate  The engine's utilization is measured on  Floorplan check of runs 34 and 39: 51.3%
+     holds the engine at 52%.                           the routed grade.                        of the west and east regions
+G10  The engine's cell count against its      minor     Counted as at 1.0 GHz, without taps.     Sign-off ``size`` check of run 43, and the
+     28,000 limit cannot be checked from                                                         Vt-mix check of run 39: 21,435 cells
      the trial, which counts taps.
 G11  The plan gives no figure for the tile's  minor     Section 12.2 adds them.                  Tile sign-off of run 35, engine sign-off of
-     ``scan_out``, the engine's scan ports,                                                      run 36
+     ``scan_out``, the engine's scan ports,                                                      run 43
      ``res_ready`` into the output SRAM
      enables or the SRAM's cycle time.
-G12  The hop's split point of 102 ps fits     minor     Section 12.5 is corrected. The hop       Flat check of run 34: every hop meets with at
-     the pairs of tiles on one leaf buffer              figure comes from the flat check over    least 252.5 ps at SS
+G12  The hop's split point of 102 ps fits     minor     Section 12.5 is corrected. The hop       Flat check of run 39: every hop meets with at
+     the pairs of tiles on one leaf buffer              figure comes from the flat check over    least 251.2 ps at SS
      only. Tiles 3 and 4 split at the                   every hop, so it stands.
      trunk, up to 31.1 ps of OCV.
-G13  The drop-in check reads the LEF, which   minor     The check also compares the port order   ``make checks`` of run 34 (drop-in)
-     carries no port order.                             of each level's netlist header.
+G13  The drop-in check reads the LEF, which   minor     The check also compares the port order   ``make checks`` of run 39 (drop-in). In run
+     carries no port order.                             of each level's netlist header.          34 the same check found 91 engine pins
+                                                                                                 moved, which runs 36 and 38 mended
 ==== ======================================== ========= ======================================== ==============================================

@@ -413,3 +413,53 @@ Flat skew on ``clk``        Pass, ``make checks``        22.6 ps at SS, 28.7 ps 
 =========================== ============================ ==========================================
 
 Timing through ``fakeram_256x128`` is an estimate (section 4).
+
+The 1.1 GHz grade of section 7 gave SIGNOFF PASS for its tile (``mxu_tile_1100``, run
+35) and its engine (``mxu_top_1100``, run 43), and passed every own check, the
+drop-in comparison included (run 39). It is release 2.0 once its release run from a
+clean checkout has passed, which has not been made.
+
+7 The 1.1 GHz grade
+===================
+
+The 1.1 GHz grade of the engine is a drop-in for release 1.1 (Monteria-MXU
+Specification, section 12). Its LEF abstracts equal release 1.1's in outline, pins,
+pin layers and places, and its netlists' port order and the engine's M9 feed points
+are the same, which the drop-in check of ``make grade-checks`` holds (run 39). ``make
+grade-views`` builds its views under the names of section 2.1 in
+``build/mxu_tile_1100/`` and ``build/mxu_top_1100/``. The engine takes its tiles as a
+whole, so a chip uses one grade's engine macro, never tiles of one grade in the other.
+The differences at the chip are listed below, each from the run named beside it.
+
+=============================== ============================= =============================
+Item                            Release 1.1                   1.1 GHz grade
+=============================== ============================= =============================
+``clk`` period at SS            1,000 ps                      909 ps
+``clk`` mean arrival at SS,     298.3 ps, 344.9 ps            305.0 ps, 357.0 ps (run 38)
+early and late
+``clk`` mean arrival at FF,     187.8 ps, 218.2 ps            187.1 ps, 217.3 ps (run 38)
+early and late
+``clk`` Liberty range at SS     271.5 to 348.5 ps             284.1 to 350.7 ps (run 38)
+``clk`` Liberty range at FF     161.2 to 222.1 ps             165.8 to 214.1 ps (run 38)
+``aclk`` mean arrival at SS     43.5 ps, 52.6 ps              43.2 ps, 52.1 ps (run 38)
+Worst port setup slack, SS      ``act_valid`` in, 63.1 ps     ``res_ready`` in, 52.6 ps
+                                (run 26)                      (run 44)
+Worst port hold slack, FF       ``s_axi_wdata[0]`` in,        ``wt_data[127]`` in, 12.7 ps
+                                13.4 ps (run 26)              (run 44)
+``irq`` setup slack at SS       915.8 ps                      907.3 ps (run 44)
+Power on the workload           128.2 mW (run 26)             137.6 mW (run 43)
+Static IR drop, engine          1.34% (run 26)                1.52% (run 43)
+Static IR drop, tile            0.19% (run 26)                0.35% (run 35)
+SLVT share, tile and engine     0%, 0%                        11.7%, 1.7% (run 39)
+Hold buffers in the tile        5.87% of cell area            6.00% of cell area (run 39)
+Tile leakage at TT              10.4 uW                       44.8 uW (run 35)
+=============================== ============================= =============================
+
+The Liberty models of the grade were compared with its routed netlist at the boundary
+paths, as in section 2.3. They agreed within 5.3 ps at every port, and were nowhere
+more than 0.1 ps more optimistic than the netlist (run 44). The port
+budgets count from the mean clock arrival, so the grade's later arrival takes nothing
+from them, but the chip's tree must allow for about 12 ps more insertion at SS than
+with release 1.1 when it balances the engines. The power and IR drop figures come
+from the workload at 1.1 GHz on ``clk`` with ``aclk`` at 500 MHz, with 5 mW taken for
+each SRAM as before, so they are estimates.

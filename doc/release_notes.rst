@@ -12,13 +12,18 @@ Monteria-MXU Release Notes
 
 Two releases of Monteria-MXU are signed off: the hardened engine ``mxu_top`` with its
 hardened tile ``mxu_tile``, built in ASAP7 for 1.0 GHz on ``clk`` and 500 MHz on
-``aclk``. Runs are numbered as in Monteria-MXU Runs.
+``aclk``. Release 2.0, a 1.1 GHz grade of release 1.1, is in preparation. Runs are
+numbered as in Monteria-MXU Runs.
 
 ======= ================ ====================================================================
 Release Release commit   Content
 ======= ================ ====================================================================
+2.0     not yet made     The 1.1 GHz grade of release 1.1, a drop-in for it (section 2). Both
+                         levels gave SIGNOFF PASS with their figures recorded in runs 35 and
+                         43, and every own check passed in run 39. The release run
+                         from a clean checkout with the release bars has not been made.
 1.1     ``424b8af``      Release 1.0 with ``irq`` driven by a flip-flop, made by an ECO on
-                         release 1.0's routed engine (section 2). The tile is unchanged.
+                         release 1.0's routed engine (section 3). The tile is unchanged.
                          Both levels gave SIGNOFF PASS with the release bars in run 27,
                          from a clean checkout of the release commit beside the locked
                          limits, and every own check passed.
@@ -32,10 +37,69 @@ The RTL of ``rtl/`` has been frozen at commit ``b41a00b`` since the first sign-o
 Release 1.1 changes the engine's RTL only through the patch ``eco/irq_register.patch``,
 which make applies to a copy.
 
-2 Release 1.1
+2 Release 2.0, the 1.1 GHz grade
+================================
+
+2.1 What it is
+--------------
+
+The grade runs ``clk`` at 1.1 GHz (909 ps at SS, 0.63 V and 100 C with 5% OCV) and
+keeps every other target of release 1.1: ``aclk`` at 500 MHz, shift mode at 100 MHz,
+the port budgets of 450, 500 and 900 ps, skew, hold buffers, the SLVT share, the
+outlines, layers, IR drop, plane latency and plane rate. Its function is release
+1.1's, built from the same sources (``rtl/`` with ``eco/irq_register.patch``), and its
+tile and engine have release 1.1's outlines, pins and pin order, and the engine its
+supply feed points, so either grade fits the same place on the chip. Monteria-MXU
+Specification, section 12, gives its closure plan, and Monteria-MXU Design Review,
+section 5, the findings on that plan.
+
+2.2 How it was made
+-------------------
+
+``make GRADE=1100`` (or a target with the prefix ``grade-``) runs the flow of release
+1.0 in ``build/mxu_tile_1100`` and ``build/mxu_top_1100`` with the settings of
+``flow/grade_1100/``: the constraints at a 909 ps period, SLVT cells beside LVT and
+RVT for synthesis and repair (hold cells stay LVT and RVT), the engine's loader strip
+fixed at release 1.1's 24.048 um and every signal pin copied from release 1.0's
+floorplan, and a slew limit of 310 ps in the ECO stage for the nets that case analysis
+holds constant. The RTL is unchanged. The tile's column logic closed by sizing and
+SLVT in the layout repairs, and the engine's few failing input paths by the same
+repairs (Monteria-MXU Runs, record of the grade).
+
+2.3 Figures
+-----------
+
+Against release 1.1 (runs 26 and 35 for the tile, 26 and 43 for the engine) the
+grade's figures are listed below.
+
+=============================== ==================== ====================
+Figure                          Release 1.1          1.1 GHz grade
+=============================== ==================== ====================
+Tile setup at SS, hold at FF    +34.1 ps, +6.4 ps    +6.8 ps, +11.2 ps
+Engine setup at SS, hold at FF  +20.3 ps, +13.3 ps   +23.3 ps, +9.2 ps
+Worst flat register path, SS    +38.1 ps             +8.7 ps
+Neighbor paths, flat            259.5 ps, 39.9 ps    251.2 ps, 35.0 ps
+SLVT share, tile and engine     0%, 0%               11.7%, 1.7%
+Hold buffers in the tile        5.87%                6.00%
+Tile utilization                57.5%                58.1%
+Power on the workload           5.32 mW, 128.2 mW    6.04 mW, 137.6 mW
+Static IR drop                  0.19%, 1.34%         0.35%, 1.52%
+=============================== ==================== ====================
+
+2.4 Views and compatibility
+---------------------------
+
+``make grade-views`` builds the grade's views in its folders under the names of
+release 1.1's (section 5), and ``make grade-views-compare`` compares the engine's
+Liberty models with its routed netlist. The drop-in check of ``make grade-checks``
+compares both levels' LEF abstracts, the port order of their netlists and the
+engine's feed points with release 1.1's. Monteria-MXU Integration Notes, section 7,
+says how the grades differ at the chip.
+
+3 Release 1.1
 =============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 ``irq`` comes from the flip-flop ``u_control.irq_register`` on ``aclk``, reset by the
@@ -46,7 +110,7 @@ the same edge (Monteria-MXU Interface, section 4.1). In reset it is 0 from the s
 as the registers, as section 5.2 of the interface states. Nothing else changes at the
 ports or registers. Monteria-MXU Specification, section 11, describes the change.
 
-2.2 How it was made
+3.2 How it was made
 -------------------
 
 The change is an ECO on release 1.0's routed engine (the database after the timing ECO
@@ -65,7 +129,7 @@ with only the new flop excepted, and its goals allow no cell moved or removed an
 cells added. Equivalence compares the layout with the patched netlist, and the RTL,
 bench, mutant and coverage checks run on the patched sources.
 
-2.3 Tests
+3.3 Tests
 ---------
 
 The testbench patch ``eco/irq_register_tb.patch`` holds ``irq`` to the cycle in every
@@ -76,7 +140,7 @@ must stay 1. The final bench runs ``+test=irq`` after the busy run, in one simul
 so it keeps twelve runs. All twelve fail on release 1.0's RTL and pass on the patched
 RTL (Monteria-MXU Runs, record of runs 24 to 27, section 7).
 
-2.4 Sign-off and figures
+3.4 Sign-off and figures
 ------------------------
 
 The tile and the changed engine gave SIGNOFF PASS in run 26 (``make signoff
@@ -89,7 +153,7 @@ and ``record`` passing at both). Against release
 cells went from 21,372 to 21,375 and its wire from 335,120 to 335,126 um. The run record
 is Monteria-MXU Runs, runs 24 to 27.
 
-2.5 Rebuilding release 1.0
+3.5 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 stays buildable in two ways:
@@ -101,7 +165,7 @@ Release 1.0 stays buildable in two ways:
 * From its own commit, ``git checkout 6dc9063`` and ``make signoff`` rebuild release
   1.0 exactly as run 23 did.
 
-3 Contents
+4 Contents
 ==========
 
 The repository holds everything that the release is built from. The parts are listed
@@ -121,8 +185,11 @@ Flow                 ``flow/``, one Tcl script a stage from synthesis to the ECO
                      views, driven by make
 Release 1.1 change   ``eco/``: the RTL and testbench patches, the ECO script
                      ``irq_register.tcl`` and its make rules ``eco.mk``
+1.1 GHz grade        ``flow/grade_1100/``, the grade's settings by stage, which make reads
+                     with ``GRADE=1100``
 Sign-off             ``signoff/``, the locked limits and each level's configuration, with
-                     ``mxu_top_eco.toml`` for the changed engine
+                     ``mxu_top_eco.toml`` for the changed engine and ``mxu_tile_1100.toml``
+                     and ``mxu_top_1100.toml`` for the grade
 Own checks           ``scripts/``, run by ``make checks``
 Documents            The specification, Monteria-MXU Interface, the design review, the
                      integration notes and these notes
@@ -135,7 +202,7 @@ tile and of the changed engine, and ``make signoff`` rebuilds the tile, release 
 engine and the ECO, runs sign-off on the tile and the changed engine and then the own
 checks on the changed engine.
 
-4 Views
+5 Views
 =======
 
 The views that ``make views`` builds for each level of release 1.1 are listed below.
@@ -158,7 +225,7 @@ SDC              ``mxu_tile_func_ss.sdc`` and the other     ``mxu_top_func_ss.sd
                  five of func and shift at SS, TT and FF    five of func and shift at SS, TT and FF
 ================ ========================================== ==========================================
 
-5 Changes in release 1.0 since its first sign-off
+6 Changes in release 1.0 since its first sign-off
 =================================================
 
 The first sign-off (runs 11 and 12) was followed by the changes below. None changed the
@@ -178,10 +245,10 @@ RTL or the architecture, and each finding is entered in the design review, secti
   and runs jobs in test mode. A tile testbench drives the tile's own ports.
 * CI runs coverage.
 
-6 Known limitations
+7 Known limitations
 ===================
 
-These limits of release 1.1 are known:
+These limits of release 1.1 and of the 1.1 GHz grade are known:
 
 * ``fakeram_256x128`` has a typical timing view only and no layout in the kit. Every
   timing figure through an SRAM is an estimate, and the engine's GDS leaves each SRAM
@@ -189,24 +256,37 @@ These limits of release 1.1 are known:
 * The kit has one set of extraction rules, so the SS and FF SPEF files hold the same
   parasitics.
 * The engine's clock insertion is about 345 ps at SS (Monteria-MXU Integration Notes,
-  section 3.3), set by the H-tree's 400 um trunks from the middle pin.
+  section 3.3), and 357 ps in the grade (section 7), set by the H-tree's 400 um trunks
+  from the middle pin.
 * The ECO stage counts a hold end as failing below 3 ps, because its extraction read FF
-  hold up to 2.5 ps more optimistic than sign-off's on two layouts. Its slew,
-  capacitance and fanout repair has not been exercised on a layout that needed it.
+  hold up to 2.5 ps more optimistic than sign-off's on two layouts. Its repair of slew
+  on nets that case analysis holds constant acted once, in the grade (run 38). Its
+  slew, capacitance and fanout repair in the mode scenes has not been exercised on a
+  layout that needed it.
 * The ECO's repair (sizing and hold buffers on what the change broke) found nothing to
   repair on this change. It was exercised once, on a copy with a raised hold guard
   (run 25), where it added three hold buffers and resized one cell, and the script then
   stopped as it should, on ends that failed that guard at the start too.
 * The patched engine was simulated at the RTL and the changed layout was proven equal
-  to the patched netlist. No gate-level simulation of the changed engine's netlist was
-  run beyond the sign-off command's own.
+  to the patched netlist. No gate-level simulation of the changed engine's netlist, nor
+  of the grade engine's, was run beyond the sign-off command's own.
+* The grade's tile fills 58.1% of its core against the plan's 58%, inside the
+  floorplan check's 60% bar, because the outline may not grow, and leaks 44.8 uW at TT
+  against 10.4 uW at 1.0 GHz, from its 2,237 SLVT cells (run 35).
+* The grade engine's SRAM clock pins lead its registers by 18.2 to 44.7 ps at SS, against
+  about 40 ps planned, because its tree was built anew (run 39).
 * Two make runs in one build folder race on the stage keys, so the flow must run one
   make at a time.
 
-7 Open items
+8 Open items
 ============
 
 Nothing stands in ``signoff/pending``. These items are open:
+
+* Release 2.0's release run from a clean checkout with the release bars has not been
+  made.
+* The grade's first layouts were made before its closure plan was written and reviewed
+  (Monteria-MXU Design Review, section 5).
 
 * Engine mutant 1 (``act_has_block`` kept after a job) survives. The issuer also needs a
   full activation bank, and no bank is full between a job's last read and the next job's
@@ -223,11 +303,13 @@ Nothing stands in ``signoff/pending``. These items are open:
   that a job or load may still set is open to the bench until a read settles it, so in
   the runs other than ``+test=irq`` a rise from such a set is held to stay at 1 rather
   than checked to its edge. ``+test=irq`` times each report from its own START, LOAD or
-  ``rst_n`` and needs a fixed phase between the clocks, so it runs once, after the busy
-  run in one simulation. The edge at which the synchronized ``aresetn`` clears ``irq``
-  is taken from the interface (the third ``aclk`` edge that samples ``aresetn`` low),
-  not measured. Of the RTL alterations that the new checks were tried on, none made
-  only the fall check fail.
-* CI took 2,373 s on the release 1.1 sources, against about 20 minutes aimed at, because
-  the patched engine bench compiles its main test process as one C++ function of about
-  115,000 lines (16 minutes), once each for the bench, coverage and mutant checks.
+  ``rst_n``, with every trial started at the first trial's phase between the clocks, and
+  runs once, after the busy run in one simulation. The edge at which the synchronized
+  ``aresetn`` clears ``irq`` is taken from the interface (the third ``aclk`` edge that
+  samples ``aresetn`` low), not measured. Three checks of the bench's own stimulus
+  cannot be made to fail by an RTL change, and about half of the others were seen
+  failing only with the checks ahead of them let pass in a scratch copy of the bench
+  (Monteria-MXU Runs, record of release 1.1, section 10).
+* CI passed in 962 s (run 41) on a machine that was running other work, with the
+  function checks in the background beside the grade's flow steps. Its time on an idle
+  machine was not measured.

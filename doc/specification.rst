@@ -969,7 +969,7 @@ up the 91 ps, from 550 to 459 ps. At 1.0 GHz the ``w_`` paths kept 58.3 ps and t
 ``e_`` paths 125.9 ps, so this split leaves the ``w_`` ends to layout repair, which
 closes them (section 12.7). A balanced split of 568 and 371 ps would leave both sides
 about 46 ps, and is the alternative if a layout cannot close the ``w_`` side.
-The crossing wires between ``clk`` and ``aclk`` take at most 319 ps at SS in the grade's
+The crossing wires between ``clk`` and ``aclk`` take at most 314 ps at SS in the grade's
 engine, well inside one ``clk`` period, so the cycle counts of section 6.6 hold.
 
 12.2 Path classes
@@ -1127,3 +1127,29 @@ At 1.0 GHz the tile's synthesis estimate of -59.0 ps became +34.4 ps after place
 so the estimate of -61.8 ps at 909 ps already pointed at closure by layout. The
 tile's placement reached 23.7% SLVT of its logic cells, near the 25% limit, which
 section 12.3 watches.
+
+12.8 Closure
+------------
+
+The grade closed with the RTL and the floorplans of release 1.1 and the settings of
+``flow/grade_1100/``. The routed figures are listed below, with the runs of
+Monteria-MXU Runs that measured them.
+
+=========================================== ===================== =====================
+Figure                                      Tile                  Engine
+=========================================== ===================== =====================
+Setup at SS, sign-off                       +6.8 ps (run 35)      +23.3 ps (run 43)
+Hold at FF, sign-off                        +11.2 ps (run 35)     +9.2 ps (run 43)
+Worst flat register path, SS setup, FF hold in flat timing        +8.7 ps, +12.7 ps (run 39)
+Neighbor paths, SS setup, FF hold           in flat timing        251.2 ps, 35.0 ps (run 39)
+SLVT share of logic cells                   11.7% (run 39)        1.7% (run 39)
+Hold buffers, share of cell area            6.00% (run 39)
+Utilization                                 58.1% (run 35)        51.3% (run 39)
+=========================================== ===================== =====================
+
+The tile's classes closed by SLVT cells on their paths, not by fewer levels. Its
+carry-save tree keeps +22.0 ps, its accumulator loop +13.5 ps and its saturating add
++40.8 ps, and the ``w_`` side +31.1 ps at SS (run 35). The routed tile holds 11.7% SLVT
+against 23.7% after placement, because later repairs on better estimates gave time
+back. The tile's utilization is 0.1 point over the plan's 58%, inside the floorplan
+check's 60% bar, because the outline may not grow.

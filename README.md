@@ -1,14 +1,16 @@
 # Monteria-MXU
 
 Monteria-MXU is a bit-serial, weight-streaming INT8 matrix engine for a
-data-center inference accelerator, implemented in the ASAP7 kit at 1.0 GHz. A
-row of eight identical hardened tiles (`mxu_tile`) computes one pixel each,
-with eight columns of 32 inputs, while the engine top (`mxu_top`) holds ten
+data-center inference accelerator, implemented in the ASAP7 kit. A row of
+eight identical hardened tiles (`mxu_tile`) computes one pixel each, with
+eight columns of 32 inputs, while the engine top (`mxu_top`) holds ten
 `fakeram_256x128` SRAMs, the weight loader, the activation writer, the
 sequencer, the output buffer and an AXI4-Lite register file on its own clock.
 Weights are stored as bit-planes of the smallest width that holds each group,
 so a group of width w takes w cycles, and results are bit-exact saturating
-INT32 sums.
+INT32 sums. The engine comes in two speed grades of one function, one
+outline and one pin map: `clk` at 1.0 GHz (release 1.1) and at 1.1 GHz (the
+grade of release 2.0).
 
 ![Engine after routing](doc/images/engine_routed.png)
 
@@ -20,59 +22,74 @@ nets in the close-up below (`make eco-closeup`, from `eco/picture.tcl`, on
 the changed engine of run 26): the scan flop `SDFHx1` that drives `irq`, the
 AND ahead of it and the inverter behind it, highlighted beside the register
 file under the `irq` pin at the north edge, with only their signal nets drawn.
+The 1.1 GHz grade's engine has the same floorplan (`runs/grade_engine.png`).
 
 ![irq ECO close-up](doc/images/eco_irq_closeup.png)
 
 ## Status
 
-This is release 1.1. It is release 1.0 with one change: `irq` is driven by
-a flip-flop on `aclk`, reset by the synchronized `aresetn`, and follows
-`IRQ_STATUS & IRQ_ENABLE` one `aclk` cycle later, so that it never glitches
-where a hardware set and a clearing write meet at one edge (Monteria-MXU
-Interface, section 4.1). Nothing else changed at the ports or registers.
-The release notes (`doc/release_notes.rst`) list its contents, views,
-limitations and open items, and say how to rebuild release 1.0.
+Release 1.1 is the signed-off release at 1.0 GHz (commit `424b8af`, run
+27). It is release 1.0 with one change: `irq` is driven by a flip-flop on
+`aclk`, reset by the synchronized `aresetn`, and follows `IRQ_STATUS &
+IRQ_ENABLE` one `aclk` cycle later (Monteria-MXU Interface, section 4.1),
+made as an ECO on release 1.0's routed engine, which `make` still rebuilds
+from the frozen sources. The RTL and testbench changes are patches in
+`eco/`, applied to a copy, and its sign-off configuration is
+`signoff/mxu_top_eco.toml`.
 
-The change is an ECO on release 1.0's routed engine, which `make` still
-rebuilds from the frozen sources. The RTL and testbench changes are
-patches in `eco/`, applied to a copy. `eco/irq_register.tcl` takes three
-cells from the patched RTL's netlist (the scan flop, an AND with the
-synchronized reset and an inverter), places them beside the register file
-under the `irq` pin without moving or removing a start cell, clocks the
-flop from the nearest `aclk` leaf buffer, stitches it into scan chain 9
-(now 146 flops) at the hop that adds the least wire, and routes the 8 nets
-that gained or lost a pin (run 24). Its own sign-off configuration,
-`signoff/mxu_top_eco.toml`, includes the engine's locked limits and checks
-the frozen start.
+The 1.1 GHz grade is built from the same sources as release 1.1 (`rtl/`
+with the `irq` patch) with the settings of `flow/grade_1100/`, in release
+1.1's outline, pins and pin order at both levels and with the engine's supply
+feed points under the same bumps, so that the chip can take either grade in
+one place (Monteria-MXU Specification, section 12). Both of its levels gave
+SIGNOFF PASS with their figures recorded: the tile `mxu_tile_1100` in run 35
+and the engine `mxu_top_1100` in run 43, and every own check of
+`make grade-checks` passed, the drop-in comparison with release 1.1's
+abstracts included (run 39). Release 2.0 is not released yet: its
+clean-checkout run with the release bars (`make signoff
+SIGNOFF_FLAGS=--release`) has not been made. The release notes
+(`doc/release_notes.rst`) list each release's contents, views, limitations
+and open items, and say how to rebuild releases 1.0 and 1.1.
 
-The figures below come from the design at commit `966fbfa`, which the
-sign-off command passed for `mxu_tile` and for the changed engine
-`mxu_top_eco` in run 26 (`make signoff SIGNOFF_FLAGS=--record`), with every
-main figure recorded in `runs/signoff.csv`, and after which every own check
-of `make checks` passed on the changed engine. The release commit is
-`424b8af`, which adds this file, the release notes, the run record and the
-close-up picture. A clean checkout of it beside the locked limits, with an
-empty build folder, was rebuilt by `make signoff SIGNOFF_FLAGS=--release`
-in 1 hour 41 minutes (run 27): SIGNOFF PASS for the tile (28 checks) and
-the changed engine (31 checks) with the release bars, `lock` and `record`
-passing at both levels, every own check passing, and every figure of the
-table below matched. Later commits change only records and documents.
+Since release 1.1 the tree gained the grade's settings, sign-off
+configurations and checks, a testbench patch that builds in about the time
+release 1.0's bench does and checks the same, five deliberate faults of the
+`irq` register that every sign-off run of the changed engine plants, and
+changes to scripts that release 1.1 shares with the grade: the constraints
+take the period from `CLK_PERIOD_PS`, the engine's floorplan can fix the
+loader strip and copy its pins from a DEF, and the ECO stage can time the
+slew of nets that case analysis holds constant. Rebuilt with them, release
+1.0's tile and engine and release 1.1's changed engine came out byte for
+byte as before, synthesized netlists, DEFs and GDS alike (run 42).
 
-The RTL of `rtl/` is frozen at commit `b41a00b`, and release 1.1 changes
-the engine's RTL only through `eco/irq_register.patch`.
+The RTL of `rtl/` is frozen at commit `b41a00b`, and both release 1.1 and
+the grade change the engine's RTL only through `eco/irq_register.patch`.
 
 Every level ends its flow in a scripted ECO stage, which times the routed
 database in both modes at SS and FF on extracted wires and repairs what
-fails. On the released layouts it repaired nothing and left them as they
-were (runs 15 and 16); on a tile routed without hold repair it mended FF
-hold from -31.3 to +15.0 ps (run 17). Timing paths through
-`fakeram_256x128` rest on its typical-only view with a 10% derate, so
-their slack is an estimate.
+fails. Timing paths through `fakeram_256x128` rest on its typical-only view
+with a 10% derate, so their slack is an estimate.
 
 ## Open items
 
 Nothing stands in `signoff/pending`. These items are open:
 
+- Release 2.0 has no release run yet: `make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout beside the locked limits, which rebuilds release 1.1
+  and the grade and signs off all four levels, has not been made.
+- The grade's first layouts (runs 31 and 32) were made before its closure
+  plan (Monteria-MXU Specification, section 12) was written and reviewed.
+  The review's findings (Monteria-MXU Design Review, section 5) asked for
+  no change of the plan's approach, and the drop-in check then found the
+  engine's pins moved, which runs 36 and 38 mended.
+- The grade's tile fills 58.1% of its core against the plan's 58%, inside
+  the floorplan check's bar of 60%, because the outline may not grow. Its
+  accumulator loop keeps +13.5 ps and its scan enables +6.8 ps at SS (run 35).
+- The grade engine's SRAM clock pins lead its registers by 18.2 to 44.7 ps
+  at SS (run 39), against about 40 ps planned, because its tree was built
+  anew; sign-off met hold at FF on every SRAM input.
+- The grade's tile leaks 44.8 uW at TT against 10.4 uW at 1.0 GHz, from its
+  2,237 SLVT cells (run 35).
 - Engine mutant 1 of the sign-off draw (`act_has_block` kept after a job)
   survives. The issuer also needs a full activation bank, and no bank is
   full between a job's last read and the next job's start. Back-to-back
@@ -89,12 +106,15 @@ Nothing stands in `signoff/pending`. These items are open:
   (section 4.2) were taken from the RTL's port timing. The testbench holds
   them to the cycle but did not derive them independently, and jobs whose
   sets are shorter than `16*C` cycles have no stated count.
-- The engine's clock tree has about 345 ps of insertion at SS (run 19), set
-  by the H-tree's 400 um trunks from the middle pin.
+- The engine's clock tree has about 345 ps of insertion at SS (run 19) and
+  357 ps in the grade (run 38), set by the H-tree's 400 um trunks from the
+  middle pin.
 - The ECO stage counts a hold end as failing below 3 ps, because its
   extraction read FF hold up to 2.5 ps more optimistic than sign-off's
-  (run 17). Its slew, capacitance and fanout repair has not yet met a
-  layout that needed it.
+  (run 17). Its repair of slew on the nets that case analysis holds
+  constant acted once, in the grade (run 38); its repair of slew,
+  capacitance and fanout in the mode scenes has not yet met a layout that
+  needed it.
 - The `irq` ECO's repair found nothing to repair on this change. It acted
   only on a scratch copy with its hold guard raised to 25 ps (run 25),
   where it added three hold buffers and resized one cell before stopping,
@@ -102,25 +122,22 @@ Nothing stands in `signoff/pending`. These items are open:
 - The testbench's `irq` checks: an `IRQ_STATUS` bit that a job or load may
   still set is open to the bench until a read settles it, so outside
   `+test=irq` a rise from such a set is held to stay at 1, not checked to
-  its edge. `+test=irq` needs a fixed phase between the clocks and runs
-  once, after the busy run in the same simulation. The edge at which the
-  synchronized `aresetn` clears `irq` is taken from the interface, not
-  measured. Of the changes of the new logic that the checks were tried on,
-  none made the fall check alone fail.
-- CI takes about 40 minutes, not near 20 (see Test command): the patched
-  engine bench compiles slowly. Splitting its main test process would
-  shorten the build; that change to the testbench was not made in this
-  release.
-- The changed engine's netlist was simulated at gate level only by the
-  sign-off command's own `gatesim` check; the project ran no gate-level
-  simulation of it.
+  its edge. The edge at which the synchronized `aresetn` clears `irq` is
+  taken from the interface, not measured. Three checks of the bench's own
+  stimulus cannot be made to fail by an RTL change, and about half of the
+  others were seen failing only with the checks ahead of them let pass in
+  a scratch copy of the bench (`runs/eco_irq.rst`, section 10).
+- The changed engine's and the grade engine's netlists were simulated at
+  gate level only by the sign-off command's own `gatesim` check; the
+  project ran no gate-level simulation of them.
 
-## Targets and results
+## Targets and results at 1.0 GHz (release 1.1)
 
 The targets are the specification's. Measured figures name their run. The
 tile and the changed engine were signed off in run 26, whose tile figures
 equal those of release 1.0 (run 20), and the checks of `make checks` ran on
-the changed engine in the same `make signoff`.
+the changed engine in the same `make signoff`. Run 42 rebuilt all three
+release layouts byte for byte with this tree's scripts.
 
 | Target | Specification | Tile | Engine |
 |---|---|---|---|
@@ -153,6 +170,42 @@ mutants 93, 102 and 106 survive it (see the open items). Without them the
 tile testbench also counts, and the tile catches 20 of 20 in control (run
 26).
 
+## Targets and results at 1.1 GHz (the grade)
+
+The targets are the specification's, with `clk` at 909 ps. The tile was
+signed off in run 35 and the engine in run 43, both with their
+figures recorded, and `make grade-checks` passed in run 39 on the same
+layouts.
+
+| Target | Specification | Tile | Engine |
+|---|---|---|---|
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.1 GHz | +6.8 ps (run 35) | +23.3 ps (run 43) |
+| clk hold at FF, 10 ps uncertainty | slack >= 0 | +11.2 ps (run 35) | +9.2 ps (run 43) |
+| aclk | 500 MHz, asynchronous | n/a | met, with the bench's `aclk` at 2.0 ns (run 43) |
+| Function | release 1.1's | same RTL, 12 bench runs pass (run 35) | same RTL, 12 bench runs pass at 0.909 and 2.0 ns (run 43) |
+| Drop-in | release 1.1's outline, pins, pin order, feed points | equal (run 39) | equal (run 39) |
+| Neighbor paths, flat | setup and hold met | | setup >= 251.2 ps at SS, hold >= 35.0 ps at FF (run 39) |
+| Worst register path, flat | slack >= 0 | | +8.7 ps at SS, +12.7 ps hold at FF (run 39) |
+| Plane rate (workload) | >= 0.95 | | 4,608 / 4,769 = 0.966 (run 43 goal) |
+| Plane latency, SRAM read to tile 7 | <= 11 cycles | | 9 cycles (run 39) |
+| Skew on clk, flat | 100 ps (45 tile, 20 between tiles, 35 engine) | 11.9 ps in a tile | 16.3 ps SS, 15.3 ps FF; tile pins 2.3 ps apart; engine -2.0 ps from tiles at SS (run 39) |
+| SRAM clock advance | about 40 ps early | | 18.2 to 44.7 ps at SS (run 39) |
+| Hold buffers | < 8% of tile cell area | 6.00% (run 39) | |
+| SLVT share | <= 25% of cells | 11.7% (run 39) | 1.7%, 10.5% flat (run 39) |
+| Utilization | tile 58%, engine 52% | 58.1% (run 35) | 51.3% over the west and east regions (run 39) |
+| Outline | tile <= 5,470 um2, engine <= 89,300 um2 | 5,464.4 um2 (run 35) | 89,237 um2, 648.05 by 137.7 um (run 43) |
+| Channels between tiles | <= 10 um | | 8.016 um (run 39) |
+| Routing layers | tile M1-M6, engine M1-M7, power M8-M9 | within M6 (run 35) | signals within M7, supplies to M9 (run 39) |
+| Static IR drop | 3% (1% tile, 2% engine) | 0.35% (run 35) | 1.52% (run 43) |
+| Scan | clk chains within 10% | 8 chains of 464 and 465 | 10 chains, clk chains 4.7% apart, aclk chain 146 (run 39) |
+| Power on the workload | | 6.04 mW (run 35) | 137.6 mW (run 43) |
+| Cells | tile ceiling 40,000, engine 28,000 | 13,522 synthesized, 19,114 placed (run 35) | 10,833 synthesized, 21,435 placed (run 43) |
+| Coverage | 90% of lines and branches | 100% and 100% (run 35) | 100% and 99.7% (run 43) |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (run 35) | 29 of 30, 20 of 20 (run 43) |
+
+The grade's tile was signed off without the release bars, so its mutant
+figure counts the tile testbench too.
+
 ## Building
 
 The flow is the project's own Tcl, one script per stage with a database saved
@@ -165,13 +218,14 @@ inputs changes.
 | `make tile-place` | Tile through placement only |
 | `make top` | Release 1.0's engine from RTL to GDS, with the tile's views, in `build/mxu_top/`; the ECO's start |
 | `make eco` | The `irq` ECO: patches a copy of the sources, synthesizes it and changes release 1.0's routed engine, in `build/mxu_top_eco/` |
-| `make views` | Hand-off views of the tile and of the changed engine: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and SDC for each mode and corner |
-| `make views-compare` | The changed engine's Liberty models against its routed netlist at boundary paths, `irq` included |
+| `make grade-TARGET` | Any tile or engine target above (`grade-tile`, `grade-top`, `grade-top-place`, ...) for the 1.1 GHz grade, in `build/mxu_tile_1100/` and `build/mxu_top_1100/`, from release 1.1's sources |
+| `make views` | Hand-off views of the tile and of the changed engine: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and SDC for each mode and corner; `make grade-views` those of the grade |
+| `make views-compare` | The changed engine's Liberty models against its routed netlist at boundary paths, `irq` included; `make grade-views-compare` for the grade |
 | `make top-views`, `make top-views-compare` | The same for release 1.0's engine, in `build/mxu_top/` |
 | `make eco-picture`, `make eco-closeup` | The changed engine's layout picture, and a close-up of the ECO's cells and nets |
 | `make scan-hops` | Buffers, hold buffers, latches and lengths of the engine's scan hops |
-| `make checks` | The project's own checks of the targets that the sign-off command does not measure, on the changed engine (`CHECK_ENGINE=release` for release 1.0's) |
-| `make signoff` | The tile, release 1.0's engine and the ECO from RTL to GDS, `signoff run` on the tile and the changed engine, then `make checks`; `SIGNOFF_FLAGS=--release` applies the release bars, and `CHECK_ENGINE=release` signs off release 1.0's engine instead |
+| `make checks` | The project's own checks of the targets that the sign-off command does not measure, on the changed engine (`CHECK_ENGINE=release` for release 1.0's); `make grade-checks` on the grade, with the drop-in comparison |
+| `make signoff` | The tile, release 1.0's engine and the ECO from RTL to GDS, `signoff run` on the tile and the changed engine and `make checks`, then the same for the grade's tile and engine with `make grade-checks`; `SIGNOFF_FLAGS=--release` applies the release bars, and `make grade-signoff` runs the grade's part alone |
 | `make ci` | The test command that CI runs (see below) |
 | `scripts/run_bench.sh` | The engine testbench's twelve runs in Verilator, on the sources of `rtl/` and `tb/` |
 | `python3 model/mxu_model.py tests/cases/NAME` | Replays a test case through the reference model |
@@ -180,39 +234,32 @@ inputs changes.
 
 ## Test command
 
-The test command is `make ci`, which CI runs through `.ci/run`. It runs, in
-order and stopping at the first failure: the reference model's tests; the
-sign-off command's lock, design, bench, mutant and coverage checks of the tile
-and of the changed engine (`signoff/mxu_top_eco.toml`, on the patched sources
-that release 1.1 releases), the two levels side by side; the tile's flow
-through global placement and scan stitching, and release 1.0's engine flow to
-the same point on the tile's views (CI does not route, so it runs no ECO); a check of each stitched
-level in both modes for unconstrained endpoints, constraints that match
-nothing, illegal or overlapping macros and unconnected supply pins; an
-equivalence proof of the stitched tile netlist against the RTL with scan held
-off; the sign-off command's early run on each stitched DEF; and
-`scripts/check_floorplan.tcl`, which holds the tile and the engine to the
-utilization, pin-side, chain-track, macro-orientation, channel, routing-layer,
-keep-out and scan-chain targets.
+The test command is `make ci`, which CI runs through `.ci/run`. It starts
+the sign-off command's lock, design, bench, mutant and coverage checks of
+the tile and of the changed engine (`signoff/mxu_top_eco.toml`, on the
+patched sources that release 1.1 and the grade share) in the background,
+and meanwhile runs the reference model's tests and then, for the 1.1 GHz
+grade's levels and stopping at the first failure: the tile's flow through
+global placement and scan stitching, and the engine's to the same point on
+the tile's views (CI does not route the engine, so it runs no ECO); a check
+of each stitched level in both modes for unconstrained endpoints,
+constraints that match nothing, illegal or overlapping macros and
+unconnected supply pins; an equivalence proof of the stitched tile netlist
+against the RTL with scan held off; the sign-off command's early run on
+each stitched DEF; and `scripts/check_floorplan.tcl`, which holds the tile
+and the engine to the utilization, pin-side, chain-track,
+macro-orientation, channel, routing-layer, keep-out and scan-chain targets.
+Release 1.0's levels are frozen and left to `make signoff`.
 
-CI does not stay near 20 minutes in release 1.1. In a fresh clone of
-`966fbfa` with an empty HOME, `.ci/run` passed every step in 2,373 s, of
-which the function step took 2,020 s (the tile's part 748 s, the changed
-engine's 2,018 s); release 1.0's took 828 s. On the release commit
-`424b8af` it passed in 2,207 s, the function step in 1,869 s. The engine's bench with the
-release's `irq` testbench patch builds its main test process into one C++
-function of 115,125 lines, whose compilation alone took 16 minutes, and the
-bench, coverage and mutant checks each build it. This is listed under the
-open items. Since commit `ec5414c` the patch runs the `irq` test and its
-trials in processes of their own, and the main process compiles to 70,195
-lines, as release 1.0's does to 70,145. With the sign-off command's Verilator
-command line and its make step (`-j 4`), one build at a time beside other work on the
-machine, the patched bench built in 278 s and 202 s in two rounds, against
-814 s and 701 s with the release's patch and 253 s and 200 s for release
-1.0's sources, and `signoff run signoff/mxu_top_eco.toml --only
-bench,coverage,mutants -j 4` passed in 18 minutes, against 38 minutes with
-the release's patch (`runs/eco_irq.rst`, section 10). CI has not been run on
-it, so its time with the new patch is not measured.
+In a fresh clone of `9493547` with an empty HOME, `.ci/run` passed every
+step in 962 s (run 41), on a machine that was running sign-off and
+flat timing at the same time: the function checks took 962 s and the flow
+steps 602 s beside them. The testbench patch runs the `irq` test and its
+trials in processes of their own (`runs/eco_irq.rst`, section 10), so
+the engine bench builds in about the time release 1.0's does: 278 s and
+202 s in two rounds, against 814 s and 701 s with release 1.1's patch and
+253 s and 200 s for release 1.0's sources. With the checks in a row and both
+grades' flow steps, a clone of `95e3e27` had passed in 1,933 s (run 40).
 
 ## Tools
 
@@ -224,12 +271,16 @@ rest.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its floorplan and clocking.
+- `doc/specification.rst`: the design, its floorplan and clocking, and the
+  1.1 GHz grade's closure plan (section 12).
 - `doc/interface.rst`: ports, registers and behaviour, to verify from.
-- `doc/integration.rst`: hand-off views and integration notes.
+- `doc/integration.rst`: hand-off views and integration notes, with the
+  grades' differences at the chip (section 7).
 - `doc/design_review.rst`: review findings, fixes and covering tests.
-- `doc/release_notes.rst`: releases 1.0 and 1.1, their contents, views,
-  limitations and open items, and how to rebuild release 1.0.
+- `doc/release_notes.rst`: releases 1.0 and 1.1 and the coming 2.0, their
+  contents, views, limitations and open items, and how to rebuild the
+  earlier releases.
 - `runs/runs.rst`: every run with its figures, and a record of each run that
-  decided something; `runs/eco_irq.rst` is release 1.1's.
+  decided something; `runs/eco_irq.rst` is release 1.1's and
+  `runs/grade_1100.rst` the grade's.
 - `model/mxu_model.py`: the bit-exact reference model, a hand-off item.
