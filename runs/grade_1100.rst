@@ -201,6 +201,31 @@ run 46 and the grade's runs at ``+aclk_ns=2.0``:
    SIGNOFF PASS mxu_top_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    figures: synth_cells=10833 die_area_um2=89237 cell_area_um2=3179 wire_length_um=3.3417e+05 power_mw=137.62 period_ns=0.909 setup_slack_ns=0.023285 hold_slack_ns=0.009207 plane_rate=0.96624
 
+The engine's classes, timed again in the sessions that sign-off wrote, are listed
+below in ps against release 1.1's engine at 1,000 ps (setup at SS, hold at FF).
+Figures through the SRAMs rest on their typical-only view and are estimates.
+
+.. code-block:: text
+
+   class                            setup 1.0 GHz  setup 1.1 GHz  hold 1.0 GHz  hold 1.1 GHz
+   SRAM reads into launch registers +357.6         +226.4         +143.3        +150.0
+   registers into SRAM inputs       +293.7         +234.5         +20.7         +23.4
+   loader and activation writer     +134.4         +112.5         +16.0         +19.7
+   sequencer                        +129.1         +103.9         +28.3         +18.0
+   launch registers from logic      +150.8         +161.4         +33.7         +24.2
+   output stage                     +177.9         +160.7         +22.9         +25.6
+   wt_ inputs (450 ps)              +106.1         +35.4          +16.5         +9.2
+   act_ inputs (450 ps)             +26.8          +61.4          +21.3         +15.9
+   res_ready (500 ps)               +85.5          +30.9          +31.9         +26.7
+   wt_ready, act_ready, res_ out     +136.1         +76.4          +59.0         +54.0
+   AXI4-Lite in and out (aclk)      +756.5         +751.6         +14.6         +14.6
+   aresetn to the AXI ready outputs +20.3          +23.3          n/a           n/a
+   every end                        +20.3          +23.3          +13.3         +9.2
+
+The ``act_valid`` input that the plan found 64.2 ps short now keeps +61.4 ps, and the
+``wt_`` inputs, which kept 106.1 ps at 1.0 GHz, are the engine's tightest clk class
+with +35.4 ps of setup and its tightest hold end with +9.2 ps.
+
 The layout picture below is the routed grade engine of run 38, drawn by the flow's
 own picture stage.
 
