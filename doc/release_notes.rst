@@ -153,10 +153,14 @@ and ``record`` passing at both). Against release
 cells went from 21,372 to 21,375 and its wire from 335,120 to 335,126 um. The run record
 is Monteria-MXU Runs, runs 24 to 27.
 
-3.5 Rebuilding release 1.0
---------------------------
+3.5 Rebuilding releases 1.0 and 1.1
+-----------------------------------
 
-Release 1.0 stays buildable in two ways:
+Release 1.1 stays buildable from this tree, where ``make tile``, ``make eco`` and
+``make views`` build it as released (run 42 rebuilt its layouts byte for byte), and
+``make signoff`` signs it off before the grade, and from its own commit,
+``git checkout 424b8af`` and ``make signoff``, as run 27 did. Release 1.0 stays
+buildable in two ways:
 
 * From this tree, ``make top`` and ``make top-views`` build release 1.0's engine and
   its views in ``build/mxu_top/``, which is the ECO's start, and ``make signoff
