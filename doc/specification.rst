@@ -1033,8 +1033,9 @@ timed only through its pin arcs, and every figure through it is an estimate.
 SLVT joins LVT and RVT in the libraries of synthesis and layout. Synthesis takes an
 SLVT cell only where its leakage price pays for the time it gains, which gave 861
 SLVT cells in the tile's trial synthesis at 909 ps. Layout repair then changes cells
-to SLVT on the failing paths as one of its sizing moves. Flops keep the flavour that
-synthesis gave them. Clock-tree buffers stay LVT by name, and hold repair uses the
+to SLVT on the failing paths as one of its sizing moves, flops included, since a
+faster clock-to-output helps the path as much as faster logic. Clock-tree buffers
+stay LVT by name, and hold repair uses the
 LVT and RVT delay cells only, since an SLVT delay cell gives less delay for more
 leakage. Fillers come in all three flavours, because the filler placer needs a filler
 of each cell's implant.
