@@ -20,8 +20,9 @@ Release Release commit   Content
 ======= ================ ====================================================================
 2.0     not yet made     The 1.1 GHz grade of release 1.1, a drop-in for it (section 2). Both
                          levels gave SIGNOFF PASS with their figures recorded in runs 35 and
-                         43, and every own check passed in run 39. The release run
-                         from a clean checkout with the release bars has not been made.
+                         43, and with the release bars on the working build in run 47, and
+                         every own check passed in runs 39 and 47. The release run from a
+                         clean checkout with the release bars has not been made.
 1.1     ``424b8af``      Release 1.0 with ``irq`` driven by a flip-flop, made by an ECO on
                          release 1.0's routed engine (section 3). The tile is unchanged.
                          Both levels gave SIGNOFF PASS with the release bars in run 27,

@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==============================================
-Runs 30 to 38: The 1.1 GHz grade, release 2.0
+Runs 30 to 47: The 1.1 GHz grade, release 2.0
 ==============================================
 
 The grade closes the tile and the engine with ``clk`` at 909 ps, in release 1.1's
@@ -309,11 +309,31 @@ levels run the flow steps. A fresh clone of ``9493547`` passed in 962 s (run 41)
 The machine was running the grade's checks and a testbench verification at the same
 time, so both figures are above what an idle machine gives.
 
-10 Not run, and limits
+10 The grade with the release bars (run 47)
+===========================================
+
+``make grade-signoff SIGNOFF_FLAGS=--release CHECKS_THREADS=8`` signed off both grade
+levels with the release bars on the working build, where nothing was rebuilt but the
+tile's hand-off constraints, and ran ``make grade-checks`` on them, in 78 minutes:
+
+.. code-block:: text
+
+   mxu_tile_1100    SIGNOFF PASS mxu_tile_1100: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   mxu_top_1100     SIGNOFF PASS mxu_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks           PASS
+   DESIGN SIGNED OFF
+
+``lock`` and ``record`` passed at both levels. With the release bars the tile's mutants
+count the engine testbench alone, and tile mutants 93, 102 and 106 survive it, as in
+release 1.1, so the tile catches 30 of 30 and 17 of 20 in control. The engine's one
+survivor is release 1.0's ``act_has_block`` mutant.
+
+11 Not run, and limits
 ======================
 
 * The release run of release 2.0, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout beside the locked limits, has not been made.
+  checkout beside the locked limits, has not been made. Run 47 applied the release bars
+  to the grade on the working build only.
 * ``make signoff`` as a whole has not run on this tree. Its parts ran one by one:
   release 1.1's layouts (run 42), the grade's flows, both grade levels' sign-off and
   the grade's checks. Release 1.1's levels were not signed off again on this tree;

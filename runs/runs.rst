@@ -62,6 +62,7 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 44 Grade engine views          views     +52.6    0        +12.7 n/a      n/a n/a    n/a      grade_1100
 45 Release 1.1 faults, bench   function  n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
 46 Grade bench at its clocks   function  n/a      n/a      n/a   n/a      n/a n/a    n/a      eco_irq
+47 Grade, release bars         sign-off  +23.3    0        +9.2  0        0   21,435 3,179    grade_1100
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -107,6 +108,9 @@ Notes on the columns:
   recorded (n/r); it failed on slew, on the bench and on power.
 * Rows 40 and 41 are CI runs in fresh clones, and row 44 gives the grade
   engine's worst port slacks from its Liberty model at SS and FF.
+* Row 47 ran ``make grade-signoff SIGNOFF_FLAGS=--release`` on the working
+  build: both grade levels and the grade's checks, with the engine's figures
+  given; the tile's equal those of row 35.
 * Row 42 rebuilt release 1.0's tile and engine and release 1.1's changed
   engine with the scripts that the grade changed, byte for byte as in row
   26, whose figures it repeats.

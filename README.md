@@ -45,7 +45,10 @@ one place (Monteria-MXU Specification, section 12). Both of its levels gave
 SIGNOFF PASS with their figures recorded: the tile `mxu_tile_1100` in run 35
 and the engine `mxu_top_1100` in run 43, and every own check of
 `make grade-checks` passed, the drop-in comparison with release 1.1's
-abstracts included (run 39). Release 2.0 is not released yet: its
+abstracts included (run 39). `make grade-signoff SIGNOFF_FLAGS=--release`
+then gave SIGNOFF PASS at both levels with the release bars, `lock` and
+`record` passing, and every own check again, on the working build (run
+47). Release 2.0 is not released yet: its
 clean-checkout run with the release bars (`make signoff
 SIGNOFF_FLAGS=--release`) has not been made. The release notes
 (`doc/release_notes.rst`) list each release's contents, views, limitations
@@ -174,8 +177,8 @@ tile testbench also counts, and the tile catches 20 of 20 in control (run
 
 The targets are the specification's, with `clk` at 909 ps. The tile was
 signed off in run 35 and the engine in run 43, both with their
-figures recorded, and `make grade-checks` passed in run 39 on the same
-layouts.
+figures recorded, `make grade-checks` passed in run 39 on the same
+layouts, and run 47 repeated all three with the release bars.
 
 | Target | Specification | Tile | Engine |
 |---|---|---|---|
@@ -201,10 +204,11 @@ layouts.
 | Power on the workload | | 6.04 mW (run 35) | 137.6 mW (run 43) |
 | Cells | tile ceiling 40,000, engine 28,000 | 13,522 synthesized, 19,114 placed (run 35) | 10,833 synthesized, 21,435 placed (run 43) |
 | Coverage | 90% of lines and branches | 100% and 100% (run 35) | 100% and 99.7% (run 43) |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (run 35) | 29 of 30, 20 of 20 (run 43) |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 17 of 20 with the release bars (run 47) | 29 of 30, 20 of 20 (run 43) |
 
-The grade's tile was signed off without the release bars, so its mutant
-figure counts the tile testbench too.
+As at 1.0 GHz, the release bars count the engine testbench alone, which
+tile mutants 93, 102 and 106 survive; with the tile testbench the tile
+catches 20 of 20 in control (run 35).
 
 ## Building
 
