@@ -315,6 +315,3 @@ Nothing stands in ``signoff/pending``. These items are open:
   cannot be made to fail by an RTL change, and about half of the others were seen
   failing only with the checks ahead of them let pass in a scratch copy of the bench
   (Monteria-MXU Runs, record of release 1.1, section 10).
-* CI passed in 962 s (run 41) on a machine that was running other work, with the
-  function checks in the background beside the grade's flow steps. Its time on an idle
-  machine was not measured.

@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==============================================
-Runs 30 to 47: The 1.1 GHz grade, release 2.0
+Runs 30 to 48: The 1.1 GHz grade, release 2.0
 ==============================================
 
 The grade closes the tile and the engine with ``clk`` at 909 ps, in release 1.1's
@@ -283,8 +283,8 @@ design,bench,coverage,mutants,faults -j 4``, in 33 minutes on a loaded machine:
 
 The faults check had taken 3,691 s with the testbench patch of release 1.1 (run 28).
 
-9 CI (runs 40 and 41)
-=====================
+9 CI (runs 40, 41 and 48)
+=========================
 
 In a fresh clone of ``95e3e27`` with an empty HOME, ``.ci/run`` ran the function
 checks and then the flow steps of release 1.0's levels and of the grade's, one after
@@ -307,7 +307,8 @@ levels run the flow steps. A fresh clone of ``9493547`` passed in 962 s (run 41)
    CI PASS
 
 The machine was running the grade's checks and a testbench verification at the same
-time, so both figures are above what an idle machine gives.
+time. A fresh clone of ``5281248``, on a machine that ran nothing else, passed in 888 s
+(run 48), with the flow steps done in 555 s beside the function checks.
 
 10 The grade with the release bars (run 47)
 ===========================================

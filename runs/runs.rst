@@ -63,6 +63,7 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 45 Release 1.1 faults, bench   function  n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
 46 Grade bench at its clocks   function  n/a      n/a      n/a   n/a      n/a n/a    n/a      eco_irq
 47 Grade, release bars         sign-off  +23.3    0        +9.2  0        0   21,435 3,179    grade_1100
+48 CI, idle machine            CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -106,7 +107,7 @@ Notes on the columns:
   drop-in comparison alone, which rows 36 and 38 mended.
 * Row 37 was stopped once its failures were known, so its figures were not
   recorded (n/r); it failed on slew, on the bench and on power.
-* Rows 40 and 41 are CI runs in fresh clones, and row 44 gives the grade
+* Rows 40, 41 and 48 are CI runs in fresh clones, and row 44 gives the grade
   engine's worst port slacks from its Liberty model at SS and FF.
 * Row 47 ran ``make grade-signoff SIGNOFF_FLAGS=--release`` on the working
   build: both grade levels and the grade's checks, with the engine's figures

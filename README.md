@@ -255,10 +255,10 @@ and the engine to the utilization, pin-side, chain-track,
 macro-orientation, channel, routing-layer, keep-out and scan-chain targets.
 Release 1.0's levels are frozen and left to `make signoff`.
 
-In a fresh clone of `9493547` with an empty HOME, `.ci/run` passed every
-step in 962 s (run 41), on a machine that was running sign-off and
-flat timing at the same time: the function checks took 962 s and the flow
-steps 602 s beside them. The testbench patch runs the `irq` test and its
+In a fresh clone of `5281248` with an empty HOME, on a machine that ran
+nothing else, `.ci/run` passed every step in 888 s (run 48): the function
+checks took 888 s and the flow steps 555 s beside them. A clone of
+`9493547` had passed in 962 s on a loaded machine (run 41). The testbench patch runs the `irq` test and its
 trials in processes of their own (`runs/eco_irq.rst`, section 10), so
 the engine bench builds in about the time release 1.0's does: 278 s and
 202 s in two rounds, against 814 s and 701 s with release 1.1's patch and
