@@ -416,8 +416,9 @@ Timing through ``fakeram_256x128`` is an estimate (section 4).
 
 The 1.1 GHz grade of section 7 gave SIGNOFF PASS for its tile (``mxu_tile_1100``, run
 35) and its engine (``mxu_top_1100``, run 43), and passed every own check, the
-drop-in comparison included (run 39). It is release 2.0 once its release run from a
-clean checkout has passed, which has not been made.
+drop-in comparison included (run 39). It is release 2.0 (commit ``ca6f62e``), whose
+release run from a clean checkout gave SIGNOFF PASS with the release bars at both
+grades' levels and passed every own check (run 49).
 
 7 The 1.1 GHz grade
 ===================

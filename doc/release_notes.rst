@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Contents and limits of releases 1.0 and 1.1
+.. Contents and limits of releases 1.0, 1.1 and 2.0
 .. ===========================================================================
 
 ==============================
@@ -10,19 +10,19 @@ Monteria-MXU Release Notes
 1 Releases
 ==========
 
-Two releases of Monteria-MXU are signed off: the hardened engine ``mxu_top`` with its
-hardened tile ``mxu_tile``, built in ASAP7 for 1.0 GHz on ``clk`` and 500 MHz on
-``aclk``. Release 2.0, a 1.1 GHz grade of release 1.1, is in preparation. Runs are
-numbered as in Monteria-MXU Runs.
+Three releases of Monteria-MXU are signed off: the hardened engine ``mxu_top`` with
+its hardened tile ``mxu_tile``, built in ASAP7 for 1.0 GHz on ``clk`` and 500 MHz on
+``aclk`` in releases 1.0 and 1.1, and release 2.0, a 1.1 GHz grade of release 1.1 in
+the same outline and pins. Runs are numbered as in Monteria-MXU Runs.
 
 ======= ================ ====================================================================
 Release Release commit   Content
 ======= ================ ====================================================================
-2.0     not yet made     The 1.1 GHz grade of release 1.1, a drop-in for it (section 2). Both
-                         levels gave SIGNOFF PASS with their figures recorded in runs 35 and
-                         43, and with the release bars on the working build in run 47, and
-                         every own check passed in runs 39 and 47. The release run from a
-                         clean checkout with the release bars has not been made.
+2.0     ``ca6f62e``      The 1.1 GHz grade of release 1.1, a drop-in for it (section 2). In
+                         run 49, from a clean checkout of the release commit beside the
+                         locked limits, release 1.1's two levels and the grade's two gave
+                         SIGNOFF PASS with the release bars and their recorded figures,
+                         and every own check passed, the drop-in comparison included.
 1.1     ``424b8af``      Release 1.0 with ``irq`` driven by a flip-flop, made by an ECO on
                          release 1.0's routed engine (section 3). The tile is unchanged.
                          Both levels gave SIGNOFF PASS with the release bars in run 27,
@@ -87,7 +87,19 @@ Power on the workload           5.32 mW, 128.2 mW    6.04 mW, 137.6 mW
 Static IR drop                  0.19%, 1.34%         0.35%, 1.52%
 =============================== ==================== ====================
 
-2.4 Views and compatibility
+2.4 Release run
+---------------
+
+From a clean checkout of the release commit ``ca6f62e`` beside the locked limits, with
+an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt release 1.1
+and the grade from RTL to GDS in 3 hours 42 minutes (run 49). All four levels gave
+SIGNOFF PASS with the release bars, ``lock`` and ``record`` passing: ``mxu_tile``
+(28 checks), ``mxu_top_eco`` (32, the five ``irq`` faults caught), ``mxu_tile_1100``
+(28) and ``mxu_top_1100`` (30). ``make checks`` and ``make grade-checks`` passed every
+check, the drop-in comparison included, and each figure above came out again. CI
+passed on the same commit in 1,026 s (run 50).
+
+2.5 Views and compatibility
 ---------------------------
 
 ``make grade-views`` builds the grade's views in its folders under the names of
@@ -159,8 +171,9 @@ is Monteria-MXU Runs, runs 24 to 27.
 
 Release 1.1 stays buildable from this tree, where ``make tile``, ``make eco`` and
 ``make views`` build it as released (run 42 rebuilt its layouts byte for byte), and
-``make signoff`` signs it off before the grade, and from its own commit,
-``git checkout 424b8af`` and ``make signoff``, as run 27 did. Release 1.0 stays
+``make signoff`` signs it off before the grade, as release 2.0's release run (run 49)
+did with its recorded figures, and from its own commit, ``git checkout 424b8af`` and
+``make signoff``, as run 27 did. Release 1.0 stays
 buildable in two ways:
 
 * From this tree, ``make top`` and ``make top-views`` build release 1.0's engine and
@@ -288,11 +301,8 @@ These limits of release 1.1 and of the 1.1 GHz grade are known:
 
 Nothing stands in ``signoff/pending``. These items are open:
 
-* Release 2.0's release run from a clean checkout with the release bars has not been
-  made.
 * The grade's first layouts were made before its closure plan was written and reviewed
   (Monteria-MXU Design Review, section 5).
-
 * Engine mutant 1 (``act_has_block`` kept after a job) survives. The issuer also needs a
   full activation bank, and no bank is full between a job's last read and the next job's
   start. Back-to-back jobs with odd and even set counts, resets and aborts did not reach

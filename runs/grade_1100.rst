@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==============================================
-Runs 30 to 48: The 1.1 GHz grade, release 2.0
+Runs 30 to 50: The 1.1 GHz grade, release 2.0
 ==============================================
 
 The grade closes the tile and the engine with ``clk`` at 909 ps, in release 1.1's
@@ -329,16 +329,116 @@ count the engine testbench alone, and tile mutants 93, 102 and 106 survive it, a
 release 1.1, so the tile catches 30 of 30 and 17 of 20 in control. The engine's one
 survivor is release 1.0's ``act_has_block`` mutant.
 
-11 Not run, and limits
+11 The release run (run 49)
+===========================
+
+Release 2.0's commit ``ca6f62e`` was cloned beside the locked limits, the locked files
+were copied in with ``rsync -rl --exclude pending``, and ``make signoff
+SIGNOFF_FLAGS=--release CHECKS_THREADS=8`` ran from an empty build folder. It built
+release 1.0's tile and engine, release 1.1's ECO and the grade's tile and engine from
+RTL to GDS, signed off release 1.1's two levels and the grade's two with the release
+bars, and ran ``make checks`` and ``make grade-checks``, in 3 hours 42 minutes on
+this machine (1 hour 52 minutes for release 1.1's part). CI ran on the same commit
+during the first 17 minutes (run 50).
+
+.. code-block:: text
+
+   mxu_tile         SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   mxu_top_eco      SIGNOFF PASS mxu_top_eco: 32 passed; not applicable: antenna, rebuilt
+   mxu_tile_1100    SIGNOFF PASS mxu_tile_1100: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   mxu_top_1100     SIGNOFF PASS mxu_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks           CHECKS PASS
+   checks_1100      CHECKS PASS
+   DESIGN SIGNED OFF
+
+``lock`` and ``record`` passed at all four levels, so release 1.1's rebuilt levels gave
+the figures of run 26 and the grade's those of runs 35 and 43. The changed engine's
+``faults`` check caught all five ``irq`` faults (406 s), and its ``frozen`` check held
+the ECO to release 1.0's engine. The figures of the sign-off command, as it printed
+them:
+
+.. code-block:: text
+
+   mxu_tile       setup_slack_ns=0.03407  hold_slack_ns=0.006369 power_mw=5.3246 synth_cells=13583 cell_area_um2=2895.4
+   mxu_top_eco    setup_slack_ns=0.020283 hold_slack_ns=0.013287 power_mw=128.2  synth_cells=10848 plane_rate=0.96624
+   mxu_tile_1100  setup_slack_ns=0.006792 hold_slack_ns=0.011244 power_mw=6.0428 synth_cells=13522 cell_area_um2=2922.9
+   mxu_top_1100   setup_slack_ns=0.023285 hold_slack_ns=0.009207 power_mw=137.62 synth_cells=10833 plane_rate=0.96624
+
+Each figure of the README's two targets tables was compared with this run's reports.
+The table below gives the figures that the run measured again, the README's value and
+this run's.
+
+.. code-block:: text
+
+   figure                                   README             run 49
+   1.0 GHz tile setup, hold                 +34.1, +6.4 ps     +34.1, +6.4 ps
+   1.0 GHz engine setup, hold               +20.3, +13.3 ps    +20.3, +13.3 ps
+   1.0 GHz neighbor paths, setup and hold   259.5, 39.9 ps     259.5, 39.9 ps
+   1.0 GHz flat skew SS, FF                 22.6, 28.7 ps      22.6, 28.7 ps
+   1.0 GHz tile skew, pin spread, engine    17.3, 1.4, -7.1    17.3, 1.4, -7.1 ps
+   1.0 GHz SRAM clock advance               36.4 to 48.3 ps    36.4 to 48.3 ps
+   1.0 GHz hold buffers, SLVT               5.87%, 0%, 0%      5.87%, 0%, 0%
+   1.0 GHz utilization tile, engine         57.5%, 51.3%       57.5%, 51.3%
+   1.0 GHz channels, plane latency          8.016 um, 9        8.016 um, 9
+   1.0 GHz scan chains                      464/465, 4.7%, 146 464/465, 4.7%, 146
+   1.0 GHz power, plane rate                5.32, 128.2 mW     5.32, 128.2 mW, 0.966
+   1.0 GHz synthesized cells                13,583, 10,848     13,583, 10,848
+   1.0 GHz IR drop tile, engine             0.19%, 1.34%       0.19%, 1.34%
+   1.0 GHz coverage, mutants                100/100, 100/99.7  100/100, 100/99.7
+                                            30, 17; 29, 20     30, 17; 29, 20
+   1.1 GHz tile setup, hold                 +6.8, +11.2 ps     +6.8, +11.2 ps
+   1.1 GHz engine setup, hold               +23.3, +9.2 ps     +23.3, +9.2 ps
+   1.1 GHz neighbor paths, setup and hold   251.2, 35.0 ps     251.2, 35.0 ps
+   1.1 GHz worst flat path, setup and hold  +8.7, +12.7 ps     +8.7, +12.7 ps
+   1.1 GHz flat skew SS, FF                 16.3, 15.3 ps      16.3, 15.3 ps
+   1.1 GHz tile skew, pin spread, engine    11.9, 2.3, -2.0    11.9, 2.3, -2.0 ps
+   1.1 GHz SRAM clock advance               18.2 to 44.7 ps    18.2 to 44.7 ps
+   1.1 GHz hold buffers                     6.00%              6.00%
+   1.1 GHz SLVT tile, engine, flat          11.7, 1.7, 10.5%   11.7, 1.7, 10.5%
+   1.1 GHz utilization tile, engine         58.1%, 51.3%       58.1%, 51.3%
+   1.1 GHz channels, plane latency          8.016 um, 9        8.016 um, 9
+   1.1 GHz drop-in                          equal              equal, 14 items
+   1.1 GHz power, plane rate                6.04, 137.6 mW     6.04, 137.6 mW, 0.966
+   1.1 GHz IR drop tile, engine             0.35%, 1.52%       0.35%, 1.52%
+   1.1 GHz cells synthesized, placed        13,522, 19,114;    13,522, 19,114;
+                                            10,833, 21,435     10,833, 21,435
+   1.1 GHz coverage, mutants                100/100, 100/99.7  100/100, 100/99.7
+                                            30, 17; 29, 20     30, 17; 29, 20
+
+Every figure compared came out as the README gives it, and the changed engine again
+had 3 cells added and none moved or removed. The README's figures that this run did
+not give again are the ``irq`` timing at the pin, which comes from release 1.1's views
+(run 26), the ECO's 8 rerouted nets and the CI times. The mutant counts are those of
+the release bars, where the tile's count the engine testbench alone (tile mutants 93,
+102 and 106 survive it at both grades) and the engine's one survivor is
+``act_has_block``. The engine's branch coverage is 99.69%.
+
+12 CI on the release commit (run 50)
+====================================
+
+In a fresh clone of ``ca6f62e`` with an empty HOME, started two minutes after the
+release run and beside its flows and first sign-off, ``.ci/run`` passed every step in
+1,026 s:
+
+.. code-block:: text
+
+   tools                  PASS      3 s
+   model                  PASS     31 s
+   grade-tile-flow        PASS     26 s
+   grade-top-flow         PASS    320 s
+   grade-tile-equivalence PASS     10 s
+   grade-tile-early       PASS    122 s
+   grade-top-early        PASS    163 s
+   grade-floorplan        PASS     40 s
+   function               PASS   1026 s
+   ci: 9 passed, 0 failed
+   CI PASS
+
+13 Not run, and limits
 ======================
 
-* The release run of release 2.0, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout beside the locked limits, has not been made. Run 47 applied the release bars
-  to the grade on the working build only.
-* ``make signoff`` as a whole has not run on this tree. Its parts ran one by one:
-  release 1.1's layouts (run 42), the grade's flows, both grade levels' sign-off and
-  the grade's checks. Release 1.1's levels were not signed off again on this tree;
-  run 42 shows their layouts unchanged, and run 45 their function checks.
+* Release 1.1's ``irq`` timing at the pin, which comes from its views, was not built
+  again by the release run, since ``make signoff`` does not make views.
 * The flows of runs 31 and 32 ran before the closure plan was written and reviewed.
 * The first engine sign-off (run 37) was stopped once its findings were known, so its
   figures were not kept.

@@ -64,6 +64,8 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 46 Grade bench at its clocks   function  n/a      n/a      n/a   n/a      n/a n/a    n/a      eco_irq
 47 Grade, release bars         sign-off  +23.3    0        +9.2  0        0   21,435 3,179    grade_1100
 48 CI, idle machine            CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
+49 Release 2.0, clean run     sign-off  +23.3    0        +9.2  0        0   21,435 3,179    grade_1100
+50 CI, release commit          CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -107,11 +109,15 @@ Notes on the columns:
   drop-in comparison alone, which rows 36 and 38 mended.
 * Row 37 was stopped once its failures were known, so its figures were not
   recorded (n/r); it failed on slew, on the bench and on power.
-* Rows 40, 41 and 48 are CI runs in fresh clones, and row 44 gives the grade
+* Rows 40, 41, 48 and 50 are CI runs in fresh clones, and row 44 gives the grade
   engine's worst port slacks from its Liberty model at SS and FF.
 * Row 47 ran ``make grade-signoff SIGNOFF_FLAGS=--release`` on the working
   build: both grade levels and the grade's checks, with the engine's figures
   given; the tile's equal those of row 35.
+* Row 49 is release 2.0's release run, ``make signoff SIGNOFF_FLAGS=--release`` from
+  a clean checkout of ``ca6f62e``: release 1.1's tile and changed engine and the
+  grade's tile and engine, each with its figures as recorded, and both levels'
+  checks. It gives the grade engine's figures; the others equal rows 26 and 35.
 * Row 42 rebuilt release 1.0's tile and engine and release 1.1's changed
   engine with the scripts that the grade changed, byte for byte as in row
   26, whose figures it repeats.

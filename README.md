@@ -45,12 +45,15 @@ one place (Monteria-MXU Specification, section 12). Both of its levels gave
 SIGNOFF PASS with their figures recorded: the tile `mxu_tile_1100` in run 35
 and the engine `mxu_top_1100` in run 43, and every own check of
 `make grade-checks` passed, the drop-in comparison with release 1.1's
-abstracts included (run 39). `make grade-signoff SIGNOFF_FLAGS=--release`
-then gave SIGNOFF PASS at both levels with the release bars, `lock` and
-`record` passing, and every own check again, on the working build (run
-47). Release 2.0 is not released yet: its
-clean-checkout run with the release bars (`make signoff
-SIGNOFF_FLAGS=--release`) has not been made. The release notes
+abstracts included (run 39). Release 2.0 is the signed-off
+release of the grade (commit `ca6f62e`, run 49). From a clean checkout of
+that commit beside the locked limits, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt release 1.1 and the grade from RTL to GDS and gave SIGNOFF PASS
+with the release bars at all four levels (`mxu_tile`, `mxu_top_eco`,
+`mxu_tile_1100`, `mxu_top_1100`), with `lock` and `record` passing, and
+every own check of `make checks` and `make grade-checks` passed, in 3 hours
+42 minutes. Every figure of the two tables below that the run measured came
+out as given there (`runs/grade_1100.rst`, section 11). The release notes
 (`doc/release_notes.rst`) list each release's contents, views, limitations
 and open items, and say how to rebuild releases 1.0 and 1.1.
 
@@ -77,9 +80,6 @@ with a 10% derate, so their slack is an estimate.
 
 Nothing stands in `signoff/pending`. These items are open:
 
-- Release 2.0 has no release run yet: `make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout beside the locked limits, which rebuilds release 1.1
-  and the grade and signs off all four levels, has not been made.
 - The grade's first layouts (runs 31 and 32) were made before its closure
   plan (Monteria-MXU Specification, section 12) was written and reviewed.
   The review's findings (Monteria-MXU Design Review, section 5) asked for
@@ -140,7 +140,9 @@ The targets are the specification's. Measured figures name their run. The
 tile and the changed engine were signed off in run 26, whose tile figures
 equal those of release 1.0 (run 20), and the checks of `make checks` ran on
 the changed engine in the same `make signoff`. Run 42 rebuilt all three
-release layouts byte for byte with this tree's scripts.
+release layouts byte for byte with this tree's scripts, and release 2.0's
+release run (run 49) rebuilt and signed off both levels again with the
+release bars, every figure below that it measured as given.
 
 | Target | Specification | Tile | Engine |
 |---|---|---|---|
@@ -178,7 +180,9 @@ tile testbench also counts, and the tile catches 20 of 20 in control (run
 The targets are the specification's, with `clk` at 909 ps. The tile was
 signed off in run 35 and the engine in run 43, both with their
 figures recorded, `make grade-checks` passed in run 39 on the same
-layouts, and run 47 repeated all three with the release bars.
+layouts, run 47 repeated all three with the release bars, and the release
+run 49 rebuilt both levels from a clean checkout and gave every figure
+below again.
 
 | Target | Specification | Tile | Engine |
 |---|---|---|---|
@@ -257,7 +261,9 @@ Release 1.0's levels are frozen and left to `make signoff`.
 
 In a fresh clone of `5281248` with an empty HOME, on a machine that ran
 nothing else, `.ci/run` passed every step in 888 s (run 48): the function
-checks took 888 s and the flow steps 555 s beside them. A clone of
+checks took 888 s and the flow steps 555 s beside them. A fresh clone of
+release 2.0's commit `ca6f62e` passed in 1,026 s beside the release run's
+flows (run 50). A clone of
 `9493547` had passed in 962 s on a loaded machine (run 41). The testbench patch runs the `irq` test and its
 trials in processes of their own (`runs/eco_irq.rst`, section 10), so
 the engine bench builds in about the time release 1.0's does: 278 s and
@@ -281,7 +287,7 @@ rest.
 - `doc/integration.rst`: hand-off views and integration notes, with the
   grades' differences at the chip (section 7).
 - `doc/design_review.rst`: review findings, fixes and covering tests.
-- `doc/release_notes.rst`: releases 1.0 and 1.1 and the coming 2.0, their
+- `doc/release_notes.rst`: releases 1.0, 1.1 and 2.0, their
   contents, views, limitations and open items, and how to rebuild the
   earlier releases.
 - `runs/runs.rst`: every run with its figures, and a record of each run that
