@@ -333,8 +333,8 @@ survivor is release 1.0's ``act_has_block`` mutant.
 ===========================
 
 Release 2.0's commit ``ca6f62e`` was cloned beside the locked limits, the locked files
-were copied in with ``rsync -rl --exclude pending``, and ``make signoff
-SIGNOFF_FLAGS=--release CHECKS_THREADS=8`` ran from an empty build folder. It built
+were copied in with ``rsync -rl --exclude pending``, which changed no tracked file, and
+``make signoff SIGNOFF_FLAGS=--release CHECKS_THREADS=8`` ran from an empty build folder. It built
 release 1.0's tile and engine, release 1.1's ECO and the grade's tile and engine from
 RTL to GDS, signed off release 1.1's two levels and the grade's two with the release
 bars, and ran ``make checks`` and ``make grade-checks``, in 3 hours 42 minutes on
