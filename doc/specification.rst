@@ -1052,7 +1052,7 @@ buffers count). SLVT has three costs:
   of the tile's cell area (5.87% at 1.0 GHz). Hold is repaired at FF with the same
   15 ps margin as at 1.0 GHz, which covers the 4 to 6 ps that flat timing loses.
 * Leakage. At TT an SLVT cell leaks about 10 times as much as its LVT twin and 100
-  times as much as its RVT twin (``INVx1``: 2.55 nW, 0.25 nW and 0.026 nW). The tile's
+  times as much as its RVT twin (``INVx1``: 5.10 nW, 0.50 nW and 0.051 nW). The tile's
   cells leaked 10.4 uW at 1.0 GHz, 87% of it in LVT, against 5.32 mW of power on the
   workload, so a few thousand SLVT cells add tens of uW, under 1% of the tile's power.
 * Share. The place stage's repair may swap more cells than the final layout keeps,
@@ -1154,3 +1154,225 @@ carry-save tree keeps +22.0 ps, its accumulator loop +13.5 ps and its saturating
 against 23.7% after placement, because later repairs on better estimates gave time
 back. The tile's utilization is 0.1 point over the plan's 58%, inside the floorplan
 check's 60% bar, because the outline may not grow.
+
+13 Spare cells
+==============
+
+Release 1.2 is release 1.1's function at 1.0 GHz, built with spare cells in the tile
+and in the engine, so that a functional fix after tape-out can be made in the metal
+layers alone. Both levels keep release 1.1's outline, pins, pin order and supply feed
+points, and every target of section 10 holds. The levels are ``mxu_tile_spare`` and
+``mxu_top_spare``, built from release 1.1's sources (``rtl/`` with the ``irq`` patch)
+by ``make GRADE=spare`` (or a target with the prefix ``spare-``) in folders of their
+own, with the settings of ``flow/grade_spare/``. The threshold-voltage plan is release
+1.1's, LVT and RVT with no SLVT.
+
+13.1 Mix and count
+------------------
+
+The mix follows the cells that a small fix of this design's control logic is built
+from, weighted by release 1.1's routed netlists (the tile of run 20 and the engine of
+run 26). The counts below are of logic cells, without fillers, taps, clock buffers and
+hold buffers.
+
+=========== =============================== =============================================
+Level       Most used cells                 What a fix there usually changes
+=========== =============================== =============================================
+Tile        SDFH 3,713, INV 2,888,          A sideband flag, a hop count or a gate
+            FA 2,246, NOR2 1,525, BUF 1,341, enable of the column pipeline
+            OR2 888, AO21 405, AO221 272,
+            OA332 242, OA22 235, XNOR2 176
+Engine      SDFH 4,599, INV 2,737,          A state bit or a count of the sequencer,
+            AO32 1,244, OA332 634,          loader or output stage, a select term of a
+            NAND2 270, OA331 248, AND2 163, register-file read or an enable
+            AO22 120, XOR2 88
+=========== =============================== =============================================
+
+Each cluster holds the design's own scan flop, the basic gates, one AND-OR and one
+OR-AND term, and an XOR. The tile adds a full adder, which serves a bit of a hop count
+or a three-input parity as well as an adder bit, and the engine an AO32, its most used
+complex gate. Flops are the largest spares, so the tile, whose area is tight (section
+13.5), takes one a cluster and the engine two. Every spare is RVT, the lower-leakage
+flavour of the two in use, at a drive of x1 or x2, because a metal-only change cannot
+resize a spare for the load that it meets. No spare is one of the kit's ``xp`` cells,
+which the levels bar for their pin access everywhere but in hold repair.
+
+The contents of one cluster are listed below. Each cluster also holds one ``TIELOx1``
+and one ``TIEHIx1``.
+
+================ ====== ======= ================================================
+Cell (RVT)       Tile   Engine  Use
+================ ====== ======= ================================================
+``SDFHx1``       1      2       register, already clocked and in a scan chain
+``INVx1``        2      2       inversion, a short delay
+``NAND2x1``      1      1       any function, with the inverters
+``NOR2x1``       2      1       any function; the tile's netlist favours NOR2
+``BUFx2``        1      1       a buffer for a longer spare connection
+``AO21x1``       1      1       an added term in an enable or a select
+``OA21x2``       1      1       a qualified condition
+``AO32x1``       0      1       a two-way select with a qualifier
+``XOR2x2``       1      1       compare, parity or a toggle
+``FAx1``         1      0       a count or adder bit, a three-input parity
+Logic spares     11     11
+Area             1.43   1.62    um2, tie cells included
+================ ====== ======= ================================================
+
+The tile has 16 clusters, 176 logic spares and 32 tie cells (208 cells, 1.0% of its
+20,294 cells in release 1.1). The engine has 24 clusters, 20 in its west and east
+regions and 4 in the channels, 264 logic spares and 48 tie cells (312 cells, 1.5% of
+its 21,375).
+
+13.2 Placement
+--------------
+
+Spares are placed by the spare-cell stage (``flow/spare_cells.tcl``) right after
+global placement, when the registers have their places, and before the chains are
+stitched. The stage finds the registers of each named unit by query, cuts them into
+slices of equal count along the longer side of their spread, and puts a cluster at
+the register nearest each slice's centroid, because the centroid itself can fall on an
+SRAM. Further clusters then go, one at a time, to the register of the west and east
+regions that lies farthest from every cluster so far, which brings the largest
+distance from a register to a spare down. Detailed placement then gives the cells of
+each cluster legal sites around that place.
+
+================ ========================================================== ==========
+Level            Units and clusters                                         Clusters
+================ ========================================================== ==========
+Tile             one at the accumulator and result registers of each        16
+                 column (8), then 8 at the registers farthest from a
+                 cluster, which are the activation and chain registers
+Engine           loader 4, sequencer 2, register file 2, output stage 3,    24
+                 launch registers 2, activation writer 2, one at each of
+                 the row pipeline's four stages in the channels (4), which
+                 also serves the ``clk`` reset synchronizer beside stage 3,
+                 then 5 at the registers farthest from a cluster
+================ ========================================================== ==========
+
+One cluster serves about 320 um2 of the tile's core (an 18 um square), and about
+1,700 um2 of the engine's west and east regions (a 41 um square), where the clusters
+crowd around the units. The stage was tried on the placed tile of release 1.1 and on
+the placed engine of the 1.1 GHz grade, because release 1.1's engine is an ECO on
+release 1.0's database and the grade's engine has release 1.1's sources and
+floorplan. The largest distance from a register to the nearest spare of each type was
+22.8 um in the tile and 45.6 um in the engine, channels included, with every
+cluster's cells within 2.2 um of its centroid. Trials with fewer clusters at the units
+and up to 18 placed by distance alone brought the engine's figure no lower than 39 um,
+because 20 clusters cannot come closer over regions of this size. The plan therefore
+sets the limits below, which the own check of section 13.7 holds each layout to. The
+distance is the Manhattan distance between cell centres, over every register of the
+level, and for a spare flop it counts only registers on the same clock.
+
+============================================= ========= =========
+Limit                                         Tile      Engine
+============================================= ========= =========
+Clusters                                      16        24
+Largest register-to-spare distance, each type 25 um     50 um
+Largest distance of a cell from its cluster   5 um      5 um
+============================================= ========= =========
+
+A spare at the distance limit costs a fix its wire. In the kit's tables an RVT x1 gate
+driving 18 um of M2 and M3 (3.1 fF) and one input loses about 100 ps at SS against a
+cell in place, and each input wire costs about as much again. Spares therefore serve
+fixes on paths with 250 ps of slack or more, which are the control paths of both levels
+(sideband flags, hop counts, clock-gate enables, the sequencer, the loader, the output
+stage and the register file). The column paths of the tile keep 47 to 67 ps at SS
+(section 12.2), so a fix inside a column's tree or shift-accumulator can use a spare
+only within a few um of the path, and otherwise needs base layers.
+
+13.3 Connection
+---------------
+
+Every input of a logic spare is tied to its cluster's ``TIELOx1``, never to a rail,
+and every output is left open. The ``TIEHIx1`` has no load, and stands ready as the
+constant 1 that a fix may need, because a metal-only change cannot add a tie cell. The
+tie nets (``spare_NN_lo`` and ``spare_NN_hi``) reach only their own cluster.
+
+A spare flop's D is tied low as well. Its clock pin is on the free-running clock of
+the registers around it: ``clk``, or ``aclk`` for the clusters at the register file.
+The tree builder then makes it a leaf like any register, so its insertion delay and
+skew are balanced and signed off in the base. Its SE is on the scan-enable net of the
+nearest functional flop, and the stitch stage takes it into a scan chain by location,
+like any flop. The tile's chains hold 466 or 467 flops, the 16 spare flops included,
+and the engine's chains take 48 spare flops of its own, four of them in the ``aclk``
+chain, besides the tiles' spares in chains 0 to 7. Full scan is kept for every
+functional flop, and a spare flop brought into use is already scanned, so the chains'
+order and lengths stay as they are. The test patterns must still be generated again
+for a changed level, because a used spare flop captures new logic. The tied spares
+cannot be tested in the base, so the fault list of the test program leaves them out.
+
+A metal change brings a spare into use as follows. The wire from the tie net to each
+used input is removed and the input is wired to the fix's logic. The output is wired
+to its loads. A flop's D is moved from the tie net to the new logic, and its QN, which
+already feeds the next flop's SI, also drives the new loads. A spare flop keeps its
+clock: it never moves to a gated branch or to the other clock, because that would put
+a branch change without a lock-up latch into its chain (section 9), or an ``aclk``
+flop into a ``clk`` chain. A register with a load enable is built as a recirculating
+select from the cluster's AO21 or AO32 and an inverter on QN.
+
+13.4 Flow treatment and leakage
+-------------------------------
+
+Spares are created after global placement, placed and then fixed, so that no later
+step moves them. Logic spares, tie cells and tie nets are marked dont_touch, so
+repair neither sizes nor buffers them. Spare flops stay free of that mark, because the
+tree builder must connect their clock pins to its leaves, and repair does not size
+them, since no timed path starts or ends at them but the scan path. Fillers and
+decaps fill around them like around any cell. The router reaches the cells' pins with
+short M1 stubs, so every tie net carries some routing on M1 (each of the tile's 32 in
+run 56), which a change must be able to cut.
+
+The spares' leakage from the kit's TT Liberty is 1.52 nW a tile cluster and 1.61 nW an
+engine cluster, 24.3 nW for a tile and 38.7 nW for the engine, about 0.2% of the
+tile's leakage. Their clock pins add 16 flops to the tile's tree and 48 to the
+engine's.
+
+13.5 Area
+---------
+
+The clusters take 22.9 um2 in the tile and 38.8 um2 in the engine. Release 1.1's tile
+holds 2,930.4 um2 of cells in its 5,094.8 um2 core (57.52%), which leaves 24.6 um2
+below the specification's 58%. Two first layouts of the tile with its spares ended at
+58.1% and 58.7%, because the repairs after the spares move the total by 10 to 30 um2
+from run to run, so the tile recovers area.
+
+Most of it lies in hold buffers on the scan paths. Release 1.1 stitches each chain in
+stripes across its band, so consecutive flops often hang from different clock gates.
+In its routed tile (run 20), 2,621 of the 3,705 scan links join flops on different
+branches of the tree and took 2,222 hold buffers, 0.85 a link, while the 997 links
+between flops on one leaf took 63, 0.06 a link. The spare tile's chains therefore walk
+from their ``scan_in`` pin to the nearest flop at each step, where a flop behind
+another clock gate counts 20 um further away, so that a chain keeps to one branch
+while that branch has a flop nearby. Each chain keeps its flops, its lock-up latch and
+its length. A trial of this order from the spare stage's database took the hold buffers
+from 184 to 65 um2 and the tile from 58.7% to 56.0% at global routing. The hold margin
+of repair stays at release 1.1's 15 ps, and no cell of a critical path class is made
+smaller. The engine's clusters add 0.1 point to the 51.3% of the west and east regions that
+release 1.1's engine fills (its ``make checks``).
+
+13.6 Rules of a metal-only change
+---------------------------------
+
+A later fix keeps every cell of the base: none is added, moved, removed or resized, and
+no cell's threshold flavour changes. Only the signal routing changes, on M1 to M6 in
+the tile and M1 to M7 in the engine, with the vias between them. The base layers under
+M1, the cells' own layouts (their M1 shapes included), the rails and the power grid
+(the tile's M5 and M6 straps, the engine's M7 straps and the M8 and M9 mesh) are held. A spare that a fix uses loses its
+dont_touch mark in the changed database only. The changed level is signed off with a
+``[frozen]`` table that keeps placement, pins, pin order, outline and clock tree and
+allows no added, moved or removed cell, and with its netlist proven equal to the
+patched RTL with scan held off, the used spare flops mapped to the new registers by
+name. Its spare-cell map (section 13.7) is written again.
+
+13.7 Checks and hand-off
+------------------------
+
+The own check ``spare-cells`` of ``make checks`` reads each routed level and holds it
+to this plan: the clusters and their contents by type, each cell fixed and within 5 um
+of its cluster's centroid, every spare input on its own cluster's tie net and every
+output open (a spare flop's QN only on the scan path), the spare flops' clock and scan
+enable shared with functional flops, and the largest register-to-spare distance of
+each type against section 13.2. On a changed level the check is given the spares that
+the change used, which it leaves out of the tie and output rules and of the
+distances. ``make views`` writes a spare-cell map of each level beside the views, with
+each spare's instance, cell, type, cluster, place and the net on each pin, for the
+engineer of a later fix.
