@@ -320,3 +320,77 @@ G13  The drop-in check reads the LEF, which   minor     The check also compares 
      carries no port order.                             of each level's netlist header.          34 the same check found 91 engine pins
                                                                                                  moved, which runs 36 and 38 mended
 ==== ======================================== ========= ======================================== ==============================================
+
+6 Findings on the spare cells
+=============================
+
+The spare-cell plan of release 1.2 (Monteria-MXU Specification, section 13) was worked
+through by a reviewer who had only the specification, after the placement trial of run
+51 and before the spare levels' first layouts. The reviewer computed with the kit's LEF
+and Liberty. The findings are listed below with the runs, numbered as in Monteria-MXU
+Runs, and the checks that cover them.
+
+==== ======================================== ========= ======================================== ==============================================
+ID   Failing case                             Severity  Fix, or reason for none                  Covered by
+==== ======================================== ========= ======================================== ==============================================
+P1   A spare ``FAx1`` 18 um from a column's   serious   Section 13.2 states the reach: a spare    The own spare-cell check of run 60 holds the
+     stage 1 gains 3.1 fF on its output and             at the limit costs about 100 ps, so      distances of section 13.2
+     each input, about 100 ps and 85 ps at              spares serve paths with 250 ps or
+     SS. Stages 1 to 3 keep 47 to 67 ps, so             more, the control paths of both
+     the fix misses setup by 50 to 150 ps.              levels. A fix inside a column needs
+                                                        base layers unless a spare is a few um
+                                                        away. The mix stays RVT, because LVT
+                                                        spares would not close this case either.
+P2   The engine's registers in the channels   moderate  One cluster stands at each of the row    Spare engine of run 58 and its check in run
+     (row pipeline, ``clk`` reset                       pipeline's four stages in the            60: every register within the limit,
+     synchronizer) lie 41.5 to 190 um from              channels, which also serves the reset    channel registers included
+     any cluster of the west and east                   synchronizer, so the limit holds over
+     regions, against the 30 um limit.                  every register. The engine's limit is
+                                                        now 50 um, because the first trial's
+                                                        20.1 um had left out the registers
+                                                        between the SRAMs by a fault of the
+                                                        stage, and the corrected trial gave
+                                                        45.6 um.
+P3   Moving a spare flop to a gated clock or  moderate  A spare flop keeps its clock, and an     Section 13.3; no layout change
+     to ``aclk`` puts a branch change without           enable is built as a recirculating
+     a lock-up latch into its chain, or a               select (AO21 or AO32 and an inverter
+     ``clk`` flop into the ``aclk`` chain,              on QN). Clock moves are not allowed.
+     and the frozen clock tree refuses it.
+P4   On a changed level a used spare fails    moderate  The check takes the list of used spares  Section 13.7; the check's run on the base
+     the tie and open-output rules and can              and leaves them out of those rules and   levels in run 60
+     break the distance limit, and the plan             of the distances. A changed level is
+     gives no equivalence proof of the fix.             proven equal to its patched RTL with
+                                                        the used flops mapped by name.
+P5   Barring ``xp`` cells at both levels      moderate  The text is corrected: no spare is an    Hold-buffer check of run 60: hold repair
+     would take the delay cells (``HB*xp67``)           ``xp`` cell, and hold repair keeps the   uses the kit's delay cells as in release 1.1
+     from hold repair, which then needs                 kit's delay cells, as in release 1.1.
+     ``BUFx2`` at 25% more area a buffer.
+P6   The leakage of sections 13.4 and 12.3    minor     Corrected to 1.52 and 1.61 nW a          Section 13.4
+     is half the kit's, because the VSS                 cluster, and the ``INVx1`` figures of
+     groups (0 nW) were averaged in.                    section 12.3 to 5.10, 0.50 and 0.051 nW.
+P7   The scan-link counts of section 13.5     minor     Recounted on the routed tile of run 20:  Run 56: 65.2 um2 of hold buffers and 56.0%
+     add to 3,584 links where the chains                3,705 links, 2,621 between branches      after routing
+     have 3,705, and the areas do not                   with 2,222 hold buffers, 997 on one leaf
+     close.                                             with 63.
+P8   A band can hold one to three spare       minor     The chains are cut by count, so each     Stitch report of run 56: chains of 466 and
+     flops, so "each chain gains two" does              tile chain holds 466 or 467 flops,       467 flops; floorplan check of run 60
+     not follow, and engine chains 0 to 7               and the text says so.
+     also take the tiles' spares.
+P9   The base figures mix release 1.1 with    minor     Section 13 cites the tile of run 20,     Section 13
+     the 1.1 GHz grade (51.3%, the trial on             the engine of run 26 and release 1.1's
+     the grade's engine).                               own 51.3%, and says why the trial used
+                                                        the grade's placed engine.
+P10  A used spare flop changes the test       minor     Section 13.3 says that the patterns are  Section 13.3
+     responses, and the tied spares cannot              generated again after a change and that
+     be tested.                                         the tied spares leave the fault list.
+P11  Section 13.6 holds M1, but M1 is an      minor     The router reaches pins with M1 stubs,   Routed tile of run 56: every one of its 32
+     allowed routing layer, so a tie wire on            so section 13.6 now lets a change edit   tie nets has M1 stubs
+     M1 could not be removed.                           the routing on M1 and holds the cells'
+                                                        own M1 shapes and the rails.
+==== ======================================== ========= ======================================== ==============================================
+
+The reviewer found sound: the cluster areas and counts against the kit's LEF, the tile's
+57.52% and 24.6 um2 of room, the tie cells' loads (21 and 22 inputs, with no capacitance
+limit in the Liberty), two sample fixes built from one cluster within the layer rules
+(a sideband qualifier in the tile and a state bit with a synchronous reset in the
+sequencer), and a used spare flop's chain order, length and polarity.
