@@ -21,10 +21,17 @@ $(shell mkdir -p $(BUILD))
 grade-%: FORCE
 	@$(MAKE) --no-print-directory GRADE=1100 $*
 
+# The spare-cell levels of release 1.2 at 1.0 GHz: a target with the prefix
+# spare- (spare-tile, spare-top, spare-checks) is made in their folders
+spare-%: FORCE
+	@$(MAKE) --no-print-directory GRADE=spare $*
+
 # Hand-off views of the tile and the changed engine, or of a grade's tile
-# and engine: GDS, LEF, Liberty, netlist, SPEF and SDC
+# and engine: GDS, LEF, Liberty, netlist, SPEF and SDC. The spare-cell
+# levels add the map of their spares, which their check writes.
 .PHONY: views
-views: tile-gds tile-views $(if $(GRADE),top-gds top-views,eco-views)
+views: tile-gds tile-views $(if $(GRADE),top-gds top-views,eco-views) \
+       $(if $(TILE_SPARE_CELLS),check-spare-cells)
 
 .PHONY: $(LEVELS:%=clean-%)
 $(LEVELS:%=clean-%): clean-%:

@@ -27,9 +27,9 @@ CI_MODES    := func shift
 # repair or hold buffers do not fail a landing. The routed tile is held to
 # the same bar.
 CI_TILE_UTILIZATION     := 58
-CI_TILE_UTILIZATION_MAX := 60
+CI_TILE_UTILIZATION_MAX ?= 60
 CI_TOP_UTILIZATION      := 52
-CI_TOP_UTILIZATION_MAX  := 54
+CI_TOP_UTILIZATION_MAX  ?= 54
 CI_TILE_LAYER_TOP       := M6
 CI_TOP_LAYER_TOP        := M7
 CI_TOP_SUPPLY_TOP       := M9
@@ -40,19 +40,21 @@ CI_CHAIN_BALANCE        := 0.10
 # Steps
 # ---------------------------------------------------------------------------
 
-# The function checks run once, on the sources that both grades share, in
-# the background from the start, and the flow steps of the 1.1 GHz grade's
-# levels run meanwhile in this order, the first that fails ending them.
-# Release 1.0's levels are frozen, and make signoff rebuilds them.
+# The function checks run once, on the sources that the 1.1 GHz grade and
+# the spare-cell levels share, in the background from the start, and the
+# flow steps of the grade's levels and then of the spare-cell levels run
+# meanwhile in this order, the first that fails ending them. Release 1.0's
+# levels are frozen, and make signoff rebuilds them.
 CI_FLOW  := tile-flow top-flow tile-equivalence tile-early top-early floorplan
 CI_GRADE := 1100
-CI_STEPS := tools model $(CI_FLOW:%=grade-%)
+CI_SPARE := spare
+CI_STEPS := tools model $(CI_FLOW:%=grade-%) $(CI_FLOW:%=spare-%)
 
 .PHONY: ci $(addprefix ci-,tools model function $(CI_FLOW)) ci-tile-function ci-top-function ci-floorplan-tile \
         ci-floorplan-tile-routed ci-floorplan-top
 
 ci:
-	@rm -rf $(CI_DIR) $(CI_DIR)_$(CI_GRADE)
+	@rm -rf $(CI_DIR) $(CI_DIR)_$(CI_GRADE) $(CI_DIR)_$(CI_SPARE)
 	@mkdir -p $(CI_DIR)/logs
 	@set -o pipefail; \
 	( start=$$SECONDS; \
@@ -95,6 +97,9 @@ ci:
 # A grade's step is the same step made in the grade's folders
 ci-grade-%: FORCE
 	@$(MAKE) --no-print-directory GRADE=$(CI_GRADE) ci-$*
+
+ci-spare-%: FORCE
+	@$(MAKE) --no-print-directory GRADE=$(CI_SPARE) ci-$*
 
 # ---------------------------------------------------------------------------
 # Tools

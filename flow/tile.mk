@@ -97,6 +97,10 @@ TILE_GLOBAL_ROUTE := TILE_CLOCK_WIRE_LAYER TILE_ROUTE_ADJUSTMENT TILE_SETUP_MARG
 TILE_ROUTE       := TILE_FILL_CELLS TILE_TAP_REACH
 LAYOUT_SETTINGS  := VTS LAYOUT_BARRED THREADS $(TOOL_VERSIONS) $(GRADE_SETTINGS)
 
+# Database that the scan chains are stitched on, which a level with spare
+# cells changes to that of its spare-cell stage
+TILE_STITCH_INPUT := 5_global_place
+
 include $(GRADE:%=flow/grade_%/tile.mk)
 
 # Tile-only scripts read the TILE_ names, shared scripts these
@@ -187,13 +191,32 @@ $(KEYS)/5_global_place.key: $(TILE_DIR)/4_power_grid.odb FORCE
 $(TILE_DIR)/5_global_place.odb: $(KEYS)/5_global_place.key
 	$(call layout,flow/global_place.tcl,$(TILE_DIR),5_global_place,4_power_grid.odb)
 
+# Spare-cell clusters among the placed registers, where a level has them
+ifneq ($(TILE_SPARE_CELLS),)
+$(KEYS)/5_spare_cells.key: $(TILE_DIR)/5_global_place.odb FORCE
+	$(call stage_key,$@,$(TILE_SPARES), \
+	  $(KEYS)/5_global_place.key flow/load.tcl flow/spare_cells.tcl)
+
+$(TILE_DIR)/5_spare_cells.odb: private export SPARE_CELLS    := $(TILE_SPARE_CELLS)
+$(TILE_DIR)/5_spare_cells.odb: private export SPARE_TIE_HIGH := $(TILE_SPARE_TIE_HIGH)
+$(TILE_DIR)/5_spare_cells.odb: private export SPARE_TIE_LOW  := $(TILE_SPARE_TIE_LOW)
+$(TILE_DIR)/5_spare_cells.odb: private export SPARE_UNITS    := $(TILE_SPARE_UNITS)
+$(TILE_DIR)/5_spare_cells.odb: private export SPARE_FILL     := $(TILE_SPARE_FILL)
+$(TILE_DIR)/5_spare_cells.odb: private export SPARE_ROW_BLOCK := $(TILE_SPARE_ROW_BLOCK)
+$(TILE_DIR)/5_spare_cells.odb: $(KEYS)/5_spare_cells.key
+	$(call layout,flow/spare_cells.tcl,$(TILE_DIR),5_spare_cells,5_global_place.odb)
+
+.PHONY: tile-spare-cells
+tile-spare-cells: $(TILE_DIR)/5_spare_cells.odb
+endif
+
 # Scan chains stitched by location, one for each column band
-$(KEYS)/6_scan_stitch.key: $(TILE_DIR)/5_global_place.odb FORCE
+$(KEYS)/6_scan_stitch.key: $(TILE_DIR)/$(TILE_STITCH_INPUT).odb FORCE
 	$(call stage_key,$@,$(TILE_STITCH), \
-	  $(KEYS)/5_global_place.key flow/load.tcl flow/tile_scan_stitch.tcl)
+	  $(KEYS)/$(TILE_STITCH_INPUT).key flow/load.tcl flow/tile_scan_stitch.tcl)
 
 $(TILE_DIR)/6_scan_stitch.odb: $(KEYS)/6_scan_stitch.key
-	$(call layout,flow/tile_scan_stitch.tcl,$(TILE_DIR),6_scan_stitch,5_global_place.odb)
+	$(call layout,flow/tile_scan_stitch.tcl,$(TILE_DIR),6_scan_stitch,$(TILE_STITCH_INPUT).odb)
 
 # Repair, detailed placement and the placed timing report
 $(KEYS)/7_place.key: $(TILE_DIR)/6_scan_stitch.odb FORCE

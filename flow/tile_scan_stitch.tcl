@@ -48,11 +48,55 @@ set count [llength $flops]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set stripe     [expr {10 * $row_height}]
 
+# With a branch penalty set, a chain instead walks from its scan_in pin to
+# the nearest flop left each step, where a flop behind another clock gate
+# counts the penalty further away. Consecutive flops then mostly share a
+# leaf of the tree, so their hold needs no buffer in shift mode.
+set penalty ""
+if {[info exists ::env(TILE_SCAN_BRANCH_PENALTY)] && $::env(TILE_SCAN_BRANCH_PENALTY) ne ""} {
+  set penalty [expr {round($::env(TILE_SCAN_BRANCH_PENALTY) * [$block getDbUnitsPerMicron])}]
+}
+
+proc branch_walk {members x y penalty} {
+  foreach flop $members {
+    set branch([lindex $flop 0]) [[[lindex $flop 0] findITerm CLK] getNet]
+  }
+  set here ""
+  set order {}
+  while {[llength $members]} {
+    set best_cost ""
+    set index 0
+    foreach flop $members {
+      lassign $flop inst fx fy
+      set cost [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$here ne "" && $branch($inst) ne $here} {
+        incr cost $penalty
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best $index
+      }
+      incr index
+    }
+    lassign [lindex $members $best] inst x y
+    lappend order $inst
+    set here $branch($inst)
+    set members [lreplace $members $best $best]
+  }
+  return $order
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first   [expr {$chain * $count / $chains}]
   set last    [expr {($chain + 1) * $count / $chains - 1}]
   set members [lrange $flops $first $last]
   set top     [lindex $members 0 2]
+
+  if {$penalty ne ""} {
+    set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set order($chain) [branch_walk $members [$pin xMin] [$pin yMin] $penalty]
+    continue
+  }
 
   set stripes {}
   foreach flop $members {

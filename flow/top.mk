@@ -177,6 +177,10 @@ TOP_LAYOUT         := VTS LAYOUT_BARRED THREADS $(TOOL_VERSIONS) $(GRADE_SETTING
 # Files that a grade's floorplan reads beside the netlist
 TOP_FLOORPLAN_FILES :=
 
+# Database that the scan chains are stitched on, which a level with spare
+# cells changes to that of its spare-cell stage
+TOP_STITCH_INPUT := 5_global_place
+
 include $(GRADE:%=flow/grade_%/top.mk)
 
 # Engine scripts read the TOP_ names, shared scripts these. The values are
@@ -184,7 +188,7 @@ include $(GRADE:%=flow/grade_%/top.mk)
 # (make passes a pattern's values on to prerequisites, and exports no
 # private ones of a pattern).
 TOP_STAGES := $(addprefix $(TOP_DIR)/,2_floorplan.odb 3_scan_swap.odb 4_power_grid.odb \
-                5_global_place.odb 6_scan_stitch.odb 7_place.odb 7_place.png \
+                5_global_place.odb 5_spare_cells.odb 6_scan_stitch.odb 7_place.odb 7_place.png \
                 8_clock_tree.odb 9_global_route.odb 10_route.odb)
 $(TOP_STAGES): private export DESIGN              := $(TOP)
 $(TOP_STAGES): private export SDC_FILE            := $(TOP_SDC)
@@ -277,14 +281,33 @@ $(TOP_KEYS)/5_global_place.key: $(TOP_DIR)/4_power_grid.odb FORCE
 $(TOP_DIR)/5_global_place.odb: $(TOP_KEYS)/5_global_place.key
 	$(call layout,flow/global_place.tcl,$(TOP_DIR),5_global_place,4_power_grid.odb)
 
+# Spare-cell clusters among the placed registers, where a level has them
+ifneq ($(TOP_SPARE_CELLS),)
+$(TOP_KEYS)/5_spare_cells.key: $(TOP_DIR)/5_global_place.odb FORCE
+	$(call stage_key,$@,$(TOP_SPARES), \
+	  $(TOP_KEYS)/5_global_place.key flow/load.tcl flow/spare_cells.tcl)
+
+$(TOP_DIR)/5_spare_cells.odb: private export SPARE_CELLS    := $(TOP_SPARE_CELLS)
+$(TOP_DIR)/5_spare_cells.odb: private export SPARE_TIE_HIGH := $(TOP_SPARE_TIE_HIGH)
+$(TOP_DIR)/5_spare_cells.odb: private export SPARE_TIE_LOW  := $(TOP_SPARE_TIE_LOW)
+$(TOP_DIR)/5_spare_cells.odb: private export SPARE_UNITS    := $(TOP_SPARE_UNITS)
+$(TOP_DIR)/5_spare_cells.odb: private export SPARE_FILL     := $(TOP_SPARE_FILL)
+$(TOP_DIR)/5_spare_cells.odb: private export SPARE_ROW_BLOCK := $(TOP_SPARE_ROW_BLOCK)
+$(TOP_DIR)/5_spare_cells.odb: $(TOP_KEYS)/5_spare_cells.key
+	$(call layout,flow/spare_cells.tcl,$(TOP_DIR),5_spare_cells,5_global_place.odb)
+
+.PHONY: top-spare-cells
+top-spare-cells: $(TOP_DIR)/5_spare_cells.odb
+endif
+
 # Scan chains: through the tiles, then the engine's own by domain
-$(TOP_KEYS)/6_scan_stitch.key: $(TOP_DIR)/5_global_place.odb FORCE
+$(TOP_KEYS)/6_scan_stitch.key: $(TOP_DIR)/$(TOP_STITCH_INPUT).odb FORCE
 	$(call stage_key,$@,$(TOP_STITCH), \
-	  $(TOP_KEYS)/5_global_place.key $(TOP_TILE_CHAINS) flow/load.tcl \
+	  $(TOP_KEYS)/$(TOP_STITCH_INPUT).key $(TOP_TILE_CHAINS) flow/load.tcl \
 	  flow/top/stage_scan_stitch.tcl flow/top/queries.tcl)
 
 $(TOP_DIR)/6_scan_stitch.odb: $(TOP_KEYS)/6_scan_stitch.key
-	$(call layout,flow/top/stage_scan_stitch.tcl,$(TOP_DIR),6_scan_stitch,5_global_place.odb)
+	$(call layout,flow/top/stage_scan_stitch.tcl,$(TOP_DIR),6_scan_stitch,$(TOP_STITCH_INPUT).odb)
 
 # Repair, detailed placement, the timing report at the slow corner and the
 # floorplan figures
