@@ -25,6 +25,15 @@ CHECK_PLANE_LIMIT   := 11
 CHECK_PLANE_STATED  := 9
 CHECK_TILES         := 8
 
+# The spare-cell plan's limits: clusters of each level, the largest distance
+# in um from a register to the nearest spare of each type, and the largest
+# distance in um of a cluster's cell from its centroid
+CHECK_SPARE_TILE_CLUSTERS := 16
+CHECK_SPARE_TOP_CLUSTERS  := 24
+CHECK_SPARE_TILE_DISTANCE := 25
+CHECK_SPARE_TOP_DISTANCE  := 50
+CHECK_SPARE_SPREAD        := 5
+
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
@@ -63,7 +72,8 @@ TOP_SIGNOFF_FILES   := $(CHECK_TOP_NETLIST) $(call check_top_spef,ss) $(call che
 # ---------------------------------------------------------------------------
 
 CHECKS := flat-ss flat-ff skew-ss skew-ff hold-buffers vt-mix plane-latency \
-          scan-shift reset-four-state floorplan-tile floorplan-top $(if $(GRADE),drop-in)
+          scan-shift reset-four-state floorplan-tile floorplan-top $(if $(GRADE),drop-in) \
+          $(if $(TILE_SPARE_CELLS),spare-cells)
 
 .PHONY: checks signoff $(CHECKS:%=check-%)
 
@@ -165,6 +175,23 @@ check-drop-in: $(TILE_DIR)/$(TILE).lef $(TOP_DIR)/$(TOP).lef
 	  --netlist engine $(DROP_IN_TOP)/final.v $(TOP_DIR)/final.v \
 	  --sources $(DROP_IN_SOURCES) $(TOP_DIR)/reports/power_sources.toml)
 
+# Spare-cell clusters of the routed tile and engine against the plan, each
+# with its spare-cell map beside its layout
+spare_inputs = SPARE_CELLS='$($1_SPARE_CELLS)' SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) \
+  SPARE_TIE_LOW=$(SPARE_TIE_LOW) SPARE_CLUSTERS=$(CHECK_SPARE_$1_CLUSTERS) \
+  SPARE_DISTANCE=$(CHECK_SPARE_$1_DISTANCE) SPARE_SPREAD=$(CHECK_SPARE_SPREAD)
+
+check-spare-cells:
+	$(call run_check,spare_cells_tile,$(call spare_inputs,TILE) \
+	  SPARE_DEF=$(TILE_DIR)/final.def SPARE_LEFS='$(CHECK_LEFS)' \
+	  SPARE_MAP=$(TILE_DIR)/$(TILE)_spare_map.csv \
+	  openroad -threads 1 -no_splash -no_init -exit scripts/spare_cells.tcl)
+	$(call run_check,spare_cells_top,$(call spare_inputs,TOP) \
+	  SPARE_DEF=$(TOP_DIR)/final.def \
+	  SPARE_LEFS='$(CHECK_LEFS) $(PLATFORM_DIR)/lef/$(CHECK_SRAM).lef $(TOP_TILE_LEF)' \
+	  SPARE_MAP=$(TOP_DIR)/$(TOP)_spare_map.csv \
+	  openroad -threads 1 -no_splash -no_init -exit scripts/spare_cells.tcl)
+
 # Every check runs, and the target fails at the end where one failed
 checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -201,20 +228,35 @@ SIGNOFF_CONFIGS := $(strip $(if $(GRADE),$(TILE)_$(GRADE) $(TOP)_$(GRADE), \
 SIGNOFF_BUILD   := tile top $(if $(filter release,$(CHECK_ENGINE)),,eco-src) \
                    $(if $(GRADE),top-views,$(if $(filter release,$(CHECK_ENGINE)),,eco-gds $(ECO_DIR)/$(TOP).lef))
 
-# The speed grades that make signoff also builds and signs off, after
-# release 1.1's levels
-SIGNOFF_GRADES  := 1100
+# The other levels of the current releases, which make signoff also builds
+# and signs off: the 1.1 GHz grade and the spare-cell levels
+SIGNOFF_GRADES  := 1100 spare
+
+# Release 1.1's levels are built first, since the others take their pins and
+# views. The three parts then go on side by side, each with its log in its
+# checks folder: their builds one at a time, and one sign-off run at a time
+# over all parts, because a run of the engine takes up to 36 GB. The checks
+# run beside the other parts' sign-off runs.
+SIGNOFF_PARTS   := $(CHECKS_DIR) $(SIGNOFF_GRADES:%=$(CHECKS_DIR)_%)
+SIGNOFF_LOCK    := $(BUILD)/signoff.lock
+BUILD_LOCK      := $(BUILD)/build.lock
 
 ifeq ($(GRADE),)
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-levels || status=1; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade signoff-levels || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || status=1; \
+	mkdir -p $(SIGNOFF_PARTS); \
+	pids=; \
+	for grade in "" $(SIGNOFF_GRADES); do \
+	  dir=$(CHECKS_DIR)$${grade:+_$$grade}; \
+	  echo "=== signoff: part $${grade:-release 1.1}, log in $$dir/signoff.log"; \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-levels > $$dir/signoff.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	echo "=== signoff: every level"; \
-	cat $(CHECKS_DIR)/signoff_summary.txt $(SIGNOFF_GRADES:%=$(CHECKS_DIR)_%/signoff_summary.txt); \
-	for dir in $(CHECKS_DIR) $(SIGNOFF_GRADES:%=$(CHECKS_DIR)_%); do \
+	cat $(SIGNOFF_PARTS:%=%/signoff_summary.txt); \
+	for dir in $(SIGNOFF_PARTS); do \
 	  if [ -f $$dir/summary.txt ] && ! grep -q ' FAIL ' $$dir/summary.txt; then \
 	    result=PASS; \
 	  else \
@@ -228,12 +270,17 @@ else
 signoff: signoff-levels
 endif
 
-.PHONY: signoff-levels
-signoff-levels: $(SIGNOFF_BUILD) $(TOP_SIGNOFF_FILES)
+.PHONY: signoff-levels signoff-build
+signoff-build:
+	@mkdir -p $(BUILD)
+	flock $(BUILD_LOCK) $(MAKE) --no-print-directory $(SIGNOFF_BUILD) $(TOP_SIGNOFF_FILES)
+
+signoff-levels: signoff-build
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/signoff_summary.txt $(CHECKS_DIR)/summary.txt
 	@for level in $(SIGNOFF_CONFIGS); do \
 	  echo "=== signoff: $$level"; \
+	  flock $(SIGNOFF_LOCK) \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/signoff_$$level.log; \
 	  verdict=$$(grep '^SIGNOFF ' $(CHECKS_DIR)/signoff_$$level.log | tail -n 1); \
 	  printf '%-16s %s\n' $$level "$${verdict:-no verdict}" >> $(CHECKS_DIR)/signoff_summary.txt; \
