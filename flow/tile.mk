@@ -206,8 +206,20 @@ $(TILE_DIR)/5_spare_cells.odb: private export SPARE_ROW_BLOCK := $(TILE_SPARE_RO
 $(TILE_DIR)/5_spare_cells.odb: $(KEYS)/5_spare_cells.key
 	$(call layout,flow/spare_cells.tcl,$(TILE_DIR),5_spare_cells,5_global_place.odb)
 
-.PHONY: tile-spare-cells
+.PHONY: tile-spare-cells tile-spare-picture
 tile-spare-cells: $(TILE_DIR)/5_spare_cells.odb
+tile-spare-picture: $(TILE_DIR)/spare_cells.png
+
+# Picture of the routed level with its spare clusters marked
+$(KEYS)/spare_picture.key: $(TILE_DIR)/final.def FORCE
+	$(call stage_key,$@,,$(KEYS)/11_eco.key flow/spare_picture.tcl)
+
+$(TILE_DIR)/spare_cells.png: $(KEYS)/spare_picture.key
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(TILE_DIR)/final.def' PICTURE_PNG='$@' PICTURE_LABEL=8 PICTURE_WIDTH=320 \
+	openroad -gui -threads 1 -no_splash -no_init -exit flow/spare_picture.tcl \
+	  > $(TILE_DIR)/logs/spare_picture.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/logs/spare_picture.log; exit 1; }
 endif
 
 # Scan chains stitched by location, one for each column band

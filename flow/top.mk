@@ -296,8 +296,21 @@ $(TOP_DIR)/5_spare_cells.odb: private export SPARE_ROW_BLOCK := $(TOP_SPARE_ROW_
 $(TOP_DIR)/5_spare_cells.odb: $(TOP_KEYS)/5_spare_cells.key
 	$(call layout,flow/spare_cells.tcl,$(TOP_DIR),5_spare_cells,5_global_place.odb)
 
-.PHONY: top-spare-cells
+.PHONY: top-spare-cells top-spare-picture
 top-spare-cells: $(TOP_DIR)/5_spare_cells.odb
+top-spare-picture: $(TOP_DIR)/spare_cells.png
+
+# Picture of the routed level with its spare clusters marked
+$(TOP_KEYS)/spare_picture.key: $(TOP_DIR)/final.def FORCE
+	$(call stage_key,$@,,$(TOP_KEYS)/11_eco.key flow/spare_picture.tcl)
+
+$(TOP_DIR)/spare_cells.png: private export CELL_LEF := $(TOP_CELL_LEF)
+$(TOP_DIR)/spare_cells.png: $(TOP_KEYS)/spare_picture.key
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(TOP_DIR)/final.def' PICTURE_PNG='$@' PICTURE_LABEL=9 PICTURE_WIDTH=1600 \
+	openroad -gui -threads 1 -no_splash -no_init -exit flow/spare_picture.tcl \
+	  > $(TOP_DIR)/logs/spare_picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/spare_picture.log; exit 1; }
 endif
 
 # Scan chains: through the tiles, then the engine's own by domain

@@ -8,7 +8,8 @@
 # west, with spare_05_xor2_0's output on a functional net, and with an input
 # of spare_05_nor2_1 moved off its tie net each gave SPARE CELLS FAIL with
 # exit 1: on count and distance (27.78 um to a NAND2), place (28.28 um from
-# the centroid), outputs and ties. The unchanged DEF passed.
+# the centroid), outputs and ties. The unchanged DEF passed. After the tile
+# row's rules were taken out, the moved copy failed again on place.
 
 # A spare flop's scan enable may sit on a buffered branch of its own after
 # repair, which passes where it is the same signal and polarity as a
