@@ -333,7 +333,7 @@ Runs, and the checks that cover them.
 ==== ======================================== ========= ======================================== ==============================================
 ID   Failing case                             Severity  Fix, or reason for none                  Covered by
 ==== ======================================== ========= ======================================== ==============================================
-P1   A spare ``FAx1`` 18 um from a column's   serious   Section 13.2 states the reach: a spare    The own spare-cell check of run 60 holds the
+P1   A spare ``FAx1`` 18 um from a column's   serious   Section 13.2 states the reach: a spare    The own spare-cell check of run 61 holds the
      stage 1 gains 3.1 fF on its output and             at the limit costs about 100 ps, so      distances of section 13.2
      each input, about 100 ps and 85 ps at              spares serve paths with 250 ps or
      SS. Stages 1 to 3 keep 47 to 67 ps, so             more, the control paths of both
@@ -357,11 +357,11 @@ P3   Moving a spare flop to a gated clock or  moderate  A spare flop keeps its c
      ``clk`` flop into the ``aclk`` chain,              on QN). Clock moves are not allowed.
      and the frozen clock tree refuses it.
 P4   On a changed level a used spare fails    moderate  The check takes the list of used spares  Section 13.7; the check's run on the base
-     the tie and open-output rules and can              and leaves them out of those rules and   levels in run 60
+     the tie and open-output rules and can              and leaves them out of those rules and   levels in run 61
      break the distance limit, and the plan             of the distances. A changed level is
      gives no equivalence proof of the fix.             proven equal to its patched RTL with
                                                         the used flops mapped by name.
-P5   Barring ``xp`` cells at both levels      moderate  The text is corrected: no spare is an    Hold-buffer check of run 60: hold repair
+P5   Barring ``xp`` cells at both levels      moderate  The text is corrected: no spare is an    Hold-buffer check of run 61: hold repair
      would take the delay cells (``HB*xp67``)           ``xp`` cell, and hold repair keeps the   uses the kit's delay cells as in release 1.1
      from hold repair, which then needs                 kit's delay cells, as in release 1.1.
      ``BUFx2`` at 25% more area a buffer.
@@ -369,11 +369,11 @@ P6   The leakage of sections 13.4 and 12.3    minor     Corrected to 1.52 and 1.
      is half the kit's, because the VSS                 cluster, and the ``INVx1`` figures of
      groups (0 nW) were averaged in.                    section 12.3 to 5.10, 0.50 and 0.051 nW.
 P7   The scan-link counts of section 13.5     minor     Recounted on the routed tile of run 20:  Run 56: 65.2 um2 of hold buffers and 56.0%
-     add to 3,584 links where the chains                3,705 links, 2,621 between branches      after routing
+     add to 3,584 links where the chains                3,705 links, 2,621 between branches      at global routing
      have 3,705, and the areas do not                   with 2,222 hold buffers, 997 on one leaf
      close.                                             with 63.
 P8   A band can hold one to three spare       minor     The chains are cut by count, so each     Stitch report of run 56: chains of 466 and
-     flops, so "each chain gains two" does              tile chain holds 466 or 467 flops,       467 flops; floorplan check of run 60
+     flops, so "each chain gains two" does              tile chain holds 466 or 467 flops,       467 flops; floorplan check of run 61
      not follow, and engine chains 0 to 7               and the text says so.
      also take the tiles' spares.
 P9   The base figures mix release 1.1 with    minor     Section 13 cites the tile of run 20,     Section 13
@@ -383,7 +383,7 @@ P9   The base figures mix release 1.1 with    minor     Section 13 cites the til
 P10  A used spare flop changes the test       minor     Section 13.3 says that the patterns are  Section 13.3
      responses, and the tied spares cannot              generated again after a change and that
      be tested.                                         the tied spares leave the fault list.
-P11  Section 13.6 holds M1, but M1 is an      minor     The router reaches pins with M1 stubs,   Routed tile of run 56: every one of its 32
+P11  Section 13.6 holds M1, but M1 is an      minor     The router reaches pins with M1 stubs,   Routed tile of run 57: every one of its 32
      allowed routing layer, so a tie wire on            so section 13.6 now lets a change edit   tie nets has M1 stubs
      M1 could not be removed.                           the routing on M1 and holds the cells'
                                                         own M1 shapes and the rails.

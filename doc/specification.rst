@@ -1319,7 +1319,7 @@ tree builder must connect their clock pins to its leaves, and repair does not si
 them, since no timed path starts or ends at them but the scan path. Fillers and
 decaps fill around them like around any cell. The router reaches the cells' pins with
 short M1 stubs, so every tie net carries some routing on M1 (each of the tile's 32 in
-run 56), which a change must be able to cut.
+run 57), which a change must be able to cut.
 
 The spares' leakage from the kit's TT Liberty is 1.52 nW a tile cluster and 1.61 nW an
 engine cluster, 24.3 nW for a tile and 38.7 nW for the engine, about 0.2% of the
