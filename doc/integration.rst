@@ -464,3 +464,47 @@ from them, but the chip's tree must allow for about 12 ps more insertion at SS t
 with release 1.1 when it balances the engines. The power and IR drop figures come
 from the workload at 1.1 GHz on ``clk`` with ``aclk`` at 500 MHz, with 5 mW taken for
 each SRAM as before, so they are estimates.
+
+8 Release 1.2, spare cells
+==========================
+
+Release 1.2's engine is a drop-in for release 1.1's (Monteria-MXU Specification,
+section 13). Its LEF abstracts equal release 1.1's in outline, pins, pin layers and
+places, and its netlists' port order and the engine's M9 feed points are the same,
+which the drop-in check of ``make spare-checks`` holds (run 61). ``make spare-views``
+builds its views under the names of section 2.1 in ``build/mxu_tile_spare/`` and
+``build/mxu_top_spare/``, with the spare-cell maps beside them. The differences at the
+chip are listed below, each from the run named beside it.
+
+=============================== ============================= =============================
+Item                            Release 1.1                   Release 1.2
+=============================== ============================= =============================
+Engine registers, mean ``clk``  337.9 ps at SS, 210.7 ps at   348.3 ps at SS, 217.0 ps at
+arrival                         FF                            FF (run 61)
+Tile registers, mean ``clk``    345.0 ps at SS, 207.4 ps at   356.0 ps at SS, 211.9 ps at
+arrival in the engine           FF                            FF (run 61)
+``aclk`` arrival at SS, first   42.8 to 53.3 ps (run 26)      47.3 to 57.2 ps (run 58)
+and last register
+Worst port setup slack, SS      ``act_valid`` in, 63.1 ps     ``res_ready`` in, 79.7 ps
+                                (run 26)                      (run 61)
+Worst port hold slack, FF       ``s_axi_wdata[0]`` in,        ``s_axi_rready`` in, 14.6 ps
+                                13.4 ps (run 26)              (run 61)
+``irq`` setup slack at SS       915.8 ps                      912.1 ps (run 61)
+Power on the workload           128.2 mW (run 26)             128.8 mW (run 60)
+Clock power of the engine       1.39 mW (run 49)              1.54 mW (run 60)
+Engine leakage at TT            1.295 mW (run 49)             1.295 mW (run 60)
+Static IR drop, engine          1.34% (run 26)                1.23% (run 60)
+Static IR drop, tile            0.19% (run 26)                0.28% (run 62)
+Spare and tie cells             none                          208 a tile, 312 in the engine
+=============================== ============================= =============================
+
+The Liberty models of release 1.2's engine were compared with its routed netlist at the
+boundary paths, as in section 2.3. They agreed within 2.8 ps at every port, and were
+nowhere more optimistic than the netlist. The port budgets count from the mean clock
+arrival, so the later arrival takes nothing from them, but the chip's tree must allow
+for about 10 ps more insertion at SS than with release 1.1 when it balances the
+engines. The power and IR drop figures come from the workload, with 5 mW taken for each
+SRAM, so they are estimates. The 16 spare flops of each tile and the 48 of the engine
+are in the scan chains, which are therefore longer than release 1.1's: 3,833 flops in
+the longest engine chain against 3,815, and 150 in the ``aclk`` chain against 146. A
+test program must use release 1.2's chain map.

@@ -1376,3 +1376,28 @@ the change used, which it leaves out of the tie and output rules and of the
 distances. ``make views`` writes a spare-cell map of each level beside the views, with
 each spare's instance, cell, type, cluster, place and the net on each pin, for the
 engineer of a later fix.
+
+13.8 Closure
+------------
+
+Both levels closed with release 1.1's RTL, floorplans and Vt plan and the settings of
+``flow/grade_spare/``. The routed figures are listed below, with the runs of
+Monteria-MXU Runs that measured them.
+
+=========================================== ===================== =====================
+Figure                                      Tile                  Engine
+=========================================== ===================== =====================
+Setup at SS, sign-off                       +23.6 ps (run 62)     +23.0 ps (run 60)
+Hold at FF, sign-off                        +10.6 ps (run 62)     +13.4 ps (run 60)
+Worst flat register path, SS setup, FF hold in flat timing        +26.6 ps, +13.0 ps (run 61)
+Neighbor paths, SS setup, FF hold           in flat timing        203.6 ps, 39.6 ps (run 61)
+Hold buffers, share of cell area            2.28% (run 61)
+Utilization                                 56.0% (run 61)        51.5% (run 61)
+Largest register-to-spare distance          22.9 um (run 61)      41.8 um (run 61)
+Largest distance of a cell from its cluster 1.63 um (run 61)      1.84 um (run 61)
+=========================================== ===================== =====================
+
+The tile's worst end is ``scan_in[0]`` into the first flop of chain 0 (+23.6 ps against
+its 730 ps budget), which the chain walk reaches in one hop across the band, and its
+carry-save tree keeps +38.0 ps against +46.8 ps in release 1.1. The tile leaks 10.3 uW
+at TT, about as before, because it has 1,800 fewer hold buffers.

@@ -75,3 +75,19 @@ mxu_top_eco,setup_slack_ns,0.020283
 mxu_top_eco,synth_cells,10848
 mxu_top_eco,timed_endpoints,34161
 mxu_top_eco,wire_length_um,335126
+mxu_top_spare,bench_cycles,4769
+mxu_top_spare,bench_ideal_cycles,4608
+mxu_top_spare,cell_area_um2,3229
+mxu_top_spare,core_area_um2,85562.6
+mxu_top_spare,die_area_um2,89237
+mxu_top_spare,excepted_endpoints,170
+mxu_top_spare,exceptions,16
+mxu_top_spare,hold_slack_ns,0.013409
+mxu_top_spare,max_delays_ns,1
+mxu_top_spare,period_ns,1
+mxu_top_spare,plane_rate,0.96624
+mxu_top_spare,power_mw,128.802
+mxu_top_spare,setup_slack_ns,0.022984
+mxu_top_spare,synth_cells,10844
+mxu_top_spare,timed_endpoints,34257
+mxu_top_spare,wire_length_um,338608
