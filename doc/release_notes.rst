@@ -13,18 +13,23 @@ Monteria-MXU Release Notes
 Three releases of Monteria-MXU are signed off: the hardened engine ``mxu_top`` with
 its hardened tile ``mxu_tile``, built in ASAP7 for 1.0 GHz on ``clk`` and 500 MHz on
 ``aclk`` in releases 1.0 and 1.1, and release 2.0, a 1.1 GHz grade of release 1.1 in
-the same outline and pins. Runs are numbered as in Monteria-MXU Runs.
+the same outline and pins. Release 1.2, release 1.1 with spare cells, has its levels
+signed off but not yet its release run. Runs are numbered as in Monteria-MXU Runs.
 
 ======= ================ ====================================================================
 Release Release commit   Content
 ======= ================ ====================================================================
-2.0     ``ca6f62e``      The 1.1 GHz grade of release 1.1, a drop-in for it (section 2). In
+1.2     none yet         Release 1.1 with spare cells in the tile and the engine for metal-only
+                         fixes, a drop-in for release 1.1 (section 2). Both levels gave
+                         SIGNOFF PASS with the release bars in runs 64 and 65; the release
+                         run from a clean checkout remains to be made.
+2.0     ``ca6f62e``      The 1.1 GHz grade of release 1.1, a drop-in for it (section 3). In
                          run 49, from a clean checkout of the release commit beside the
                          locked limits, release 1.1's two levels and the grade's two gave
                          SIGNOFF PASS with the release bars and their recorded figures,
                          and every own check passed, the drop-in comparison included.
 1.1     ``424b8af``      Release 1.0 with ``irq`` driven by a flip-flop, made by an ECO on
-                         release 1.0's routed engine (section 3). The tile is unchanged.
+                         release 1.0's routed engine (section 4). The tile is unchanged.
                          Both levels gave SIGNOFF PASS with the release bars in run 27,
                          from a clean checkout of the release commit beside the locked
                          limits, and every own check passed.
@@ -38,10 +43,89 @@ The RTL of ``rtl/`` has been frozen at commit ``b41a00b`` since the first sign-o
 Release 1.1 changes the engine's RTL only through the patch ``eco/irq_register.patch``,
 which make applies to a copy.
 
-2 Release 2.0, the 1.1 GHz grade
-================================
+2 Release 1.2, spare cells
+=========================
 
 2.1 What it is
+--------------
+
+Release 1.2 is release 1.1's function at 1.0 GHz with spare cells designed into the
+tile and the engine, so that a functional fix after tape-out can be made in the metal
+layers alone, without new base masks for the 128 engines of a die. Each tile holds 16
+clusters and the engine 24, each of 11 spares (the scan flop ``SDFHx1``, ``INVx1``,
+``NAND2x1``, ``NOR2x1``, ``BUFx2``, ``AO21x1``, ``OA21x2``, ``XOR2x2``, and an ``FAx1``
+in the tile or an ``AO32x1`` in the engine) and a tie-low and a tie-high cell.
+Monteria-MXU Specification, section 13, gives the plan, and Monteria-MXU Design
+Review, section 6, the findings on it. Both levels keep release 1.1's outlines, pins,
+pin order and feed points, so release 1.2 is a drop-in for release 1.1, and every
+target of release 1.1 holds.
+
+2.2 How it was made
+-------------------
+
+``make GRADE=spare`` (or a target with the prefix ``spare-``) runs release 1.1's flow
+in ``build/mxu_tile_spare`` and ``build/mxu_top_spare`` with the settings of
+``flow/grade_spare/``, from release 1.1's sources (``rtl/`` with
+``eco/irq_register.patch``) at 1.0 GHz with LVT and RVT. A spare-cell stage
+(``flow/spare_cells.tcl``) places the clusters after global placement among the
+registers of the units that it finds by name, ties their inputs and fixes them, and
+the stitch stage then takes the spare flops into the chains. The tile's chains walk
+from their ``scan_in`` pins by place, keeping to one clock branch while they can,
+which took the tile's hold buffers from 5.87% to 2.28% of its cell area and left room
+for the spares inside 58% (Monteria-MXU Runs, record of release 1.2). The engine's
+loader strip and pins are release 1.1's, as in the 1.1 GHz grade.
+
+2.3 Figures
+-----------
+
+Against release 1.1 (runs 26 and 20) the spare levels' figures are listed below, from
+runs 60 to 62.
+
+=============================== ==================== ====================
+Figure                          Release 1.1          Release 1.2
+=============================== ==================== ====================
+Tile setup at SS, hold at FF    +34.1 ps, +6.4 ps    +23.6 ps, +10.6 ps
+Engine setup at SS, hold at FF  +20.3 ps, +13.3 ps   +23.0 ps, +13.4 ps
+Neighbor paths, flat            259.5 ps, 39.9 ps    203.6 ps, 39.6 ps
+Hold buffers in the tile        5.87%                2.28%
+Utilization, tile and engine    57.5%, 51.3%         56.0%, 51.5%
+Spare cells, tile and engine    none                 208, 312
+Tile leakage at TT              10.4 uW              10.3 uW
+Power on the workload           5.32 mW, 128.2 mW    5.37 mW, 128.8 mW
+Static IR drop                  0.19%, 1.34%         0.28%, 1.23%
+=============================== ==================== ====================
+
+2.4 Sign-off and release run
+----------------------------
+
+Both levels were signed off against release 1.1's limits in the working build, one run
+at a time. The engine's figures were recorded in run 60 and the tile's in run 62, and
+both then gave SIGNOFF PASS with the release bars: ``mxu_top_spare`` with 30 checks
+(run 64) and ``mxu_tile_spare`` with 28 (run 65). ``make spare-checks`` passed every check,
+the drop-in comparison and the spare-cell check included (run 61), and CI with the
+spare levels' flow steps passed in a fresh clone in 1,135 s (run 66). Rebuilt with the
+scripts that release 1.2 changed, release 1.1's tile and the 1.1 GHz grade's tile came
+out byte for byte as before (run 63).
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout beside
+the locked limits, has not been made, so release 1.2 has no release commit yet and
+release 1.1 stays the current 1.0 GHz product.
+
+2.5 Views and the spare-cell maps
+---------------------------------
+
+``make spare-views`` builds the levels' views in their folders under the names of
+release 1.1's (section 6), and also writes ``mxu_tile_spare_map.csv`` and
+``mxu_top_spare_map.csv`` there, one row for each spare and tie cell with its cell,
+type, cluster, place and the net on each pin, for the engineer of a later fix. ``make
+spare-views-compare`` compares the engine's Liberty models with its routed netlist.
+Monteria-MXU Integration Notes, section 8, says what release 1.2 changes at the chip,
+and Monteria-MXU Specification, section 13.6, gives the rules of a metal-only change.
+
+3 Release 2.0, the 1.1 GHz grade
+================================
+
+3.1 What it is
 --------------
 
 The grade runs ``clk`` at 1.1 GHz (909 ps at SS, 0.63 V and 100 C with 5% OCV) and
@@ -54,7 +138,7 @@ supply feed points, so either grade fits the same place on the chip. Monteria-MX
 Specification, section 12, gives its closure plan, and Monteria-MXU Design Review,
 section 5, the findings on that plan.
 
-2.2 How it was made
+3.2 How it was made
 -------------------
 
 ``make GRADE=1100`` (or a target with the prefix ``grade-``) runs the flow of release
@@ -67,7 +151,7 @@ holds constant. The RTL is unchanged. The tile's column logic closed by sizing a
 SLVT in the layout repairs, and the engine's few failing input paths by the same
 repairs (Monteria-MXU Runs, record of the grade).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 Against release 1.1 (runs 26 and 35 for the tile, 26 and 43 for the engine) the
@@ -87,7 +171,7 @@ Power on the workload           5.32 mW, 128.2 mW    6.04 mW, 137.6 mW
 Static IR drop                  0.19%, 1.34%         0.35%, 1.52%
 =============================== ==================== ====================
 
-2.4 Release run
+3.4 Release run
 ---------------
 
 From a clean checkout of the release commit ``ca6f62e`` beside the locked limits, with
@@ -99,20 +183,20 @@ SIGNOFF PASS with the release bars, ``lock`` and ``record`` passing: ``mxu_tile`
 check, the drop-in comparison included, and each figure above came out again. CI
 passed on the same commit in 1,026 s (run 50).
 
-2.5 Views and compatibility
+3.5 Views and compatibility
 ---------------------------
 
 ``make grade-views`` builds the grade's views in its folders under the names of
-release 1.1's (section 5), and ``make grade-views-compare`` compares the engine's
+release 1.1's (section 6), and ``make grade-views-compare`` compares the engine's
 Liberty models with its routed netlist. The drop-in check of ``make grade-checks``
 compares both levels' LEF abstracts, the port order of their netlists and the
 engine's feed points with release 1.1's. Monteria-MXU Integration Notes, section 7,
 says how the grades differ at the chip.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 ``irq`` comes from the flip-flop ``u_control.irq_register`` on ``aclk``, reset by the
@@ -123,7 +207,7 @@ the same edge (Monteria-MXU Interface, section 4.1). In reset it is 0 from the s
 as the registers, as section 5.2 of the interface states. Nothing else changes at the
 ports or registers. Monteria-MXU Specification, section 11, describes the change.
 
-3.2 How it was made
+4.2 How it was made
 -------------------
 
 The change is an ECO on release 1.0's routed engine (the database after the timing ECO
@@ -142,7 +226,7 @@ with only the new flop excepted, and its goals allow no cell moved or removed an
 cells added. Equivalence compares the layout with the patched netlist, and the RTL,
 bench, mutant and coverage checks run on the patched sources.
 
-3.3 Tests
+4.3 Tests
 ---------
 
 The testbench patch ``eco/irq_register_tb.patch`` holds ``irq`` to the cycle in every
@@ -153,7 +237,7 @@ must stay 1. The final bench runs ``+test=irq`` after the busy run, in one simul
 so it keeps twelve runs. All twelve fail on release 1.0's RTL and pass on the patched
 RTL (Monteria-MXU Runs, record of runs 24 to 27, section 7).
 
-3.4 Sign-off and figures
+4.4 Sign-off and figures
 ------------------------
 
 The tile and the changed engine gave SIGNOFF PASS in run 26 (``make signoff
@@ -166,7 +250,7 @@ and ``record`` passing at both). Against release
 cells went from 21,372 to 21,375 and its wire from 335,120 to 335,126 um. The run record
 is Monteria-MXU Runs, runs 24 to 27.
 
-3.5 Rebuilding releases 1.0 and 1.1
+4.5 Rebuilding releases 1.0 and 1.1
 -----------------------------------
 
 Release 1.1 stays buildable from this tree, where ``make tile``, ``make eco`` and
@@ -183,7 +267,7 @@ buildable in two ways:
 * From its own commit, ``git checkout 6dc9063`` and ``make signoff`` rebuild release
   1.0 exactly as run 23 did.
 
-4 Contents
+5 Contents
 ==========
 
 The repository holds everything that the release is built from. The parts are listed
@@ -220,7 +304,7 @@ tile and of the changed engine, and ``make signoff`` rebuilds the tile, release 
 engine and the ECO, runs sign-off on the tile and the changed engine and then the own
 checks on the changed engine.
 
-5 Views
+6 Views
 =======
 
 The views that ``make views`` builds for each level of release 1.1 are listed below.
@@ -243,7 +327,7 @@ SDC              ``mxu_tile_func_ss.sdc`` and the other     ``mxu_top_func_ss.sd
                  five of func and shift at SS, TT and FF    five of func and shift at SS, TT and FF
 ================ ========================================== ==========================================
 
-6 Changes in release 1.0 since its first sign-off
+7 Changes in release 1.0 since its first sign-off
 =================================================
 
 The first sign-off (runs 11 and 12) was followed by the changes below. None changed the
@@ -263,7 +347,7 @@ RTL or the architecture, and each finding is entered in the design review, secti
   and runs jobs in test mode. A tile testbench drives the tile's own ports.
 * CI runs coverage.
 
-7 Known limitations
+8 Known limitations
 ===================
 
 These limits of release 1.1 and of the 1.1 GHz grade are known:
@@ -296,11 +380,17 @@ These limits of release 1.1 and of the 1.1 GHz grade are known:
 * Two make runs in one build folder race on the stage keys, so the flow must run one
   make at a time.
 
-8 Open items
+9 Open items
 ============
 
 Nothing stands in ``signoff/pending``. These items are open:
 
+* Release 1.2 has no release run yet (section 2.4), and ``make signoff`` with its
+  three parts side by side has not run as a whole.
+* A spare at the distance limit costs a fix about 100 ps at SS, so a fix inside a
+  tile's column can use a spare only within a few um of its path (Monteria-MXU Design
+  Review, finding P1). The engine's registers lie up to 41.8 um from a spare of each
+  type, against the plan's 50 um (run 61).
 * The grade's first layouts were made before its closure plan was written and reviewed
   (Monteria-MXU Design Review, section 5).
 * Engine mutant 1 (``act_has_block`` kept after a job) survives. The issuer also needs a

@@ -66,6 +66,22 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 48 CI, idle machine            CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
 49 Release 2.0, clean run     sign-off  +23.3    0        +9.2  0        0   21,435 3,179    grade_1100
 50 CI, release commit          CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
+51 Spare-cell stage trials     placement n/a      n/a      n/a   n/a      n/a n/a    n/a      spare_cells
+52 Spare tile, first flow      route     +32.1    0        +7.9  0        0   20,608 2,961    spare_cells
+53 Spare tile, second flow     global    +29.8    0        +15.0 0        n/a 21,090 2,989    spare_cells
+54 Spare engine, first flow    route     +23.7    0        +13.3 0        0   n/r    n/r      spare_cells
+55 Tile hold margin trials     global    +27.8    0        +10.0 0        n/a 20,270 2,942    spare_cells
+56 Tile chain walk trial       global    +23.1    0        +15.0 0        n/a 18,806 2,853    spare_cells
+57 Spare tile and engine       ECO       +23.2    0        +9.8  0        0   18,806 2,853    spare_cells
+58 Spare engine, channels      ECO       +22.8    0        +14.2 0        0   22,395 3,229    spare_cells
+59 Spare tile, release bars    sign-off  +23.6    0        +10.6 0        0   18,806 2,818    spare_cells
+60 Spare engine, recorded      sign-off  +23.0    0        +13.4 0        0   22,395 3,229    spare_cells
+61 Spare checks                checks    +26.6    n/a      +13.0 n/a      n/a n/a    n/a      spare_cells
+62 Spare tile, recorded        sign-off  +23.6    0        +10.6 0        0   18,806 2,818    spare_cells
+63 Release tiles rebuilt       ECO       +34.1    0        +6.4  0        0   20,294 2,930    spare_cells
+64 Spare engine, release bars  sign-off  +23.0    0        +13.4 0        0   22,395 3,229    spare_cells
+65 Spare tile, release bars    sign-off  +23.6    0        +10.6 0        0   18,806 2,818    spare_cells
+66 CI, spare flow steps        CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      spare_cells
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -121,6 +137,16 @@ Notes on the columns:
 * Row 42 rebuilt release 1.0's tile and engine and release 1.1's changed
   engine with the scripts that the grade changed, byte for byte as in row
   26, whose figures it repeats.
+* Rows 51 to 66 are release 1.2's spare-cell levels (configurations
+  ``mxu_tile_spare`` and ``mxu_top_spare``, 1.0 GHz). Rows 53, 55 and 56
+  stopped after global routing, and rows 55 and 56 ran in a scratch folder;
+  row 55 gives the trial with a 10 ps hold margin, of two. Rows 57 and 58
+  give the ECO stage's figures on its own extraction, for the tile and the
+  engine. Rows 59 and 62 count the tile's area without taps, as sign-off
+  does, and rows 58 and 60 the engine's. Row 61 gives the flat check's worst
+  register path at SS and its worst hold at FF. Row 63 rebuilt release
+  1.1's tile and the 1.1 GHz grade's tile with the scripts that release 1.2
+  changed, byte for byte as in rows 20 and 35, and gives row 20's figures.
 * The testbench's cycle-count checks and the answers to the surviving
   mutants ran on the RTL outside these rows; their record is
   closure_tests.

@@ -27,6 +27,20 @@ mxu_tile_1100,setup_slack_ns,0.006792
 mxu_tile_1100,synth_cells,13522
 mxu_tile_1100,timed_endpoints,20212
 mxu_tile_1100,wire_length_um,109813
+mxu_tile_spare,bench_cycles,4769
+mxu_tile_spare,bench_ideal_cycles,4608
+mxu_tile_spare,cell_area_um2,2818.05
+mxu_tile_spare,core_area_um2,5094.84
+mxu_tile_spare,die_area_um2,5464.35
+mxu_tile_spare,excepted_endpoints,0
+mxu_tile_spare,exceptions,2
+mxu_tile_spare,hold_slack_ns,0.010572
+mxu_tile_spare,period_ns,1
+mxu_tile_spare,power_mw,5.36507
+mxu_tile_spare,setup_slack_ns,0.023555
+mxu_tile_spare,synth_cells,13583
+mxu_tile_spare,timed_endpoints,20260
+mxu_tile_spare,wire_length_um,113302
 mxu_top,bench_cycles,4769
 mxu_top,bench_ideal_cycles,4608
 mxu_top,cell_area_um2,3156.13

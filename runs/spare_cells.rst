@@ -134,8 +134,8 @@ after the walk split 3,036 on one leaf (205 hold buffers), 567 on one gate (87) 
 118 between branches (96). Every one of the tile's 32 tie nets has short M1 stubs at
 the cells' pins (review finding P11).
 
-5 Sign-off of the spare levels (runs 59, 60, 62)
-================================================
+5 Sign-off of the spare levels (runs 59, 60, 62, 64, 65)
+========================================================
 
 Run 59 ran the tile with the release bars before any figure of it was recorded. Every
 check but ``record`` passed:
@@ -183,6 +183,27 @@ TT against 10.4 uW, because its 1,800 fewer hold buffers leak more than its spar
 takes 5.37 mW on the workload against 5.32 mW. Its static IR drop is 0.28% against
 0.19%.
 
+Run 62 recorded the tile, with every check passing:
+
+.. code-block:: text
+
+   figures: synth_cells=13583 cell_area_um2=2818.1 power_mw=5.3651 setup_slack_ns=0.023555 hold_slack_ns=0.010572
+   SIGNOFF PASS mxu_tile_spare: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The levels were then run with the release bars, the engine first, whose ``levels``
+check reads the tile's report of run 62:
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_top_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults      (run 64)
+   SIGNOFF PASS mxu_tile_spare: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (run 65)
+
+The engine's mutant score with the release bars is 29 of 30, 20 of 20 in control, and
+its coverage 100% of lines and 99.7% of branches. The tile's is 30 of 30 and 17 of 20
+in control, with tile mutants 93, 102 and 106 surviving the engine testbench as in
+release 1.1; without the release bars the tile testbench catches them (run 62). Each sign-off run took 32 to 38 min
+on this machine at 6 or 8 cores (runs 60, 62 and 64).
+
 6 Checks (run 61)
 =================
 
@@ -226,3 +247,43 @@ CI does (``make GRADE=spare ci-tile-equivalence``), the spare flops counting as 
 registers, and the tile's CI checks of both modes found no unconstrained end and no
 unmatched constraint. ``make spare-views-compare`` held the engine's Liberty models
 to its routed netlist within 2.8 ps at every boundary path, never more optimistic.
+
+7 Release levels and CI (runs 63 and 66)
+========================================
+
+The scripts that release 1.2 changes and that release 1.1 and the 1.1 GHz grade share
+are the tile's stitch stage, whose walk runs only where ``TILE_SCAN_BRANCH_PENALTY`` is
+set, and the tile and engine make files, where the stitch stage now reads the database
+that ``TILE_STITCH_INPUT`` or ``TOP_STITCH_INPUT`` names. Run 63 rebuilt release 1.1's
+tile and the grade's tile in the working build with these scripts: the stitched DEF,
+the final DEF, the GDS, the netlist and the three Liberty views of each came out byte
+for byte as before. The engines read those views and no changed script, so their
+stages were not rerun. The release run will show the same through the ``record``
+check of every configuration.
+
+CI on commit ``f502859`` in a fresh clone with an empty HOME passed every step in
+1,135 s (run 66), beside the engine's sign-off run of run 64. The function checks took
+1,038 s, the grade's flow steps 732 s and the spare levels' 356 s, the spare tile's
+stitched netlist proven equal to the RTL in 9 s:
+
+.. code-block:: text
+
+   spare-tile-flow        PASS     20 s
+   spare-top-flow         PASS    105 s
+   spare-tile-equivalence PASS      9 s
+   spare-tile-early       PASS     80 s
+   spare-top-early        PASS    113 s
+   spare-floorplan        PASS     29 s
+   function               PASS   1038 s
+   ci: 15 passed, 0 failed
+   CI PASS
+
+8 Not run, and limits
+=====================
+
+Release 1.2's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout, was not made, and ``make signoff`` with its three parts side by side has not
+run as a whole. No metal-only change was made on a spare level, so the rules of
+Monteria-MXU Specification, section 13.6, and the check's ``SPARE_USED`` input are
+untried on a real fix. The trial's engine distance was first read wrong (section 1),
+and the hold margin trials of run 55 ran in a scratch folder only.

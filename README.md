@@ -10,7 +10,9 @@ Weights are stored as bit-planes of the smallest width that holds each group,
 so a group of width w takes w cycles, and results are bit-exact saturating
 INT32 sums. The engine comes in two speed grades of one function, one
 outline and one pin map: `clk` at 1.0 GHz (release 1.1) and at 1.1 GHz (the
-grade of release 2.0).
+grade of release 2.0). Release 1.2 builds the 1.0 GHz engine again with
+spare cells in the tile and the engine, so that a fix after tape-out can be
+made in the metal layers alone, as a drop-in for release 1.1.
 
 ![Engine after routing](doc/images/engine_routed.png)
 
@@ -68,6 +70,32 @@ slew of nets that case analysis holds constant. Rebuilt with them, release
 1.0's tile and engine and release 1.1's changed engine came out byte for
 byte as before, synthesized netlists, DEFs and GDS alike (run 42).
 
+Release 1.2 is built from release 1.1's sources at 1.0 GHz with 16 spare
+clusters in the tile and 24 in the engine (Monteria-MXU Specification,
+section 13), in `build/mxu_tile_spare/` and `build/mxu_top_spare/`, and
+signed off as `mxu_tile_spare` and `mxu_top_spare` against release 1.1's
+limits. Its tile fits its spares inside the specification's 58% because its
+scan chains follow the clock tree's branches, which took its hold buffers
+from 5.87% to 2.28% of its cell area. Both levels keep release 1.1's
+outlines, pins, pin order and feed points, which the drop-in check of
+`make spare-checks` holds, and every own check passed on them (run 61).
+Both spare levels gave SIGNOFF PASS with the release bars in the working
+build: the engine in run 64 (30 checks) and the tile in run 65 (28), with their
+figures recorded in runs 60 and 62. CI with the spare levels' flow steps
+passed in a fresh clone in 1,135 s (run 66). Release 1.2's release run,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been
+made yet, so no release commit is named for it, and release 1.1 stays the
+current 1.0 GHz product until that run passes.
+
+![Engine with its spare clusters](runs/spare_engine.png)
+
+The picture (`make spare-top-spare-picture`) shows the spare engine of run
+58 with its 24 clusters numbered:
+at the loader, sequencer and register file along the north of the west
+region, at the launch registers and activation writer, at the four row
+pipeline stages in the channels, at the output stage in the east region,
+and five placed where the registers were farthest from a cluster.
+
 The RTL of `rtl/` is frozen at commit `b41a00b`, and both release 1.1 and
 the grade change the engine's RTL only through `eco/irq_register.patch`.
 
@@ -79,6 +107,22 @@ with a 10% derate, so their slack is an estimate.
 ## Open items
 
 Nothing stands in `signoff/pending`. These items are open:
+
+- Release 1.2's release run, `make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout with the spare levels, has not been made. Its levels were
+  built and signed off in the working build only, and `make signoff` with
+  its three parts side by side has not yet run as a whole. Its time of about
+  4 h 20 min is an estimate: the six levels' sign-off runs one at a time
+  (32 to 45 min each, runs 49, 60, 62 and 64) after release 1.1's builds.
+- A spare costs a fix its wire: about 100 ps at SS for an RVT x1 gate 18 um
+  away. The tile's column paths keep 38 to 83 ps, so a fix inside a column
+  can use a spare only within a few um of the path (Monteria-MXU
+  Specification, section 13.2, and Design Review, finding P1).
+- The engine's registers lie up to 41.8 um from the nearest spare of a type
+  (run 61). The plan's limit is 50 um, set from the trial, because 20
+  clusters cannot come closer over the west and east regions.
+- The spare engine's activation hop from the launch registers into tile 0
+  keeps 203.6 ps of setup in flat timing, against 259.5 ps in release 1.1.
 
 - The grade's first layouts (runs 31 and 32) were made before its closure
   plan (Monteria-MXU Specification, section 12) was written and reviewed.
@@ -175,6 +219,42 @@ mutants 93, 102 and 106 survive it (see the open items). Without them the
 tile testbench also counts, and the tile catches 20 of 20 in control (run
 26).
 
+## Targets and results at 1.0 GHz with spare cells (release 1.2)
+
+The targets are the specification's, with release 1.1's limits and the
+spare-cell plan of its section 13. The levels are those of run 58, with the
+tile of run 57. Both levels gave SIGNOFF PASS with the release bars (runs
+64 and 65); the release run from a clean checkout remains to be made.
+
+| Target | Specification | Tile | Engine |
+|---|---|---|---|
+| clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz | +23.6 ps (run 62) | +23.0 ps (run 60) |
+| clk hold at FF, 10 ps uncertainty | slack >= 0 | +10.6 ps (run 62) | +13.4 ps (run 60) |
+| aclk | 500 MHz, asynchronous | n/a | met (run 60) |
+| Function | release 1.1's | same RTL, 12 bench runs pass (run 62) | same RTL and `irq` patch, 12 bench runs pass (run 60) |
+| Spare cells | about 1% of cells, clusters by plan | 16 clusters, 176 spares and 32 tie cells (run 61) | 24 clusters, 264 spares and 48 tie cells (run 61) |
+| Register to nearest spare of each type | tile 25 um, engine 50 um | 22.9 um (run 61) | 41.8 um (run 61) |
+| Spare inputs tied, outputs open | every spare | 336 inputs tied, 176 outputs open, 16 flops in chains (run 61) | 528 inputs tied, 216 outputs open, 48 flops in chains (run 61) |
+| Drop-in | release 1.1's outline, pins, pin order, feed points | equal (run 61) | equal (run 61) |
+| Neighbor paths, flat | setup and hold met | | setup >= 203.6 ps at SS, hold >= 39.6 ps at FF (run 61) |
+| Worst register path, flat | slack >= 0 | | +26.6 ps at SS, +13.0 ps hold at FF (run 61) |
+| Plane rate (workload) | >= 0.95 | | 4,608 / 4,769 = 0.966 (run 60 goal) |
+| Plane latency, SRAM read to tile 7 | <= 11 cycles | | 9 cycles (run 61) |
+| Skew on clk, flat | 100 ps (45 tile, 20 between tiles, 35 engine) | 10.8 ps in a tile | 25.2 ps SS, 22.3 ps FF; tile pins 1.5 ps apart; engine -7.7 ps from tiles at SS (run 61) |
+| SRAM clock advance | about 40 ps early | | 35.1 to 51.3 ps at SS (run 61) |
+| Hold buffers | < 8% of tile cell area | 2.28% (run 61) | |
+| SLVT share | <= 25% of cells | 0% | 0% (run 61) |
+| Utilization | tile 58%, engine 52% | 56.0% (run 61) | 51.5% over the west and east regions (run 61) |
+| Outline | tile <= 5,470 um2, engine <= 89,300 um2 | 5,464.4 um2 (run 62) | 89,237 um2, 648.05 by 137.7 um (run 60) |
+| Channels between tiles | <= 10 um | | 8.016 um (run 61) |
+| Routing layers | tile M1-M6, engine M1-M7, power M8-M9 | within M6 (run 62) | signals within M7, supplies to M9 (run 60) |
+| Static IR drop | 3% (1% tile, 2% engine) | 0.28% (run 62) | 1.23% (run 60) |
+| Scan | clk chains within 10% | 8 chains of 466 and 467 | 10 chains, clk chains 4.2% apart, aclk chain 150 (run 61) |
+| Power on the workload | | 5.37 mW (run 62) | 128.8 mW (run 60) |
+| Cells | tile ceiling 40,000, engine 28,000 | 13,583 synthesized, 18,806 routed | 10,844 synthesized, 22,395 routed (run 60) |
+| Coverage | 90% of lines and branches | 100% and 100% (run 62) | 100% and 99.7% (run 60) |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (run 62); 30 of 30, 17 of 20 with the release bars (run 65) | 29 of 30, 20 of 20 (run 60) |
+
 ## Targets and results at 1.1 GHz (the grade)
 
 The targets are the specification's, with `clk` at 909 ps. The tile was
@@ -227,13 +307,15 @@ inputs changes.
 | `make top` | Release 1.0's engine from RTL to GDS, with the tile's views, in `build/mxu_top/`; the ECO's start |
 | `make eco` | The `irq` ECO: patches a copy of the sources, synthesizes it and changes release 1.0's routed engine, in `build/mxu_top_eco/` |
 | `make grade-TARGET` | Any tile or engine target above (`grade-tile`, `grade-top`, `grade-top-place`, ...) for the 1.1 GHz grade, in `build/mxu_tile_1100/` and `build/mxu_top_1100/`, from release 1.1's sources |
+| `make spare-TARGET` | Any tile or engine target for release 1.2's spare-cell levels (`spare-tile`, `spare-top`, `spare-views`, `spare-checks`, `spare-views-compare`), in `build/mxu_tile_spare/` and `build/mxu_top_spare/`, from release 1.1's sources |
+| `make spare-tile-spare-picture`, `make spare-top-spare-picture` | Pictures of the routed spare levels with their clusters marked |
 | `make views` | Hand-off views of the tile and of the changed engine: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and SDC for each mode and corner; `make grade-views` those of the grade |
 | `make views-compare` | The changed engine's Liberty models against its routed netlist at boundary paths, `irq` included; `make grade-views-compare` for the grade |
 | `make top-views`, `make top-views-compare` | The same for release 1.0's engine, in `build/mxu_top/` |
 | `make eco-picture`, `make eco-closeup` | The changed engine's layout picture, and a close-up of the ECO's cells and nets |
 | `make scan-hops` | Buffers, hold buffers, latches and lengths of the engine's scan hops |
 | `make checks` | The project's own checks of the targets that the sign-off command does not measure, on the changed engine (`CHECK_ENGINE=release` for release 1.0's); `make grade-checks` on the grade, with the drop-in comparison |
-| `make signoff` | The tile, release 1.0's engine and the ECO from RTL to GDS, `signoff run` on the tile and the changed engine and `make checks`, then the same for the grade's tile and engine with `make grade-checks`; `SIGNOFF_FLAGS=--release` applies the release bars, and `make grade-signoff` runs the grade's part alone |
+| `make signoff` | The tile, release 1.0's engine and the ECO from RTL to GDS, then three parts side by side, each with its log in its checks folder: `signoff run` on the tile and the changed engine with `make checks`, the same for the grade's levels with `make grade-checks`, and for the spare levels with `make spare-checks`; the parts build one at a time and run one sign-off at a time. `SIGNOFF_FLAGS=--release` applies the release bars, and `make grade-signoff` or `make spare-signoff` runs one part alone |
 | `make ci` | The test command that CI runs (see below) |
 | `scripts/run_bench.sh` | The engine testbench's twelve runs in Verilator, on the sources of `rtl/` and `tb/` |
 | `python3 model/mxu_model.py tests/cases/NAME` | Replays a test case through the reference model |
@@ -245,9 +327,10 @@ inputs changes.
 The test command is `make ci`, which CI runs through `.ci/run`. It starts
 the sign-off command's lock, design, bench, mutant and coverage checks of
 the tile and of the changed engine (`signoff/mxu_top_eco.toml`, on the
-patched sources that release 1.1 and the grade share) in the background,
-and meanwhile runs the reference model's tests and then, for the 1.1 GHz
-grade's levels and stopping at the first failure: the tile's flow through
+patched sources that release 1.1, the grade and release 1.2 share) in the
+background, and meanwhile runs the reference model's tests and then, for
+the 1.1 GHz grade's levels and then for release 1.2's spare-cell levels,
+stopping at the first failure: the tile's flow through
 global placement and scan stitching, and the engine's to the same point on
 the tile's views (CI does not route the engine, so it runs no ECO); a check
 of each stitched level in both modes for unconstrained endpoints,
@@ -258,6 +341,11 @@ each stitched DEF; and `scripts/check_floorplan.tcl`, which holds the tile
 and the engine to the utilization, pin-side, chain-track,
 macro-orientation, channel, routing-layer, keep-out and scan-chain targets.
 Release 1.0's levels are frozen and left to `make signoff`.
+
+With release 1.2's spare levels added to its flow steps, CI passed in a
+fresh clone of `f502859` with an empty HOME in 1,135 s (run 66), beside a
+sign-off run: the function checks took 1,038 s, and the grade's and the
+spare levels' flow steps 732 s and 356 s beside them.
 
 In a fresh clone of `5281248` with an empty HOME, on a machine that ran
 nothing else, `.ci/run` passed every step in 888 s (run 48): the function
@@ -281,16 +369,18 @@ rest.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its floorplan and clocking, and the
-  1.1 GHz grade's closure plan (section 12).
+- `doc/specification.rst`: the design, its floorplan and clocking, the
+  1.1 GHz grade's closure plan (section 12) and the spare-cell plan
+  (section 13).
 - `doc/interface.rst`: ports, registers and behaviour, to verify from.
 - `doc/integration.rst`: hand-off views and integration notes, with the
   grades' differences at the chip (section 7).
 - `doc/design_review.rst`: review findings, fixes and covering tests.
-- `doc/release_notes.rst`: releases 1.0, 1.1 and 2.0, their
+- `doc/release_notes.rst`: releases 1.0, 1.1, 1.2 and 2.0, their
   contents, views, limitations and open items, and how to rebuild the
   earlier releases.
 - `runs/runs.rst`: every run with its figures, and a record of each run that
-  decided something; `runs/eco_irq.rst` is release 1.1's and
-  `runs/grade_1100.rst` the grade's.
+  decided something; `runs/eco_irq.rst` is release 1.1's,
+  `runs/grade_1100.rst` the grade's and `runs/spare_cells.rst` release
+  1.2's.
 - `model/mxu_model.py`: the bit-exact reference model, a hand-off item.
