@@ -333,7 +333,7 @@ Runs, and the checks that cover them.
 ==== ======================================== ========= ======================================== ==============================================
 ID   Failing case                             Severity  Fix, or reason for none                  Covered by
 ==== ======================================== ========= ======================================== ==============================================
-P1   A spare ``FAx1`` 18 um from a column's   serious   Section 13.2 states the reach: a spare    The own spare-cell check of run 61 holds the
+P1   A spare ``FAx1`` 18 um from a column's   serious   Section 13.2 states the reach: a spare   The own spare-cell check of run 61 holds the
      stage 1 gains 3.1 fF on its output and             at the limit costs about 100 ps, so      distances of section 13.2
      each input, about 100 ps and 85 ps at              spares serve paths with 250 ps or
      SS. Stages 1 to 3 keep 47 to 67 ps, so             more, the control paths of both

@@ -44,7 +44,7 @@ Release 1.1 changes the engine's RTL only through the patch ``eco/irq_register.p
 which make applies to a copy.
 
 2 Release 1.2, spare cells
-=========================
+==========================
 
 2.1 What it is
 --------------
@@ -101,7 +101,9 @@ Static IR drop                  0.19%, 1.34%         0.28%, 1.23%
 Both levels were signed off against release 1.1's limits in the working build, one run
 at a time. The engine's figures were recorded in run 60 and the tile's in run 62, and
 both then gave SIGNOFF PASS with the release bars: ``mxu_top_spare`` with 30 checks
-(run 64) and ``mxu_tile_spare`` with 28 (run 65). ``make spare-checks`` passed every check,
+(run 64) and ``mxu_tile_spare`` with 28 (run 65). ``make spare-signoff
+SIGNOFF_FLAGS=--release`` then passed both levels and every check of the spare part in
+1 hour 11 minutes (run 67). ``make spare-checks`` passed every check,
 the drop-in comparison and the spare-cell check included (run 61), and CI with the
 spare levels' flow steps passed in a fresh clone in 1,135 s (run 66). Rebuilt with the
 scripts that release 1.2 changed, release 1.1's tile and the 1.1 GHz grade's tile came

@@ -1179,9 +1179,10 @@ hold buffers.
 Level       Most used cells                 What a fix there usually changes
 =========== =============================== =============================================
 Tile        SDFH 3,713, INV 2,888,          A sideband flag, a hop count or a gate
-            FA 2,246, NOR2 1,525, BUF 1,341, enable of the column pipeline
-            OR2 888, AO21 405, AO221 272,
-            OA332 242, OA22 235, XNOR2 176
+            FA 2,246, NOR2 1,525,           enable of the column pipeline
+            BUF 1,341, OR2 888, AO21 405,
+            AO221 272, OA332 242, OA22 235,
+            XNOR2 176
 Engine      SDFH 4,599, INV 2,737,          A state bit or a count of the sequencer,
             AO32 1,244, OA332 634,          loader or output stage, a select term of a
             NAND2 270, OA331 248, AND2 163, register-file read or an enable

@@ -64,7 +64,7 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 46 Grade bench at its clocks   function  n/a      n/a      n/a   n/a      n/a n/a    n/a      eco_irq
 47 Grade, release bars         sign-off  +23.3    0        +9.2  0        0   21,435 3,179    grade_1100
 48 CI, idle machine            CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
-49 Release 2.0, clean run     sign-off  +23.3    0        +9.2  0        0   21,435 3,179    grade_1100
+49 Release 2.0, clean run      sign-off  +23.3    0        +9.2  0        0   21,435 3,179    grade_1100
 50 CI, release commit          CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      grade_1100
 51 Spare-cell stage trials     placement n/a      n/a      n/a   n/a      n/a n/a    n/a      spare_cells
 52 Spare tile, first flow      route     +32.1    0        +7.9  0        0   20,608 2,961    spare_cells
@@ -82,6 +82,7 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 64 Spare engine, release bars  sign-off  +23.0    0        +13.4 0        0   22,395 3,229    spare_cells
 65 Spare tile, release bars    sign-off  +23.6    0        +10.6 0        0   18,806 2,818    spare_cells
 66 CI, spare flow steps        CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      spare_cells
+67 Spare part, release bars    sign-off  +23.0    0        +13.4 0        0   22,395 3,229    spare_cells
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -137,7 +138,7 @@ Notes on the columns:
 * Row 42 rebuilt release 1.0's tile and engine and release 1.1's changed
   engine with the scripts that the grade changed, byte for byte as in row
   26, whose figures it repeats.
-* Rows 51 to 66 are release 1.2's spare-cell levels (configurations
+* Rows 51 to 67 are release 1.2's spare-cell levels (configurations
   ``mxu_tile_spare`` and ``mxu_top_spare``, 1.0 GHz). Rows 53, 55 and 56
   stopped after global routing, and rows 55 and 56 ran in a scratch folder;
   row 55 gives the trial with a 10 ps hold margin, of two. Rows 57 and 58
@@ -147,6 +148,9 @@ Notes on the columns:
   register path at SS and its worst hold at FF. Row 63 rebuilt release
   1.1's tile and the 1.1 GHz grade's tile with the scripts that release 1.2
   changed, byte for byte as in rows 20 and 35, and gives row 20's figures.
+  Row 67 ran ``make spare-signoff SIGNOFF_FLAGS=--release`` on the working
+  build: both spare levels and the spare part's checks, with the engine's
+  figures given; the tile's equal those of row 65.
 * The testbench's cycle-count checks and the answers to the surviving
   mutants ran on the RTL outside these rows; their record is
   closure_tests.

@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==================================================
-Runs 51 to 66: Spare cells, release 1.2
+Runs 51 to 67: Spare cells, release 1.2
 ==================================================
 
 Release 1.2 builds release 1.1's function at 1.0 GHz with spare cells in the tile and
@@ -278,12 +278,26 @@ stitched netlist proven equal to the RTL in 9 s:
    ci: 15 passed, 0 failed
    CI PASS
 
-8 Not run, and limits
+8 The spare part of make signoff (run 67)
+=========================================
+
+``make spare-signoff SIGNOFF_FLAGS=--release CHECKS_THREADS=8`` ran the spare part of
+``make signoff`` on the working build, with its build under the build lock and its two
+sign-off runs under the sign-off lock, in 1 hour 11 minutes:
+
+.. code-block:: text
+
+   mxu_tile_spare   SIGNOFF PASS mxu_tile_spare: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   mxu_top_spare    SIGNOFF PASS mxu_top_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks           PASS
+   DESIGN SIGNED OFF
+
+9 Not run, and limits
 =====================
 
 Release 1.2's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout, was not made, and ``make signoff`` with its three parts side by side has not
-run as a whole. No metal-only change was made on a spare level, so the rules of
+run as a whole; only its spare part ran (run 67). No metal-only change was made on a spare level, so the rules of
 Monteria-MXU Specification, section 13.6, and the check's ``SPARE_USED`` input are
 untried on a real fix. The trial's engine distance was first read wrong (section 1),
 and the hold margin trials of run 55 ran in a scratch folder only.

@@ -81,7 +81,9 @@ outlines, pins, pin order and feed points, which the drop-in check of
 `make spare-checks` holds, and every own check passed on them (run 61).
 Both spare levels gave SIGNOFF PASS with the release bars in the working
 build: the engine in run 64 (30 checks) and the tile in run 65 (28), with their
-figures recorded in runs 60 and 62. CI with the spare levels' flow steps
+figures recorded in runs 60 and 62, and `make spare-signoff
+SIGNOFF_FLAGS=--release` passed both levels and every check of the spare
+part in 1 hour 11 minutes (run 67). CI with the spare levels' flow steps
 passed in a fresh clone in 1,135 s (run 66). Release 1.2's release run,
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been
 made yet, so no release commit is named for it, and release 1.1 stays the
@@ -111,7 +113,8 @@ Nothing stands in `signoff/pending`. These items are open:
 - Release 1.2's release run, `make signoff SIGNOFF_FLAGS=--release` from a
   clean checkout with the spare levels, has not been made. Its levels were
   built and signed off in the working build only, and `make signoff` with
-  its three parts side by side has not yet run as a whole. Its time of about
+  its three parts side by side has not yet run as a whole (its spare part
+  passed alone, run 67). Its time of about
   4 h 20 min is an estimate: the six levels' sign-off runs one at a time
   (32 to 45 min each, runs 49, 60, 62 and 64) after release 1.1's builds.
 - A spare costs a fix its wire: about 100 ps at SS for an RVT x1 gate 18 um
