@@ -83,6 +83,7 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 65 Spare tile, release bars    sign-off  +23.6    0        +10.6 0        0   18,806 2,818    spare_cells
 66 CI, spare flow steps        CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      spare_cells
 67 Spare part, release bars    sign-off  +23.0    0        +13.4 0        0   22,395 3,229    spare_cells
+68 CI, idle machine            CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      spare_cells
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -138,7 +139,7 @@ Notes on the columns:
 * Row 42 rebuilt release 1.0's tile and engine and release 1.1's changed
   engine with the scripts that the grade changed, byte for byte as in row
   26, whose figures it repeats.
-* Rows 51 to 67 are release 1.2's spare-cell levels (configurations
+* Rows 51 to 68 are release 1.2's spare-cell levels (configurations
   ``mxu_tile_spare`` and ``mxu_top_spare``, 1.0 GHz). Rows 53, 55 and 56
   stopped after global routing, and rows 55 and 56 ran in a scratch folder;
   row 55 gives the trial with a 10 ps hold margin, of two. Rows 57 and 58

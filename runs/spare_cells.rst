@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==================================================
-Runs 51 to 67: Spare cells, release 1.2
+Runs 51 to 68: Spare cells, release 1.2
 ==================================================
 
 Release 1.2 builds release 1.1's function at 1.0 GHz with spare cells in the tile and
@@ -248,8 +248,8 @@ registers, and the tile's CI checks of both modes found no unconstrained end and
 unmatched constraint. ``make spare-views-compare`` held the engine's Liberty models
 to its routed netlist within 2.8 ps at every boundary path, never more optimistic.
 
-7 Release levels and CI (runs 63 and 66)
-========================================
+7 Release levels and CI (runs 63, 66 and 68)
+============================================
 
 The scripts that release 1.2 changes and that release 1.1 and the 1.1 GHz grade share
 are the tile's stitch stage, whose walk runs only where ``TILE_SCAN_BRANCH_PENALTY`` is
@@ -277,6 +277,9 @@ stitched netlist proven equal to the RTL in 9 s:
    function               PASS   1038 s
    ci: 15 passed, 0 failed
    CI PASS
+
+CI on commit ``5b71c6b``, which changed only documents since, passed again in a fresh
+clone in 858 s on an otherwise idle machine (run 68).
 
 8 The spare part of make signoff (run 67)
 =========================================

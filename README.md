@@ -348,7 +348,8 @@ Release 1.0's levels are frozen and left to `make signoff`.
 With release 1.2's spare levels added to its flow steps, CI passed in a
 fresh clone of `f502859` with an empty HOME in 1,135 s (run 66), beside a
 sign-off run: the function checks took 1,038 s, and the grade's and the
-spare levels' flow steps 732 s and 356 s beside them.
+spare levels' flow steps 732 s and 356 s beside them. On `5b71c6b`, on an
+otherwise idle machine, it passed in 858 s (run 68).
 
 In a fresh clone of `5281248` with an empty HOME, on a machine that ran
 nothing else, `.ci/run` passed every step in 888 s (run 48): the function
