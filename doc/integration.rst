@@ -493,7 +493,7 @@ Worst port hold slack, FF       ``s_axi_wdata[0]`` in,        ``s_axi_rready`` i
 Power on the workload           128.2 mW (run 26)             128.8 mW (run 60)
 Clock power of the engine       1.39 mW (run 49)              1.54 mW (run 60)
 Engine leakage at TT            1.295 mW (run 49)             1.295 mW (run 60)
-Static IR drop, engine          1.34% (run 26)                1.23% (run 60)
+Static IR drop, engine          1.34% (run 26)                1.22% (run 60)
 Static IR drop, tile            0.19% (run 26)                0.28% (run 62)
 Spare and tie cells             none                          208 a tile, 312 in the engine
 =============================== ============================= =============================

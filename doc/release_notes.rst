@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Contents and limits of releases 1.0, 1.1 and 2.0
+.. Contents and limits of releases 1.0, 1.1, 1.2 and 2.0
 .. ===========================================================================
 
 ==============================
@@ -10,19 +10,21 @@ Monteria-MXU Release Notes
 1 Releases
 ==========
 
-Three releases of Monteria-MXU are signed off: the hardened engine ``mxu_top`` with
+Four releases of Monteria-MXU are signed off: the hardened engine ``mxu_top`` with
 its hardened tile ``mxu_tile``, built in ASAP7 for 1.0 GHz on ``clk`` and 500 MHz on
-``aclk`` in releases 1.0 and 1.1, and release 2.0, a 1.1 GHz grade of release 1.1 in
-the same outline and pins. Release 1.2, release 1.1 with spare cells, has its levels
-signed off but not yet its release run. Runs are numbered as in Monteria-MXU Runs.
+``aclk`` in releases 1.0 and 1.1, release 1.2, which is release 1.1 with spare cells and
+the current 1.0 GHz product, and release 2.0, a 1.1 GHz grade of release 1.1 in the same
+outline and pins. Runs are numbered as in Monteria-MXU Runs.
 
 ======= ================ ====================================================================
 Release Release commit   Content
 ======= ================ ====================================================================
-1.2     none yet         Release 1.1 with spare cells in the tile and the engine for metal-only
-                         fixes, a drop-in for release 1.1 (section 2). Both levels gave
-                         SIGNOFF PASS with the release bars in runs 64 and 65; the release
-                         run from a clean checkout remains to be made.
+1.2     ``feb2034``      Release 1.1 with spare cells in the tile and the engine for metal-only
+                         fixes, a drop-in for release 1.1 (section 2). In run 69, from a
+                         clean checkout of the release commit beside the locked limits,
+                         the spare levels, release 1.1's two levels and the grade's two
+                         gave SIGNOFF PASS with the release bars and their recorded
+                         figures, and every own check passed.
 2.0     ``ca6f62e``      The 1.1 GHz grade of release 1.1, a drop-in for it (section 3). In
                          run 49, from a clean checkout of the release commit beside the
                          locked limits, release 1.1's two levels and the grade's two gave
@@ -92,7 +94,7 @@ Utilization, tile and engine    57.5%, 51.3%         56.0%, 51.5%
 Spare cells, tile and engine    none                 208, 312
 Tile leakage at TT              10.4 uW              10.3 uW
 Power on the workload           5.32 mW, 128.2 mW    5.37 mW, 128.8 mW
-Static IR drop                  0.19%, 1.34%         0.28%, 1.23%
+Static IR drop                  0.19%, 1.34%         0.28%, 1.22%
 =============================== ==================== ====================
 
 2.4 Sign-off and release run
@@ -109,9 +111,14 @@ spare levels' flow steps passed in a fresh clone in 1,135 s (run 66). Rebuilt wi
 scripts that release 1.2 changed, release 1.1's tile and the 1.1 GHz grade's tile came
 out byte for byte as before (run 63).
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout beside
-the locked limits, has not been made, so release 1.2 has no release commit yet and
-release 1.1 stays the current 1.0 GHz product.
+The release run, ``make signoff SIGNOFF_FLAGS=--release CHECKS_THREADS=8`` from a
+clean checkout of ``feb2034`` beside the locked limits, with an empty build folder,
+rebuilt every level from RTL to GDS byte for byte as in the working build and gave
+SIGNOFF PASS with the release bars at all six levels (``mxu_tile``, ``mxu_top_eco``,
+``mxu_tile_1100``, ``mxu_top_1100``, ``mxu_tile_spare``, ``mxu_top_spare``), with
+``lock`` and ``record`` passing, and ``make checks``, ``make grade-checks`` and ``make
+spare-checks`` passed, in 3 hours 43 minutes (run 69). CI passed on the same commit in
+983 s (run 70). Release 1.2 is the current 1.0 GHz product.
 
 2.5 Views and the spare-cell maps
 ---------------------------------
@@ -387,8 +394,6 @@ These limits of release 1.1 and of the 1.1 GHz grade are known:
 
 Nothing stands in ``signoff/pending``. These items are open:
 
-* Release 1.2 has no release run yet (section 2.4), and ``make signoff`` with its
-  three parts side by side has not run as a whole.
 * A spare at the distance limit costs a fix about 100 ps at SS, so a fix inside a
   tile's column can use a spare only within a few um of its path (Monteria-MXU Design
   Review, finding P1). The engine's registers lie up to 41.8 um from a spare of each

@@ -84,6 +84,8 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 66 CI, spare flow steps        CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      spare_cells
 67 Spare part, release bars    sign-off  +23.0    0        +13.4 0        0   22,395 3,229    spare_cells
 68 CI, idle machine            CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      spare_cells
+69 Release 1.2, clean run      sign-off  +23.0    0        +13.4 0        0   22,395 3,229    spare_cells
+70 CI, release 1.2 commit      CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      spare_cells
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -139,7 +141,7 @@ Notes on the columns:
 * Row 42 rebuilt release 1.0's tile and engine and release 1.1's changed
   engine with the scripts that the grade changed, byte for byte as in row
   26, whose figures it repeats.
-* Rows 51 to 68 are release 1.2's spare-cell levels (configurations
+* Rows 51 to 70 are release 1.2's spare-cell levels (configurations
   ``mxu_tile_spare`` and ``mxu_top_spare``, 1.0 GHz). Rows 53, 55 and 56
   stopped after global routing, and rows 55 and 56 ran in a scratch folder;
   row 55 gives the trial with a 10 ps hold margin, of two. Rows 57 and 58
@@ -151,7 +153,12 @@ Notes on the columns:
   changed, byte for byte as in rows 20 and 35, and gives row 20's figures.
   Row 67 ran ``make spare-signoff SIGNOFF_FLAGS=--release`` on the working
   build: both spare levels and the spare part's checks, with the engine's
-  figures given; the tile's equal those of row 65.
+  figures given; the tile's equal those of row 65. Row 69 is release 1.2's
+  release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+  of ``feb2034``: release 1.1's, the grade's and the spare levels, each with
+  its figures as recorded, and the three parts' checks. It gives the spare
+  engine's figures; the others equal rows 26, 35, 43 and 62. Row 70 is CI on
+  the same commit.
 * The testbench's cycle-count checks and the answers to the surviving
   mutants ran on the RTL outside these rows; their record is
   closure_tests.

@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==================================================
-Runs 51 to 68: Spare cells, release 1.2
+Runs 51 to 70: Spare cells, release 1.2
 ==================================================
 
 Release 1.2 builds release 1.1's function at 1.0 GHz with spare cells in the tile and
@@ -258,8 +258,8 @@ that ``TILE_STITCH_INPUT`` or ``TOP_STITCH_INPUT`` names. Run 63 rebuilt release
 tile and the grade's tile in the working build with these scripts: the stitched DEF,
 the final DEF, the GDS, the netlist and the three Liberty views of each came out byte
 for byte as before. The engines read those views and no changed script, so their
-stages were not rerun. The release run will show the same through the ``record``
-check of every configuration.
+stages were not rerun. The release run (run 69) showed the same through the
+``record`` check of every configuration.
 
 CI on commit ``f502859`` in a fresh clone with an empty HOME passed every step in
 1,135 s (run 66), beside the engine's sign-off run of run 64. The function checks took
@@ -295,12 +295,118 @@ sign-off runs under the sign-off lock, in 1 hour 11 minutes:
    checks           PASS
    DESIGN SIGNED OFF
 
-9 Not run, and limits
-=====================
+9 The release run (run 69)
+==========================
 
-Release 1.2's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout, was not made, and ``make signoff`` with its three parts side by side has not
-run as a whole; only its spare part ran (run 67). No metal-only change was made on a spare level, so the rules of
-Monteria-MXU Specification, section 13.6, and the check's ``SPARE_USED`` input are
-untried on a real fix. The trial's engine distance was first read wrong (section 1),
-and the hold margin trials of run 55 ran in a scratch folder only.
+Release 1.2's commit ``feb2034`` was cloned beside the locked limits, the locked files
+were copied in with ``rsync -rl --exclude pending``, which changed no tracked file, and
+``make signoff SIGNOFF_FLAGS=--release CHECKS_THREADS=8`` ran from an empty build folder.
+It built release 1.0's tile and engine, release 1.1's ECO, the grade's tile and engine
+and the spare tile and engine from RTL to GDS, then ran the three parts side by side,
+one build and one sign-off run at a time, in 3 hours 43 minutes on this machine (wall
+time 3:42:47). CI ran on the same commit during
+its first 17 minutes (run 70).
+
+.. code-block:: text
+
+   mxu_tile         SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   mxu_top_eco      SIGNOFF PASS mxu_top_eco: 32 passed; not applicable: antenna, rebuilt
+   mxu_tile_1100    SIGNOFF PASS mxu_tile_1100: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   mxu_top_1100     SIGNOFF PASS mxu_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   mxu_tile_spare   SIGNOFF PASS mxu_tile_spare: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   mxu_top_spare    SIGNOFF PASS mxu_top_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks           CHECKS PASS
+   checks_1100      CHECKS PASS
+   checks_spare     CHECKS PASS
+   DESIGN SIGNED OFF
+
+``lock`` and ``record`` passed at all six levels, so release 1.1's levels gave the
+figures of run 26, the grade's those of runs 35 and 43, and the spare levels those of
+runs 60 and 62. The changed engine's ``faults`` check caught all five ``irq`` faults
+(654 s) and its ``frozen`` check held the ECO to release 1.0's engine (6 of 6 items).
+The figures of the sign-off command for the spare levels, as it printed them:
+
+.. code-block:: text
+
+   mxu_tile_spare setup_slack_ns=0.023555 hold_slack_ns=0.010572 power_mw=5.3651 synth_cells=13583 cell_area_um2=2818.1
+   mxu_top_spare  setup_slack_ns=0.022984 hold_slack_ns=0.013409 power_mw=128.8  synth_cells=10844 plane_rate=0.96624
+
+Every level came out of the clean build byte for byte as in the working build: the
+synthesized netlist, final DEF, GDS and final netlist of all seven layouts, and 97 of
+the 98 views, parasitics and constraint files in the level folders. The one that
+differed was the copy of release 1.0's engine constraints in ``build/mxu_top/``, where
+the working build still held the copy made before the period was taken from
+``CLK_PERIOD_PS``. It sets the same 1,000 ps, and the engine's DEF and GDS were equal.
+Every log of ``make checks``, ``make grade-checks`` and ``make spare-checks`` equalled
+the working build's but for its times.
+
+Each figure of the README's three targets tables was compared with this run's reports
+and check logs. The figures of releases 1.1 and 2.0 came out as run 49 gave them. The
+table below gives release 1.2's, with the README's value and this run's.
+
+.. code-block:: text
+
+   figure                                   README               run 69
+   tile setup, hold                         +23.6, +10.6 ps      +23.6, +10.6 ps
+   engine setup, hold                       +23.0, +13.4 ps      +23.0, +13.4 ps
+   spare and tie cells, tile                16, 176, 32          16 clusters, 208 cells
+   spare and tie cells, engine              24, 264, 48          24 clusters, 312 cells
+   register to nearest spare                22.9, 41.8 um        22.92, 41.82 um
+   inputs tied, outputs open, flops         336, 176, 16         336, 176, 16
+                                            528, 216, 48         528, 216, 48
+   drop-in                                  equal                equal
+   neighbor paths, setup and hold           203.6, 39.6 ps       203.6, 39.6 ps
+   worst flat path, setup and hold          +26.6, +13.0 ps      +26.6, +13.0 ps
+   plane rate, plane latency                0.966, 9             0.96624, 9
+   skew in a tile, flat SS, FF              10.8, 25.2, 22.3     10.8, 25.2, 22.3 ps
+   tile pins, engine from tiles             1.5, -7.7 ps         1.5, -7.7 ps
+   SRAM clock advance                       35.1 to 51.3 ps      35.1 to 51.3 ps
+   hold buffers, SLVT                       2.28%, 0%, 0%        2.28%, 0%, 0%
+   utilization tile, engine                 56.0%, 51.5%         56.0%, 51.5%
+   outline                                  5,464.4, 89,237 um2  5,464.4, 89,237 um2
+   channels                                 8.016 um             8.016 um
+   IR drop tile, engine                     0.28%, 1.23%         0.2826%, 1.2247%
+   scan chains                              466/467, 4.2%, 150   466/467, 4.2%, 150
+   power                                    5.37, 128.8 mW       5.3651, 128.8 mW
+   cells synthesized, routed                13,583, 18,806;      13,583, 17,605 + 1,201 taps;
+                                            10,844, 22,395       10,844, 22,395
+   coverage                                 100/100, 100/99.7    100/100, 100/99.69
+   mutants                                  30, 17; 29, 20       30, 17; 29, 20
+
+Every figure compared came out as the README gives it but one. The engine's IR drop
+was 1.2247% here as in runs 60 and 67, so the README, the integration notes and the
+release notes had rounded it wrongly to 1.23%; they now give 1.22%. The tile's mutant
+figure is that of the release bars, which count the engine testbench alone, so tile
+mutants 93, 102 and 106 survive as in release 1.1. The README's figures that this run
+did not give again are the CI times and, in the status text, the time of run 67.
+
+10 CI on the release commit (run 70)
+====================================
+
+In a fresh clone of ``feb2034`` with an empty HOME, started one minute after the
+release run and beside its builds and first sign-off runs, ``.ci/run`` passed every
+step in 983 s:
+
+.. code-block:: text
+
+   spare-tile-flow        PASS     16 s
+   spare-top-flow         PASS    131 s
+   spare-tile-equivalence PASS     11 s
+   spare-tile-early       PASS     81 s
+   spare-top-early        PASS    128 s
+   spare-floorplan        PASS     28 s
+   function               PASS    940 s
+   ci: 15 passed, 0 failed
+   CI PASS
+
+11 Not run, and limits
+======================
+
+No metal-only change was made on a spare level, so the rules of Monteria-MXU
+Specification, section 13.6, and the check's ``SPARE_USED`` input are untried on a real
+fix. The trial's engine distance was first read wrong (section 1), and the hold margin
+trials of run 55 ran in a scratch folder only. ``make views``, ``make grade-views`` and
+``make spare-views`` were not run as such from the clean checkout. The views that the
+release run built for sign-off and the checks (the tiles' LEF, Liberty and parasitics,
+and the spare engine's Liberty) equalled the working build's, and the spare-cell maps
+were written by the checks.

@@ -9,8 +9,8 @@ sequencer, the output buffer and an AXI4-Lite register file on its own clock.
 Weights are stored as bit-planes of the smallest width that holds each group,
 so a group of width w takes w cycles, and results are bit-exact saturating
 INT32 sums. The engine comes in two speed grades of one function, one
-outline and one pin map: `clk` at 1.0 GHz (release 1.1) and at 1.1 GHz (the
-grade of release 2.0). Release 1.2 builds the 1.0 GHz engine again with
+outline and one pin map: `clk` at 1.0 GHz (releases 1.1 and 1.2) and at
+1.1 GHz (the grade of release 2.0). Release 1.2 builds the 1.0 GHz engine again with
 spare cells in the tile and the engine, so that a fix after tape-out can be
 made in the metal layers alone, as a drop-in for release 1.1.
 
@@ -30,8 +30,10 @@ The 1.1 GHz grade's engine has the same floorplan (`runs/grade_engine.png`).
 
 ## Status
 
-Release 1.1 is the signed-off release at 1.0 GHz (commit `424b8af`, run
-27). It is release 1.0 with one change: `irq` is driven by a flip-flop on
+Release 1.2 (commit `feb2034`, run 69), release 1.1 with spare cells, is
+the current 1.0 GHz product, and release 2.0 is the 1.1 GHz grade. Release 1.1
+is the signed-off release at 1.0 GHz without spare cells (commit `424b8af`,
+run 27). It is release 1.0 with one change: `irq` is driven by a flip-flop on
 `aclk`, reset by the synchronized `aresetn`, and follows `IRQ_STATUS &
 IRQ_ENABLE` one `aclk` cycle later (Monteria-MXU Interface, section 4.1),
 made as an ECO on release 1.0's routed engine, which `make` still rebuilds
@@ -84,10 +86,19 @@ build: the engine in run 64 (30 checks) and the tile in run 65 (28), with their
 figures recorded in runs 60 and 62, and `make spare-signoff
 SIGNOFF_FLAGS=--release` passed both levels and every check of the spare
 part in 1 hour 11 minutes (run 67). CI with the spare levels' flow steps
-passed in a fresh clone in 1,135 s (run 66). Release 1.2's release run,
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been
-made yet, so no release commit is named for it, and release 1.1 stays the
-current 1.0 GHz product until that run passes.
+passed in a fresh clone in 1,135 s (run 66). From a clean checkout of
+release 1.2's commit `feb2034` beside the locked limits, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt release 1.1, the grade and the spare levels
+from RTL to GDS, each level byte for byte as in the working build, and gave
+SIGNOFF PASS with the release bars at all six levels (`mxu_tile`,
+`mxu_top_eco`, `mxu_tile_1100`, `mxu_top_1100`, `mxu_tile_spare`,
+`mxu_top_spare`), with `lock` and `record` passing, and every own check of
+`make checks`, `make grade-checks` and `make spare-checks` passed, in 3 hours
+43 minutes (run 69). Every figure of the three tables below that the run
+measured came out as given there, but for the spare engine's IR drop of
+1.2247%, which the table had rounded to 1.23% and now gives as 1.22%
+(`runs/spare_cells.rst`, section 9). CI passed on
+the same commit in 983 s (run 70).
 
 ![Engine with its spare clusters](runs/spare_engine.png)
 
@@ -98,8 +109,8 @@ region, at the launch registers and activation writer, at the four row
 pipeline stages in the channels, at the output stage in the east region,
 and five placed where the registers were farthest from a cluster.
 
-The RTL of `rtl/` is frozen at commit `b41a00b`, and both release 1.1 and
-the grade change the engine's RTL only through `eco/irq_register.patch`.
+The RTL of `rtl/` is frozen at commit `b41a00b`, and releases 1.1, 1.2
+and the grade change the engine's RTL only through `eco/irq_register.patch`.
 
 Every level ends its flow in a scripted ECO stage, which times the routed
 database in both modes at SS and FF on extracted wires and repairs what
@@ -110,13 +121,6 @@ with a 10% derate, so their slack is an estimate.
 
 Nothing stands in `signoff/pending`. These items are open:
 
-- Release 1.2's release run, `make signoff SIGNOFF_FLAGS=--release` from a
-  clean checkout with the spare levels, has not been made. Its levels were
-  built and signed off in the working build only, and `make signoff` with
-  its three parts side by side has not yet run as a whole (its spare part
-  passed alone, run 67). Its time of about
-  4 h 20 min is an estimate: the six levels' sign-off runs one at a time
-  (32 to 45 min each, runs 49, 60, 62 and 64) after release 1.1's builds.
 - A spare costs a fix its wire: about 100 ps at SS for an RVT x1 gate 18 um
   away. The tile's column paths keep 38 to 83 ps, so a fix inside a column
   can use a spare only within a few um of the path (Monteria-MXU
@@ -227,7 +231,8 @@ tile testbench also counts, and the tile catches 20 of 20 in control (run
 The targets are the specification's, with release 1.1's limits and the
 spare-cell plan of its section 13. The levels are those of run 58, with the
 tile of run 57. Both levels gave SIGNOFF PASS with the release bars (runs
-64 and 65); the release run from a clean checkout remains to be made.
+64 and 65), and the release run from a clean checkout of `feb2034` gave
+every figure below again (run 69).
 
 | Target | Specification | Tile | Engine |
 |---|---|---|---|
@@ -251,7 +256,7 @@ tile of run 57. Both levels gave SIGNOFF PASS with the release bars (runs
 | Outline | tile <= 5,470 um2, engine <= 89,300 um2 | 5,464.4 um2 (run 62) | 89,237 um2, 648.05 by 137.7 um (run 60) |
 | Channels between tiles | <= 10 um | | 8.016 um (run 61) |
 | Routing layers | tile M1-M6, engine M1-M7, power M8-M9 | within M6 (run 62) | signals within M7, supplies to M9 (run 60) |
-| Static IR drop | 3% (1% tile, 2% engine) | 0.28% (run 62) | 1.23% (run 60) |
+| Static IR drop | 3% (1% tile, 2% engine) | 0.28% (run 62) | 1.22% (run 60) |
 | Scan | clk chains within 10% | 8 chains of 466 and 467 | 10 chains, clk chains 4.2% apart, aclk chain 150 (run 61) |
 | Power on the workload | | 5.37 mW (run 62) | 128.8 mW (run 60) |
 | Cells | tile ceiling 40,000, engine 28,000 | 13,583 synthesized, 18,806 routed | 10,844 synthesized, 22,395 routed (run 60) |
@@ -349,7 +354,8 @@ With release 1.2's spare levels added to its flow steps, CI passed in a
 fresh clone of `f502859` with an empty HOME in 1,135 s (run 66), beside a
 sign-off run: the function checks took 1,038 s, and the grade's and the
 spare levels' flow steps 732 s and 356 s beside them. On `5b71c6b`, on an
-otherwise idle machine, it passed in 858 s (run 68).
+otherwise idle machine, it passed in 858 s (run 68), and on release 1.2's
+commit `feb2034` in 983 s beside the release run's builds (run 70).
 
 In a fresh clone of `5281248` with an empty HOME, on a machine that ran
 nothing else, `.ci/run` passed every step in 888 s (run 48): the function
