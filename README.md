@@ -192,8 +192,9 @@ tile and the changed engine were signed off in run 26, whose tile figures
 equal those of release 1.0 (run 20), and the checks of `make checks` ran on
 the changed engine in the same `make signoff`. Run 42 rebuilt all three
 release layouts byte for byte with this tree's scripts, and release 2.0's
-release run (run 49) rebuilt and signed off both levels again with the
-release bars, every figure below that it measured as given.
+release run (run 49) and release 1.2's (run 69) rebuilt and signed off
+both levels again with the release bars, every figure below that they
+measured as given.
 
 | Target | Specification | Tile | Engine |
 |---|---|---|---|
@@ -270,7 +271,7 @@ signed off in run 35 and the engine in run 43, both with their
 figures recorded, `make grade-checks` passed in run 39 on the same
 layouts, run 47 repeated all three with the release bars, and the release
 run 49 rebuilt both levels from a clean checkout and gave every figure
-below again.
+below again, as did release 1.2's release run (run 69).
 
 | Target | Specification | Tile | Engine |
 |---|---|---|---|
