@@ -60,3 +60,9 @@ estimate_from_rules = set_extraction_rules_file $1
 # to new and resized cells. OpenROAD's repair_timing moves no placed cell;
 # there it is left empty.
 keep_placement = -skip_cell_moves -skip_placing_again
+
+# $(call net_layer_range,MIN-MAX) gives the command, for a stage script,
+# that keeps the nets named after it to the routing layers MIN to MAX in
+# global and detailed routing. OpenROAD has no such command; there it is
+# left empty, and the router may take any layer of set_routing_layers.
+net_layer_range = set_net_routing -layers $1
