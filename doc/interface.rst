@@ -175,6 +175,17 @@ cycles between groups. The load ends after the last group is written. The bank t
 counts as ready with n groups, LOAD_DONE is set in IRQ_STATUS, and ``wt_ready``
 stays 0 until the next LOAD.
 
+A load written with LOAD.FULL_WIDTH at 1 (release 1.3) skips the width detection:
+every group of that load is stored at w = 8, with planes 7 down to 0, whatever its
+weights. ``wt_ready`` is then 0 for exactly 9 cycles after each group's last beat,
+and a job on that bank takes 8 cycles for each group. Results are the same as with
+the detected width, because the eight planes of an INT8 weight are its own
+two's-complement bits. With FULL_WIDTH at 0 a load is exactly as described above,
+cycle for cycle. The bit is taken with the other LOAD fields when the load starts,
+so it applies to the whole load, and each load sets it anew. Groups of a bank
+stored at full width and groups stored at their detected width never mix within
+one load, but a bank keeps the widths of its last load only.
+
 A load replaces the bank's contents. The bank is not ready from the LOAD write
 until the load ends. A job never reads a bank that is not ready, and a load is
 never accepted for the bank of the running job, so the loader and a job never
@@ -287,10 +298,14 @@ Address Name         Access Fields
 0x14    JOB          RW     [2:0] K_BLOCKS - 1, [5:4] CHANNEL_GROUPS - 1, [8] BANK,
                             [12] CLEAR, [13] DRAIN
 0x18    PIXEL_SETS   RW     [15:0] number of pixel sets
-0x1C    LOAD         RW     [0] BANK, [13:8] GROUPS; a write starts a load
+0x1C    LOAD         RW     [0] BANK, [13:8] GROUPS, [15] FULL_WIDTH; a write
+                            starts a load
 0x20    BANK_GROUPS  RO     [5:0] groups in bank 0, [13:8] groups in bank 1
                             (0 while the bank is not ready)
 ======= ============ ====== ==========================================================
+
+LOAD.FULL_WIDTH is new in release 1.3. In releases 1.0 to 1.2 and in the 1.1 GHz
+grade (release 2.0) bit 15 of LOAD is reserved: writes ignore it and reads return 0.
 
 The reset values are 0, except PIXEL_SETS, which is 1. ``irq`` is driven by a
 flip-flop on ``aclk`` that holds the OR of ``IRQ_STATUS & IRQ_ENABLE``, so it never
@@ -358,7 +373,9 @@ Requests that meet              Outcome
 =============================== =========================================================
 Load and job on one bank        Cannot meet: LOAD is refused for the running job's bank
                                 and START for a bank that is loading.
-Load on one bank, job on other  Both proceed; each bank has its own SRAM pair.
+Load on one bank, job on other  Both proceed; each bank has its own SRAM pair. A
+                                full-width load does not change the running job's
+                                widths or timing, which come from its own bank.
 START while BUSY                Refused; the running job is unchanged.
 JOB or PIXEL_SETS while BUSY    Refused; the running job is unchanged.
 Chain write and port read on    The chain's write takes the cycle; the port read waits.
@@ -430,8 +447,8 @@ Reset of ``clk`` alone (``rst_n``):
 
 Reset of ``aclk`` alone (``aresetn``):
 
-* the registers return to their reset values, so both banks are not ready and no
-  interrupt is pending;
+* the registers return to their reset values, so both banks are not ready, no
+  interrupt is pending and LOAD.FULL_WIDTH is 0;
 * the ``clk`` side aborts: the sequencer issues no further plane or activation
   word, a load stops taking beats, and ``act_ready`` and ``wt_ready`` are 0 from the
   fourth ``clk`` edge that samples ``aresetn`` low;
