@@ -9,10 +9,11 @@ import random
 import sys
 from pathlib import Path
 
-from mxu_model import (COLUMNS, INPUTS, INT32_MAX, INT32_MIN, OP_CYCLES,
-                       OP_END, OP_FIGURE, OP_JOB, OP_KIND_MASK, OP_LOAD,
-                       OP_SET_CYCLES, TILES, Job, MxuModel, activation_beats,
-                       read_hex, replay_case, weight_beats, write_hex)
+from mxu_model import (COLUMNS, INPUTS, INT32_MAX, INT32_MIN, LOAD_FULL_WIDTH,
+                       OP_CYCLES, OP_END, OP_FIGURE, OP_JOB, OP_KIND_MASK,
+                       OP_LOAD, OP_SET_CYCLES, TILES, Job, MxuModel,
+                       activation_beats, read_hex, replay_case, weight_beats,
+                       weight_width, write_hex)
 
 CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -25,6 +26,7 @@ SEEDS = {
     "saturation": 67,
     "workload": 79,
     "cycles": 83,
+    "full_width": 97,
 }
 
 
@@ -97,12 +99,12 @@ class Case:
         self.plane_cycles = 0
         self.timings = []
 
-    def load(self, bank, groups, widths=None):
-        outcome = self.model.load(bank, groups)
+    def load(self, bank, groups, widths=None, full_width=False):
+        outcome = self.model.load(bank, groups, full_width)
         assert outcome.accepted, outcome.reason
         if widths is not None:
             assert outcome.widths == widths, (outcome.widths, widths)
-        self.ops.append(OP_LOAD | len(groups) << 8 | bank)
+        self.ops.append(OP_LOAD | (LOAD_FULL_WIDTH if full_width else 0) | len(groups) << 8 | bank)
         for group in groups:
             self.weights += weight_beats(group)
         return outcome.widths
@@ -322,6 +324,55 @@ def case_cycles():
     return case
 
 
+def case_full_width():
+    """Loads with and without LOAD.FULL_WIDTH on both banks (release 1.3).
+
+    Bank b always receives the groups of weights[b], with widths 1 to 8 four
+    times each, so a job's words depend only on its bank and its timing only
+    on the FULL_WIDTH of the bank's last load. The testbench runs a job that
+    is followed by a load of the other bank beside that load.
+    """
+    case = Case("full_width")
+    rng = case.rng
+    shuffled = []
+    for _ in range(2):
+        widths = list(range(1, 9)) * 4
+        rng.shuffle(widths)
+        shuffled.append(widths)
+    weights = [[exact_group(rng, width) for width in widths] for widths in shuffled]
+    for bank in range(2):
+        assert [weight_width([value for column in group for value in column])
+                for group in weights[bank]] == shuffled[bank]
+
+    def load(bank, full_width):
+        case.load(bank, weights[bank], widths=[8] * 32 if full_width else shuffled[bank], full_width=full_width)
+
+    def job(bank, k_blocks, channel_groups, pixel_sets):
+        outcome = case.job(Job(k_blocks, channel_groups, bank), random_sets(rng, k_blocks, pixel_sets))
+        assert outcome.timing is not None, "every job of the case is timed"
+
+    # Full width on bank 0, detected widths on bank 1, jobs back to back
+    load(0, True)
+    load(1, False)
+    for shape in [(8, 4, 2), (2, 1, 1), (1, 4, 1), (8, 1, 1), (4, 2, 2), (1, 1, 1)]:
+        job(0, *shape)
+        job(1, *shape)
+
+    # Each job runs beside the load of the other bank that follows it
+    job(1, 8, 4, 4)
+    load(0, True)
+    job(0, 8, 4, 4)
+    load(1, True)
+    job(1, 8, 4, 4)
+    load(0, False)
+
+    # Both banks after their last loads
+    for shape in [(8, 4, 2), (3, 3, 1), (1, 2, 1)]:
+        job(0, *shape)
+        job(1, *shape)
+    return case
+
+
 BUILDERS = {
     "small": case_small,
     "widths": case_widths,
@@ -331,6 +382,7 @@ BUILDERS = {
     "saturation": case_saturation,
     "workload": case_workload,
     "cycles": case_cycles,
+    "full_width": case_full_width,
 }
 
 

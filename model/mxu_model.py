@@ -36,6 +36,7 @@ OP_FIGURE = 0x3000_0000
 OP_CYCLES = 0x4000_0000
 OP_SET_CYCLES = 0x5000_0000
 OP_KIND_MASK = 0xF000_0000
+LOAD_FULL_WIDTH = 1 << 15
 
 
 # ---------------------------------------------------------------------------
@@ -304,6 +305,7 @@ class Group:
 class Bank:
     ready: bool = False
     groups: list = field(default_factory=list)
+    full_width: bool = False
 
 
 # ---------------------------------------------------------------------------
@@ -330,8 +332,13 @@ class MxuModel:
 
     # Weight loading
 
-    def load(self, bank, groups):
-        """LOAD of a bank with groups[g][column][input] INT8 weights."""
+    def load(self, bank, groups, full_width=False):
+        """LOAD of a bank with groups[g][column][input] INT8 weights.
+
+        With full_width (LOAD.FULL_WIDTH, release 1.3) every group is stored
+        at w = 8 whatever its weights, and the next load of the bank sets
+        the widths anew.
+        """
         if bank not in range(BANKS):
             raise ValueError("bank must be 0 or 1")
         if not 1 <= len(groups) <= BANK_GROUPS:
@@ -341,19 +348,19 @@ class MxuModel:
         for group in groups:
             if len(group) != self.columns or any(len(weights) != INPUTS for weights in group):
                 raise ValueError(f"a group is {self.columns} channels of {INPUTS} weights")
-            width = weight_width([weight for weights in group for weight in weights])
+            width = 8 if full_width else weight_width([weight for weights in group for weight in weights])
             loaded.append(Group(width, group_planes(group, width), [list(weights) for weights in group]))
 
-        self.banks[bank] = Bank(ready=True, groups=loaded)
+        self.banks[bank] = Bank(ready=True, groups=loaded, full_width=bool(full_width))
         return LoadResult(True, widths=[group.width for group in loaded])
 
-    def load_beats(self, bank, beats):
+    def load_beats(self, bank, beats, full_width=False):
         """LOAD of a bank from its weight beats, 2*COLUMNS a group."""
         count = 2 * self.columns
         if len(beats) % count:
             raise ValueError(f"a group is {count} beats")
         return self.load(bank, [group_from_beats(beats[first:first + count])
-                                for first in range(0, len(beats), count)])
+                                for first in range(0, len(beats), count)], full_width)
 
     # Job
 
@@ -451,6 +458,9 @@ class MxuModel:
     def widths(self, bank):
         return [group.width for group in self.banks[bank].groups] if self.banks[bank].ready else []
 
+    def full_width(self, bank):
+        return self.banks[bank].full_width if self.banks[bank].ready else False
+
     def status_register(self):
         """STATUS between transactions: only the bank READY bits can be 1."""
         return int(self.bank_ready(0)) << 2 | int(self.bank_ready(1)) << 3
@@ -527,8 +537,9 @@ def replay_case(folder, model=None):
         if kind == OP_LOAD:
             groups = (op >> 8) & 0x3F
             bank = op & 1
+            full_width = bool(op & LOAD_FULL_WIDTH)
             count = 2 * model.columns * groups
-            outcome = model.load_beats(bank, weights[weight_position:weight_position + count])
+            outcome = model.load_beats(bank, weights[weight_position:weight_position + count], full_width)
             if not outcome.accepted:
                 raise ValueError(f"load refused: {outcome.reason}")
             weight_position += count

@@ -11,7 +11,7 @@ import traceback
 from pathlib import Path
 
 import make_cases
-from mxu_model import (INT32_MAX, INT32_MIN, OP_CYCLES, OP_KIND_MASK, OP_SET_CYCLES, Job,
+from mxu_model import (INT32_MAX, INT32_MIN, LOAD_FULL_WIDTH, OP_CYCLES, OP_KIND_MASK, OP_SET_CYCLES, Job,
                        JobCycles, MxuModel, activation_beats, group_from_beats,
                        group_planes, job_cycles, pack_result, pixels_from_beats,
                        read_hex, replay_case, saturate, set_length,
@@ -26,6 +26,10 @@ def zero_group():
 
 def zero_pixels(k_blocks=1):
     return [[0] * (32 * k_blocks) for _ in range(8)]
+
+
+def random_pixels_for(rng, k_blocks):
+    return [[rng.randint(-128, 127) for _ in range(32 * k_blocks)] for _ in range(8)]
 
 
 # ---------------------------------------------------------------------------
@@ -365,6 +369,57 @@ def test_load_beats_match_load():
     from_beats.load_beats(0, [beat for group in groups for beat in weight_beats(group)])
     assert [group.planes for group in direct.banks[0].groups] == [group.planes for group in from_beats.banks[0].groups]
     assert from_beats.widths(0) == [1, 4, 8]
+
+
+def test_full_width_load():
+    rng = random.Random(13)
+    widths = list(range(1, 9))
+    groups = [make_cases.exact_group(rng, width) for width in widths]
+    pixels = random_pixels_for(rng, 4)
+    job = Job(k_blocks=4, channel_groups=2)
+
+    detected = MxuModel()
+    assert detected.load(0, groups).widths == widths
+    assert not detected.full_width(0)
+    expected = detected.start(job, 1, [pixels])
+
+    full = MxuModel()
+    assert full.load(0, groups, full_width=True).widths == [8] * 8
+    assert full.full_width(0)
+    outcome = full.start(job, 1, [pixels])
+
+    # Same words, eight planes a group, the upper planes copies of the sign
+    assert outcome.words == expected.words
+    assert outcome.ideal_cycles == 64 and outcome.stretched_cycles == 64
+    assert outcome.timing == job_cycles(4, 2, [8] * 8, 1)
+    assert outcome.timing != expected.timing
+    for width, group in zip(widths, full.banks[0].groups):
+        assert group.planes == group_planes(group.weights, 8)
+        assert group.planes[:8 - width + 1] == [group.planes[0]] * (8 - width + 1)
+        assert group.planes[8 - width:] == group_planes(group.weights, width)
+
+    # The next load of the bank sets the widths anew, the other bank keeps its own
+    assert full.load(1, groups).widths == widths
+    assert full.widths(0) == [8] * 8 and full.widths(1) == widths
+    assert full.load(0, groups).widths == widths and not full.full_width(0)
+    full.register_reset()
+    assert not full.full_width(0) and not full.full_width(1)
+
+
+def test_full_width_op_word():
+    rng = random.Random(17)
+    groups = [make_cases.exact_group(rng, width) for width in (2, 5)]
+    beats = [beat for group in groups for beat in weight_beats(group)]
+    model = MxuModel()
+    assert model.load_beats(1, beats, full_width=True).widths == [8, 8]
+    with tempfile.TemporaryDirectory() as folder:
+        assert make_cases.main(["--out", folder, "full_width"]) == 0
+        ops = read_hex(Path(folder) / "full_width" / "ops.hex")
+        loads = [op for op in ops if op & OP_KIND_MASK == make_cases.OP_LOAD]
+        assert [bool(op & LOAD_FULL_WIDTH) for op in loads] == [True, False, True, True, False]
+        run = replay_case(Path(folder) / "full_width")
+        assert run.words == read_hex(Path(folder) / "full_width" / "results.hex")
+        assert run.timed_jobs == run.jobs
 
 
 def test_case_files_round_trip():
