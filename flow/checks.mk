@@ -3,7 +3,12 @@
 # The project's own checks and the full sign-off run
 # ---------------------------------------------------------------------------
 
-CHECKS_DIR      := $(BUILD)/checks$(GRADE:%=_%)
+# The engine is the one after the irq ECO, with its patched RTL. CHECK_ENGINE
+# = release checks release 1.0's engine instead. A speed grade checks its
+# own engine, built from the patched RTL, and CHECK_ENGINE = width the
+# spare-cell engine after the LOAD.FULL_WIDTH ECO.
+CHECK_ENGINE    ?= $(if $(GRADE),grade,eco)
+CHECKS_DIR      := $(BUILD)/checks$(if $(filter width,$(CHECK_ENGINE)),_width,$(GRADE:%=_%))
 CHECKS_THREADS  ?= 4
 
 # ---------------------------------------------------------------------------
@@ -46,12 +51,10 @@ CHECK_TILE_NETLIST  := $(TILE_DIR)/final.v
 CHECK_TILE_DEF      := $(TILE_DIR)/final.def
 CHECK_TILE_CHAINS   := $(TILE_DIR)/reports/6_scan_stitch.txt
 
-# The engine is the one after the irq ECO, with its patched RTL. CHECK_ENGINE
-# = release checks release 1.0's engine instead. A speed grade checks its
-# own engine, built from the patched RTL.
-CHECK_ENGINE        ?= $(if $(GRADE),grade,eco)
-CHECK_ENGINE_DIR    := $(if $(filter eco,$(CHECK_ENGINE)),$(ECO_DIR),$(TOP_DIR))
-CHECK_ENGINE_RTL    := $(if $(filter release,$(CHECK_ENGINE)),rtl,$(ECO_SRC)/rtl)
+CHECK_ENGINE_DIR    := $(strip $(if $(filter eco,$(CHECK_ENGINE)),$(ECO_DIR), \
+                         $(if $(filter width,$(CHECK_ENGINE)),$(WIDTH_DIR),$(TOP_DIR))))
+CHECK_ENGINE_RTL    := $(strip $(if $(filter release,$(CHECK_ENGINE)),rtl, \
+                         $(if $(filter width,$(CHECK_ENGINE)),$(WIDTH_SRC)/rtl,$(ECO_SRC)/rtl)))
 CHECK_TOP_NETLIST   := $(CHECK_ENGINE_DIR)/final.v
 CHECK_TOP_DEF       := $(CHECK_ENGINE_DIR)/final.def
 CHECK_TOP_SYNTH     := $(CHECK_ENGINE_DIR)/1_synth.v
@@ -167,6 +170,7 @@ DROP_IN_TILE        := $(BUILD)/$(TILE)
 DROP_IN_TOP         := $(BUILD)/$(ECO)
 DROP_IN_SOURCES     := $(BUILD)/$(TOP)/reports/power_sources.toml
 
+ifneq ($(CHECK_ENGINE),width)
 check-drop-in: $(TILE_DIR)/$(TILE).lef $(TOP_DIR)/$(TOP).lef
 	$(call run_check,drop_in,python3 scripts/drop_in.py \
 	  --lef tile $(DROP_IN_TILE)/$(TILE).lef $(TILE_DIR)/$(TILE).lef \
@@ -174,6 +178,14 @@ check-drop-in: $(TILE_DIR)/$(TILE).lef $(TOP_DIR)/$(TOP).lef
 	  --netlist tile $(DROP_IN_TILE)/final.v $(TILE_DIR)/final.v \
 	  --netlist engine $(DROP_IN_TOP)/final.v $(TOP_DIR)/final.v \
 	  --sources $(DROP_IN_SOURCES) $(TOP_DIR)/reports/power_sources.toml)
+else
+# The changed engine against release 1.2's, whose tile and power grid it
+# keeps as they are
+check-drop-in: $(TOP_DIR)/$(TOP).lef $(WIDTH_DIR)/$(TOP).lef
+	$(call run_check,drop_in,python3 scripts/drop_in.py \
+	  --lef engine $(TOP_DIR)/$(TOP).lef $(WIDTH_DIR)/$(TOP).lef \
+	  --netlist engine $(TOP_DIR)/final.v $(WIDTH_DIR)/final.v)
+endif
 
 # Spare-cell clusters of the routed tile and engine against the plan, each
 # with its spare-cell map beside its layout
@@ -181,15 +193,18 @@ spare_inputs = SPARE_CELLS='$($1_SPARE_CELLS)' SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) 
   SPARE_TIE_LOW=$(SPARE_TIE_LOW) SPARE_CLUSTERS=$(CHECK_SPARE_$1_CLUSTERS) \
   SPARE_DISTANCE=$(CHECK_SPARE_$1_DISTANCE) SPARE_SPREAD=$(CHECK_SPARE_SPREAD)
 
+# A changed engine names the spares that its change used
+SPARE_USED_INPUT = $(if $(filter width,$(CHECK_ENGINE)),SPARE_USED="$$(cat $(WIDTH_USED))")
+
 check-spare-cells:
 	$(call run_check,spare_cells_tile,$(call spare_inputs,TILE) \
 	  SPARE_DEF=$(TILE_DIR)/final.def SPARE_LEFS='$(CHECK_LEFS)' \
 	  SPARE_MAP=$(TILE_DIR)/$(TILE)_spare_map.csv \
 	  openroad -threads 1 -no_splash -no_init -exit scripts/spare_cells.tcl)
 	$(call run_check,spare_cells_top,$(call spare_inputs,TOP) \
-	  SPARE_DEF=$(TOP_DIR)/final.def \
+	  SPARE_DEF=$(CHECK_ENGINE_DIR)/final.def $(SPARE_USED_INPUT) \
 	  SPARE_LEFS='$(CHECK_LEFS) $(PLATFORM_DIR)/lef/$(CHECK_SRAM).lef $(TOP_TILE_LEF)' \
-	  SPARE_MAP=$(TOP_DIR)/$(TOP)_spare_map.csv \
+	  SPARE_MAP=$(CHECK_ENGINE_DIR)/$(TOP)_spare_map.csv \
 	  openroad -threads 1 -no_splash -no_init -exit scripts/spare_cells.tcl)
 
 # Every check runs, and the target fails at the end where one failed
@@ -223,17 +238,22 @@ checks:
 # The sign-off runs stay on lines of their own, away from the line that
 # calls make, so that make -n does not start them.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS := $(strip $(if $(GRADE),$(TILE)_$(GRADE) $(TOP)_$(GRADE), \
-                     $(TILE) $(if $(filter release,$(CHECK_ENGINE)),$(TOP),$(ECO))))
+SIGNOFF_CONFIGS := $(strip $(if $(filter width,$(CHECK_ENGINE)),$(WIDTH), \
+                     $(if $(GRADE),$(TILE)_$(GRADE) $(TOP)_$(GRADE), \
+                     $(TILE) $(if $(filter release,$(CHECK_ENGINE)),$(TOP),$(ECO)))))
 SIGNOFF_BUILD   := tile top $(if $(filter release,$(CHECK_ENGINE)),,eco-src) \
-                   $(if $(GRADE),top-views,$(if $(filter release,$(CHECK_ENGINE)),,eco-gds $(ECO_DIR)/$(TOP).lef))
+                   $(if $(GRADE),top-views,$(if $(filter release,$(CHECK_ENGINE)),,eco-gds $(ECO_DIR)/$(TOP).lef)) \
+                   $(if $(filter width,$(CHECK_ENGINE)),width-src width-synth width-gds $(WIDTH_ABSTRACT))
 
 # The other levels of the current releases, which make signoff also builds
-# and signs off: the 1.1 GHz grade and the spare-cell levels
-SIGNOFF_GRADES  := 1100 spare
+# and signs off: the 1.1 GHz grade, the spare-cell levels and the engine
+# after the LOAD.FULL_WIDTH ECO (part width, made with GRADE=spare and
+# CHECK_ENGINE=width)
+SIGNOFF_GRADES  := 1100 spare width
+signoff_part_flags = $(if $(filter width,$1),GRADE=spare CHECK_ENGINE=width,GRADE=$1)
 
 # Release 1.1's levels are built first, since the others take their pins and
-# views. The three parts then go on side by side, each with its log in its
+# views. The four parts then go on side by side, each with its log in its
 # checks folder: their builds one at a time, and one sign-off run at a time
 # over all parts, because a run of the engine takes up to 36 GB. The checks
 # run beside the other parts' sign-off runs.
@@ -249,8 +269,10 @@ signoff:
 	pids=; \
 	for grade in "" $(SIGNOFF_GRADES); do \
 	  dir=$(CHECKS_DIR)$${grade:+_$$grade}; \
+	  flags="GRADE=$$grade"; \
+	  [ "$$grade" = width ] && flags="$(call signoff_part_flags,width)"; \
 	  echo "=== signoff: part $${grade:-release 1.1}, log in $$dir/signoff.log"; \
-	  $(MAKE) --no-print-directory GRADE=$$grade signoff-levels > $$dir/signoff.log 2>&1 & \
+	  $(MAKE) --no-print-directory $$flags signoff-levels > $$dir/signoff.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \

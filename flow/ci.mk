@@ -40,11 +40,11 @@ CI_CHAIN_BALANCE        := 0.10
 # Steps
 # ---------------------------------------------------------------------------
 
-# The function checks run once, on the sources that the 1.1 GHz grade and
-# the spare-cell levels share, in the background from the start, and the
-# flow steps of the grade's levels and then of the spare-cell levels run
-# meanwhile in this order, the first that fails ending them. Release 1.0's
-# levels are frozen, and make signoff rebuilds them.
+# The function checks run once, on the current sources of release 1.3, in
+# the background from the start, and the flow steps of the grade's levels
+# and then of the spare-cell levels run meanwhile in this order, the first
+# that fails ending them. Release 1.0's levels are frozen, and make signoff
+# rebuilds them.
 CI_FLOW  := tile-flow top-flow tile-equivalence tile-early top-early floorplan
 CI_GRADE := 1100
 CI_SPARE := spare
@@ -134,16 +134,16 @@ define ci_signoff
 endef
 
 # The two levels' function checks run side by side, each on CI_THREADS. The
-# engine's are those of the released sources, release 1.0's RTL and bench
-# with the irq ECO's patches.
+# engine's are those of the current sources, release 1.0's RTL and bench
+# with the patches of the irq ECO and of the LOAD.FULL_WIDTH ECO.
 ci-function:
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-tile-function ci-top-function
 
 ci-tile-function:
 	$(call ci_signoff,signoff/$(TILE).toml,--only $(CI_FUNCTION),$(CI_DIR)/tile_function)
 
-ci-top-function: $(ECO_SRC)/patched
-	$(call ci_signoff,signoff/$(ECO).toml,--only $(CI_FUNCTION),$(CI_DIR)/top_function)
+ci-top-function: $(WIDTH_SRC)/patched
+	$(call ci_signoff,signoff/$(WIDTH).toml,--only $(CI_FUNCTION),$(CI_DIR)/top_function)
 
 # ---------------------------------------------------------------------------
 # Flow through scan stitching, and its checks in each mode
