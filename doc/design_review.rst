@@ -394,3 +394,56 @@ The reviewer found sound: the cluster areas and counts against the kit's LEF, th
 limit in the Liberty), two sample fixes built from one cluster within the layer rules
 (a sideband qualifier in the tile and a state bit with a synchronous reset in the
 sequencer), and a used spare flop's chain order, length and polarity.
+
+7 Findings on the release 1.3 change
+====================================
+
+The change of release 1.3 (Monteria-MXU Specification, section 14, with Monteria-MXU
+Interface, sections 3.1 to 5) was worked through by a reviewer who had only those two
+documents, after the ECO's first complete run (run 76). The reviewer found the cases of
+a refused LOAD with the bit set, a LOAD in the first ``aclk`` cycle after ``aresetn``,
+a full-width load beside a job on the other bank, the crossing's qualification and
+bound, hold of the used flops, the tie nets' loads, the seven opened masks and scan to
+hold as written. The findings are listed below with the runs and tests that cover them.
+
+==== ======================================== ========= ======================================== ==============================================
+ID   Failing case                             Severity  Fix, or reason for none                  Covered by
+==== ======================================== ========= ======================================== ==============================================
+W1   After a full-width load the clk copy     serious   None in the design: ``differs`` is       Testbench run of a full-width load followed by
+     stays 1 and gate 10 sets ``differs[6]``            cleared in the ``load_start`` cycle,     a load of narrow groups with the bit at 0,
+     in idle. If ``differs`` were cleared               when the copy already holds the new      each group's ``wt_ready`` gap and the job's
+     only in the width cycle, the next load             bit, and no beat is taken in that        cycles checked; equivalence of run 79
+     with the bit at 0 would store its first            cycle. Section 14.1 now states when
+     group at width 8.                                  ``differs`` is cleared and when bit 6
+                                                        first rises.
+W2   ``rst_n`` no longer resets               moderate  None: ``differs`` had no reset in        Four-state reset check of run 80; testbench
+     ``differs[6]``, and the copy, which has            release 1.2 either, and the first        reset runs
+     no reset, leaves it X after power-up.              ``load_start`` clears it. Section 14.1
+                                                        says so.
+W3   By the rule of section 13.2 a spare at   moderate  The ECO times its database in both       Run 77: gate 10 from ``spare_14`` at 52 um,
+     the 50 um reach costs about 560 ps, more           modes at SS and FF and fails on any      192.2 ps of setup on the loader's path
+     than the loader's path into                        miss. The rule is restated in section
+     ``differs[6]`` keeps, and the script               14.4 with the measured 2.6 ps an um of
+     takes the nearest spare with no bound.             the routed case.
+W4   The rule of one buffer for a run over    minor     The rule is stated as the script         Run 77; electrical check of run 79
+     60 um does not match two runs of 73 and            applies it: one buffer nearest the
+     91 um, and no slew is given.                       middle of a run whose ends lie more
+                                                        than 60 um apart.
+W5   The engine's worst slacks in section     minor     They are the ECO stage's own             Runs 77 and 79
+     14.4 (+22.8 ps, +14.2 ps) differ from              extraction, before and after the change
+     section 13.8's sign-off figures.                   alike. Sign-off's figures are in the
+                                                        runs table.
+W6   Gate 5 is right only if the base's       minor     Section 14.2 states that the select is   Equivalence of run 79; readback test of every
+     LOAD read select is active low.                    active low and that gate 5 takes the     address with the bit at 0 and 1
+                                                        two terms whose AND is the LOAD read.
+W7   Gate 10's A inputs share one net, so     minor     Section 14.5 lists the four redundant    Section 14.5
+     their stuck-at-1 faults are                        pin faults, of gates 5 and 10.
+     undetectable.
+W8   The crossing table of section 6.6        minor     The load request row names FULL_WIDTH,   Crossing check of run 79; run 77
+     lacks the new bit, and section 14.4                and section 14.4 gives the enable
+     lacks the enable path into the new clk             path (539.5 ps setup, 54.2 ps hold).
+     flop.
+W9   Section 14.1 leaves out                  minor     Corrected.                               Section 14.1
+     ``read_data[15]`` and puts the rise of
+     ``differs[6]`` one cycle early.
+==== ======================================== ========= ======================================== ==============================================

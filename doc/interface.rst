@@ -177,8 +177,9 @@ stays 0 until the next LOAD.
 
 A load written with LOAD.FULL_WIDTH at 1 (release 1.3) skips the width detection:
 every group of that load is stored at w = 8, with planes 7 down to 0, whatever its
-weights. ``wt_ready`` is then 0 for exactly 9 cycles after each group's last beat,
-and a job on that bank takes 8 cycles for each group. Results are the same as with
+weights. ``wt_ready`` is then 0 for exactly 9 cycles after the last beat of each group
+but the last, and a job on that bank takes 8 cycles for each group in every tile, with
+the stall rules of section 3.4 as for any job. Results are the same as with
 the detected width, because the eight planes of an INT8 weight are its own
 two's-complement bits. With FULL_WIDTH at 0 a load is exactly as described above,
 cycle for cycle. The bit is taken with the other LOAD fields when the load starts,
@@ -306,6 +307,8 @@ Address Name         Access Fields
 
 LOAD.FULL_WIDTH is new in release 1.3. In releases 1.0 to 1.2 and in the 1.1 GHz
 grade (release 2.0) bit 15 of LOAD is reserved: writes ignore it and reads return 0.
+Software written for those releases must write 0 to it, because on release 1.3 a 1
+makes the load full width, with the same results but longer jobs.
 
 The reset values are 0, except PIXEL_SETS, which is 1. ``irq`` is driven by a
 flip-flop on ``aclk`` that holds the OR of ``IRQ_STATUS & IRQ_ENABLE``, so it never

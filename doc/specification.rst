@@ -712,8 +712,10 @@ Job request toggle       aclk to    Toggle through a synchronizer. ``job_start``
                                     are sampled without one.
 Job done toggle          clk to     Toggle through a synchronizer. BUSY clears when it
                          aclk       arrives.
-Load request toggle      aclk to    Toggle through a synchronizer. The bank and group count
-                         clk        are held stable by LOADING.
+Load request toggle      aclk to    Toggle through a synchronizer. The bank, group count
+                         clk        and, from release 1.3, FULL_WIDTH are held stable by
+                                    LOADING, and copied at the edge where ``load_start``
+                                    rises.
 Load done toggle         clk to     Toggle through a synchronizer
                          aclk
 ``clk`` domain reset     clk to     The synchronized ``rst_n`` through a synchronizer. It
@@ -1402,3 +1404,171 @@ The tile's worst end is ``scan_in[0]`` into the first flop of chain 0 (+23.6 ps 
 its 730 ps budget), which the chain walk reaches in one hop across the band, and its
 carry-save tree keeps +38.0 ps against +46.8 ps in release 1.1. The tile leaks 10.3 uW
 at TT, about as before, because it has 1,800 fewer hold buffers.
+
+14 Release 1.3 change
+=====================
+
+Release 1.3 is release 1.2 with one software-visible control, LOAD.FULL_WIDTH, made as a
+metal-only change on release 1.2's routed spare engine. A load started with the bit at 1
+stores every group at w = 8 without width detection (Monteria-MXU Interface, sections
+3.1 and 4.1). The tile is release 1.2's ``mxu_tile_spare``, unchanged, and the level is
+``mxu_top_width_eco``, signed off against the engine's limits of section 10 with a
+``[frozen]`` table that allows no added, moved, removed or resized cell.
+
+14.1 Function
+-------------
+
+The RTL change is the patch ``eco/full_width.patch`` on top of the ``irq`` patch, and
+the testbench change is ``eco/full_width_tb.patch``. Four registers change.
+
+============================= ====== ========================================================
+Register                      Clock  Next state
+============================= ====== ========================================================
+``load_full_width_register``  aclk   0 in reset, ``write_data[15]`` on an accepted LOAD,
+                                     else held
+``read_data[15]``             aclk   As before, OR ``load_full_width_register`` where a
+                                     read of LOAD is taken
+``load_full_width``           clk    ``load_full_width_register`` when the load request is
+                                     taken, else held, as ``load_bank``
+``u_loader.differs[6]``       clk    As before, OR ``load_full_width``
+============================= ====== ========================================================
+
+The loader's ``differs`` has no reset, in release 1.2 as now. It is cleared in the
+cycle of ``load_start`` and in each width cycle, and takes the OR of the beats in
+between. The copy on ``clk`` changes at the edge where ``load_start`` rises, so in the
+``load_start`` cycle ``differs[6]`` takes the new copy alone, and from the next edge on
+it is 1 for a full-width load and follows the beats otherwise. A stale copy from an
+earlier full-width load, after a reset of either domain included, therefore sets
+``differs[6]`` only in idle and is cleared before the first beat of the next load, for
+which no beat is taken in the ``load_start`` cycle. Every group of a full-width load
+finds ``w - 1 = 7`` in its width cycle, and the writes, the stored widths and
+``wt_ready`` follow as for a group of width 8. With the bit at 0 the engine runs exactly
+as release 1.2. A refused LOAD does not write the bit, and ``aresetn`` clears it with
+LOAD's other fields. ``rst_n`` alone leaves it, as the register contents are kept. The
+copy on ``clk`` has no reset, like ``load_bank``, and is X after power-up until the
+first load, as ``differs`` is.
+
+14.2 The change as gates
+------------------------
+
+The ECO script ``eco/full_width.tcl`` builds each gate from a spare of release 1.2's
+spare-cell map. The spare of each type is the free one nearest to the cells that the
+gate joins (a flop also by its clock), found by query of the map. A logic spare is
+passed over where its use would leave a flop of the level farther than the reach of
+section 13.2 (50 um) from a free spare of its type, because a later fix needs it there.
+Two gates copy the next-state gate of a register of the same kind. LOAD.BANK's register
+and its copy on ``clk`` each have an ``AO32`` that keeps the register or takes new data,
+and the new registers are made in the same way on the same enable and reset nets. The
+table gives the gates and the spares that run 77 took.
+
+=== =================== ============== ===================================================
+#   Gate                Spare          Inputs
+=== =================== ============== ===================================================
+1   ``SDFHx1`` (aclk)   ``spare_07``   D from 3. QN keeps its scan hop and feeds 2 and 4
+2   ``INVx1``           ``spare_07``   QN of 1, the register's value
+3   ``AO32``            ``spare_07``   LOAD.BANK's next-state nets, with write data bit 15
+                                       in place of bit 0 and 2 in place of LOAD.BANK
+4   ``NOR2x1``          ``spare_06``   QN of 1 and the read hold select of ``read_data``,
+                                       which is 1 while no read is taken
+5   ``AO32``            ``spare_06``   A1 and A2 the two address terms whose AND is the
+                                       LOAD read, A3 from 4, B1 and B2 the old next state
+                                       of ``read_data[15]``
+6   ``SDFHx1`` (clk)    ``spare_04``   D from 8. QN keeps its scan hop and feeds 7
+7   ``INVx1``           ``spare_04``   QN of 6, the copy's value
+8   ``AO32``            ``spare_04``   ``load_bank``'s next-state nets, with 7 and 2 in
+                                       place of ``load_bank`` and LOAD.BANK
+9   ``BUFx2``           ``spare_01``   7, repeated on the way to 10
+10  ``AO21x1``          ``spare_14``   9 on A1 and A2, B the old next state of
+                                       ``differs[6]``
+=== =================== ============== ===================================================
+
+``read_data[15]`` and ``differs[6]`` take their D from gates 5 and 10 instead of their
+old drivers. The LOAD read select of the base is active low. It runs on M5 and is
+driven by a NAND of two address terms, each 1 when LOAD's address is read, so gate 5
+takes the two terms, which run on M1 to M3, and M5 and V4 stay unchanged.
+
+The loader's own cluster (``spare_20``) holds the only ``AO21`` within 50 um of the
+loader's flops, so gate 10 comes from ``spare_14`` at the west edge, 52 um south of
+``differs[6]``, and ``spare_20``'s stays free. ``load_full_width`` then runs 241 um from
+the control to gate 10. From one ``INVx1`` the run of about 160 um to ``spare_20`` had
+a slew of 412 ps at SS against the cell's 320 ps limit (run 75), so the script takes a
+spare buffer nearest the
+middle of any run whose ends lie more than 60 um apart, once. ``spare_00``'s buffer, the
+nearest, is passed over for reach, and ``spare_01``'s drives the last 168 um.
+
+The change cuts 25 input pins from the tie nets of clusters 01, 04, 06, 07 and 14 and
+joins them as above. Each of those tie nets keeps at least 15 loads. A ``TIELO`` whose
+net lost every load would still be legal, since the ``TIEHI`` of every cluster has
+none. No spare is resized, and the used spares lose their dont_touch mark in the changed
+database only.
+
+14.3 Layers
+-----------
+
+The change opens M1, V1, M2, V2, M3, V3 and M4, seven masks. M1 is needed because each
+spare input reaches its tie net through a short M1 stub, which the change must cut. M4
+is needed because the copy crosses the west region, for which M2 is too full and too
+resistive and M3 runs north to south, and because six of the nets that the change
+rewires already have M4 wire. M5 and above are held: the script routes the changed nets
+with each one's layer range set to M2 to M4 (with M1 for pin access), keeps their
+wires, which the router trims and extends, and leaves every other net as it was. No net
+that the change joins has wire above M4. M5 to M9 with V4 to V9, the M7 straps and the
+M8 and M9 mesh, the base layers and every cell stay as they were, which the
+``[frozen]`` table holds.
+
+14.4 Timing budget
+------------------
+
+Every new path has a ``clk`` or ``aclk`` period, or the 1.0 ns bound of the crossings,
+to itself. By the rule of section 13.2, an ``x1`` spare loses about 100 ps for 18 um of
+output wire and as much again on its input wire, about 11 ps an um, or 560 ps at the
+engine's 50 um reach. The short paths of the register file therefore cost tens of ps
+against a period of 2.0 ns. The loader's path into ``differs[6]`` kept 315.7 ps with
+gate 10 taken from ``spare_20``, 5 um away (run 76), and keeps 192.2 ps with it 52 um
+away, about 2.6 ps an um of distance, well under the rule's figure because the wire
+lies on M4 and the gate drives one pin. The script does not bound the distance itself. It times the changed database in both
+modes at SS and FF and fails where anything fails. The table gives the worst slack
+through each part of the change in run 77, of ``func`` and ``shift``, which is
+``func`` in every case. Hold is the same in both modes.
+
+====================================== ================= ============ ==========
+Through                                Wire              Setup at SS  Hold at FF
+====================================== ================= ============ ==========
+3, into 1 (``aclk``)                   13 um             980.3 ps     60.1 ps
+1: the crossing into 8                 7 um              768.5 ps     not timed
+4 and 5, into ``read_data[15]``        5 um              1,487.2 ps   54.7 ps
+The take enable of ``load_bank`` into  12 um and 13 um   539.5 ps     54.2 ps
+8 and 6
+6 and 7: into 8, and 9 to 10           73 um and 168 um  364.7 ps     21.0 ps
+10, into ``differs[6]``                75 um and 73 um   192.2 ps     121.0 ps
+====================================== ================= ============ ==========
+
+The 192.2 ps through gate 10 belongs to the loader's own path into ``differs[6]``,
+which the 148 um to ``spare_14`` and back lengthen. The engine's worst slacks are those
+of release 1.2 by the ECO stage's own extraction, +22.8 ps setup at SS and +14.2 ps
+hold at FF, before and after the change (run 77). Sign-off's figures are given in
+Monteria-MXU Runs. A used flop's hold at FF is met by its own loop of three cells.
+
+14.5 Scan and test
+------------------
+
+The used flops stay in their chains at their places: ``spare_07_sdfh_0`` in the ``aclk``
+chain and ``spare_04_sdfh_0`` in a ``clk`` chain. Their QN still feeds the next flop's
+SI, and their SE and clock are unchanged, so every chain keeps its order and length and
+the scan shift check holds as in release 1.2. The two flops now capture logic, so the
+test patterns must be generated again for release 1.3. The eight other used spares are
+combinational, and the fault list gains their pins. Gate 10 takes one net on both A
+inputs and gate 5 one net on both B inputs, so a stuck-at-1 fault of each of those four
+pins leaves the function as it is and is redundant.
+
+14.6 Sign-off
+-------------
+
+The level's configuration includes the engine's locked limits and holds ``[frozen]``
+with release 1.2's routed engine as its start, keeping ``base_layers``, placement, pins,
+pin order, outline and clock tree, with M5 to M9 and V4 to V9 as held layers, and goals
+of 0 added, removed, moved and resized cells. The netlist is proven equal to the patched
+RTL, synthesized as release 1.2's engine was, with scan held off. The crossing of the
+new register is listed with LOAD's other fields as qualified. The spare-cell check of
+section 13.7 runs with ``SPARE_USED`` naming the ten spares, and the spare-cell map is
+written again beside the views.
