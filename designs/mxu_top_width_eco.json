@@ -62,14 +62,12 @@
       "+test=saturation",
       "+test=outbuf",
       "+test=backpressure +seed=1",
-      "+test=regs",
+      "+test=regs +full_width_after",
       "+test=busy +irq_after",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets +seed=2 +full_width_after",
       "+test=handshake +domain=clk",
-      "+test=handshake +domain=aclk",
-      "+test=full_width +seed=1",
-      "+test=full_width +seed=2"
+      "+test=handshake +domain=aclk"
     ]
   },
   "spec": "doc/specification.rst",

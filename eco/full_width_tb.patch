@@ -13,7 +13,7 @@
    localparam logic [31:0] ID_VALUE         = {24'h4D5855, 8'(COLUMNS)};
  
    // AXI responses, with LOST for a transfer cut off by aresetn
-@@ -510,6 +511,7 @@
+@@ -510,11 +511,17 @@
        "resets":       test_resets();
        "handshake":    test_handshake();
        "irq":          test_irq();
@@ -21,6 +21,16 @@
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
      if (test_name != "irq" && $test$plusargs("irq_after")) begin
+       test_irq();
+     end
++    // +full_width_after runs the full-width test after another one in the
++    // same simulation, since sign-off takes at most twelve runs
++    if (test_name != "full_width" && $test$plusargs("full_width_after")) begin
++      test_full_width();
++    end
+ 
+     final_checks();
+     $display("BENCH PASS");
 --- a/tb/mxu_tb_jobs.svh
 +++ b/tb/mxu_tb_jobs.svh
 @@ -22,6 +22,8 @@
