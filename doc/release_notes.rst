@@ -20,18 +20,18 @@ outline and pins. Runs are numbered as in Monteria-MXU Runs.
 Release Release commit   Content
 ======= ================ ====================================================================
 1.2     ``feb2034``      Release 1.1 with spare cells in the tile and the engine for metal-only
-                         fixes, a drop-in for release 1.1 (section 2). In run 69, from a
+                         fixes, a drop-in for release 1.1 (section 3). In run 69, from a
                          clean checkout of the release commit beside the locked limits,
                          the spare levels, release 1.1's two levels and the grade's two
                          gave SIGNOFF PASS with the release bars and their recorded
                          figures, and every own check passed.
-2.0     ``ca6f62e``      The 1.1 GHz grade of release 1.1, a drop-in for it (section 3). In
+2.0     ``ca6f62e``      The 1.1 GHz grade of release 1.1, a drop-in for it (section 4). In
                          run 49, from a clean checkout of the release commit beside the
                          locked limits, release 1.1's two levels and the grade's two gave
                          SIGNOFF PASS with the release bars and their recorded figures,
                          and every own check passed, the drop-in comparison included.
 1.1     ``424b8af``      Release 1.0 with ``irq`` driven by a flip-flop, made by an ECO on
-                         release 1.0's routed engine (section 4). The tile is unchanged.
+                         release 1.0's routed engine (section 5). The tile is unchanged.
                          Both levels gave SIGNOFF PASS with the release bars in run 27,
                          from a clean checkout of the release commit beside the locked
                          limits, and every own check passed.
@@ -42,13 +42,13 @@ Release Release commit   Content
 ======= ================ ====================================================================
 
 The RTL of ``rtl/`` has been frozen at commit ``b41a00b`` since the first sign-off.
-Release 1.1 changes the engine's RTL only through the patch ``eco/irq_register.patch``,
-which make applies to a copy.
+Releases 1.1, 1.2 and 2.0 change the engine's RTL only through the patch
+``eco/irq_register.patch``, which make applies to a copy.
 
-2 Release 1.2, spare cells
+3 Release 1.2, spare cells
 ==========================
 
-2.1 What it is
+3.1 What it is
 --------------
 
 Release 1.2 is release 1.1's function at 1.0 GHz with spare cells designed into the
@@ -62,7 +62,7 @@ Review, section 6, the findings on it. Both levels keep release 1.1's outlines, 
 pin order and feed points, so release 1.2 is a drop-in for release 1.1, and every
 target of release 1.1 holds.
 
-2.2 How it was made
+3.2 How it was made
 -------------------
 
 ``make GRADE=spare`` (or a target with the prefix ``spare-``) runs release 1.1's flow
@@ -75,9 +75,11 @@ the stitch stage then takes the spare flops into the chains. The tile's chains w
 from their ``scan_in`` pins by place, keeping to one clock branch while they can,
 which took the tile's hold buffers from 5.87% to 2.28% of its cell area and left room
 for the spares inside 58% (Monteria-MXU Runs, record of release 1.2). The engine's
-loader strip and pins are release 1.1's, as in the 1.1 GHz grade.
+loader strip and pins are release 1.1's, as in the 1.1 GHz grade. The routed spare
+engine of run 58 with its 24 clusters numbered (``make spare-top-spare-picture``) is
+shown in Monteria-MXU Runs, record of release 1.2, section 4.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 Against release 1.1 (runs 26 and 20) the spare levels' figures are listed below, from
@@ -97,7 +99,106 @@ Power on the workload           5.32 mW, 128.2 mW    5.37 mW, 128.8 mW
 Static IR drop                  0.19%, 1.34%         0.28%, 1.22%
 =============================== ==================== ====================
 
-2.4 Sign-off and release run
+The targets and results of both spare levels are listed below. The targets are the
+specification's, with release 1.1's limits and the spare-cell plan of its section 13.
+The levels are those of run 58, with the tile of run 57. Both levels gave SIGNOFF PASS
+with the release bars (runs 64 and 65), and the release run from a clean checkout of
+``feb2034`` gave every figure again (run 69). The spare cells are counted without their
+tie cells here and with them in the table above.
+
++---------------------+----------------------+------------------------+----------------------------+
+| Target              | Specification        | Tile                   | Engine                     |
++=====================+======================+========================+============================+
+| clk setup at SS, 5% | slack >= 0 at 1.0    | +23.6 ps (run 62)      | +23.0 ps (run 60)          |
+| OCV, 30 ps          | GHz                  |                        |                            |
+| uncertainty         |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| clk hold at FF, 10  | slack >= 0           | +10.6 ps (run 62)      | +13.4 ps (run 60)          |
+| ps uncertainty      |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| aclk                | 500 MHz,             | n/a                    | met (run 60)               |
+|                     | asynchronous         |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Function            | release 1.1's        | same RTL, 12 bench     | same RTL and ``irq``       |
+|                     |                      | runs pass (run 62)     | patch, 12 bench runs pass  |
+|                     |                      |                        | (run 60)                   |
++---------------------+----------------------+------------------------+----------------------------+
+| Spare cells         | about 1% of cells,   | 16 clusters, 176       | 24 clusters, 264 spares    |
+|                     | clusters by plan     | spares and 32 tie      | and 48 tie cells (run 61)  |
+|                     |                      | cells (run 61)         |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Register to nearest | tile 25 um, engine   | 22.9 um (run 61)       | 41.8 um (run 61)           |
+| spare of each type  | 50 um                |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Spare inputs tied,  | every spare          | 336 inputs tied, 176   | 528 inputs tied, 216       |
+| outputs open        |                      | outputs open, 16 flops | outputs open, 48 flops in  |
+|                     |                      | in chains (run 61)     | chains (run 61)            |
++---------------------+----------------------+------------------------+----------------------------+
+| Drop-in             | release 1.1's        | equal (run 61)         | equal (run 61)             |
+|                     | outline, pins, pin   |                        |                            |
+|                     | order, feed points   |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Neighbor paths,     | setup and hold met   |                        | setup >= 203.6 ps at SS,   |
+| flat                |                      |                        | hold >= 39.6 ps at FF      |
+|                     |                      |                        | (run 61)                   |
++---------------------+----------------------+------------------------+----------------------------+
+| Worst register      | slack >= 0           |                        | +26.6 ps at SS, +13.0 ps   |
+| path, flat          |                      |                        | hold at FF (run 61)        |
++---------------------+----------------------+------------------------+----------------------------+
+| Plane rate          | >= 0.95              |                        | 4,608 / 4,769 = 0.966      |
+| (workload)          |                      |                        | (run 60 goal)              |
++---------------------+----------------------+------------------------+----------------------------+
+| Plane latency, SRAM | <= 11 cycles         |                        | 9 cycles (run 61)          |
+| read to tile 7      |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Skew on clk, flat   | 100 ps (45 tile, 20  | 10.8 ps in a tile      | 25.2 ps SS, 22.3 ps FF,    |
+|                     | between tiles, 35    |                        | tile pins 1.5 ps apart,    |
+|                     | engine)              |                        | engine -7.7 ps from tiles  |
+|                     |                      |                        | at SS (run 61)             |
++---------------------+----------------------+------------------------+----------------------------+
+| SRAM clock advance  | about 40 ps early    |                        | 35.1 to 51.3 ps at SS      |
+|                     |                      |                        | (run 61)                   |
++---------------------+----------------------+------------------------+----------------------------+
+| Hold buffers        | < 8% of tile cell    | 2.28% (run 61)         |                            |
+|                     | area                 |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| SLVT share          | <= 25% of cells      | 0%                     | 0% (run 61)                |
++---------------------+----------------------+------------------------+----------------------------+
+| Utilization         | tile 58%, engine 52% | 56.0% (run 61)         | 51.5% over the west and    |
+|                     |                      |                        | east regions (run 61)      |
++---------------------+----------------------+------------------------+----------------------------+
+| Outline             | tile <= 5,470 um2,   | 5,464.4 um2 (run 62)   | 89,237 um2, 648.05 by      |
+|                     | engine <= 89,300 um2 |                        | 137.7 um (run 60)          |
++---------------------+----------------------+------------------------+----------------------------+
+| Channels between    | <= 10 um             |                        | 8.016 um (run 61)          |
+| tiles               |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Routing layers      | tile M1-M6, engine   | within M6 (run 62)     | signals within M7,         |
+|                     | M1-M7, power M8-M9   |                        | supplies to M9 (run 60)    |
++---------------------+----------------------+------------------------+----------------------------+
+| Static IR drop      | 3% (1% tile, 2%      | 0.28% (run 62)         | 1.22% (run 60)             |
+|                     | engine)              |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Scan                | clk chains within    | 8 chains of 466 and    | 10 chains, clk chains 4.2% |
+|                     | 10%                  | 467                    | apart, aclk chain 150      |
+|                     |                      |                        | (run 61)                   |
++---------------------+----------------------+------------------------+----------------------------+
+| Power on the        |                      | 5.37 mW (run 62)       | 128.8 mW (run 60)          |
+| workload            |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Cells               | tile ceiling 40,000, | 13,583 synthesized,    | 10,844 synthesized, 22,395 |
+|                     | engine 28,000        | 18,806 routed          | routed (run 60)            |
++---------------------+----------------------+------------------------+----------------------------+
+| Coverage            | 90% of lines and     | 100% and 100% (run 62) | 100% and 99.7% (run 60)    |
+|                     | branches             |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Mutants             | 26 of 30, and 14 of  | 30 of 30, 20 of 20     | 29 of 30, 20 of 20         |
+|                     | 20 in control        | (run 62), and 30 of    | (run 60)                   |
+|                     |                      | 30, 17 of 20 with the  |                            |
+|                     |                      | release bars (run 65)  |                            |
++---------------------+----------------------+------------------------+----------------------------+
+
+3.4 Sign-off and release run
 ----------------------------
 
 Both levels were signed off against release 1.1's limits in the working build, one run
@@ -117,10 +218,18 @@ rebuilt every level from RTL to GDS byte for byte as in the working build and ga
 SIGNOFF PASS with the release bars at all six levels (``mxu_tile``, ``mxu_top_eco``,
 ``mxu_tile_1100``, ``mxu_top_1100``, ``mxu_tile_spare``, ``mxu_top_spare``), with
 ``lock`` and ``record`` passing, and ``make checks``, ``make grade-checks`` and ``make
-spare-checks`` passed, in 3 hours 43 minutes (run 69). CI passed on the same commit in
-983 s (run 70). Release 1.2 is the current 1.0 GHz product.
+spare-checks`` passed, in 3 hours 43 minutes (run 69). Every figure of the targets
+table that the run measured came out as given there, but for the engine's IR drop of
+1.2247%, which had been rounded to 1.23% and is now given as 1.22% (Monteria-MXU Runs,
+record of release 1.2, section 9). Release 1.2 is the current 1.0 GHz product.
 
-2.5 Views and the spare-cell maps
+CI with the spare levels' flow steps passed in a fresh clone of ``f502859`` with an
+empty HOME in 1,135 s beside a sign-off run (run 66). The function checks took 1,038 s,
+and the grade's and the spare levels' flow steps 732 s and 356 s beside them. On
+``5b71c6b``, on an otherwise idle machine, CI passed in 858 s (run 68), and on the
+release commit ``feb2034`` in 983 s beside the release run's builds (run 70).
+
+3.5 Views and the spare-cell maps
 ---------------------------------
 
 ``make spare-views`` builds the levels' views in their folders under the names of
@@ -131,10 +240,10 @@ spare-views-compare`` compares the engine's Liberty models with its routed netli
 Monteria-MXU Integration Notes, section 8, says what release 1.2 changes at the chip,
 and Monteria-MXU Specification, section 13.6, gives the rules of a metal-only change.
 
-3 Release 2.0, the 1.1 GHz grade
+4 Release 2.0, the 1.1 GHz grade
 ================================
 
-3.1 What it is
+4.1 What it is
 --------------
 
 The grade runs ``clk`` at 1.1 GHz (909 ps at SS, 0.63 V and 100 C with 5% OCV) and
@@ -147,7 +256,7 @@ supply feed points, so either grade fits the same place on the chip. Monteria-MX
 Specification, section 12, gives its closure plan, and Monteria-MXU Design Review,
 section 5, the findings on that plan.
 
-3.2 How it was made
+4.2 How it was made
 -------------------
 
 ``make GRADE=1100`` (or a target with the prefix ``grade-``) runs the flow of release
@@ -160,7 +269,7 @@ holds constant. The RTL is unchanged. The tile's column logic closed by sizing a
 SLVT in the layout repairs, and the engine's few failing input paths by the same
 repairs (Monteria-MXU Runs, record of the grade).
 
-3.3 Figures
+4.3 Figures
 -----------
 
 Against release 1.1 (runs 26 and 35 for the tile, 26 and 43 for the engine) the
@@ -180,7 +289,100 @@ Power on the workload           5.32 mW, 128.2 mW    6.04 mW, 137.6 mW
 Static IR drop                  0.19%, 1.34%         0.35%, 1.52%
 =============================== ==================== ====================
 
-3.4 Release run
+The grade's targets and results are listed below. The targets are the specification's,
+with ``clk`` at 909 ps. The tile was signed off in run 35 and the engine in run 43, both
+with their figures recorded, ``make grade-checks`` passed in run 39 on the same
+layouts, and run 47 repeated all three with the release bars. The release run 49
+rebuilt both levels from a clean checkout and gave every figure again, as did release
+1.2's release run (run 69).
+
++---------------------+----------------------+------------------------+----------------------------+
+| Target              | Specification        | Tile                   | Engine                     |
++=====================+======================+========================+============================+
+| clk setup at SS, 5% | slack >= 0 at 1.1    | +6.8 ps (run 35)       | +23.3 ps (run 43)          |
+| OCV, 30 ps          | GHz                  |                        |                            |
+| uncertainty         |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| clk hold at FF, 10  | slack >= 0           | +11.2 ps (run 35)      | +9.2 ps (run 43)           |
+| ps uncertainty      |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| aclk                | 500 MHz,             | n/a                    | met, with the bench's      |
+|                     | asynchronous         |                        | ``aclk`` at 2.0 ns         |
+|                     |                      |                        | (run 43)                   |
++---------------------+----------------------+------------------------+----------------------------+
+| Function            | release 1.1's        | same RTL, 12 bench     | same RTL, 12 bench runs    |
+|                     |                      | runs pass (run 35)     | pass at 0.909 and 2.0 ns   |
+|                     |                      |                        | (run 43)                   |
++---------------------+----------------------+------------------------+----------------------------+
+| Drop-in             | release 1.1's        | equal (run 39)         | equal (run 39)             |
+|                     | outline, pins, pin   |                        |                            |
+|                     | order, feed points   |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Neighbor paths,     | setup and hold met   |                        | setup >= 251.2 ps at SS,   |
+| flat                |                      |                        | hold >= 35.0 ps at FF      |
+|                     |                      |                        | (run 39)                   |
++---------------------+----------------------+------------------------+----------------------------+
+| Worst register      | slack >= 0           |                        | +8.7 ps at SS, +12.7 ps    |
+| path, flat          |                      |                        | hold at FF (run 39)        |
++---------------------+----------------------+------------------------+----------------------------+
+| Plane rate          | >= 0.95              |                        | 4,608 / 4,769 = 0.966      |
+| (workload)          |                      |                        | (run 43 goal)              |
++---------------------+----------------------+------------------------+----------------------------+
+| Plane latency, SRAM | <= 11 cycles         |                        | 9 cycles (run 39)          |
+| read to tile 7      |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Skew on clk, flat   | 100 ps (45 tile, 20  | 11.9 ps in a tile      | 16.3 ps SS, 15.3 ps FF,    |
+|                     | between tiles, 35    |                        | tile pins 2.3 ps apart,    |
+|                     | engine)              |                        | engine -2.0 ps from tiles  |
+|                     |                      |                        | at SS (run 39)             |
++---------------------+----------------------+------------------------+----------------------------+
+| SRAM clock advance  | about 40 ps early    |                        | 18.2 to 44.7 ps at SS      |
+|                     |                      |                        | (run 39)                   |
++---------------------+----------------------+------------------------+----------------------------+
+| Hold buffers        | < 8% of tile cell    | 6.00% (run 39)         |                            |
+|                     | area                 |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| SLVT share          | <= 25% of cells      | 11.7% (run 39)         | 1.7%, 10.5% flat (run 39)  |
++---------------------+----------------------+------------------------+----------------------------+
+| Utilization         | tile 58%, engine 52% | 58.1% (run 35)         | 51.3% over the west and    |
+|                     |                      |                        | east regions (run 39)      |
++---------------------+----------------------+------------------------+----------------------------+
+| Outline             | tile <= 5,470 um2,   | 5,464.4 um2 (run 35)   | 89,237 um2, 648.05 by      |
+|                     | engine <= 89,300 um2 |                        | 137.7 um (run 43)          |
++---------------------+----------------------+------------------------+----------------------------+
+| Channels between    | <= 10 um             |                        | 8.016 um (run 39)          |
+| tiles               |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Routing layers      | tile M1-M6, engine   | within M6 (run 35)     | signals within M7,         |
+|                     | M1-M7, power M8-M9   |                        | supplies to M9 (run 39)    |
++---------------------+----------------------+------------------------+----------------------------+
+| Static IR drop      | 3% (1% tile, 2%      | 0.35% (run 35)         | 1.52% (run 43)             |
+|                     | engine)              |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Scan                | clk chains within    | 8 chains of 464 and    | 10 chains, clk chains 4.7% |
+|                     | 10%                  | 465                    | apart, aclk chain 146      |
+|                     |                      |                        | (run 39)                   |
++---------------------+----------------------+------------------------+----------------------------+
+| Power on the        |                      | 6.04 mW (run 35)       | 137.6 mW (run 43)          |
+| workload            |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Cells               | tile ceiling 40,000, | 13,522 synthesized,    | 10,833 synthesized, 21,435 |
+|                     | engine 28,000        | 19,114 placed (run 35) | placed (run 43)            |
++---------------------+----------------------+------------------------+----------------------------+
+| Coverage            | 90% of lines and     | 100% and 100% (run 35) | 100% and 99.7% (run 43)    |
+|                     | branches             |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Mutants             | 26 of 30, and 14 of  | 30 of 30, 17 of 20     | 29 of 30, 20 of 20         |
+|                     | 20 in control        | with the release bars  | (run 43)                   |
+|                     |                      | (run 47)               |                            |
++---------------------+----------------------+------------------------+----------------------------+
+
+As at 1.0 GHz, the release bars count the engine testbench alone, which tile mutants
+93, 102 and 106 survive. With the tile testbench the tile catches 20 of 20 in control
+(run 35). The grade's engine has release 1.1's floorplan. Monteria-MXU Runs, record of
+the grade, section 6, shows it after routing (run 38).
+
+4.4 Release run
 ---------------
 
 From a clean checkout of the release commit ``ca6f62e`` beside the locked limits, with
@@ -189,10 +391,18 @@ and the grade from RTL to GDS in 3 hours 42 minutes (run 49). All four levels ga
 SIGNOFF PASS with the release bars, ``lock`` and ``record`` passing: ``mxu_tile``
 (28 checks), ``mxu_top_eco`` (32, the five ``irq`` faults caught), ``mxu_tile_1100``
 (28) and ``mxu_top_1100`` (30). ``make checks`` and ``make grade-checks`` passed every
-check, the drop-in comparison included, and each figure above came out again. CI
-passed on the same commit in 1,026 s (run 50).
+check, the drop-in comparison included, and each figure above came out again
+(Monteria-MXU Runs, record of the grade, section 11). CI passed on the same commit in
+1,026 s beside the release run's flows (run 50).
 
-3.5 Views and compatibility
+Earlier CI runs of the grade's tree passed as well. With the checks in a row and both
+grades' flow steps, a fresh clone of ``95e3e27`` passed in 1,933 s (run 40). In CI's
+present form, a clone of ``9493547`` passed in 962 s on a loaded machine (run 41), and a
+fresh clone of ``5281248`` with an empty HOME, on a machine that ran nothing else,
+passed every step in 888 s, with the flow steps done in 555 s beside the function
+checks (run 48).
+
+4.5 Views and compatibility
 ---------------------------
 
 ``make grade-views`` builds the grade's views in its folders under the names of
@@ -202,10 +412,35 @@ compares both levels' LEF abstracts, the port order of their netlists and the
 engine's feed points with release 1.1's. Monteria-MXU Integration Notes, section 7,
 says how the grades differ at the chip.
 
-4 Release 1.1
+4.6 Changes shared with release 1.1
+-----------------------------------
+
+With the grade the tree gained its settings, sign-off configurations and checks, a
+testbench patch that builds in about the time release 1.0's bench does and checks the
+same, five deliberate faults of the ``irq`` register that every sign-off run of the
+changed engine plants, and changes to scripts that release 1.1 shares with the grade.
+The constraints take the period from ``CLK_PERIOD_PS``, the engine's floorplan can fix
+the loader strip and copy its pins from a DEF, and the ECO stage can time the slew of
+nets that case analysis holds constant. Rebuilt with them, release 1.0's tile and engine
+and release 1.1's changed engine came out byte for byte as before, synthesized
+netlists, DEFs and GDS alike (run 42).
+
+The testbench patch runs the ``irq`` test and its trials in processes of their own
+(Monteria-MXU Runs, record of release 1.1, section 10), so the engine bench builds in
+about the time release 1.0's does. The build times in two rounds are listed below.
+
+========================================== ============ ============
+Sources                                    First round  Second round
+========================================== ============ ============
+Release 1.0's ``rtl/`` and ``tb/``         253 s        200 s
+Patched, testbench patch of ``424b8af``    814 s        701 s
+Patched, testbench patch of ``ec5414c``    278 s        202 s
+========================================== ============ ============
+
+5 Release 1.1
 =============
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 ``irq`` comes from the flip-flop ``u_control.irq_register`` on ``aclk``, reset by the
@@ -216,7 +451,7 @@ the same edge (Monteria-MXU Interface, section 4.1). In reset it is 0 from the s
 as the registers, as section 5.2 of the interface states. Nothing else changes at the
 ports or registers. Monteria-MXU Specification, section 11, describes the change.
 
-4.2 How it was made
+5.2 How it was made
 -------------------
 
 The change is an ECO on release 1.0's routed engine (the database after the timing ECO
@@ -228,6 +463,14 @@ an inverter to the port buffer), places them beside the register file under the
 (1.08 um added, chain 9 now 146 flops), and routes the 8 nets that gained or lost a pin.
 Nothing failed after the change, so its repair added nothing.
 
+The ECO left release 1.0's routed engine of run 21 as it was but for the three cells
+and eight nets in the close-up below (``make eco-closeup``, from ``eco/picture.tcl``, on
+the changed engine of run 26). The scan flop ``SDFHx1`` that drives ``irq``, the AND
+ahead of it and the inverter behind it are highlighted beside the register file under
+the ``irq`` pin at the north edge, with only their signal nets drawn.
+
+.. image:: images/eco_irq_closeup.png
+
 The changed engine has its own sign-off configuration, ``signoff/mxu_top_eco.toml``,
 which includes the engine's locked limits. Its ``frozen`` check compares the layout with
 release 1.0's routed engine, keeping pins, pin order, outline, placement and clock tree,
@@ -235,7 +478,7 @@ with only the new flop excepted, and its goals allow no cell moved or removed an
 cells added. Equivalence compares the layout with the patched netlist, and the RTL,
 bench, mutant and coverage checks run on the patched sources.
 
-4.3 Tests
+5.3 Tests
 ---------
 
 The testbench patch ``eco/irq_register_tb.patch`` holds ``irq`` to the cycle in every
@@ -246,7 +489,7 @@ must stay 1. The final bench runs ``+test=irq`` after the busy run, in one simul
 so it keeps twelve runs. All twelve fail on release 1.0's RTL and pass on the patched
 RTL (Monteria-MXU Runs, record of runs 24 to 27, section 7).
 
-4.4 Sign-off and figures
+5.4 Sign-off and figures
 ------------------------
 
 The tile and the changed engine gave SIGNOFF PASS in run 26 (``make signoff
@@ -259,7 +502,103 @@ and ``record`` passing at both). Against release
 cells went from 21,372 to 21,375 and its wire from 335,120 to 335,126 um. The run record
 is Monteria-MXU Runs, runs 24 to 27.
 
-4.5 Rebuilding releases 1.0 and 1.1
+The targets and results of release 1.1 are listed below. The targets are the
+specification's, and measured figures name their run. The tile and the changed engine
+were signed off in run 26, whose tile figures equal those of release 1.0 (run 20), and
+the checks of ``make checks`` ran on the changed engine in the same ``make signoff``.
+Run 42 rebuilt all three release layouts byte for byte with the shared scripts of
+section 4.6, and release 2.0's release run (run 49) and release 1.2's (run 69) rebuilt
+and signed off both levels again with the release bars, every figure below that they
+measured as given.
+
++---------------------+----------------------+------------------------+----------------------------+
+| Target              | Specification        | Tile                   | Engine                     |
++=====================+======================+========================+============================+
+| clk setup at SS, 5% | slack >= 0 at 1.0    | +34.1 ps (run 26)      | +20.3 ps (run 26)          |
+| OCV, 30 ps          | GHz                  |                        |                            |
+| uncertainty         |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| clk hold at FF, 10  | slack >= 0           | +6.4 ps (run 26)       | +13.3 ps (run 26)          |
+| ps uncertainty      |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| aclk                | 500 MHz,             | n/a                    | met (run 26)               |
+|                     | asynchronous         |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| ``irq`` from a      | one ``aclk`` cycle   | n/a                    | to the cycle in all 12     |
+| flip-flop           | after ``IRQ_STATUS & |                        | bench runs and             |
+|                     | IRQ_ENABLE``         |                        | ``+test=irq`` (run 26),    |
+|                     |                      |                        | and at the pin 207 ps      |
+|                     |                      |                        | after ``aclk`` at SS, 90   |
+|                     |                      |                        | ps at FF (views, run 26)   |
++---------------------+----------------------+------------------------+----------------------------+
+| ECO on release      | no start cell moved  | n/a                    | 3 added, 0 moved, 0        |
+| 1.0's engine        | or removed, 3 cells  |                        | removed, 8 nets rerouted,  |
+|                     | added                |                        | clock tree and pins        |
+|                     |                      |                        | unchanged but for the new  |
+|                     |                      |                        | sink (run 26)              |
++---------------------+----------------------+------------------------+----------------------------+
+| Neighbor paths,     | setup and hold met   |                        | setup >= 259.5 ps at SS,   |
+| flat                |                      |                        | hold >= 39.9 ps at FF      |
+|                     |                      |                        | (make checks)              |
++---------------------+----------------------+------------------------+----------------------------+
+| Plane rate          | >= 0.95              |                        | 4,608 / 4,769 = 0.966      |
+| (workload)          |                      |                        | (run 26 goal)              |
++---------------------+----------------------+------------------------+----------------------------+
+| Plane latency, SRAM | <= 11 cycles         |                        | 9 cycles (make checks)     |
+| read to tile 7      |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Skew on clk, flat   | 100 ps (45 tile, 20  | 17.3 ps in a tile      | 22.6 ps SS, 28.7 ps FF,    |
+|                     | between tiles, 35    |                        | tile pins 1.4 ps apart,    |
+|                     | engine)              |                        | engine -7.1 ps from tiles  |
+|                     |                      |                        | at SS (make checks)        |
++---------------------+----------------------+------------------------+----------------------------+
+| SRAM clock advance  | about 40 ps early    |                        | 36.4 to 48.3 ps at SS      |
+|                     |                      |                        | (make checks)              |
++---------------------+----------------------+------------------------+----------------------------+
+| Hold buffers        | < 8% of tile cell    | 5.87% (make checks)    |                            |
+|                     | area                 |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| SLVT share          | <= 25% of cells      | 0%                     | 0% (make checks)           |
++---------------------+----------------------+------------------------+----------------------------+
+| Utilization         | tile 58%, engine 52% | 57.5% (run 26)         | 51.3% over the west and    |
+|                     |                      |                        | east regions (make checks) |
++---------------------+----------------------+------------------------+----------------------------+
+| Outline             | tile <= 5,470 um2,   | 5,464.4 um2, 41.47 by  | 89,237 um2, 648.05 by      |
+|                     | engine <= 89,300 um2 | 131.76 um (run 26)     | 137.7 um (run 26)          |
++---------------------+----------------------+------------------------+----------------------------+
+| Channels between    | <= 10 um             |                        | 8.016 um (make checks)     |
+| tiles               |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Routing layers      | tile M1-M6, engine   | within M6 (run 26)     | signals within M7,         |
+|                     | M1-M7, power M8-M9   |                        | supplies to M9 (run 26)    |
++---------------------+----------------------+------------------------+----------------------------+
+| Static IR drop      | 3% (1% tile, 2%      | 0.19% (run 26)         | 1.34% (run 26)             |
+|                     | engine)              |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Scan                | clk chains within    | 8 chains of 464 and    | 10 chains, clk chains 4.7% |
+|                     | 10%                  | 465                    | apart, aclk chain 146      |
+|                     |                      |                        | (make checks)              |
++---------------------+----------------------+------------------------+----------------------------+
+| Power on the        |                      | 5.32 mW (run 26)       | 128.2 mW (run 26)          |
+| workload            |                      |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Cells               | tile ceiling 40,000, | 13,583 synthesized,    | 10,848 synthesized, 21,375 |
+|                     | engine 28,000        | 20,294 routed          | routed (run 26)            |
++---------------------+----------------------+------------------------+----------------------------+
+| Coverage            | 90% of lines and     | 100% and 100% (run 26) | 100% and 99.7% (run 26)    |
+|                     | branches             |                        |                            |
++---------------------+----------------------+------------------------+----------------------------+
+| Mutants             | 26 of 30, and 14 of  | 30 of 30, 17 of 20     | 29 of 30, 20 of 20         |
+|                     | 20 in control        | with the release bars  | (run 26)                   |
+|                     |                      | (run 27)               |                            |
++---------------------+----------------------+------------------------+----------------------------+
+
+The tile's mutant figure is that of the release bars, with which the release is signed
+off. They count the engine testbench alone, and tile mutants 93, 102 and 106 survive it
+(section 9). Without them the tile testbench also counts, and the tile catches 20 of 20
+in control (run 26).
+
+5.5 Rebuilding releases 1.0 and 1.1
 -----------------------------------
 
 Release 1.1 stays buildable from this tree, where ``make tile``, ``make eco`` and
@@ -276,7 +615,7 @@ buildable in two ways:
 * From its own commit, ``git checkout 6dc9063`` and ``make signoff`` rebuild release
   1.0 exactly as run 23 did.
 
-5 Contents
+6 Contents
 ==========
 
 The repository holds everything that the release is built from. The parts are listed
@@ -313,7 +652,7 @@ tile and of the changed engine, and ``make signoff`` rebuilds the tile, release 
 engine and the ECO, runs sign-off on the tile and the changed engine and then the own
 checks on the changed engine.
 
-6 Views
+7 Views
 =======
 
 The views that ``make views`` builds for each level of release 1.1 are listed below.
@@ -336,7 +675,7 @@ SDC              ``mxu_tile_func_ss.sdc`` and the other     ``mxu_top_func_ss.sd
                  five of func and shift at SS, TT and FF    five of func and shift at SS, TT and FF
 ================ ========================================== ==========================================
 
-7 Changes in release 1.0 since its first sign-off
+8 Changes in release 1.0 since its first sign-off
 =================================================
 
 The first sign-off (runs 11 and 12) was followed by the changes below. None changed the
@@ -356,22 +695,23 @@ RTL or the architecture, and each finding is entered in the design review, secti
   and runs jobs in test mode. A tile testbench drives the tile's own ports.
 * CI runs coverage.
 
-8 Known limitations
+9 Known limitations
 ===================
 
-These limits of release 1.1 and of the 1.1 GHz grade are known:
+These limits of releases 1.1 and 1.2 and of the 1.1 GHz grade are known:
 
 * ``fakeram_256x128`` has a typical timing view only and no layout in the kit. Every
   timing figure through an SRAM is an estimate, and the engine's GDS leaves each SRAM
   an empty cell, which the chip must fill.
 * The kit has one set of extraction rules, so the SS and FF SPEF files hold the same
   parasitics.
-* The engine's clock insertion is about 345 ps at SS (Monteria-MXU Integration Notes,
-  section 3.3), and 357 ps in the grade (section 7), set by the H-tree's 400 um trunks
-  from the middle pin.
+* The engine's clock insertion is about 345 ps at SS (run 19, Monteria-MXU Integration
+  Notes, section 3.3), and 357 ps in the grade (run 38, section 7), set by the H-tree's
+  400 um trunks from the middle pin.
 * The ECO stage counts a hold end as failing below 3 ps, because its extraction read FF
-  hold up to 2.5 ps more optimistic than sign-off's on two layouts. Its repair of slew
-  on nets that case analysis holds constant acted once, in the grade (run 38). Its
+  hold up to 2.5 ps more optimistic than sign-off's on two layouts (run 17). Its
+  repair of slew on nets that case analysis holds constant acted once, in the grade
+  (run 38). Its
   slew, capacitance and fanout repair in the mode scenes has not been exercised on a
   layout that needed it.
 * The ECO's repair (sizing and hold buffers on what the change broke) found nothing to
@@ -383,31 +723,45 @@ These limits of release 1.1 and of the 1.1 GHz grade are known:
   of the grade engine's, was run beyond the sign-off command's own.
 * The grade's tile fills 58.1% of its core against the plan's 58%, inside the
   floorplan check's 60% bar, because the outline may not grow, and leaks 44.8 uW at TT
-  against 10.4 uW at 1.0 GHz, from its 2,237 SLVT cells (run 35).
-* The grade engine's SRAM clock pins lead its registers by 18.2 to 44.7 ps at SS, against
-  about 40 ps planned, because its tree was built anew (run 39).
+  against 10.4 uW at 1.0 GHz, from its 2,237 SLVT cells (run 35). Its accumulator loop
+  keeps +13.5 ps and its scan enables +6.8 ps at SS (run 35).
+* The grade engine's SRAM clock pins are 18.2 to 44.7 ps ahead of its registers at SS,
+  against about 40 ps planned, because its tree was built anew (run 39). Sign-off met
+  hold at FF on every SRAM input.
 * Two make runs in one build folder race on the stage keys, so the flow must run one
   make at a time.
 
-9 Open items
-============
+10 Open items
+=============
 
-Nothing stands in ``signoff/pending``. These items are open:
+Nothing stands in ``signoff/pending``. The limits of section 9 stay open, and these
+items are open as well:
 
-* A spare at the distance limit costs a fix about 100 ps at SS, so a fix inside a
-  tile's column can use a spare only within a few um of its path (Monteria-MXU Design
-  Review, finding P1). The engine's registers lie up to 41.8 um from a spare of each
-  type, against the plan's 50 um (run 61).
-* The grade's first layouts were made before its closure plan was written and reviewed
-  (Monteria-MXU Design Review, section 5).
-* Engine mutant 1 (``act_has_block`` kept after a job) survives. The issuer also needs a
-  full activation bank, and no bank is full between a job's last read and the next job's
-  start. Back-to-back jobs with odd and even set counts, resets and aborts did not reach
-  it.
-* Tile mutants 93, 102 and 106 are caught by the tile testbench, which sign-off counts
-  only without ``--release``. With the engine testbench alone they survive, because the
-  engine never sends an invalid activation word with a hop, a gap inside a group, or a
-  valid word in the cycle after the tile's reset rises.
+* A spare costs a fix its wire, about 100 ps at SS for an RVT x1 gate 18 um away. The
+  tile's column paths keep 38 to 83 ps, so a fix inside a column can use a spare only
+  within a few um of the path (Monteria-MXU Specification, section 13.2, and
+  Monteria-MXU Design Review, finding P1).
+* The engine's registers lie up to 41.8 um from the nearest spare of a type (run 61).
+  The plan's limit is 50 um, set from the trial, because 20 clusters cannot come closer
+  over the west and east regions.
+* The spare engine's activation hop from the launch registers into tile 0 keeps
+  203.6 ps of setup in flat timing, against 259.5 ps in release 1.1.
+* The grade's first layouts (runs 31 and 32) were made before its closure plan
+  (Monteria-MXU Specification, section 12) was written and reviewed. The review's
+  findings (Monteria-MXU Design Review, section 5) asked for no change of the plan's
+  approach, and the drop-in check then found the engine's pins moved, which runs 36 and
+  38 mended.
+* Engine mutant 1 of the sign-off draw (``act_has_block`` kept after a job) survives.
+  The issuer also needs a full activation bank, and no bank is full between a job's last
+  read and the next job's start. Back-to-back jobs with odd and even set counts, resets,
+  aborts and eight more seeds of the backpressure and resets runs were tried, with the
+  mutant copied in by hand, and a probe counted no cycle in which it acts.
+* Tile mutants 93 (invalid activation words), 102 (the tile's reset register held) and
+  106 (gaps inside a group) are caught only by the tile testbench on the tile's own
+  ports, which sign-off counts only without ``--release``. With the engine testbench
+  alone they survive, because the engine never sends an invalid activation word with a
+  hop into tile 0, a gap inside a group, or a valid word in the cycle after the tile's
+  reset rises.
 * Monteria-MXU Specification, section 4.2, states the output stage's latencies from the
   RTL's port timing. The testbench holds them to the cycle but did not derive them
   independently. Jobs whose sets are shorter than ``16*C`` cycles have no stated count.

@@ -148,8 +148,8 @@ Run 39 ran every check again on the engine of run 38 (section 5) and passed:
    DROP-IN PASS
    CHECKS PASS
 
-The SRAM clock pins lead the engine's registers by 18.2 to 44.7 ps at SS and 16.4 to
-35.1 ps at FF, against about 40 ps planned and 36.4 to 48.3 ps at SS in release 1.1,
+The SRAM clock pins are 18.2 to 44.7 ps ahead of the engine's registers at SS and 16.4
+to 35.1 ps at FF, against about 40 ps planned and 36.4 to 48.3 ps at SS in release 1.1,
 because the engine's tree was built anew at the grade.
 
 5 The engine's first sign-off and the constant-net slew (runs 37 and 38)

@@ -134,6 +134,14 @@ after the walk split 3,036 on one leaf (205 hold buffers), 567 on one gate (87) 
 118 between branches (96). Every one of the tile's 32 tie nets has short M1 stubs at
 the cells' pins (review finding P11).
 
+The picture below (``make spare-top-spare-picture``) shows the spare engine of run 58
+with its 24 clusters numbered. They stand at the loader, sequencer and register file
+along the north of the west region, at the launch registers and activation writer, at
+the four row pipeline stages in the channels and at the output stage in the east
+region, and five are placed where the registers were farthest from a cluster.
+
+.. image:: spare_engine.png
+
 5 Sign-off of the spare levels (runs 59, 60, 62, 64, 65)
 ========================================================
 
@@ -231,8 +239,8 @@ on this machine at 6 or 8 cores (runs 60, 62 and 64).
 
 The neighbor setup of the activation hop from the launch registers into tile 0 fell
 from 259.5 to 203.6 ps, because the launch registers moved around the two clusters at
-the launch unit. The SRAM clock pins lead the engine's registers by 35.1 to 51.3 ps at
-SS. The spare-cell check counted 16 clusters of 208 cells in the tile and 24 of 312 in
+the launch unit. The SRAM clock pins are 35.1 to 51.3 ps ahead of the engine's
+registers at SS. The spare-cell check counted 16 clusters of 208 cells in the tile and 24 of 312 in
 the engine as planned, every cell within 1.84 um of its cluster's centroid, 336 and 528
 spare inputs on their own tie nets, every logic spare's output open, and the 16 and 48
 spare flops stitched, 4 of the engine's on ``aclk``. The engine's farthest register

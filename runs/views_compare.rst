@@ -7,7 +7,7 @@
 Run 19: Hand-off SDC and Liberty of the engine
 ==============================================
 
-The hand-off SDC files used to source the sign-off command's helper for
+The hand-off SDC files used to source the sign-off command's procedure for
 ``at_mean_arrival``, so a chip's timing tool could not read them alone, and
 nothing compared the engine's Liberty models with the routed engine. This run
 wrote the SDC of both levels with every budget resolved and compared the
@@ -17,7 +17,7 @@ the engine of run 14 with chain 8 stitched by placement and the tile of run 11.
 The figures below are those of the second making; the first differed by up to
 8.5 ps on single ports and led to the same conclusions.
 
-Each budget counts from a register clock pin that the helper picks near the
+Each budget counts from a register clock pin that the procedure picks near the
 mean clock arrival. ``scripts/handoff_sdc.tcl`` reads the routed netlist, the
 SPEF and the views' constraints in one session for each mode and corner, writes
 them out with ``write_sdc``, and adds that pin's arrival into each port delay,
