@@ -508,3 +508,33 @@ SRAM, so they are estimates. The 16 spare flops of each tile and the 48 of the e
 are in the scan chains, which are therefore longer than release 1.1's: 3,833 flops in
 the longest engine chain against 3,815, and 150 in the ``aclk`` chain against 146. A
 test program must use release 1.2's chain map.
+
+9 Release 1.3, LOAD.FULL_WIDTH
+==============================
+
+Release 1.3 changes one register bit: LOAD.FULL_WIDTH (Monteria-MXU Interface, sections
+3.1 and 4.1). The change is made in the metal layers M1 to M4 of release 1.2's routed
+engine from its spare cells (Monteria-MXU Specification, section 14), so every cell,
+the base layers, the power grid and the clock tree are release 1.2's, and the tile is
+release 1.2's ``mxu_tile_spare``. Software that writes ones to the reserved bits of
+LOAD must write 0 to bit 15 to keep release 1.2's load timing.
+
+At the chip nothing else changes. The engine's LEF abstract equals release 1.2's in
+outline, 780 pins, pin layers and places, and its netlist's 38 ports are in the same
+order, which the drop-in check of ``make width-checks`` holds (run 80). The M9 feed
+points are those of release 1.2, since the grid is held. ``make width-views`` builds
+the views under the names of section 2.1 in ``build/mxu_top_width_eco/``, with the tile's
+in ``build/mxu_tile_spare/`` and the spare-cell map, which marks the ten used spares,
+beside them. The flat figures of ``make width-checks`` equal release 1.2's: neighbor
+paths at least 203.6 ps of setup at SS and 39.6 ps of hold at FF, skew 25.2 ps at SS
+and 22.3 ps at FF, the engine's registers 348.3 ps after ``clk`` at SS (run 80).
+
+The changed engine's Liberty models agree with its routed netlist within 2.8 ps at every
+compared port, ``irq`` included, and are nowhere more optimistic than the netlist
+(``make width-views-compare``, run 80). At those ports they differ from release 1.2's
+by at most 0.7 ps, in hold at FF, so the chip's timing closed with release 1.2's models
+holds for release 1.3 within that margin.
+
+The scan chains keep their lengths and order, and the two used spare flops now capture
+the new logic, so a test program must regenerate its patterns for release 1.3 with
+release 1.2's chain map. The 1.1 GHz grade (release 2.0) keeps bit 15 of LOAD reserved.

@@ -45,6 +45,36 @@ The RTL of ``rtl/`` has been frozen at commit ``b41a00b`` since the first sign-o
 Releases 1.1, 1.2 and 2.0 change the engine's RTL only through the patch
 ``eco/irq_register.patch``, which make applies to a copy.
 
+2 Release 1.3, LOAD.FULL_WIDTH
+==============================
+
+2.1 What it is
+--------------
+
+Release 1.3 is release 1.2 with one software-visible control: LOAD.FULL_WIDTH, bit 15
+of LOAD. A load started with the bit at 1 stores every group at w = 8 without width
+detection, so a job on that bank takes 8 cycles a group whatever its weights, with the
+same results (Monteria-MXU Interface, sections 3.1 and 4.1). With the bit at 0 the
+engine behaves as release 1.2, cycle for cycle. No port, pin or clock changes, and the
+tile is release 1.2's ``mxu_tile_spare``.
+
+2.2 How it was made
+-------------------
+
+The change is the first metal-only change of the design. ``eco/full_width.tcl`` runs
+on release 1.2's routed spare engine and builds the new logic from ten of its spares,
+found by query of release 1.2's spare-cell map: two scan flops, two inverters, three
+``AO32``, a ``NOR2``, an ``AO21`` and a buffer. It cuts 25 spare inputs from their tie
+nets and routes 26 nets on M1 to M4, and every cell, the base layers, M5 to M9, the
+power grid and the clock tree stay release 1.2's (Monteria-MXU Specification, section
+14). The RTL and testbench changes are the patches ``eco/full_width.patch`` and
+``eco/full_width_tb.patch`` on top of release 1.1's, which make applies to a copy, so
+``rtl/`` and ``tb/`` stay as they are. ``make width-eco``, ``make width-views`` and
+``make width-checks`` build, hand off and check the level ``mxu_top_width_eco`` in
+``build/mxu_top_width_eco``. A reviewer with only the specification found nine points,
+listed with their fixes in Monteria-MXU Design Review, section 7. Monteria-MXU Runs,
+record of release 1.3, gives the runs, the failed attempts among them.
+
 3 Release 1.2, spare cells
 ==========================
 
