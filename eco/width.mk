@@ -195,14 +195,16 @@ $(WIDTH_DIR)/final.png: $(WIDTH_KEYS)/final_picture.key
 	  || { tail -20 $(WIDTH_DIR)/logs/final_picture.log; exit 1; }
 
 # Close-up of the change: the used spares and the nets of their pins
+WIDTH_CLOSEUP_WIDTH := 720
+
 $(WIDTH_KEYS)/width_closeup.key: $(WIDTH_DIR)/final.def FORCE
-	$(call stage_key,$@,,$(WIDTH_KEYS)/13_full_width.key eco/width_picture.tcl)
+	$(call stage_key,$@,WIDTH_CLOSEUP_WIDTH,$(WIDTH_KEYS)/13_full_width.key eco/width_picture.tcl)
 
 $(WIDTH_DIR)/width_closeup.png: private export CELL_LEF := $(TOP_CELL_LEF)
 $(WIDTH_DIR)/width_closeup.png: $(WIDTH_KEYS)/width_closeup.key
 	@echo "picture: $@"
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(WIDTH_DIR)/final.def' PICTURE_PNG='$@' \
-	PICTURE_USED='$(WIDTH_USED)' PICTURE_WIDTH=900 \
+	PICTURE_USED='$(WIDTH_USED)' PICTURE_WIDTH=$(WIDTH_CLOSEUP_WIDTH) \
 	openroad -gui -threads 1 -no_splash -no_init -exit eco/width_picture.tcl \
 	  > $(WIDTH_DIR)/logs/width_closeup.log 2>&1 \
 	  || { tail -20 $(WIDTH_DIR)/logs/width_closeup.log; exit 1; }

@@ -105,3 +105,19 @@ mxu_top_spare,setup_slack_ns,0.022984
 mxu_top_spare,synth_cells,10844
 mxu_top_spare,timed_endpoints,34257
 mxu_top_spare,wire_length_um,338608
+mxu_top_width_eco,bench_cycles,4769
+mxu_top_width_eco,bench_ideal_cycles,4608
+mxu_top_width_eco,cell_area_um2,3229
+mxu_top_width_eco,core_area_um2,85562.6
+mxu_top_width_eco,die_area_um2,89237
+mxu_top_width_eco,excepted_endpoints,174
+mxu_top_width_eco,exceptions,16
+mxu_top_width_eco,hold_slack_ns,0.013409
+mxu_top_width_eco,max_delays_ns,1
+mxu_top_width_eco,period_ns,1
+mxu_top_width_eco,plane_rate,0.96624
+mxu_top_width_eco,power_mw,128.803
+mxu_top_width_eco,setup_slack_ns,0.022984
+mxu_top_width_eco,synth_cells,10854
+mxu_top_width_eco,timed_endpoints,34261
+mxu_top_width_eco,wire_length_um,339073

@@ -410,9 +410,10 @@ step in 983 s:
 11 Not run, and limits
 ======================
 
-No metal-only change was made on a spare level, so the rules of Monteria-MXU
-Specification, section 13.6, and the check's ``SPARE_USED`` input are untried on a real
-fix. The trial's engine distance was first read wrong (section 1), and the hold margin
+No metal-only change was made on a spare level in these runs, so the rules of
+Monteria-MXU Specification, section 13.6, and the check's ``SPARE_USED`` input were
+untried on a real fix. Release 1.3 made the first (Monteria-MXU Runs, record of release
+1.3). The trial's engine distance was first read wrong (section 1), and the hold margin
 trials of run 55 ran in a scratch folder only. ``make views``, ``make grade-views`` and
 ``make spare-views`` were not run as such from the clean checkout. The views that the
 release run built for sign-off and the checks (the tiles' LEF, Liberty and parasitics,
