@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Contents and limits of releases 1.0, 1.1, 1.2 and 2.0
+.. Contents and limits of each release
 .. ===========================================================================
 
 ==============================
@@ -13,12 +13,18 @@ Monteria-MXU Release Notes
 Four releases of Monteria-MXU are signed off: the hardened engine ``mxu_top`` with
 its hardened tile ``mxu_tile``, built in ASAP7 for 1.0 GHz on ``clk`` and 500 MHz on
 ``aclk`` in releases 1.0 and 1.1, release 1.2, which is release 1.1 with spare cells and
-the current 1.0 GHz product, and release 2.0, a 1.1 GHz grade of release 1.1 in the same
-outline and pins. Runs are numbered as in Monteria-MXU Runs.
+the released 1.0 GHz product, and release 2.0, a 1.1 GHz grade of release 1.1 in the same
+outline and pins. Release 1.3, release 1.2 with LOAD.FULL_WIDTH made in its metal
+layers, is signed off in the working build and awaits its release run. Runs are
+numbered as in Monteria-MXU Runs.
 
 ======= ================ ====================================================================
 Release Release commit   Content
 ======= ================ ====================================================================
+1.3     not yet made     Release 1.2 with LOAD.FULL_WIDTH, made as a metal-only ECO from the
+                         spare cells of release 1.2's engine (section 2). Its level gave
+                         SIGNOFF PASS with the release bars in the working build (run 81).
+                         The release run from a clean checkout is still to be made.
 1.2     ``feb2034``      Release 1.1 with spare cells in the tile and the engine for metal-only
                          fixes, a drop-in for release 1.1 (section 3). In run 69, from a
                          clean checkout of the release commit beside the locked limits,
@@ -74,6 +80,67 @@ power grid and the clock tree stay release 1.2's (Monteria-MXU Specification, se
 ``build/mxu_top_width_eco``. A reviewer with only the specification found nine points,
 listed with their fixes in Monteria-MXU Design Review, section 7. Monteria-MXU Runs,
 record of release 1.3, gives the runs, the failed attempts among them.
+
+2.3 Figures
+-----------
+
+The tile of release 1.3 is release 1.2's, and its figures are those of section 3.3.
+The engine's figures are listed below beside release 1.2's, with the runs that measured
+them. Every target of the specification holds, and the figures equal release 1.2's
+but for the few that the change moves.
+
+=============================== ====================== ======================================
+Figure                          Release 1.2            Release 1.3
+=============================== ====================== ======================================
+Setup at SS, hold at FF         +23.0 ps, +13.4 ps     +23.0 ps, +13.4 ps (run 79)
+Cells added, removed, moved,    n/a                    0, 0, 0, 0 (run 79)
+resized
+Nets rerouted, layers           n/a                    26, on M1 to M4 (run 79)
+Spares used                     0                      10 of 264 (run 77)
+Largest distance to a free      41.8 um                46.6 um (run 80)
+spare of a type
+Neighbor paths, flat            203.6 ps, 39.6 ps      203.6 ps, 39.6 ps (run 80)
+Worst register path, flat       +26.6 ps, +13.0 ps     +26.6 ps, +13.0 ps (run 80)
+Skew on clk, SS and FF          25.2 ps, 22.3 ps       25.2 ps, 22.3 ps (run 80)
+Utilization                     51.5%                  51.5% (run 80)
+Plane rate                      0.966                  0.966 (run 79)
+Static IR drop                  1.22%                  1.22% (run 79)
+Power on the workload           128.8 mW               128.8 mW (run 79)
+Synthesized cells               10,844                 10,854 (run 79)
+Coverage, lines and branches    100%, 99.7%            100%, 99.7% (run 79)
+Mutants, all and control        29 of 30, 20 of 20     29 of 30, 20 of 20 (run 79)
+=============================== ====================== ======================================
+
+2.4 Sign-off and checks
+-----------------------
+
+``mxu_top_width_eco`` gave SIGNOFF PASS with 31 checks and its figures recorded (run
+79), after a first run had failed the design check on a list of 14 bench runs (run 78).
+Its ``[frozen]`` table kept the base layers, placement, pins, pin order, outline, clock
+tree and the layers M5 to M9 and V4 to V9 of release 1.2's routed engine, equivalence
+proved its 4,654 registers against the patched RTL's netlist, and each of the five
+faults of the new function failed the testbench. ``make width-checks`` passed every
+own check, the drop-in comparison with release 1.2's engine and the spare check with
+the ten used spares included (run 80). With the release bars the level then gave
+SIGNOFF PASS with 32 checks, ``record`` included, in the working build (run 81).
+``make signoff`` now signs off release 1.3's engine in the spare part after the spare
+levels, with ``make width-checks``, and is estimated at about 4 hours 45 minutes from a
+clean checkout, but has not run as a whole. CI with the function checks on release 1.3's
+sources passed in a fresh clone of ``f389112`` with an empty HOME in 1,260 s, beside
+run 79 (run 82).
+
+2.5 Views
+---------
+
+``make width-views`` builds the changed engine's GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and SDC for each mode and corner in ``build/mxu_top_width_eco``, and its
+spare-cell map, which marks the ten used spares. ``make width-views-compare`` found the
+Liberty models within 2.8 ps of the routed netlist and within 0.7 ps of release 1.2's
+at the boundary ports (run 80). ``make width-closeup`` draws the change, whose picture
+of run 77 is ``doc/images/width_eco_closeup.png``: the ten used spares highlighted and
+their nets, from the loader's at the west edge to the register file's, above the
+activation and weight SRAMs. Monteria-MXU Integration Notes, section 9, says what
+release 1.3 changes at the chip.
 
 3 Release 1.2, spare cells
 ==========================
@@ -251,7 +318,7 @@ SIGNOFF PASS with the release bars at all six levels (``mxu_tile``, ``mxu_top_ec
 spare-checks`` passed, in 3 hours 43 minutes (run 69). Every figure of the targets
 table that the run measured came out as given there, but for the engine's IR drop of
 1.2247%, which had been rounded to 1.23% and is now given as 1.22% (Monteria-MXU Runs,
-record of release 1.2, section 9). Release 1.2 is the current 1.0 GHz product.
+record of release 1.2, section 9). Release 1.2 is the released 1.0 GHz product.
 
 CI with the spare levels' flow steps passed in a fresh clone of ``f502859`` with an
 empty HOME in 1,135 s beside a sign-off run (run 66). The function checks took 1,038 s,
@@ -806,3 +873,24 @@ items are open as well:
   cannot be made to fail by an RTL change, and about half of the others were seen
   failing only with the checks ahead of them let pass in a scratch copy of the bench
   (Monteria-MXU Runs, record of release 1.1, section 10).
+* Release 1.3's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+  checkout of a release commit beside the locked limits, has not been made. Its level
+  was signed off with the release bars in the working build (run 81), and ``make
+  signoff`` with the part of release 1.3 has not run as a whole.
+* The release 1.3 testbench runs its full-width test inside two of the twelve runs,
+  after ``regs`` and after ``resets`` with seed 2, because sign-off takes at most
+  twelve. It does not test full-width loads with gaps in the weight stream, loads of
+  fewer than 32 groups at full width, ``rst_n`` in the middle of a full-width load,
+  full-width loads in test mode or bank 1 in its reset trials, and it sees a missing
+  reset of the bit only through ``aresetn``, since the simulator starts registers at 0.
+  The faults ``width_no_clk_copy`` and ``width_loader_ignores`` fail it with the same
+  message.
+* Release 1.3's ECO holds its changed nets to M2 to M4 with the layout tool's own
+  command for a net's layer range (``net_layer_range`` of ``tools/tools.mk``), which
+  OpenROAD lacks. With OpenROAD alone the stage would route them on any layer, and the
+  ``[frozen]`` layers of its sign-off would fail.
+* In release 1.3 gate 10 of the change sits 52 um from the register that it feeds,
+  because the loader's own cluster holds the only ``AO21`` within the plan's reach, and
+  the loader's path into ``differs[6]`` keeps 192.2 ps of setup at SS (run 77). The
+  stuck-at-1 faults of four spare inputs of the change are redundant (Monteria-MXU
+  Specification, section 14.5).

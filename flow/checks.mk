@@ -246,18 +246,17 @@ SIGNOFF_BUILD   := tile top $(if $(filter release,$(CHECK_ENGINE)),,eco-src) \
                    $(if $(filter width,$(CHECK_ENGINE)),width-src width-synth width-gds $(WIDTH_ABSTRACT))
 
 # The other levels of the current releases, which make signoff also builds
-# and signs off: the 1.1 GHz grade, the spare-cell levels and the engine
-# after the LOAD.FULL_WIDTH ECO (part width, made with GRADE=spare and
-# CHECK_ENGINE=width)
-SIGNOFF_GRADES  := 1100 spare width
-signoff_part_flags = $(if $(filter width,$1),GRADE=spare CHECK_ENGINE=width,GRADE=$1)
+# and signs off: the 1.1 GHz grade, the spare-cell levels and, in the spare
+# part after them, the engine after the LOAD.FULL_WIDTH ECO (made with
+# GRADE=spare and CHECK_ENGINE=width), whose sign-off reads the spare tile's
+SIGNOFF_GRADES  := 1100 spare
 
 # Release 1.1's levels are built first, since the others take their pins and
-# views. The four parts then go on side by side, each with its log in its
+# views. The three parts then go on side by side, each with its log in its
 # checks folder: their builds one at a time, and one sign-off run at a time
 # over all parts, because a run of the engine takes up to 36 GB. The checks
 # run beside the other parts' sign-off runs.
-SIGNOFF_PARTS   := $(CHECKS_DIR) $(SIGNOFF_GRADES:%=$(CHECKS_DIR)_%)
+SIGNOFF_PARTS   := $(CHECKS_DIR) $(SIGNOFF_GRADES:%=$(CHECKS_DIR)_%) $(CHECKS_DIR)_width
 SIGNOFF_LOCK    := $(BUILD)/signoff.lock
 BUILD_LOCK      := $(BUILD)/build.lock
 
@@ -269,10 +268,16 @@ signoff:
 	pids=; \
 	for grade in "" $(SIGNOFF_GRADES); do \
 	  dir=$(CHECKS_DIR)$${grade:+_$$grade}; \
-	  flags="GRADE=$$grade"; \
-	  [ "$$grade" = width ] && flags="$(call signoff_part_flags,width)"; \
 	  echo "=== signoff: part $${grade:-release 1.1}, log in $$dir/signoff.log"; \
-	  $(MAKE) --no-print-directory $$flags signoff-levels > $$dir/signoff.log 2>&1 & \
+	  if [ "$$grade" = spare ]; then \
+	    echo "=== signoff: release 1.3 after it, log in $(CHECKS_DIR)_width/signoff.log"; \
+	    { $(MAKE) --no-print-directory GRADE=spare signoff-levels > $$dir/signoff.log 2>&1; \
+	      first=$$?; \
+	      $(MAKE) --no-print-directory GRADE=spare CHECK_ENGINE=width signoff-levels \
+	        > $(CHECKS_DIR)_width/signoff.log 2>&1 && [ $$first -eq 0 ]; } & \
+	  else \
+	    $(MAKE) --no-print-directory GRADE=$$grade signoff-levels > $$dir/signoff.log 2>&1 & \
+	  fi; \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \

@@ -86,6 +86,18 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 68 CI, idle machine            CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      spare_cells
 69 Release 1.2, clean run      sign-off  +23.0    0        +13.4 0        0   22,395 3,229    spare_cells
 70 CI, release 1.2 commit      CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      spare_cells
+71 Width ECO, top layer M4     ECO       n/r      n/r      n/r   n/r      n/r 22,395 n/r      width_eco
+72 Width ECO, guides M2-M4     ECO       +22.8    0        +14.2 0        0   22,395 3,229    width_eco
+73 Width ECO, its nets first   ECO       +22.8    0        +14.2 0        0   22,395 3,229    width_eco
+74 Width ECO, net layer ranges ECO       +22.8    0        +14.2 0        0   22,395 3,229    width_eco
+75 Width ECO, select terms     ECO       +22.8    0        +14.2 0        0   22,395 3,229    width_eco
+76 Width ECO, first complete   ECO       +22.8    0        +14.2 0        0   22,395 3,229    width_eco
+77 Width ECO with reach rule   ECO       +22.8    0        +14.2 0        0   22,395 3,229    width_eco
+78 Width engine, 14 bench runs sign-off  +23.0    0        +13.4 0        0   22,395 3,229    width_eco
+79 Width engine, recorded      sign-off  +23.0    0        +13.4 0        0   22,395 3,229    width_eco
+80 Width checks                checks    +26.6    n/a      +13.0 n/a      n/a n/a    n/a      width_eco
+81 Width engine, release bars  sign-off  +23.0    0        +13.4 0        0   22,395 3,229    width_eco
+82 CI, release 1.3 sources     CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      width_eco
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -159,6 +171,15 @@ Notes on the columns:
   its figures as recorded, and the three parts' checks. It gives the spare
   engine's figures; the others equal rows 26, 35, 43 and 62. Row 70 is CI on
   the same commit.
+* Rows 71 to 82 are release 1.3's level ``mxu_top_width_eco``, the
+  LOAD.FULL_WIDTH ECO on release 1.2's routed spare engine (1.0 GHz). Rows 71
+  to 75 ran the ECO stage in a scratch folder. Row 71 ended with 32,388
+  router markers and an engine that extraction refused, so it has no timing.
+  Rows 72 to 77 give the stage's figures on its own extraction, which equal
+  those before the change. Row 78 was stopped after its design check failed
+  on 14 bench runs, and gives the slack check that had passed. Row 80 gives
+  the flat check's worst register path at SS and its worst hold at FF. Row 82
+  is CI on ``f389112`` in a fresh clone, beside row 79.
 * The testbench's cycle-count checks and the answers to the surviving
   mutants ran on the RTL outside these rows; their record is
   closure_tests.
