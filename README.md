@@ -9,7 +9,7 @@ sequencer, the output buffer and an AXI4-Lite register file on its own clock.
 Weights are stored as bit-planes of the smallest width that holds each group,
 so a group of width w takes w cycles, and results are bit-exact saturating
 INT32 sums. The engine comes in two speed grades of one function, one outline
-and one pin map, with `clk` at 1.0 GHz (releases 1.1 and 1.2) or at 1.1 GHz
+and one pin map, with `clk` at 1.0 GHz (releases 1.1 to 1.3) or at 1.1 GHz
 (the grade of release 2.0). Release 1.2 builds the 1.0 GHz engine again with
 spare cells in the tile and the engine, so that a fix after tape-out can be
 made in the metal layers alone, as a drop-in for release 1.1. Release 1.3 is
