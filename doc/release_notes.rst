@@ -122,12 +122,14 @@ proved its 4,654 registers against the patched RTL's netlist, and each of the fi
 faults of the new function failed the testbench. ``make width-checks`` passed every
 own check, the drop-in comparison with release 1.2's engine and the spare check with
 the ten used spares included (run 80). With the release bars the level then gave
-SIGNOFF PASS with 32 checks, ``record`` included, in the working build (run 81).
+SIGNOFF PASS with 32 checks, ``record`` included, in the working build (run 81), and
+``make width-signoff SIGNOFF_FLAGS=--release`` passed the level and every check of its
+part in 1 hour 15 minutes (run 83).
 ``make signoff`` now signs off release 1.3's engine in the spare part after the spare
 levels, with ``make width-checks``, and is estimated at about 4 hours 45 minutes from a
 clean checkout, but has not run as a whole. CI with the function checks on release 1.3's
 sources passed in a fresh clone of ``f389112`` with an empty HOME in 1,260 s, beside
-run 79 (run 82).
+run 79 (run 82), and on ``874e7aa`` in 1,240 s (run 84).
 
 2.5 Views
 ---------

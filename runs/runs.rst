@@ -98,6 +98,8 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 80 Width checks                checks    +26.6    n/a      +13.0 n/a      n/a n/a    n/a      width_eco
 81 Width engine, release bars  sign-off  +23.0    0        +13.4 0        0   22,395 3,229    width_eco
 82 CI, release 1.3 sources     CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      width_eco
+83 Width part, release bars    sign-off  +23.0    0        +13.4 0        0   22,395 3,229    width_eco
+84 CI, README commit           CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      width_eco
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -179,7 +181,10 @@ Notes on the columns:
   those before the change. Row 78 was stopped after its design check failed
   on 14 bench runs, and gives the slack check that had passed. Row 80 gives
   the flat check's worst register path at SS and its worst hold at FF. Row 82
-  is CI on ``f389112`` in a fresh clone, beside row 79.
+  is CI on ``f389112`` in a fresh clone, beside row 79. Row 83 ran ``make
+  width-signoff SIGNOFF_FLAGS=--release`` on the working build: the level's
+  sign-off and ``make width-checks``. Row 84 is CI on ``874e7aa``, beside
+  row 83.
 * The testbench's cycle-count checks and the answers to the surviving
   mutants ran on the RTL outside these rows; their record is
   closure_tests.

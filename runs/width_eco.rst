@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==================================================
-Runs 71 to 82: LOAD.FULL_WIDTH ECO, release 1.3
+Runs 71 to 84: LOAD.FULL_WIDTH ECO, release 1.3
 ==================================================
 
 Release 1.3 adds LOAD.FULL_WIDTH to release 1.2's engine as a metal-only change built
@@ -254,13 +254,26 @@ lines and 99.7% of branches, 128.80 mW and 1.2247% of IR drop.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS mxu_top_width_eco: 32 passed; not applicable: antenna, rebuilt
 
+Run 83 then ran the part as ``make signoff`` runs it, ``make width-signoff
+SIGNOFF_FLAGS=--release CHECKS_THREADS=8`` on the working build: the build step found
+every stage up to date, ``mxu_top_width_eco`` gave SIGNOFF PASS with 32 checks again,
+every own check passed, and the target ended with DESIGN SIGNED OFF in 1 hour 15
+minutes.
+
+.. code-block:: text
+
+   === signoff: summary
+   mxu_top_width_eco SIGNOFF PASS mxu_top_width_eco: 32 passed; not applicable: antenna, rebuilt
+   checks           PASS
+   DESIGN SIGNED OFF
+
 From run 69's 3 hours 43 minutes, ``make signoff`` with release 1.3's part added, which
 builds the ECO and its views in about 15 minutes (run 77) and adds one engine sign-off
 of about 55 minutes and its checks, is estimated at about 4 hours 45 minutes. It has not
 run as a whole.
 
-6 CI (run 82)
-=============
+6 CI (runs 82 and 84)
+=====================
 
 CI's function checks now run on release 1.3's sources (``signoff/mxu_top_width_eco.toml``
 with the ``irq`` and LOAD.FULL_WIDTH patches). ``.ci/run`` passed in a fresh clone of
@@ -275,6 +288,9 @@ steps 566 s and 400 s beside them.
    function               PASS   1260 s
    ci: 15 passed, 0 failed
    CI PASS
+
+On ``874e7aa``, with the README and the sign-off part as committed, CI passed again in
+a fresh clone in 1,240 s (run 84), beside run 83.
 
 7 Not run, and limits
 =====================

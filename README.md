@@ -74,7 +74,8 @@ metal-only change (Monteria-MXU Specification, section 14), built from ten spare
 cells on M1 to M4 with every cell, the base layers, M5 to M9, the grid and the
 clock tree held. Its level `mxu_top_width_eco` gave SIGNOFF PASS with the
 release bars in the working build (run 81), with 0 cells added, removed, moved
-or resized, and `make width-checks` passed (run 80). Its release run, `make
+or resized, and `make width-signoff SIGNOFF_FLAGS=--release` passed the level
+and every own check of its part (run 83). Its release run, `make
 signoff SIGNOFF_FLAGS=--release` from a clean checkout of a release commit, is
 still to be made, so release 1.2 remains the released 1.0 GHz product until
 then.
@@ -178,8 +179,8 @@ the first failure:
   and scan-chain targets
 
 Release 1.0's levels are frozen and left to `make signoff`. CI passed on
-`f389112` in a fresh clone with an empty HOME in 1,260 s, beside a sign-off
-run (run 82), and Monteria-MXU Release Notes give the earlier CI runs.
+`874e7aa` in a fresh clone with an empty HOME in 1,240 s, beside a sign-off
+run (run 84), and Monteria-MXU Release Notes give the earlier CI runs.
 
 ## Tools
 
