@@ -420,10 +420,10 @@ W2   ``rst_n`` no longer resets               moderate  None: ``differs`` had no
      ``differs[6]``, and the copy, which has            release 1.2 either, and the first        reset runs
      no reset, leaves it X after power-up.              ``load_start`` clears it. Section 14.1
                                                         says so.
-W3   By the rule of section 13.2 a spare at   moderate  The ECO times its database in both       Run 77: gate 10 from ``spare_14`` at 52 um,
+W3   By the rule of section 13.2 a spare at   moderate  The ECO times its database in both       Run 77: gate 10 from ``spare_14`` at 73 um,
      the 50 um reach costs about 560 ps, more           modes at SS and FF and fails on any      192.2 ps of setup on the loader's path
      than the loader's path into                        miss. The rule is restated in section
-     ``differs[6]`` keeps, and the script               14.4 with the measured 2.6 ps an um of
+     ``differs[6]`` keeps, and the script               14.4 with the measured 1.8 ps an um of
      takes the nearest spare with no bound.             the routed case.
 W4   The rule of one buffer for a run over    minor     The rule is stated as the script         Run 77; electrical check of run 79
      60 um does not match two runs of 73 and            applies it: one buffer nearest the

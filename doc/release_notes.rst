@@ -891,7 +891,7 @@ items are open as well:
   command for a net's layer range (``net_layer_range`` of ``tools/tools.mk``), which
   OpenROAD lacks. With OpenROAD alone the stage would route them on any layer, and the
   ``[frozen]`` layers of its sign-off would fail.
-* In release 1.3 gate 10 of the change sits 52 um from the register that it feeds,
+* In release 1.3 gate 10 of the change sits 73 um from the register that it feeds,
   because the loader's own cluster holds the only ``AO21`` within the plan's reach, and
   the loader's path into ``differs[6]`` keeps 192.2 ps of setup at SS (run 77). The
   stuck-at-1 faults of four spare inputs of the change are redundant (Monteria-MXU

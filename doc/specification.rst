@@ -1488,12 +1488,11 @@ driven by a NAND of two address terms, each 1 when LOAD's address is read, so ga
 takes the two terms, which run on M1 to M3, and M5 and V4 stay unchanged.
 
 The loader's own cluster (``spare_20``) holds the only ``AO21`` within 50 um of the
-loader's flops, so gate 10 comes from ``spare_14`` at the west edge, 52 um south of
-``differs[6]``, and ``spare_20``'s stays free. ``load_full_width`` then runs 241 um from
+loader's flops, so gate 10 comes from ``spare_14`` at the west edge, 73 um from
+``differs[6]`` (52 um south and 21 um west), and ``spare_20``'s stays free. ``load_full_width`` then runs 241 um from
 the control to gate 10. From one ``INVx1`` the run of about 160 um to ``spare_20`` had
 a slew of 412 ps at SS against the cell's 320 ps limit (run 75), so the script takes a
-spare buffer nearest the
-middle of any run whose ends lie more than 60 um apart, once. ``spare_00``'s buffer, the
+spare buffer nearest the middle of any run whose ends lie more than 60 um apart, once. ``spare_00``'s buffer, the
 nearest, is passed over for reach, and ``spare_01``'s drives the last 168 um.
 
 The change cuts 25 input pins from the tie nets of clusters 01, 04, 06, 07 and 14 and
@@ -1524,8 +1523,8 @@ to itself. By the rule of section 13.2, an ``x1`` spare loses about 100 ps for 1
 output wire and as much again on its input wire, about 11 ps an um, or 560 ps at the
 engine's 50 um reach. The short paths of the register file therefore cost tens of ps
 against a period of 2.0 ns. The loader's path into ``differs[6]`` kept 315.7 ps with
-gate 10 taken from ``spare_20``, 5 um away (run 76), and keeps 192.2 ps with it 52 um
-away, about 2.6 ps an um of distance, well under the rule's figure because the wire
+gate 10 taken from ``spare_20``, 5 um away (run 76), and keeps 192.2 ps with it 73 um
+away, about 1.8 ps an um of distance, well under the rule's figure because the wire
 lies on M4 and the gate drives one pin. The script does not bound the distance itself. It times the changed database in both
 modes at SS and FF and fails where anything fails. The table gives the worst slack
 through each part of the change in run 77, of ``func`` and ``shift``, which is

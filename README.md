@@ -108,7 +108,7 @@ Monteria-MXU Release Notes, sections 9 and 10, give each in full.
 | Release 1.3 | The release run from a clean checkout has not been made, and `make signoff` with the release 1.3 part has not run as a whole. |
 | Release 1.3 | The full-width test runs inside two of the twelve bench runs, and leaves out full-width loads with stream gaps or fewer than 32 groups, `rst_n` in mid-load, test mode and bank 1 in its reset trials. |
 | Release 1.3 | The ECO holds its nets to M2 to M4 with the layout tool's own layer-range command (`tools/tools.mk`), which OpenROAD lacks. |
-| Release 1.3 | One gate of the change sits 52 um from its register, which keeps 192.2 ps of setup at SS (run 77), and four spare input faults are redundant. |
+| Release 1.3 | One gate of the change sits 73 um from its register, which keeps 192.2 ps of setup at SS (run 77), and four spare input faults are redundant. |
 | Spare cells | The engine's registers lie up to 41.8 um from the nearest spare of a type (run 61), and 46.6 um from a free one after release 1.3 (run 80), against the plan's 50 um limit. |
 | Spare cells | The spare engine's activation hop into tile 0 keeps 203.6 ps of flat setup, against 259.5 ps in release 1.1. |
 | Grade | The first layouts (runs 31 and 32) were made before the closure plan was written and reviewed. Runs 36 and 38 mended the engine's pins. |
