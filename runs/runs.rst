@@ -100,6 +100,7 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 82 CI, release 1.3 sources     CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      width_eco
 83 Width part, release bars    sign-off  +23.0    0        +13.4 0        0   22,395 3,229    width_eco
 84 CI, README commit           CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      width_eco
+85 Release 1.1 and 1.2 checks  checks    +26.6    n/a      +13.0 n/a      n/a n/a    n/a      width_eco
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -184,7 +185,8 @@ Notes on the columns:
   is CI on ``f389112`` in a fresh clone, beside row 79. Row 83 ran ``make
   width-signoff SIGNOFF_FLAGS=--release`` on the working build: the level's
   sign-off and ``make width-checks``. Row 84 is CI on ``874e7aa``, beside
-  row 83.
+  row 83. Row 85 ran ``make checks`` and ``make spare-checks`` with the scripts
+  that release 1.3 changed, and gives the spare engine's flat figures.
 * The testbench's cycle-count checks and the answers to the surviving
   mutants ran on the RTL outside these rows; their record is
   closure_tests.

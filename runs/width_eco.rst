@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==================================================
-Runs 71 to 84: LOAD.FULL_WIDTH ECO, release 1.3
+Runs 71 to 85: LOAD.FULL_WIDTH ECO, release 1.3
 ==================================================
 
 Release 1.3 adds LOAD.FULL_WIDTH to release 1.2's engine as a metal-only change built
@@ -292,7 +292,17 @@ steps 566 s and 400 s beside them.
 On ``874e7aa``, with the README and the sign-off part as committed, CI passed again in
 a fresh clone in 1,240 s (run 84), beside run 83.
 
-7 Not run, and limits
+7 Earlier releases' checks (run 85)
+===================================
+
+With the check and flow scripts that release 1.3 changed (``flow/checks.mk``, the map
+column of ``scripts/spare_cells.tcl``, the layout hook of ``tools/tools.mk``), ``make
+checks`` on release 1.1's levels and ``make spare-checks`` on release 1.2's passed every
+check on the working build, and release 1.2's spare map came out as before, without the
+``used`` column, equal to the map that the ECO read. The synthesis of every level that
+the changed hook file made redo gave the same netlists, so no later stage was redone.
+
+8 Not run, and limits
 =====================
 
 Release 1.3's release run from a clean checkout has not been made, and ``make signoff``
