@@ -299,8 +299,9 @@ With the check and flow scripts that release 1.3 changed (``flow/checks.mk``, th
 column of ``scripts/spare_cells.tcl``, the layout hook of ``tools/tools.mk``), ``make
 checks`` on release 1.1's levels and ``make spare-checks`` on release 1.2's passed every
 check on the working build, and release 1.2's spare map came out as before, without the
-``used`` column, equal to the map that the ECO read. The synthesis of every level that
-the changed hook file made redo gave the same netlists, so no later stage was redone.
+``used`` column, equal to the map that the ECO read. The changed hook file made make
+redo the synthesis of the spare tile and the spare engine, which gave the same netlists,
+so no later stage was redone. The other levels were not rebuilt in these runs.
 
 8 Not run, and limits
 =====================
