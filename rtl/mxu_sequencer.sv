@@ -396,7 +396,9 @@ module mxu_sequencer
 
   // A region is held from the start of a set's final K-block until the output
   // stage has read the set. An abort inside the final K-block owes no slots,
-  // so its region is given back.
+  // so its region is given back. The set's last plane ends the hold even in
+  // the cycle that reserves, because a one-plane final K-block does both at
+  // once and is then fully issued.
   logic region_reserve;
   logic region_return;
 
@@ -409,9 +411,11 @@ module mxu_sequencer
       region_held   <= 1'b0;
     end else begin
       region_credit <= region_credit - 4'(region_reserve) + 4'(region_freed) + 4'(region_return);
-      if (region_reserve) begin
+      if (plane_go && set_end) begin
+        region_held <= 1'b0;
+      end else if (region_reserve) begin
         region_held <= 1'b1;
-      end else if (abort_cut || (plane_go && set_end)) begin
+      end else if (abort_cut) begin
         region_held <= 1'b0;
       end
     end

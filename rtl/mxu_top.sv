@@ -471,11 +471,12 @@ module mxu_top
   // Port gating
   // -------------------------------------------------------------------------
 
-  // Ready and valid outputs also follow the raw reset, so that no transfer
-  // is accepted or offered in the cycles before the synchronizer asserts.
-  assign wt_ready  = rst_n && clk_reset_n && loader_ready;
-  assign act_ready = rst_n && clk_reset_n && writer_ready;
-  assign res_valid = rst_n && clk_reset_n && output_valid;
+  // The synchronized reset alone gates the stream handshakes, so that they
+  // change only after clk edges. The raw rst_n would reach the partners
+  // between edges.
+  assign wt_ready  = clk_reset_n && loader_ready;
+  assign act_ready = clk_reset_n && writer_ready;
+  assign res_valid = clk_reset_n && output_valid;
 
   // -------------------------------------------------------------------------
   // Scan
