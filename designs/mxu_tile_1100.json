@@ -23,21 +23,21 @@
   "bench": {
     "top": "mxu_tb",
     "files": [
-      "rtl/mxu_sync.sv",
-      "rtl/mxu_reset_sync.sv",
-      "rtl/mxu_sram.sv",
-      "rtl/mxu_control.sv",
-      "rtl/mxu_loader.sv",
-      "rtl/mxu_act_writer.sv",
-      "rtl/mxu_sequencer.sv",
-      "rtl/mxu_launch.sv",
-      "rtl/mxu_output.sv",
-      "rtl/mxu_row_pipe.sv",
-      "rtl/mxu_top.sv",
-      "tb/mxu_tb.sv"
+      "build/mxu_top_eco/src/rtl/mxu_sync.sv",
+      "build/mxu_top_eco/src/rtl/mxu_reset_sync.sv",
+      "build/mxu_top_eco/src/rtl/mxu_sram.sv",
+      "build/mxu_top_eco/src/rtl/mxu_control.sv",
+      "build/mxu_top_eco/src/rtl/mxu_loader.sv",
+      "build/mxu_top_eco/src/rtl/mxu_act_writer.sv",
+      "build/mxu_top_eco/src/rtl/mxu_sequencer.sv",
+      "build/mxu_top_eco/src/rtl/mxu_launch.sv",
+      "build/mxu_top_eco/src/rtl/mxu_output.sv",
+      "build/mxu_top_eco/src/rtl/mxu_row_pipe.sv",
+      "build/mxu_top_eco/src/rtl/mxu_top.sv",
+      "build/mxu_top_eco/src/tb/mxu_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/mxu_top_eco/src/tb"
     ],
     "data": [
       "tests/cases"
@@ -49,13 +49,13 @@
       "+test=drain",
       "+test=widths",
       "+test=saturation",
-      "+test=outbuf",
+      "+test=outbuf +region_after",
       "+test=backpressure +seed=1",
       "+test=regs",
       "+test=busy",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=handshake +domain=clk",
+      "+test=handshake +domain=clk +stream_reset_after",
       "+test=handshake +domain=aclk"
     ]
   },

@@ -60,13 +60,13 @@
       "+test=drain +aclk_ns=2.0",
       "+test=widths +aclk_ns=2.0",
       "+test=saturation +aclk_ns=2.0",
-      "+test=outbuf +aclk_ns=2.0",
+      "+test=outbuf +region_after +aclk_ns=2.0",
       "+test=backpressure +seed=1 +aclk_ns=2.0",
       "+test=regs +aclk_ns=2.0",
       "+test=busy +irq_after +aclk_ns=2.0",
       "+test=resets +seed=1 +aclk_ns=2.0",
       "+test=resets +seed=2 +aclk_ns=2.0",
-      "+test=handshake +domain=clk +aclk_ns=2.0",
+      "+test=handshake +domain=clk +stream_reset_after +aclk_ns=2.0",
       "+test=handshake +domain=aclk +aclk_ns=2.0"
     ]
   },

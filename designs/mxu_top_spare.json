@@ -60,13 +60,13 @@
       "+test=drain",
       "+test=widths",
       "+test=saturation",
-      "+test=outbuf",
+      "+test=outbuf +region_after",
       "+test=backpressure +seed=1",
       "+test=regs",
       "+test=busy +irq_after",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=handshake +domain=clk",
+      "+test=handshake +domain=clk +stream_reset_after",
       "+test=handshake +domain=aclk"
     ]
   },

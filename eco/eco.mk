@@ -3,14 +3,16 @@
 # Registered irq as an ECO on release 1.0's engine
 # ---------------------------------------------------------------------------
 
-# Release 1.0's sources and flow stay as they are and still build its
-# routed engine, which is the start of this ECO. The RTL and testbench
-# changes are patches, applied here to a copy.
+# The sources and flow of release 1.0's engine still build its routed
+# engine, which is the start of this ECO. The RTL and testbench changes are
+# patches, applied here to a copy, which is also the source of the current
+# engines. The last patch adds the testbench's checks of the stream reset
+# gating and of the output regions.
 ECO         := mxu_top_eco
 ECO_DIR     := $(BUILD)/$(ECO)
 ECO_KEYS    := $(ECO_DIR)/keys
 ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := eco/irq_register.patch eco/irq_register_tb.patch
+ECO_PATCHES := eco/irq_register.patch eco/irq_register_tb.patch eco/stream_reset_tb.patch
 ECO_RTL     := $(TOP_RTL_FILES:%=$(ECO_SRC)/%)
 ECO_START   := $(TOP_DIR)/final.odb
 

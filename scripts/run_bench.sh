@@ -6,39 +6,46 @@
 #
 # Usage: scripts/run_bench.sh [RUN ...]
 #   RUN is a plusargs entry such as "+test=resets +seed=2"; with none, every
-#   entry of the run list below is run. BENCH_BUILD overrides the build folder.
+#   entry of the run list below is run. BENCH_BUILD overrides the build folder
+#   and BENCH_SOURCES the folder that holds rtl/ and tb/, by default the
+#   patched copy that make eco-src writes.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-/var/cache/mxu-build/bench}
+sources=${BENCH_SOURCES:-build/mxu_top_eco/src}
 cd "$root"
+if [ ! -f "$sources/tb/mxu_tb.sv" ]; then
+  echo "no testbench in $sources (make eco-src writes it)"
+  exit 1
+fi
 
 # Sources
 rtl_files=(
-  rtl/mxu_pkg.sv
-  rtl/mxu_sync.sv
-  rtl/mxu_reset_sync.sv
-  rtl/mxu_clock_gate.sv
-  rtl/mxu_sram.sv
-  rtl/mxu_csa_tree.sv
-  rtl/mxu_column.sv
-  rtl/mxu_tile.sv
-  rtl/mxu_control.sv
-  rtl/mxu_loader.sv
-  rtl/mxu_act_writer.sv
-  rtl/mxu_sequencer.sv
-  rtl/mxu_launch.sv
-  rtl/mxu_output.sv
-  rtl/mxu_row_pipe.sv
-  rtl/mxu_top.sv
+  $sources/rtl/mxu_pkg.sv
+  $sources/rtl/mxu_sync.sv
+  $sources/rtl/mxu_reset_sync.sv
+  $sources/rtl/mxu_clock_gate.sv
+  $sources/rtl/mxu_sram.sv
+  $sources/rtl/mxu_csa_tree.sv
+  $sources/rtl/mxu_column.sv
+  $sources/rtl/mxu_tile.sv
+  $sources/rtl/mxu_control.sv
+  $sources/rtl/mxu_loader.sv
+  $sources/rtl/mxu_act_writer.sv
+  $sources/rtl/mxu_sequencer.sv
+  $sources/rtl/mxu_launch.sv
+  $sources/rtl/mxu_output.sv
+  $sources/rtl/mxu_row_pipe.sv
+  $sources/rtl/mxu_top.sv
 )
 model_files=(
   tests/models/fakeram_256x128.v
   tests/models/icg_asap7.v
 )
 bench_files=(
-  tb/mxu_tb.sv
+  $sources/tb/mxu_tb.sv
 )
 
 # Run list
@@ -47,13 +54,13 @@ runs=(
   "+test=drain"
   "+test=widths"
   "+test=saturation"
-  "+test=outbuf"
+  "+test=outbuf +region_after"
   "+test=backpressure +seed=1"
   "+test=regs"
-  "+test=busy"
+  "+test=busy +irq_after"
   "+test=resets +seed=1"
   "+test=resets +seed=2"
-  "+test=handshake +domain=clk"
+  "+test=handshake +domain=clk +stream_reset_after"
   "+test=handshake +domain=aclk"
 )
 
@@ -64,7 +71,7 @@ if [ "${BENCH_SKIP_BUILD:-0}" != 1 ]; then
 verilator --binary --timing -j 2 --threads 1 \
   -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps \
-  -Itb \
+  -I$sources/tb \
   --top-module mxu_tb \
   -Mdir "$build/obj" \
   -o mxu_tb \
