@@ -10,7 +10,6 @@ LEVELS := tile top
 include flow/common.mk
 include tools/tools.mk tools/equivalence.mk
 include $(LEVELS:%=flow/%.mk) eco/eco.mk
-include eco/width.mk
 include flow/ci.mk flow/checks.mk
 
 # A fresh checkout has no build folder

@@ -155,8 +155,8 @@ set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk]
 # ===========================================================================
 
 # rst_n and aresetn are asynchronous. Each enters its domain through a
-# two-stage synchronizer and also gates that domain's valid and ready outputs
-# directly, so the bound covers both the synchronizer's first stage and the
-# port gates. They have no hold relation to either clock.
+# two-stage synchronizer, and aresetn also gates the AXI4-Lite valid and
+# ready outputs directly, so the bound covers the synchronizers' first
+# stages and those port gates. They have no hold relation to either clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -4,11 +4,10 @@
 # ---------------------------------------------------------------------------
 
 # The engine is the one after the irq ECO, with its patched RTL. CHECK_ENGINE
-# = release checks release 1.0's engine instead. A speed grade checks its
-# own engine, built from the patched RTL, and CHECK_ENGINE = width the
-# spare-cell engine after the LOAD.FULL_WIDTH ECO.
+# = release checks release 1.0's engine instead. A speed grade or the
+# spare-cell levels check their own engine, built from the patched RTL.
 CHECK_ENGINE    ?= $(if $(GRADE),grade,eco)
-CHECKS_DIR      := $(BUILD)/checks$(if $(filter width,$(CHECK_ENGINE)),_width,$(GRADE:%=_%))
+CHECKS_DIR      := $(BUILD)/checks$(GRADE:%=_%)
 CHECKS_THREADS  ?= 4
 
 # ---------------------------------------------------------------------------
@@ -51,10 +50,8 @@ CHECK_TILE_NETLIST  := $(TILE_DIR)/final.v
 CHECK_TILE_DEF      := $(TILE_DIR)/final.def
 CHECK_TILE_CHAINS   := $(TILE_DIR)/reports/6_scan_stitch.txt
 
-CHECK_ENGINE_DIR    := $(strip $(if $(filter eco,$(CHECK_ENGINE)),$(ECO_DIR), \
-                         $(if $(filter width,$(CHECK_ENGINE)),$(WIDTH_DIR),$(TOP_DIR))))
-CHECK_ENGINE_RTL    := $(strip $(if $(filter release,$(CHECK_ENGINE)),rtl, \
-                         $(if $(filter width,$(CHECK_ENGINE)),$(WIDTH_SRC)/rtl,$(ECO_SRC)/rtl)))
+CHECK_ENGINE_DIR    := $(if $(filter eco,$(CHECK_ENGINE)),$(ECO_DIR),$(TOP_DIR))
+CHECK_ENGINE_RTL    := $(if $(filter release,$(CHECK_ENGINE)),rtl,$(ECO_SRC)/rtl)
 CHECK_TOP_NETLIST   := $(CHECK_ENGINE_DIR)/final.v
 CHECK_TOP_DEF       := $(CHECK_ENGINE_DIR)/final.def
 CHECK_TOP_SYNTH     := $(CHECK_ENGINE_DIR)/1_synth.v
@@ -164,13 +161,12 @@ check-floorplan-top:
 	  CI_DIR=$(CHECKS_DIR) FLOORPLAN_DEF=$(CHECK_TOP_DEF)
 
 # A grade's LEF abstracts, port order and the engine's feed points against
-# release 1.1's: the tile's and the changed engine's views, and the feed
-# points of release 1.0's grid, which the ECO kept
+# release 1.0's tile and engine, whose outline, pins, pin order and grid
+# release 1.1's ECO kept
 DROP_IN_TILE        := $(BUILD)/$(TILE)
-DROP_IN_TOP         := $(BUILD)/$(ECO)
+DROP_IN_TOP         := $(BUILD)/$(TOP)
 DROP_IN_SOURCES     := $(BUILD)/$(TOP)/reports/power_sources.toml
 
-ifneq ($(CHECK_ENGINE),width)
 check-drop-in: $(TILE_DIR)/$(TILE).lef $(TOP_DIR)/$(TOP).lef
 	$(call run_check,drop_in,python3 scripts/drop_in.py \
 	  --lef tile $(DROP_IN_TILE)/$(TILE).lef $(TILE_DIR)/$(TILE).lef \
@@ -178,14 +174,6 @@ check-drop-in: $(TILE_DIR)/$(TILE).lef $(TOP_DIR)/$(TOP).lef
 	  --netlist tile $(DROP_IN_TILE)/final.v $(TILE_DIR)/final.v \
 	  --netlist engine $(DROP_IN_TOP)/final.v $(TOP_DIR)/final.v \
 	  --sources $(DROP_IN_SOURCES) $(TOP_DIR)/reports/power_sources.toml)
-else
-# The changed engine against release 1.2's, whose tile and power grid it
-# keeps as they are
-check-drop-in: $(TOP_DIR)/$(TOP).lef $(WIDTH_DIR)/$(TOP).lef
-	$(call run_check,drop_in,python3 scripts/drop_in.py \
-	  --lef engine $(TOP_DIR)/$(TOP).lef $(WIDTH_DIR)/$(TOP).lef \
-	  --netlist engine $(TOP_DIR)/final.v $(WIDTH_DIR)/final.v)
-endif
 
 # Spare-cell clusters of the routed tile and engine against the plan, each
 # with its spare-cell map beside its layout
@@ -193,16 +181,13 @@ spare_inputs = SPARE_CELLS='$($1_SPARE_CELLS)' SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) 
   SPARE_TIE_LOW=$(SPARE_TIE_LOW) SPARE_CLUSTERS=$(CHECK_SPARE_$1_CLUSTERS) \
   SPARE_DISTANCE=$(CHECK_SPARE_$1_DISTANCE) SPARE_SPREAD=$(CHECK_SPARE_SPREAD)
 
-# A changed engine names the spares that its change used
-SPARE_USED_INPUT = $(if $(filter width,$(CHECK_ENGINE)),SPARE_USED="$$(cat $(WIDTH_USED))")
-
 check-spare-cells:
 	$(call run_check,spare_cells_tile,$(call spare_inputs,TILE) \
 	  SPARE_DEF=$(TILE_DIR)/final.def SPARE_LEFS='$(CHECK_LEFS)' \
 	  SPARE_MAP=$(TILE_DIR)/$(TILE)_spare_map.csv \
 	  openroad -threads 1 -no_splash -no_init -exit scripts/spare_cells.tcl)
 	$(call run_check,spare_cells_top,$(call spare_inputs,TOP) \
-	  SPARE_DEF=$(CHECK_ENGINE_DIR)/final.def $(SPARE_USED_INPUT) \
+	  SPARE_DEF=$(CHECK_ENGINE_DIR)/final.def \
 	  SPARE_LEFS='$(CHECK_LEFS) $(PLATFORM_DIR)/lef/$(CHECK_SRAM).lef $(TOP_TILE_LEF)' \
 	  SPARE_MAP=$(CHECK_ENGINE_DIR)/$(TOP)_spare_map.csv \
 	  openroad -threads 1 -no_splash -no_init -exit scripts/spare_cells.tcl)
@@ -230,54 +215,45 @@ checks:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The tile, then the engine after the irq ECO, then the checks. The build
+# The tile, then the engine, then the checks of one part. Without GRADE the
+# part is release 1.1's tile and its engine after the irq ECO, and the build
 # makes the tile, release 1.0's engine, which is the ECO's start, and the
-# ECO. Each sign-off runs whatever the one before gave, and the design is
+# ECO. Each sign-off runs whatever the one before gave, and the part is
 # signed off only where both give SIGNOFF PASS and every check passes.
 # SIGNOFF_FLAGS passes options such as --release or --record to both runs.
 # The sign-off runs stay on lines of their own, away from the line that
 # calls make, so that make -n does not start them.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS := $(strip $(if $(filter width,$(CHECK_ENGINE)),$(WIDTH), \
-                     $(if $(GRADE),$(TILE)_$(GRADE) $(TOP)_$(GRADE), \
-                     $(TILE) $(if $(filter release,$(CHECK_ENGINE)),$(TOP),$(ECO)))))
+SIGNOFF_CONFIGS := $(strip $(if $(GRADE),$(TILE)_$(GRADE) $(TOP)_$(GRADE), \
+                     $(TILE) $(if $(filter release,$(CHECK_ENGINE)),$(TOP),$(ECO))))
 SIGNOFF_BUILD   := tile top $(if $(filter release,$(CHECK_ENGINE)),,eco-src) \
-                   $(if $(GRADE),top-views,$(if $(filter release,$(CHECK_ENGINE)),,eco-gds $(ECO_DIR)/$(TOP).lef)) \
-                   $(if $(filter width,$(CHECK_ENGINE)),width-src width-synth width-gds $(WIDTH_ABSTRACT))
+                   $(if $(GRADE),top-views,$(if $(filter release,$(CHECK_ENGINE)),,eco-gds $(ECO_DIR)/$(TOP).lef))
 
-# The other levels of the current releases, which make signoff also builds
-# and signs off: the 1.1 GHz grade, the spare-cell levels and, in the spare
-# part after them, the engine after the LOAD.FULL_WIDTH ECO (made with
-# GRADE=spare and CHECK_ENGINE=width), whose sign-off reads the spare tile's
+# The levels of the current products, which make signoff builds and signs
+# off: the 1.1 GHz grade and the spare-cell levels at 1.0 GHz
 SIGNOFF_GRADES  := 1100 spare
 
-# Release 1.1's levels are built first, since the others take their pins and
-# views. The three parts then go on side by side, each with its log in its
-# checks folder: their builds one at a time, and one sign-off run at a time
-# over all parts, because a run of the engine takes up to 36 GB. The checks
-# run beside the other parts' sign-off runs.
-SIGNOFF_PARTS   := $(CHECKS_DIR) $(SIGNOFF_GRADES:%=$(CHECKS_DIR)_%) $(CHECKS_DIR)_width
+# Release 1.0's tile and engine are built first, from the current sources,
+# because the others take their pins from them and the drop-in check
+# compares with their views. The two parts then go on side by side, each
+# with its log in its checks folder: their builds one at a time, and one
+# sign-off run at a time over both parts, because a run of the engine takes
+# up to 36 GB. The checks run beside the other part's sign-off runs.
+SIGNOFF_BASE    := tile top eco-src $(TOP_ABSTRACT)
+SIGNOFF_PARTS   := $(SIGNOFF_GRADES:%=$(CHECKS_DIR)_%)
 SIGNOFF_LOCK    := $(BUILD)/signoff.lock
 BUILD_LOCK      := $(BUILD)/build.lock
 
 ifeq ($(GRADE),)
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_BASE) || status=1; \
 	mkdir -p $(SIGNOFF_PARTS); \
 	pids=; \
-	for grade in "" $(SIGNOFF_GRADES); do \
-	  dir=$(CHECKS_DIR)$${grade:+_$$grade}; \
-	  echo "=== signoff: part $${grade:-release 1.1}, log in $$dir/signoff.log"; \
-	  if [ "$$grade" = spare ]; then \
-	    echo "=== signoff: release 1.3 after it, log in $(CHECKS_DIR)_width/signoff.log"; \
-	    { $(MAKE) --no-print-directory GRADE=spare signoff-levels > $$dir/signoff.log 2>&1; \
-	      first=$$?; \
-	      $(MAKE) --no-print-directory GRADE=spare CHECK_ENGINE=width signoff-levels \
-	        > $(CHECKS_DIR)_width/signoff.log 2>&1 && [ $$first -eq 0 ]; } & \
-	  else \
-	    $(MAKE) --no-print-directory GRADE=$$grade signoff-levels > $$dir/signoff.log 2>&1 & \
-	  fi; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  dir=$(CHECKS_DIR)_$$grade; \
+	  echo "=== signoff: part $$grade, log in $$dir/signoff.log"; \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-levels > $$dir/signoff.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \

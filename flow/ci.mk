@@ -40,11 +40,11 @@ CI_CHAIN_BALANCE        := 0.10
 # Steps
 # ---------------------------------------------------------------------------
 
-# The function checks run once, on the current sources of release 1.3, in
-# the background from the start, and the flow steps of the grade's levels
-# and then of the spare-cell levels run meanwhile in this order, the first
-# that fails ending them. Release 1.0's levels are frozen, and make signoff
-# rebuilds them.
+# The function checks run once, on the current sources, in the background
+# from the start, and the flow steps of the grade's levels and then of the
+# spare-cell levels run meanwhile in this order, the first that fails
+# ending them. Release 1.0's levels are frozen, and make signoff rebuilds
+# them.
 CI_FLOW  := tile-flow top-flow tile-equivalence tile-early top-early floorplan
 CI_GRADE := 1100
 CI_SPARE := spare
@@ -133,17 +133,20 @@ define ci_signoff
 	  || { echo "ci: the verdict is none of $(CI_VERDICTS)"; exit 1; }
 endef
 
-# The two levels' function checks run side by side, each on CI_THREADS. The
-# engine's are those of the current sources, release 1.0's RTL and bench
-# with the patches of the irq ECO and of the LOAD.FULL_WIDTH ECO.
+# The two levels' function checks run side by side, each on CI_THREADS, on
+# the spare-cell levels of the 1.0 GHz product. Both run the engine
+# testbench on the current sources with the patches of the irq ECO and of
+# the stream reset tests.
+CI_FUNCTION_LEVELS := $(TILE)_$(CI_SPARE) $(TOP)_$(CI_SPARE)
+
 ci-function:
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-tile-function ci-top-function
 
-ci-tile-function:
-	$(call ci_signoff,signoff/$(TILE).toml,--only $(CI_FUNCTION),$(CI_DIR)/tile_function)
+ci-tile-function: $(ECO_SRC)/patched
+	$(call ci_signoff,signoff/$(word 1,$(CI_FUNCTION_LEVELS)).toml,--only $(CI_FUNCTION),$(CI_DIR)/tile_function)
 
-ci-top-function: $(WIDTH_SRC)/patched
-	$(call ci_signoff,signoff/$(WIDTH).toml,--only $(CI_FUNCTION),$(CI_DIR)/top_function)
+ci-top-function: $(ECO_SRC)/patched
+	$(call ci_signoff,signoff/$(word 2,$(CI_FUNCTION_LEVELS)).toml,--only $(CI_FUNCTION),$(CI_DIR)/top_function)
 
 # ---------------------------------------------------------------------------
 # Flow through scan stitching, and its checks in each mode

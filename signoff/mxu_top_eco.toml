@@ -228,8 +228,8 @@ reason = "write data bits 31 to 16 fall only on reserved bits, which writes igno
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
 
-# The raw resets also gate the valid and ready outputs of their ports. Those
-# gates lead only to output ports, so they are no crossing into a register.
+# aresetn also gates the AXI4-Lite valid and ready outputs. Those gates lead
+# only to output ports, so they are no crossing into a register.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]

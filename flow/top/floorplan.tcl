@@ -231,15 +231,15 @@ place_pin -pin_name clk       -layer M7 -location [list [top_microns $clock_x] [
 place_pin -pin_name scan_en   -layer M5 -location [list [top_microns [expr {$clock_x + $pin_offset}]] [top_microns $pin_y]] -force_to_die_boundary
 place_pin -pin_name test_mode -layer M5 -location [list [top_microns [expr {$clock_x + 2 * $pin_offset}]] [top_microns $pin_y]] -force_to_die_boundary
 
-# rst_n gates the ready and valid outputs of both stream edges through gates
-# alone, with half a period to reach either, so it enters above its
-# synchronizer near the middle of the north edge rather than beside the clock.
+# rst_n goes to its synchronizer alone, so it enters above it near the
+# middle of the north edge rather than beside the clock.
 place_pin -pin_name rst_n -layer M5 -location [list [top_microns $reset_x] [top_microns $pin_y]] -force_to_die_boundary
 
 # Streams: activations on the south two thirds of the west edge, weights on
-# the north third, results along the whole east edge. The outputs that rst_n
-# gates come first, at the north end of each edge, nearest rst_n, so the
-# activation stream's ready stands with the weight stream's. Bits follow
+# the north third, results along the whole east edge. The handshake outputs
+# come first, at the north end of each edge, nearest the clk reset
+# synchronizer that gates them, so the activation stream's ready stands with
+# the weight stream's. Bits follow
 # evenly from bit 0, as the tile orders its chain bits, and alternate
 # between M4 and M6.
 set edge_margin 2.0
