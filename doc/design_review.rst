@@ -398,6 +398,9 @@ sequencer), and a used spare flop's chain order, length and polarity.
 7 Findings on the release 1.3 change
 ====================================
 
+Release 1.3 was not released (Monteria-MXU Specification, section 14). The fixes below
+stand in the documents at commit ``01c8f4d``, where its scripts run.
+
 The change of release 1.3 (Monteria-MXU Specification, section 14, with Monteria-MXU
 Interface, sections 3.1 to 5) was worked through by a reviewer who had only those two
 documents, after the ECO's first complete run (run 76). The reviewer found the cases of
@@ -446,4 +449,57 @@ W8   The crossing table of section 6.6        minor     The load request row nam
 W9   Section 14.1 leaves out                  minor     Corrected.                               Section 14.1
      ``read_data[15]`` and puts the rise of
      ``differs[6]`` one cycle early.
+==== ======================================== ========= ======================================== ==============================================
+
+8 Faults after release and the review of their fixes
+=====================================================
+
+Two faults were found in the sources of every release after release 1.2 and release 2.0
+were made, each with the failing case below (D1 and D2). Their fixes changed the port
+gating of the plan's reset rule (R8), so a reviewer who had only the specification, the
+interface and the integration notes worked the changed behaviour through them (X1 to
+X5). The rows are listed below.
+
+==== ======================================== ========= ======================================== ==============================================
+ID   Failing case                             Severity  Fix, or reason for none                  Covered by
+==== ======================================== ========= ======================================== ==============================================
+D1   A DRAIN job's final K-block has one      serious   The set's last plane ends the region     ``+region_after``: the case and an abort
+     plane, so the reserve and the set's                hold before the reserve is looked at,    swept around the plane, failing on the RTL
+     last plane come in one cycle and the               so a later abort owes the region and     before the fix and passing after it, in the
+     region stays held. ``aresetn`` during              returns nothing. Specification section   bench check of run 86
+     the set's drain returns the region,                3.5 states it.
+     and the output stage frees it again,
+     so the credit counts nine regions.
+     Set 8 of the next job overwrites set
+     0's words, and the port stops after
+     eight sets.
+D2   ``rst_n`` falls 30 ps before a ``clk``   serious   The stream outputs follow the            ``+stream_reset_after``: ``rst_n`` dropped
+     edge during a load. ``wt_ready``,                  synchronized ``rst_n`` alone and close   between edges while each output is 1, each
+     gated by the raw pin, falls at once,               after the second edge that samples it    held until the next edge, failing before the
+     and the source's flops sample it                   low. R8's fix now holds for the          fix and passing after it; the port rule of
+     metastable, so a beat is dropped or                AXI4-Lite port alone, and the path of    every run, run 86
+     repeated. ``act_ready`` and                        G7 no longer exists.
+     ``res_valid`` fail the same way.
+X1   A stretched final K-block goes on        moderate  Section 3.5 now gives the region back    ``+region_after``, run 86
+     after the set's last plane, and                    only for an abort before the last
+     section 3.5 gave the region back for               plane.
+     an abort anywhere inside it.
+X2   Interface section 5.3 gives the fourth   minor     Section 5.3 now gives the fourth edge    ``+test=resets``, whose port rule holds ready
+     ``clk`` edge after ``aresetn`` for the             as the latest one. The exact count was   at 0 from the fourth edge
+     ready outputs, and specification                   not restated.
+     sections 1.3 and 6.6 imply an earlier
+     one.
+X3   The latency table of interface section   minor     The table states that its counts need    Not covered: no check reports the crossing
+     3.4 holds only for crossing paths                  paths under half a period. The 1.0 ns    paths of the current engines
+     under half a period, and a path near               bound stays, because the wires are far
+     the 1.0 ns bound could also let a done             shorter.
+     toggle reach ``aclk`` before the reset.
+X4   "0 from the second edge" reads one way   minor     Interface section 5.2 and integration    ``+stream_reset_after`` and the port rule of
+     for the streams and another for the                notes section 3.4 say after which edge   every run, run 86
+     AXI4-Lite port.                                    each port closes and at which a
+                                                        transfer can still move.
+X5   Specification section 5.3 gave half a    minor     The port budgets of the constraints are  Sign-off timing of run 86
+     period for the synchronizer's path to              given, and section 5.4 lists the
+     the stream ports, and section 5.4 no               synchronized ``rst_n``'s run to the
+     longer listed its run to the east.                 result port.
 ==== ======================================== ========= ======================================== ==============================================

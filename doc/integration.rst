@@ -66,9 +66,9 @@ constraints on the routed netlist and SPEF, one corner and one mode a session, a
 arrival at that pin is added into each budget. Port delays therefore count from the
 clock edge at the level's clock pin, with the late arrival in each ``-max`` delay and
 the early arrival in each ``-min`` delay. Each file names the pin and the two arrivals
-in its header. The bound of 1.0 ns from ``rst_n`` and ``aresetn`` ignores clock latency,
-so for the outputs of each clock it is cut by the same late arrival and those paths stay
-timed as before.
+in its header. The bound of 1.0 ns from ``aresetn`` to the AXI4-Lite outputs ignores
+clock latency, so it is cut by the same late arrival and those paths stay timed as
+before.
 
 The files name ports, clocks and one library cell only. The SRAM derate names
 ``fakeram_256x128``, so the SRAM's Liberty must be read with them, as it is for the
@@ -305,9 +305,16 @@ Reset       Minimum length         Domain
                                    abort of a running job on the ``clk`` side
 =========== ====================== =====================================================
 
-They may be asserted alone or together, in either order. From the edge at which a
-reset is sampled low, every port behind it stops accepting and offering transfers
-(Monteria-MXU Interface, section 5.2). Each path from a reset pin is bounded to 1.0 ns
+They may be asserted alone or together, in either order. The AXI4-Lite port stops
+accepting and offering transfers from the ``aclk`` edge at which ``aresetn`` is sampled
+low. ``aresetn`` must also reset the AXI4-Lite master's side of the port, as AXI
+requires, because the engine's outputs on that port follow the ``aresetn`` pin and a
+response may be waiting when it falls. The stream ports change only after ``clk``
+edges, in a reset too, so stream partners that keep running through a reset of the
+engine alone sample them as any other ``clk`` output. They close after the second
+``clk`` edge that samples ``rst_n`` low, and a beat or word that moves at either of
+those two edges belongs to the load or job that the reset cuts off (Monteria-MXU
+Interface, section 5.2). Each path from a reset pin is bounded to 1.0 ns
 with no hold check. The synchronizers have no test bypass: in test mode the engine's
 resets come from the synchronizer flops, which scan loads like any other, and shift mode
 holds both reset pins at 1.
@@ -512,8 +519,10 @@ test program must use release 1.2's chain map.
 9 Release 1.3, LOAD.FULL_WIDTH
 ==============================
 
-Release 1.3 changes one register bit: LOAD.FULL_WIDTH (Monteria-MXU Interface, sections
-3.1 and 4.1). The change is made in the metal layers M1 to M4 of release 1.2's routed
+Release 1.3 was not released, and the current engines do not contain its change
+(Monteria-MXU Specification, section 14). This section describes it as built at commit
+``01c8f4d``, where its scripts run. Release 1.3 changes one register bit:
+LOAD.FULL_WIDTH. The change is made in the metal layers M1 to M4 of release 1.2's routed
 engine from its spare cells (Monteria-MXU Specification, section 14), so every cell,
 the base layers, the power grid and the clock tree are release 1.2's, and the tile is
 release 1.2's ``mxu_tile_spare``. Software that writes ones to the reserved bits of

@@ -75,8 +75,9 @@ Port                Dir    Width   Clock Description
 All stream ports follow the valid/ready rule: a beat moves on a rising edge of
 ``clk`` where valid and ready are both 1. The source holds valid and data stable
 until the beat moves. The engine holds ``res_valid``, ``res_data`` and ``res_last``
-stable until the word is taken, except when ``rst_n`` is asserted. The engine's
-ready outputs may rise and fall without a beat.
+stable until the word is taken, except in an ``rst_n`` reset (section 5.2). The
+engine's ready outputs may rise and fall without a beat. ``wt_ready``, ``act_ready``
+and ``res_valid`` change only after rising edges of ``clk``, in a reset too.
 
 2.2 Tile ports
 --------------
@@ -171,21 +172,10 @@ that holds every weight of the group and stores w and the planes w-1 down to 0.
 ``wt_ready`` is 0 for exactly w + 1 cycles after each group's last beat, one cycle
 to find the width and one for each plane. With a source that offers a beat every
 cycle, ``wt_ready`` therefore has no gap inside a group and a gap of at most 9
-cycles between groups. The load ends after the last group is written. The bank then
+cycles between groups. During a load ``wt_ready`` is 1 in every cycle but those w + 1,
+whatever the source offers. The load ends after the last group is written. The bank then
 counts as ready with n groups, LOAD_DONE is set in IRQ_STATUS, and ``wt_ready``
 stays 0 until the next LOAD.
-
-A load written with LOAD.FULL_WIDTH at 1 (release 1.3) skips the width detection:
-every group of that load is stored at w = 8, with planes 7 down to 0, whatever its
-weights. ``wt_ready`` is then 0 for exactly 9 cycles after the last beat of each group
-but the last, and a job on that bank takes 8 cycles for each group in every tile, with
-the stall rules of section 3.4 as for any job. Results are the same as with
-the detected width, because the eight planes of an INT8 weight are its own
-two's-complement bits. With FULL_WIDTH at 0 a load is exactly as described above,
-cycle for cycle. The bit is taken with the other LOAD fields when the load starts,
-so it applies to the whole load, and each load sets it anew. Groups of a bank
-stored at full width and groups stored at their detected width never mix within
-one load, but a bank keeps the widths of its last load only.
 
 A load replaces the bank's contents. The bank is not ready from the LOAD write
 until the load ends. A job never reads a bank that is not ready, and a load is
@@ -231,7 +221,9 @@ and DRAIN (see 4.3).
 The final K-block of a DRAIN job writes only the result store, so after a DRAIN
 job the accumulators hold the sums from before that K-block. After power-up or a
 ``rst_n`` reset each channel group's accumulators are undefined until a job with
-CLEAR has written that channel group.
+CLEAR has written that channel group. The same holds for each channel group of a job
+that ``aresetn`` aborts, because the planes issued before the abort still reach the
+tiles.
 
 3.3 Results
 -----------
@@ -271,6 +263,33 @@ its last result word has been written into the output buffer. The done event
 crosses to ``aclk`` and sets JOB_DONE. Result words may still be waiting at the
 result port at that time.
 
+The latencies between the register file and the streams are listed below. A request
+crosses to ``clk`` and a done event to ``aclk`` through a two-stage synchronizer, so
+each crossing takes one edge more where the first stage misses the change. w is the
+width of the load's last group.
+
+=================================== ============================ ==========================================
+From                                To                           Latency
+=================================== ============================ ==========================================
+``aclk`` edge at which an accepted  First ``clk`` edge at which  5th or 6th ``clk`` edge after it
+LOAD takes effect (its response     ``wt_ready`` is 1
+rises)
+``aclk`` edge at which an accepted  First ``clk`` edge at which  5th or 6th ``clk`` edge after it
+START takes effect                  ``act_ready`` is 1
+``clk`` edge that takes the load's  LOAD_DONE set                w + 2 ``clk`` cycles, then the 3rd or 4th
+last beat                                                        ``aclk`` edge
+``clk`` edge that writes a DRAIN    JOB_DONE set                 7 ``clk`` cycles, then the 3rd or 4th
+job's last word into the output                                  ``aclk`` edge
+buffer
+``clk`` edge at which the weight    JOB_DONE set                 17 ``clk`` cycles, then the 3rd or 4th
+SRAMs read the last plane of a job                               ``aclk`` edge
+without DRAIN
+=================================== ============================ ==========================================
+
+The counts hold while each crossing path is shorter than half a ``clk`` period. The
+constraints bound these paths to 1.0 ns, and the routed grade engine's longest took
+314 ps (Monteria-MXU Specification, section 12.1).
+
 Throughput is given as ``plane_rate = ideal_cycles / cycles``. ``ideal_cycles``
 is the sum of w over every group of every pixel set of the job. ``cycles`` is the
 time, in ``clk`` cycles, from the ``aclk`` edge at which both the address and the
@@ -299,16 +318,14 @@ Address Name         Access Fields
 0x14    JOB          RW     [2:0] K_BLOCKS - 1, [5:4] CHANNEL_GROUPS - 1, [8] BANK,
                             [12] CLEAR, [13] DRAIN
 0x18    PIXEL_SETS   RW     [15:0] number of pixel sets
-0x1C    LOAD         RW     [0] BANK, [13:8] GROUPS, [15] FULL_WIDTH; a write
-                            starts a load
+0x1C    LOAD         RW     [0] BANK, [13:8] GROUPS; a write starts a load
 0x20    BANK_GROUPS  RO     [5:0] groups in bank 0, [13:8] groups in bank 1
                             (0 while the bank is not ready)
 ======= ============ ====== ==========================================================
 
-LOAD.FULL_WIDTH is new in release 1.3. In releases 1.0 to 1.2 and in the 1.1 GHz
-grade (release 2.0) bit 15 of LOAD is reserved: writes ignore it and reads return 0.
-Software written for those releases must write 0 to it, because on release 1.3 a 1
-makes the load full width, with the same results but longer jobs.
+Bit 15 of LOAD is reserved in the current engines, releases 1.4 and 2.1: writes ignore
+it and reads return 0. Release 1.3's change, which was not released, defined it as
+LOAD.FULL_WIDTH (Monteria-MXU Specification, section 14). Software must write 0 to it.
 
 The reset values are 0, except PIXEL_SETS, which is 1. ``irq`` is driven by a
 flip-flop on ``aclk`` that holds the OR of ``IRQ_STATUS & IRQ_ENABLE``, so it never
@@ -376,16 +393,17 @@ Requests that meet              Outcome
 =============================== =========================================================
 Load and job on one bank        Cannot meet: LOAD is refused for the running job's bank
                                 and START for a bank that is loading.
-Load on one bank, job on other  Both proceed; each bank has its own SRAM pair. A
-                                full-width load does not change the running job's
-                                widths or timing, which come from its own bank.
+Load on one bank, job on other  Both proceed; each bank has its own SRAM pair.
 START while BUSY                Refused; the running job is unchanged.
 JOB or PIXEL_SETS while BUSY    Refused; the running job is unchanged.
 Chain write and port read on    The chain's write takes the cycle; the port read waits.
 the output buffer               No result word is lost or repeated.
-Read and write of registers     A read whose address is taken at the same edge as the
-                                later handshake of a write returns the values from
-                                before that write.
+Read and write of registers     A read returns the values that the registers hold after
+                                the edge that takes its address, so it sees every write
+                                whose response rose at that edge or earlier. A read whose
+                                address is taken at the same edge as the later handshake
+                                of a write therefore returns the values from before that
+                                write.
 Hardware set and write clear    The bit stays set.
 of one IRQ_STATUS bit
 Activation write and job read   Cannot meet: the writer fills a bank only after the
@@ -419,14 +437,20 @@ Reset       Minimum length         Reason
 5.2 Port behaviour in reset
 ---------------------------
 
-No port accepts or offers a transfer while the logic behind it is in reset. From
-the edge at which ``rst_n`` is sampled low, ``wt_ready``, ``act_ready`` and
-``res_valid`` are 0. From the edge at which ``aresetn`` is sampled low,
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are 0. They stay 0 until the domain's synchronized reset has been
+No port accepts or offers a transfer while the logic behind it is in reset.
+``wt_ready``, ``act_ready`` and ``res_valid`` follow the synchronized ``rst_n``, so
+they change only after ``clk`` edges. They are 0 after the second ``clk`` edge that
+samples ``rst_n`` low, so a beat or word can still move at the first and second such
+edges, and it then belongs to the load or job that the reset cuts off. The ``clk``
+domain enters reset at the third such edge. ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` follow the ``aresetn`` pin, so
+no AXI4-Lite transfer takes place at or after the ``aclk`` edge at which ``aresetn`` is
+sampled low. They stay 0 until the domain's synchronized reset has been
 released, which takes 2 to 3 cycles of its clock after the reset input rises. A
 transfer that was waiting when its reset was asserted is lost, and the source may
-drop it. ``irq`` is not gated by ``aresetn``. It falls when the synchronized reset
+drop it. A START or LOAD write whose address and data were both taken before
+``aresetn`` was sampled low, and whose response had not been taken, may still start
+its job or load, which the reset then aborts, and its response is lost. ``irq`` is not gated by ``aresetn``. It falls when the synchronized reset
 clears the registers and its flip-flop, at the same edge, 2 to 3 ``aclk`` cycles after
 ``aresetn`` falls, and stays 0 until an enabled status bit is set after the reset.
 ``rst_n`` alone does not clear ``irq``: a job or load that it cuts off sets
@@ -450,11 +474,11 @@ Reset of ``clk`` alone (``rst_n``):
 
 Reset of ``aclk`` alone (``aresetn``):
 
-* the registers return to their reset values, so both banks are not ready, no
-  interrupt is pending and LOAD.FULL_WIDTH is 0;
+* the registers return to their reset values, so both banks are not ready and no
+  interrupt is pending;
 * the ``clk`` side aborts: the sequencer issues no further plane or activation
-  word, a load stops taking beats, and ``act_ready`` and ``wt_ready`` are 0 from the
-  fourth ``clk`` edge that samples ``aresetn`` low;
+  word, a load stops taking beats, and ``act_ready`` and ``wt_ready`` are 0 at the
+  latest from the fourth ``clk`` edge that samples ``aresetn`` low;
 * the aborted job still sends whole pixel sets only, and only sets whose final
   K-block had been fully issued before the abort, which implies that all of their
   activation beats had been taken; these follow the job's earlier words in the
@@ -462,6 +486,11 @@ Reset of ``aclk`` alone (``aresetn``):
 * the ``clk`` side is idle again before the minimum ``aresetn`` length has passed,
   so a LOAD in the first cycle after the release is taken as usual (a START is
   refused until a bank has been loaded again).
+
+After either reset the engine takes the next beats offered on each stream as those of
+the next LOAD or job, the beat waiting at the reset included. The system must
+therefore drop the rest of a cut-off load's or job's beats before the next LOAD or
+START.
 
 No reset starts, repeats or completes a job. A job is reported exactly once, as
 JOB_DONE or JOB_ABORTED, unless ``aresetn`` clears the report. A job or load cut

@@ -233,9 +233,12 @@ SRAM enable without a register, and the two-entry skid buffer covers the SRAM's 
 cycle of read latency.
 
 The sequencer starts a set's final K-block only while it holds a free region (eight at
-reset). It reserves the region when that K-block starts, gives it back if an abort
-comes inside the K-block, because no slots are then owed, and gets it back otherwise
-when the set's last word is read from the SRAM. ``region_freed`` and ``set_written``
+reset). It reserves the region when that K-block starts. An abort before the set's last
+plane has been issued gives the region back, because no slots are then owed. From that
+plane on the slots are owed, even where the abort falls in a stretched K-block's
+remaining cycles or in the cycle that both reserves the region and issues the last
+plane of a one-plane K-block, and the region returns only when the set's last word is
+read from the SRAM. ``region_freed`` and ``set_written``
 reach the sequencer through the four stages of ``mxu_row_pipe`` (section 5.4).
 
 The sequencer reports a job without DRAIN done 15 cycles after issuing its last plane,
@@ -259,8 +262,9 @@ Let ``P[k]`` be the planes of K-block k (the sum of its C widths) and
   ``B`` is the length of its earlier K-blocks, because that K-block waits for the
   previous set's last slot.
 * The single-port buffer writes and reads ``8*C`` words for each set, so with
-  ``res_ready`` at 1 the job settles at one set per ``16*C`` cycles once the eight
-  output regions are in use.
+  ``res_ready`` at 1 the job settles at one set per ``16*C`` cycles on average once
+  the eight output regions are in use. Single sets are then shorter and longer than
+  ``16*C`` by turns.
 
 A set of the job therefore takes, in steady state with ``res_ready`` at 1,
 
@@ -499,13 +503,14 @@ North   AXI4-Lite, ``irq``, ``aclk``, ``aresetn``, ``scan_in[8]`` and both
         to ``scan_out[8]`` above the east end of tile 7.
 ======= ==========================================================================
 
-``rst_n`` gates the ready and valid outputs of both stream edges through gates alone,
-within half a period. Those outputs therefore come first at the north end of each edge,
-and ``rst_n`` enters above the ``clk`` reset synchronizer, whose two flops are fenced
-into the top of the channel nearest the middle of the die. Run 5 set this placement
-after the path from ``rst_n`` to ``res_valid`` took 670 ps, and the path then took
-383 ps. The west edge holds 388 pins, the east edge 259 and the north edge 131, and the
-floorplan check finds none off its side.
+The ``clk`` reset synchronizer gates the ready and valid outputs of both stream
+edges, which must reach their pins within the port budgets of the constraints (550 ps
+for ``wt_ready`` and ``act_ready`` and 500 ps for ``res_valid`` at 1.0 GHz, 459 ps and
+409 ps in the grade). Those outputs therefore come first at the north end of each edge,
+the synchronizer's two flops are fenced into the top of the channel between tiles 2 and
+3, next to the middle of the die, and ``rst_n`` enters above them. The west edge
+holds 388 pins, the east edge 259 and the north edge 131, and the floorplan check finds
+none off its side.
 
 5.4 Signals across the tile row
 -------------------------------
@@ -522,8 +527,7 @@ Signal                      Direction     Carried by                            
 ``set_written``             East to west  The same four stages                          4 cycles
 Synchronized ``rst_n``      To each tile  Repeaters, then the tile's own reset          1 cycle
                                           register
-Raw ``rst_n``               To the east   Repeaters to the result port's gate           Within
-                                                                                        1.0 ns
+Synchronized ``rst_n``      To the east   Repeaters to the result port's gate           Port budget
 ``scan_en``, ``test_mode``  To each tile  Buffer tree in the channels                   Set by mode
 Scan chains 0 to 7          West to east  Wires from each tile's lock-up latch to the   Shift only
                                           next tile
@@ -712,10 +716,9 @@ Job request toggle       aclk to    Toggle through a synchronizer. ``job_start``
                                     are sampled without one.
 Job done toggle          clk to     Toggle through a synchronizer. BUSY clears when it
                          aclk       arrives.
-Load request toggle      aclk to    Toggle through a synchronizer. The bank, group count
-                         clk        and, from release 1.3, FULL_WIDTH are held stable by
-                                    LOADING, and copied at the edge where ``load_start``
-                                    rises.
+Load request toggle      aclk to    Toggle through a synchronizer. The bank and group
+                         clk        count are held stable by LOADING, and copied at the
+                                    edge where ``load_start`` rises.
 Load done toggle         clk to     Toggle through a synchronizer
                          aclk
 ``clk`` domain reset     clk to     The synchronized ``rst_n`` through a synchronizer. It
@@ -754,10 +757,14 @@ synchronizer has no test bypass, because a multiplexer from the raw pin left a p
 every register of the domain that case analysis could not cut (engine sign-off run 7);
 in test mode scan loads its flops like any other. The tile takes the synchronized ``rst_n`` and
 registers it once at its north edge, so it discards its chain inputs in the first cycle
-after its ``rst_n`` rises. Every valid and ready output of a port is also gated by its
-raw reset input, so no port accepts or offers a transfer from the cycle its reset is
-asserted. The minimum lengths and the effect of each domain's reset alone are given in
-Monteria-MXU Interface, section 5.
+after its ``rst_n`` rises. The AXI4-Lite valid and ready outputs are also gated by the
+raw ``aresetn``, so that port accepts and offers no transfer from the cycle that
+``aresetn`` is asserted, which AXI allows because ``aresetn`` resets both sides of the
+port. The stream outputs are gated by the synchronized ``rst_n`` alone, so they change
+only after ``clk`` edges. They close after the second ``clk`` edge that samples
+``rst_n`` low, before the edge at which the logic behind them enters reset. The
+minimum lengths and the effect of each domain's reset alone are given in Monteria-MXU
+Interface, section 5.
 
 With ``test_mode`` at 1 the tile bypasses its reset register and takes its ``rst_n`` pin
 directly, so every tile is in reset exactly while the synchronizer's output is 0, and the
@@ -1414,6 +1421,13 @@ stores every group at w = 8 without width detection (Monteria-MXU Interface, sec
 3.1 and 4.1). The tile is release 1.2's ``mxu_tile_spare``, unchanged, and the level is
 ``mxu_top_width_eco``, signed off against the engine's limits of section 10 with a
 ``[frozen]`` table that allows no added, moved, removed or resized cell.
+
+Release 1.3 was signed off in the working build but not released. Its patches and
+scripts (``eco/full_width.patch``, ``eco/full_width_tb.patch``, ``eco/full_width.tcl``
+and ``eco/width.mk``) stay in the repository outside the build and CI, and run at
+commit ``01c8f4d`` on release 1.2's sources and routed engine. The current engines,
+releases 1.4 and 2.1, do not contain the change, and bit 15 of LOAD is reserved in
+them. This section describes the change as it stands at that commit.
 
 14.1 Function
 -------------
