@@ -26,11 +26,11 @@ grade-%: FORCE
 spare-%: FORCE
 	@$(MAKE) --no-print-directory GRADE=spare $*
 
-# Hand-off views of the tile and the changed engine, or of a grade's tile
-# and engine: GDS, LEF, Liberty, netlist, SPEF and SDC. The spare-cell
-# levels add the map of their spares, which their check writes.
+# Hand-off views of a tile and its engine: GDS, LEF, Liberty, netlist, SPEF
+# and SDC. The spare-cell levels add the map of their spares, which their
+# check writes. make eco-views builds those of the irq ECO's engine.
 .PHONY: views
-views: tile-gds tile-views $(if $(GRADE),top-gds top-views,eco-views) \
+views: tile-gds tile-views top-gds top-views \
        $(if $(TILE_SPARE_CELLS),check-spare-cells)
 
 .PHONY: $(LEVELS:%=clean-%)

@@ -262,3 +262,17 @@ hold   = { scan_en = 0, test_mode = 0, "mxu_tile/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, through the tiles' scan pins"
+
+# ---------------------------------------------------------------------------
+# Faults of the region hold and the stream reset gating
+# ---------------------------------------------------------------------------
+
+# Each patch puts back one fault of the engine's sources into the patched
+# copy that the bench reads, and the bench must fail on it.
+[[fault]]
+patch = "tests/cases/faults/region_reserve_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/stream_raw_rst_n.patch"
+fails = "bench"
