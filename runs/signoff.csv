@@ -59,20 +59,20 @@ mxu_top,timed_endpoints,34157
 mxu_top,wire_length_um,335120
 mxu_top_1100,bench_cycles,4769
 mxu_top_1100,bench_ideal_cycles,4608
-mxu_top_1100,cell_area_um2,3179.01
+mxu_top_1100,cell_area_um2,3237.94
 mxu_top_1100,core_area_um2,85562.6
 mxu_top_1100,die_area_um2,89237
-mxu_top_1100,excepted_endpoints,170
+mxu_top_1100,excepted_endpoints,164
 mxu_top_1100,exceptions,16
-mxu_top_1100,hold_slack_ns,0.009207
+mxu_top_1100,hold_slack_ns,0.013794
 mxu_top_1100,max_delays_ns,1
 mxu_top_1100,period_ns,0.909
 mxu_top_1100,plane_rate,0.96624
 mxu_top_1100,power_mw,137.615
-mxu_top_1100,setup_slack_ns,0.023285
-mxu_top_1100,synth_cells,10833
+mxu_top_1100,setup_slack_ns,0.03103
+mxu_top_1100,synth_cells,10837
 mxu_top_1100,timed_endpoints,34157
-mxu_top_1100,wire_length_um,334172
+mxu_top_1100,wire_length_um,336804
 mxu_top_eco,bench_cycles,4769
 mxu_top_eco,bench_ideal_cycles,4608
 mxu_top_eco,cell_area_um2,3156.63
@@ -91,20 +91,20 @@ mxu_top_eco,timed_endpoints,34161
 mxu_top_eco,wire_length_um,335126
 mxu_top_spare,bench_cycles,4769
 mxu_top_spare,bench_ideal_cycles,4608
-mxu_top_spare,cell_area_um2,3229
+mxu_top_spare,cell_area_um2,3216.51
 mxu_top_spare,core_area_um2,85562.6
 mxu_top_spare,die_area_um2,89237
-mxu_top_spare,excepted_endpoints,170
+mxu_top_spare,excepted_endpoints,164
 mxu_top_spare,exceptions,16
-mxu_top_spare,hold_slack_ns,0.013409
+mxu_top_spare,hold_slack_ns,0.013121
 mxu_top_spare,max_delays_ns,1
 mxu_top_spare,period_ns,1
 mxu_top_spare,plane_rate,0.96624
 mxu_top_spare,power_mw,128.802
-mxu_top_spare,setup_slack_ns,0.022984
-mxu_top_spare,synth_cells,10844
-mxu_top_spare,timed_endpoints,34257
-mxu_top_spare,wire_length_um,338608
+mxu_top_spare,setup_slack_ns,0.023161
+mxu_top_spare,synth_cells,10845
+mxu_top_spare,timed_endpoints,34243
+mxu_top_spare,wire_length_um,336111
 mxu_top_width_eco,bench_cycles,4769
 mxu_top_width_eco,bench_ideal_cycles,4608
 mxu_top_width_eco,cell_area_um2,3229
