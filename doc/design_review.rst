@@ -466,7 +466,7 @@ ID   Failing case                             Severity  Fix, or reason for none 
 D1   A DRAIN job's final K-block has one      serious   The set's last plane ends the region     ``+region_after``: the case and an abort
      plane, so the reserve and the set's                hold before the reserve is looked at,    swept around the plane, failing on the RTL
      last plane come in one cycle and the               so a later abort owes the region and     before the fix and passing after it, in the
-     region stays held. ``aresetn`` during              returns nothing. Specification section   bench check of run 86
+     region stays held. ``aresetn`` during              returns nothing. Specification section   bench check of run 91
      the set's drain returns the region,                3.5 states it.
      and the output stage frees it again,
      so the credit counts nine regions.
@@ -477,10 +477,10 @@ D2   ``rst_n`` falls 30 ps before a ``clk``   serious   The stream outputs follo
      edge during a load. ``wt_ready``,                  synchronized ``rst_n`` alone and close   between edges while each output is 1, each
      gated by the raw pin, falls at once,               after the second edge that samples it    held until the next edge, failing before the
      and the source's flops sample it                   low. R8's fix now holds for the          fix and passing after it; the port rule of
-     metastable, so a beat is dropped or                AXI4-Lite port alone, and the path of    every run, run 86
+     metastable, so a beat is dropped or                AXI4-Lite port alone, and the path of    every run, run 91
      repeated. ``act_ready`` and                        G7 no longer exists.
      ``res_valid`` fail the same way.
-X1   A stretched final K-block goes on        moderate  Section 3.5 now gives the region back    ``+region_after``, run 86
+X1   A stretched final K-block goes on        moderate  Section 3.5 now gives the region back    ``+region_after``, run 91
      after the set's last plane, and                    only for an abort before the last
      section 3.5 gave the region back for               plane.
      an abort anywhere inside it.
@@ -495,10 +495,10 @@ X3   The latency table of interface section   minor     The table states that it
      the 1.0 ns bound could also let a done             shorter.
      toggle reach ``aclk`` before the reset.
 X4   "0 from the second edge" reads one way   minor     Interface section 5.2 and integration    ``+stream_reset_after`` and the port rule of
-     for the streams and another for the                notes section 3.4 say after which edge   every run, run 86
+     for the streams and another for the                notes section 3.4 say after which edge   every run, run 91
      AXI4-Lite port.                                    each port closes and at which a
                                                         transfer can still move.
-X5   Specification section 5.3 gave half a    minor     The port budgets of the constraints are  Sign-off timing of run 86
+X5   Specification section 5.3 gave half a    minor     The port budgets of the constraints are  Sign-off timing of run 91
      period for the synchronizer's path to              given, and section 5.4 lists the
      the stream ports, and section 5.4 no               synchronized ``rst_n``'s run to the
      longer listed its run to the east.                 result port.

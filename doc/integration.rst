@@ -394,6 +394,10 @@ tests can use it the same way.
 6 Status
 ========
 
+The current products are release 1.4 at 1.0 GHz and release 2.1 at 1.1 GHz, whose
+differences at the chip section 10 gives. The rest of this section records release 1.1,
+the first signed-off engine with the registered ``irq``.
+
 Release 1.1 is signed off. It is release 1.0 with ``irq`` from a flip-flop, made by an
 ECO on release 1.0's routed engine (Monteria-MXU Specification, section 11). The sign-off
 command gave SIGNOFF PASS for ``mxu_tile`` and for the changed engine (configuration
@@ -547,3 +551,31 @@ holds for release 1.3 within that margin.
 The scan chains keep their lengths and order, and the two used spare flops now capture
 the new logic, so a test program must regenerate its patterns for release 1.3 with
 release 1.2's chain map. The 1.1 GHz grade (release 2.0) keeps bit 15 of LOAD reserved.
+
+10 Releases 1.4 and 2.1
+=======================
+
+Releases 1.4 and 2.1 are releases 1.2 and 2.0 laid out again from sources with two
+faults fixed (Monteria-MXU Design Review, section 8). Their tiles are those of releases
+1.2 and 2.0, and their engines keep the outline, pins, pin order and M9 feed points of
+release 1.1, which the drop-in check of ``make spare-checks`` and ``make grade-checks``
+holds (run 88). Two things change at the ports:
+
+* ``wt_ready``, ``act_ready`` and ``res_valid`` follow the synchronized ``rst_n`` and
+  change only after ``clk`` edges. In a reset of ``clk`` they now close after the second
+  edge that samples ``rst_n`` low, where they fell with the pin before, so a stream
+  source must count a beat taken at either of those edges as taken (Monteria-MXU
+  Interface, section 5.2). The engines' Liberty models have no arc from ``rst_n``, and
+  the three outputs are timed from ``clk`` alone.
+* After an ``aresetn`` abort of a set whose final K-block has a single plane, the next
+  job's results are no longer overwritten. No other behaviour changes.
+
+The engines' Liberty models agree with their routed netlists within 5.6 ps at SS in
+release 1.4 and 5.2 ps in release 2.1, on the setup of ``act_valid``, and within 2.8 ps
+at every other compared port, and are more optimistic than the netlist by at most
+0.1 ps (``make spare-views-compare`` and ``make grade-views-compare``, run 86). The
+views are built under the names of section 2.1 by ``make spare-views`` and ``make
+grade-views``, in ``build/mxu_top_spare/`` and ``build/mxu_top_1100/``. Scan chains and
+spare-cell maps are rebuilt with the engines, so a test program must take the chain map
+and the patterns of the new release.
+

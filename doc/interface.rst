@@ -76,8 +76,7 @@ All stream ports follow the valid/ready rule: a beat moves on a rising edge of
 ``clk`` where valid and ready are both 1. The source holds valid and data stable
 until the beat moves. The engine holds ``res_valid``, ``res_data`` and ``res_last``
 stable until the word is taken, except in an ``rst_n`` reset (section 5.2). The
-engine's ready outputs may rise and fall without a beat. ``wt_ready``, ``act_ready``
-and ``res_valid`` change only after rising edges of ``clk``, in a reset too.
+engine's ready outputs may rise and fall without a beat.
 
 2.2 Tile ports
 --------------
@@ -443,15 +442,18 @@ they change only after ``clk`` edges. They are 0 after the second ``clk`` edge t
 samples ``rst_n`` low, so a beat or word can still move at the first and second such
 edges, and it then belongs to the load or job that the reset cuts off. The ``clk``
 domain enters reset at the third such edge. ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` follow the ``aresetn`` pin, so
-no AXI4-Lite transfer takes place at or after the ``aclk`` edge at which ``aresetn`` is
-sampled low. They stay 0 until the domain's synchronized reset has been
-released, which takes 2 to 3 cycles of its clock after the reset input rises. A
-transfer that was waiting when its reset was asserted is lost, and the source may
-drop it. A START or LOAD write whose address and data were both taken before
-``aresetn`` was sampled low, and whose response had not been taken, may still start
-its job or load, which the reset then aborts, and its response is lost. ``irq`` is not gated by ``aresetn``. It falls when the synchronized reset
-clears the registers and its flip-flop, at the same edge, 2 to 3 ``aclk`` cycles after
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` follow the ``aresetn`` pin,
+so no AXI4-Lite transfer takes place at or after the ``aclk`` edge at which
+``aresetn`` is sampled low. The handshake outputs of each port stay 0 until the
+domain's synchronized reset has been released, which takes 2 to 3 cycles of its clock
+after the reset input rises. A transfer that was waiting when its reset was asserted
+is lost, and the source may drop it. A START or LOAD write whose address and data were
+both taken before ``aresetn`` was sampled low, and whose response had not been taken,
+may still start its job or load, which the reset then aborts, and its response is
+lost.
+
+``irq`` is not gated by ``aresetn``. It falls when the synchronized reset clears the
+registers and its flip-flop, at the same edge, 2 to 3 ``aclk`` cycles after
 ``aresetn`` falls, and stays 0 until an enabled status bit is set after the reset.
 ``rst_n`` alone does not clear ``irq``: a job or load that it cuts off sets
 JOB_ABORTED or LOAD_ABORTED, and ``irq`` rises one ``aclk`` cycle later where that bit
