@@ -458,7 +458,7 @@ Two faults were found in the sources of every release after release 1.2 and rele
 were made, each with the failing case below (D1 and D2). Their fixes changed the port
 gating of the plan's reset rule (R8), so a reviewer who had only the specification, the
 interface and the integration notes worked the changed behaviour through them (X1 to
-X5). The rows are listed below.
+X5), and sign-off's gate-level simulation found X6. The rows are listed below.
 
 ==== ======================================== ========= ======================================== ==============================================
 ID   Failing case                             Severity  Fix, or reason for none                  Covered by
@@ -466,7 +466,7 @@ ID   Failing case                             Severity  Fix, or reason for none 
 D1   A DRAIN job's final K-block has one      serious   The set's last plane ends the region     ``+region_after``: the case and an abort
      plane, so the reserve and the set's                hold before the reserve is looked at,    swept around the plane, failing on the RTL
      last plane come in one cycle and the               so a later abort owes the region and     before the fix and passing after it, in the
-     region stays held. ``aresetn`` during              returns nothing. Specification section   bench check of run 91
+     region stays held. ``aresetn`` during              returns nothing. Specification section   bench check of run 93
      the set's drain returns the region,                3.5 states it.
      and the output stage frees it again,
      so the credit counts nine regions.
@@ -477,10 +477,10 @@ D2   ``rst_n`` falls 30 ps before a ``clk``   serious   The stream outputs follo
      edge during a load. ``wt_ready``,                  synchronized ``rst_n`` alone and close   between edges while each output is 1, each
      gated by the raw pin, falls at once,               after the second edge that samples it    held until the next edge, failing before the
      and the source's flops sample it                   low. R8's fix now holds for the          fix and passing after it; the port rule of
-     metastable, so a beat is dropped or                AXI4-Lite port alone, and the path of    every run, run 91
+     metastable, so a beat is dropped or                AXI4-Lite port alone, and the path of    every run, run 93
      repeated. ``act_ready`` and                        G7 no longer exists.
      ``res_valid`` fail the same way.
-X1   A stretched final K-block goes on        moderate  Section 3.5 now gives the region back    ``+region_after``, run 91
+X1   A stretched final K-block goes on        moderate  Section 3.5 now gives the region back    ``+region_after``, run 93
      after the set's last plane, and                    only for an abort before the last
      section 3.5 gave the region back for               plane.
      an abort anywhere inside it.
@@ -495,11 +495,18 @@ X3   The latency table of interface section   minor     The table states that it
      the 1.0 ns bound could also let a done             shorter.
      toggle reach ``aclk`` before the reset.
 X4   "0 from the second edge" reads one way   minor     Interface section 5.2 and integration    ``+stream_reset_after`` and the port rule of
-     for the streams and another for the                notes section 3.4 say after which edge   every run, run 91
+     for the streams and another for the                notes section 3.4 say after which edge   every run, run 93
      AXI4-Lite port.                                    each port closes and at which a
                                                         transfer can still move.
-X5   Specification section 5.3 gave half a    minor     The port budgets of the constraints are  Sign-off timing of run 91
+X5   Specification section 5.3 gave half a    minor     The port budgets of the constraints are  Sign-off timing of run 93
      period for the synchronizer's path to              given, and section 5.4 lists the
      the stream ports, and section 5.4 no               synchronized ``rst_n``'s run to the
      longer listed its run to the east.                 result port.
+X6   At power-up the stream outputs follow    minor     Interface section 5.2 states that the    Gate-level simulation from all ones in the
+     flops of unknown state until the                   partners must move nothing before that   sign-off of run 93
+     synchronized reset reaches them, so a              edge, and the testbench counts no
+     word is offered at the second ``clk``              transfer before the first reset has
+     edge of the power-up reset. Sign-off's             taken effect.
+     simulation from all ones failed on it
+     (run 91).
 ==== ======================================== ========= ======================================== ==============================================

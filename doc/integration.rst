@@ -313,8 +313,9 @@ response may be waiting when it falls. The stream ports change only after ``clk`
 edges, in a reset too, so stream partners that keep running through a reset of the
 engine alone sample them as any other ``clk`` output. They close after the second
 ``clk`` edge that samples ``rst_n`` low, and a beat or word that moves at either of
-those two edges belongs to the load or job that the reset cuts off (Monteria-MXU
-Interface, section 5.2). Each path from a reset pin is bounded to 1.0 ns
+those two edges belongs to the load or job that the reset cuts off. At power-up they are
+unknown until that second edge, so the stream partners must move nothing before it
+(Monteria-MXU Interface, section 5.2). Each path from a reset pin is bounded to 1.0 ns
 with no hold check. The synchronizers have no test bypass: in test mode the engine's
 resets come from the synchronizer flops, which scan loads like any other, and shift mode
 holds both reset pins at 1.

@@ -441,7 +441,9 @@ No port accepts or offers a transfer while the logic behind it is in reset.
 they change only after ``clk`` edges. They are 0 after the second ``clk`` edge that
 samples ``rst_n`` low, so a beat or word can still move at the first and second such
 edges, and it then belongs to the load or job that the reset cuts off. The ``clk``
-domain enters reset at the third such edge. ``s_axi_awready``, ``s_axi_wready``,
+domain enters reset at the third such edge. At power-up the three outputs follow flops
+whose state is unknown until that second edge, so the stream partners must move no beat
+or word before it, for example by being held in reset with the engine. ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` follow the ``aresetn`` pin,
 so no AXI4-Lite transfer takes place at or after the ``aclk`` edge at which
 ``aresetn`` is sampled low. The handshake outputs of each port stay 0 until the

@@ -167,7 +167,7 @@ index 251653b..03113f1 100644
        rst_n = 1'b0;
        clk_reset_assert_time = $realtime;
 diff --git a/tb/mxu_tb_streams.svh b/tb/mxu_tb_streams.svh
-index dcf7250..3208267 100644
+index dcf7250..e1c8c85 100644
 --- a/tb/mxu_tb_streams.svh
 +++ b/tb/mxu_tb_streams.svh
 @@ -62,6 +62,10 @@
@@ -197,7 +197,7 @@ index dcf7250..3208267 100644
      previous_res_valid = sampled_res_valid;
      previous_res_ready = sampled_res_ready;
      previous_res_data  = sampled_res_data;
-@@ -145,16 +149,27 @@
+@@ -145,16 +149,29 @@
        aresetn_low_clk_edges = 0;
      end
  
@@ -219,6 +219,8 @@ index dcf7250..3208267 100644
 +    // Ready and valid are gated from the third edge that samples rst_n low.
 +    // The synchronized reset takes two edges, and a beat or word that moves
 +    // at either of them belongs to the load or job that the reset cuts off.
++    // At power-up the engine's state is unknown until then, so the sources
++    // and the sink count nothing before the first reset has taken effect.
 +    if (rst_n_low_clk_edges >= 3) begin
 +      if (sampled_wt_ready !== 1'b0 || sampled_act_ready !== 1'b0 || sampled_res_valid !== 1'b0) begin
 +        fail($sformatf("port active at clk edge %0d that samples rst_n low: wt_ready %b act_ready %b res_valid %b",
@@ -230,7 +232,7 @@ index dcf7250..3208267 100644
        return;
      end
      if (!clk_checks_on) begin
-@@ -170,7 +185,7 @@
+@@ -170,7 +187,7 @@
      end
  
      // A result word stays until it is taken
@@ -239,16 +241,17 @@ index dcf7250..3208267 100644
        if (sampled_res_valid !== 1'b1) begin
          fail("res_valid fell before the word was taken");
        end
-@@ -193,7 +208,7 @@
+@@ -193,7 +210,8 @@
    task automatic weight_source_step();
      longint idle;
  
 -    if (sampled_wt_valid && sampled_wt_ready && sampled_rst_n) begin
-+    if (sampled_wt_valid && sampled_wt_ready && rst_n_low_clk_edges < 3) begin
++    if (sampled_wt_valid && sampled_wt_ready && rst_n_low_clk_edges < 3
++        && (clk_checks_on || sampled_rst_n)) begin
        if (weight_taken >= weight_allowed) begin
          fail($sformatf("weight beat taken with no load to take it (%0d beats taken, %0d allowed)",
                         weight_taken, weight_allowed));
-@@ -216,6 +231,7 @@
+@@ -216,6 +234,7 @@
        end
        weight_last_beat_cycle = clk_cycle;
        weight_continuous      = 1'b1;
@@ -256,16 +259,17 @@ index dcf7250..3208267 100644
  
        weight_taken++;
        weight_range_position++;
-@@ -259,7 +275,7 @@
+@@ -259,7 +278,8 @@
    task automatic activation_source_step();
      longint idle;
  
 -    if (sampled_act_valid && sampled_act_ready && sampled_rst_n) begin
-+    if (sampled_act_valid && sampled_act_ready && rst_n_low_clk_edges < 3) begin
++    if (sampled_act_valid && sampled_act_ready && rst_n_low_clk_edges < 3
++        && (clk_checks_on || sampled_rst_n)) begin
        if (activation_taken >= activation_allowed) begin
          fail($sformatf("activation beat taken with no job to take it (%0d beats taken, %0d allowed)",
                         activation_taken, activation_allowed));
-@@ -279,6 +295,7 @@
+@@ -279,6 +299,7 @@
        end
        activation_last_beat_cycle = clk_cycle;
        activation_continuous      = 1'b1;
@@ -273,12 +277,13 @@ index dcf7250..3208267 100644
  
        activation_taken++;
        activation_range_position++;
-@@ -357,16 +374,20 @@
+@@ -357,16 +378,21 @@
    task automatic result_sink_step();
      int index;
  
 -    if (sampled_res_valid && sampled_res_ready && sampled_rst_n) begin
-+    if (sampled_res_valid && sampled_res_ready && rst_n_low_clk_edges < 3) begin
++    if (sampled_res_valid && sampled_res_ready && rst_n_low_clk_edges < 3
++        && (clk_checks_on || sampled_rst_n)) begin
        if (result_range_offset.size() == 0) begin
          fail($sformatf("result word with none expected (res_last %b, data %h)", sampled_res_last, sampled_res_data));
        end
