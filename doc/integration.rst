@@ -560,7 +560,7 @@ Releases 1.4 and 2.1 are releases 1.2 and 2.0 laid out again from sources with t
 faults fixed (Monteria-MXU Design Review, section 8). Their tiles are those of releases
 1.2 and 2.0, and their engines keep the outline, pins, pin order and M9 feed points of
 release 1.1, which the drop-in check of ``make spare-checks`` and ``make grade-checks``
-holds (run 88). Two things change at the ports:
+holds (run 93). Two things change at the ports:
 
 * ``wt_ready``, ``act_ready`` and ``res_valid`` follow the synchronized ``rst_n`` and
   change only after ``clk`` edges. In a reset of ``clk`` they now close after the second

@@ -10,34 +10,43 @@ Monteria-MXU Release Notes
 1 Releases
 ==========
 
-Four releases of Monteria-MXU are signed off: the hardened engine ``mxu_top`` with
-its hardened tile ``mxu_tile``, built in ASAP7 for 1.0 GHz on ``clk`` and 500 MHz on
-``aclk`` in releases 1.0 and 1.1, release 1.2, which is release 1.1 with spare cells and
-the released 1.0 GHz product, and release 2.0, a 1.1 GHz grade of release 1.1 in the same
-outline and pins. Release 1.3, release 1.2 with LOAD.FULL_WIDTH made in its metal
-layers, is signed off in the working build and awaits its release run. Runs are
-numbered as in Monteria-MXU Runs.
+The hardened engine ``mxu_top`` with its hardened tile ``mxu_tile`` is built in ASAP7
+with ``aclk`` at 500 MHz. Two releases are current: release 1.4, with ``clk`` at 1.0 GHz
+and spare cells in both levels, and release 2.1, the grade with ``clk`` at 1.1 GHz in the
+same outline and pins. They are releases 1.2 and 2.0 laid out again with two faults
+fixed. Releases 1.0, 1.1, 1.2 and 2.0 were signed off and are superseded, and release
+1.3 was signed off in the working build but not released. Runs are numbered as in
+Monteria-MXU Runs.
 
 ======= ================ ====================================================================
 Release Release commit   Content
 ======= ================ ====================================================================
-1.3     not yet made     Release 1.2 with LOAD.FULL_WIDTH, made as a metal-only ECO from the
-                         spare cells of release 1.2's engine (section 2). Its level gave
+1.4     ``2822b0a``      Release 1.2's spare-cell tile and engine at 1.0 GHz, with the
+                         engine laid out again from sources with the region hold and the
+                         stream reset gating fixed (section 2). In run 93, from a
+                         clean checkout of the release commit beside the locked limits,
+                         both levels gave SIGNOFF PASS with the release bars and their
+                         recorded figures, and every own check passed.
+2.1     ``2822b0a``      Release 2.0's grade at 1.1 GHz, with the engine laid out again
+                         from the same sources (section 2). Its two levels and own checks
+                         passed in the same run.
+1.3     not released     Release 1.2 with LOAD.FULL_WIDTH, made as a metal-only ECO from the
+                         spare cells of release 1.2's engine (section 3). Its level gave
                          SIGNOFF PASS with the release bars in the working build (run 81).
-                         The release run from a clean checkout is still to be made.
+                         Its scripts run at ``01c8f4d``.
 1.2     ``feb2034``      Release 1.1 with spare cells in the tile and the engine for metal-only
-                         fixes, a drop-in for release 1.1 (section 3). In run 69, from a
+                         fixes, a drop-in for release 1.1 (section 4). In run 69, from a
                          clean checkout of the release commit beside the locked limits,
                          the spare levels, release 1.1's two levels and the grade's two
                          gave SIGNOFF PASS with the release bars and their recorded
                          figures, and every own check passed.
-2.0     ``ca6f62e``      The 1.1 GHz grade of release 1.1, a drop-in for it (section 4). In
+2.0     ``ca6f62e``      The 1.1 GHz grade of release 1.1, a drop-in for it (section 5). In
                          run 49, from a clean checkout of the release commit beside the
                          locked limits, release 1.1's two levels and the grade's two gave
                          SIGNOFF PASS with the release bars and their recorded figures,
                          and every own check passed, the drop-in comparison included.
 1.1     ``424b8af``      Release 1.0 with ``irq`` driven by a flip-flop, made by an ECO on
-                         release 1.0's routed engine (section 5). The tile is unchanged.
+                         release 1.0's routed engine (section 6). The tile is unchanged.
                          Both levels gave SIGNOFF PASS with the release bars in run 27,
                          from a clean checkout of the release commit beside the locked
                          limits, and every own check passed.
@@ -47,14 +56,116 @@ Release Release commit   Content
                          and passed every check of the project's own as well.
 ======= ================ ====================================================================
 
-The RTL of ``rtl/`` has been frozen at commit ``b41a00b`` since the first sign-off.
-Releases 1.1, 1.2 and 2.0 change the engine's RTL only through the patch
-``eco/irq_register.patch``, which make applies to a copy.
+The RTL of ``rtl/`` was frozen at commit ``b41a00b`` at the first sign-off. Releases
+1.1, 1.2 and 2.0 change the engine's RTL only through the patch
+``eco/irq_register.patch``, which make applies to a copy. Releases 1.4 and 2.1 change
+``rtl/mxu_sequencer.sv`` and ``rtl/mxu_top.sv`` to fix two faults, at commit
+``00087e8``.
 
-2 Release 1.3, LOAD.FULL_WIDTH
+2 Releases 1.4 and 2.1, two fixes
+=================================
+
+2.1 What they are
+-----------------
+
+Release 1.4 is release 1.2's spare-cell tile and engine at 1.0 GHz, and release 2.1 is
+release 2.0's grade at 1.1 GHz, each with its engine laid out again from sources with
+two faults fixed (Monteria-MXU Design Review, section 8):
+
+* An ``aresetn`` abort during the slots or drain of a set whose final K-block had a
+  single plane returned the set's output region a second time, so a later job wrote
+  one set over another's unread words and then stopped. The set's last plane now ends
+  the region hold even in the cycle that reserves it (Monteria-MXU Specification,
+  section 3.5).
+* ``wt_ready``, ``act_ready`` and ``res_valid`` were also gated by the raw ``rst_n``
+  and fell between ``clk`` edges. They now follow the synchronized reset alone and
+  close after the second ``clk`` edge that samples ``rst_n`` low (Monteria-MXU
+  Interface, section 5.2).
+
+Nothing else changes at the ports or registers, and bit 15 of LOAD stays reserved. The
+tiles' RTL is unchanged, and their layouts give the figures of releases 1.2 and 2.0.
+Both engines keep release 1.1's outline, pins, pin order and feed points. Monteria-MXU
+Integration Notes, section 10, says what the chip sees.
+
+2.2 How they were made
+----------------------
+
+The fixes are in ``rtl/mxu_sequencer.sv`` and ``rtl/mxu_top.sv``, the sources that every
+release's engine is built from. Both current engines were laid out again by make with
+their own scripts and settings, one flow pass each, because the grade has no spare cells
+for a metal-only change and one pass serves both from one source. Release 1.2's spare
+clusters are rebuilt with the engine and stay free. The tests are
+``eco/stream_reset_tb.patch`` on the ``irq`` testbench, which ``make eco-src`` applies
+with the ``irq`` patches: ``+region_after`` on the ``outbuf`` run and
+``+stream_reset_after`` on the ``clk`` handshake run. Each failed on the RTL without its
+fix, and two ``[[fault]]`` entries in each engine's configuration
+(``tests/cases/faults/region_reserve_wins.patch`` and ``stream_raw_rst_n.patch``) put
+the faults back in every sign-off run. ``make signoff`` now signs off these two products
+only, after building release 1.0's tile and engine from the same sources for their pins
+and the drop-in comparison. Monteria-MXU Runs, record of the reset fixes, gives the runs.
+
+2.3 Figures
+-----------
+
+The engines' figures are listed below beside those of releases 1.2 and 2.0, from the
+release run (run 93) and from runs 60, 61, 43 and 39. The tiles' figures equal those
+of releases 1.2 and 2.0 (sections 4.3 and 5.3).
+
+=============================== ================== ================== ================== ==================
+Figure                          Release 1.2        Release 1.4        Release 2.0        Release 2.1
+=============================== ================== ================== ================== ==================
+Setup at SS, hold at FF         +23.0, +13.4 ps    +23.2, +13.1 ps    +23.3, +9.2 ps     +31.0, +13.8 ps
+Neighbor paths, flat            203.6, 39.6 ps     219.4, 35.7 ps     251.2, 35.0 ps     224.4, 36.5 ps
+Worst register path, flat       +26.6, +13.0 ps    +26.6, +13.0 ps    +8.7, +12.7 ps     +8.7, +12.7 ps
+Skew on clk at SS, FF           25.2, 22.3 ps      24.9, 20.1 ps      16.3, 15.3 ps      18.2, 23.4 ps
+SRAM clock advance at SS        35.1 to 51.3 ps    36.6 to 49.7 ps    18.2 to 44.7 ps    31.5 to 53.9 ps
+Static IR drop                  1.22%              1.30%              1.52%              1.78%
+Power on the workload           128.8 mW           128.6 mW           137.6 mW           137.7 mW
+Synthesized, placed cells       10,844, 22,395     10,845, 22,064     10,833, 21,435     10,837, 22,416
+Excepted endpoints              170                164                170                164
+Coverage, lines and branches    100%, 99.7%        100%, 99.7%        100%, 99.7%        100%, 99.7%
+Mutants, all and control        29 of 30, 20 of 20 29 of 30, 20 of 20 29 of 30, 20 of 20 29 of 30, 20 of 20
+Plane rate                      0.966              0.966              0.966              0.966
+Largest distance to a spare     41.8 um            42.2 um            n/a                n/a
+Engine utilization              51.5%              51.4%              51.3%              51.5%
+=============================== ================== ================== ================== ==================
+
+2.4 Sign-off and release run
+----------------------------
+
+In the release run (run 93), ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of ``2822b0a`` beside the locked limits rebuilt every level and gave SIGNOFF
+PASS with the release bars at all four levels, 28 checks at each tile and 31 at each
+engine, ``faults`` and ``record`` included, and every own check of both products passed,
+the drop-in comparison and the spare-cell check included. Its layouts equal the working
+build's byte for byte. A first release run (run 91) failed the grade tile's gate-level
+simulation from all ones, because the testbench counted a word that the engine offered
+at the power-up reset's second edge, before the reset had reached the port (Monteria-MXU
+Design Review, finding X6). CI passed on the release commit in a fresh clone with an
+empty HOME in 780 s (run 94).
+
+2.5 Views and compatibility
+---------------------------
+
+``make spare-views`` and ``make grade-views`` build the views of section 8 in the levels'
+folders. ``make spare-views-compare`` and ``make grade-views-compare`` found the engines'
+Liberty models within 5.6 ps and 5.2 ps of their routed netlists, on the setup of
+``act_valid``, and within 2.8 ps at every other compared port, with the model at most
+0.1 ps the more optimistic (run 86). The models have no arc from ``rst_n``. The scan
+chains and spare-cell maps are those of the new layouts.
+
+3 Release 1.3, LOAD.FULL_WIDTH
 ==============================
 
-2.1 What it is
+Release 1.3 was signed off in the working build but not released, and the current
+engines of releases 1.4 and 2.1 do not contain its change. Its patches, scripts and
+sign-off configuration (``eco/full_width.patch``, ``eco/full_width_tb.patch``,
+``eco/full_width.tcl``, ``eco/width.mk``, ``eco/width_picture.tcl`` and
+``signoff/mxu_top_width_eco.toml``) stay in the repository outside the build and CI.
+They run at commit ``01c8f4d``, on release 1.2's sources and routed engine, and this
+section describes the release as it stands there.
+
+3.1 What it is
 --------------
 
 Release 1.3 is release 1.2 with one software-visible control: LOAD.FULL_WIDTH, bit 15
@@ -64,7 +175,7 @@ same results (Monteria-MXU Interface, sections 3.1 and 4.1). With the bit at 0 t
 engine behaves as release 1.2, cycle for cycle. No port, pin or clock changes, and the
 tile is release 1.2's ``mxu_tile_spare``.
 
-2.2 How it was made
+3.2 How it was made
 -------------------
 
 The change is the first metal-only change of the design. ``eco/full_width.tcl`` runs
@@ -81,10 +192,10 @@ power grid and the clock tree stay release 1.2's (Monteria-MXU Specification, se
 listed with their fixes in Monteria-MXU Design Review, section 7. Monteria-MXU Runs,
 record of release 1.3, gives the runs, the failed attempts among them.
 
-2.3 Figures
+3.3 Figures
 -----------
 
-The tile of release 1.3 is release 1.2's, and its figures are those of section 3.3.
+The tile of release 1.3 is release 1.2's, and its figures are those of section 4.3.
 The engine's figures are listed below beside release 1.2's, with the runs that measured
 them. Every target of the specification holds, and the figures equal release 1.2's
 but for the few that the change moves.
@@ -111,7 +222,7 @@ Coverage, lines and branches    100%, 99.7%            100%, 99.7% (run 79)
 Mutants, all and control        29 of 30, 20 of 20     29 of 30, 20 of 20 (run 79)
 =============================== ====================== ======================================
 
-2.4 Sign-off and checks
+3.4 Sign-off and checks
 -----------------------
 
 ``mxu_top_width_eco`` gave SIGNOFF PASS with 31 checks and its figures recorded (run
@@ -125,13 +236,13 @@ the ten used spares included (run 80). With the release bars the level then gave
 SIGNOFF PASS with 32 checks, ``record`` included, in the working build (run 81), and
 ``make width-signoff SIGNOFF_FLAGS=--release`` passed the level and every check of its
 part in 1 hour 15 minutes (run 83).
-``make signoff`` now signs off release 1.3's engine in the spare part after the spare
-levels, with ``make width-checks``, and is estimated at about 4 hours 45 minutes from a
-clean checkout, but has not run as a whole. CI with the function checks on release 1.3's
+At that commit ``make signoff`` signed off release 1.3's engine in the spare part after
+the spare levels, with ``make width-checks``, estimated at about 4 hours 45 minutes from
+a clean checkout, and it was not run as a whole. CI with the function checks on release 1.3's
 sources passed in a fresh clone of ``f389112`` with an empty HOME in 1,260 s, beside
 run 79 (run 82), and on ``874e7aa`` in 1,240 s (run 84).
 
-2.5 Views
+3.5 Views
 ---------
 
 ``make width-views`` builds the changed engine's GDS, LEF, Liberty at SS, TT and FF,
@@ -144,10 +255,10 @@ their nets, from the loader's at the west edge to the register file's, above the
 activation and weight SRAMs. Monteria-MXU Integration Notes, section 9, says what
 release 1.3 changes at the chip.
 
-3 Release 1.2, spare cells
+4 Release 1.2, spare cells
 ==========================
 
-3.1 What it is
+4.1 What it is
 --------------
 
 Release 1.2 is release 1.1's function at 1.0 GHz with spare cells designed into the
@@ -161,7 +272,7 @@ Review, section 6, the findings on it. Both levels keep release 1.1's outlines, 
 pin order and feed points, so release 1.2 is a drop-in for release 1.1, and every
 target of release 1.1 holds.
 
-3.2 How it was made
+4.2 How it was made
 -------------------
 
 ``make GRADE=spare`` (or a target with the prefix ``spare-``) runs release 1.1's flow
@@ -178,7 +289,7 @@ loader strip and pins are release 1.1's, as in the 1.1 GHz grade. The routed spa
 engine of run 58 with its 24 clusters numbered (``make spare-top-spare-picture``) is
 shown in Monteria-MXU Runs, record of release 1.2, section 4.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 Against release 1.1 (runs 26 and 20) the spare levels' figures are listed below, from
@@ -297,7 +408,7 @@ tie cells here and with them in the table above.
 |                     |                      | release bars (run 65)  |                            |
 +---------------------+----------------------+------------------------+----------------------------+
 
-3.4 Sign-off and release run
+4.4 Sign-off and release run
 ----------------------------
 
 Both levels were signed off against release 1.1's limits in the working build, one run
@@ -328,21 +439,21 @@ and the grade's and the spare levels' flow steps 732 s and 356 s beside them. On
 ``5b71c6b``, on an otherwise idle machine, CI passed in 858 s (run 68), and on the
 release commit ``feb2034`` in 983 s beside the release run's builds (run 70).
 
-3.5 Views and the spare-cell maps
+4.5 Views and the spare-cell maps
 ---------------------------------
 
 ``make spare-views`` builds the levels' views in their folders under the names of
-release 1.1's (section 6), and also writes ``mxu_tile_spare_map.csv`` and
+release 1.1's (section 8), and also writes ``mxu_tile_spare_map.csv`` and
 ``mxu_top_spare_map.csv`` there, one row for each spare and tie cell with its cell,
 type, cluster, place and the net on each pin, for the engineer of a later fix. ``make
 spare-views-compare`` compares the engine's Liberty models with its routed netlist.
 Monteria-MXU Integration Notes, section 8, says what release 1.2 changes at the chip,
 and Monteria-MXU Specification, section 13.6, gives the rules of a metal-only change.
 
-4 Release 2.0, the 1.1 GHz grade
+5 Release 2.0, the 1.1 GHz grade
 ================================
 
-4.1 What it is
+5.1 What it is
 --------------
 
 The grade runs ``clk`` at 1.1 GHz (909 ps at SS, 0.63 V and 100 C with 5% OCV) and
@@ -355,7 +466,7 @@ supply feed points, so either grade fits the same place on the chip. Monteria-MX
 Specification, section 12, gives its closure plan, and Monteria-MXU Design Review,
 section 5, the findings on that plan.
 
-4.2 How it was made
+5.2 How it was made
 -------------------
 
 ``make GRADE=1100`` (or a target with the prefix ``grade-``) runs the flow of release
@@ -368,7 +479,7 @@ holds constant. The RTL is unchanged. The tile's column logic closed by sizing a
 SLVT in the layout repairs, and the engine's few failing input paths by the same
 repairs (Monteria-MXU Runs, record of the grade).
 
-4.3 Figures
+5.3 Figures
 -----------
 
 Against release 1.1 (runs 26 and 35 for the tile, 26 and 43 for the engine) the
@@ -481,7 +592,7 @@ As at 1.0 GHz, the release bars count the engine testbench alone, which tile mut
 (run 35). The grade's engine has release 1.1's floorplan. Monteria-MXU Runs, record of
 the grade, section 6, shows it after routing (run 38).
 
-4.4 Release run
+5.4 Release run
 ---------------
 
 From a clean checkout of the release commit ``ca6f62e`` beside the locked limits, with
@@ -501,17 +612,17 @@ fresh clone of ``5281248`` with an empty HOME, on a machine that ran nothing els
 passed every step in 888 s, with the flow steps done in 555 s beside the function
 checks (run 48).
 
-4.5 Views and compatibility
+5.5 Views and compatibility
 ---------------------------
 
 ``make grade-views`` builds the grade's views in its folders under the names of
-release 1.1's (section 6), and ``make grade-views-compare`` compares the engine's
+release 1.1's (section 8), and ``make grade-views-compare`` compares the engine's
 Liberty models with its routed netlist. The drop-in check of ``make grade-checks``
 compares both levels' LEF abstracts, the port order of their netlists and the
 engine's feed points with release 1.1's. Monteria-MXU Integration Notes, section 7,
 says how the grades differ at the chip.
 
-4.6 Changes shared with release 1.1
+5.6 Changes shared with release 1.1
 -----------------------------------
 
 With the grade the tree gained its settings, sign-off configurations and checks, a
@@ -536,10 +647,10 @@ Patched, testbench patch of ``424b8af``    814 s        701 s
 Patched, testbench patch of ``ec5414c``    278 s        202 s
 ========================================== ============ ============
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 What changed
+6.1 What changed
 ----------------
 
 ``irq`` comes from the flip-flop ``u_control.irq_register`` on ``aclk``, reset by the
@@ -550,7 +661,7 @@ the same edge (Monteria-MXU Interface, section 4.1). In reset it is 0 from the s
 as the registers, as section 5.2 of the interface states. Nothing else changes at the
 ports or registers. Monteria-MXU Specification, section 11, describes the change.
 
-5.2 How it was made
+6.2 How it was made
 -------------------
 
 The change is an ECO on release 1.0's routed engine (the database after the timing ECO
@@ -577,7 +688,7 @@ with only the new flop excepted, and its goals allow no cell moved or removed an
 cells added. Equivalence compares the layout with the patched netlist, and the RTL,
 bench, mutant and coverage checks run on the patched sources.
 
-5.3 Tests
+6.3 Tests
 ---------
 
 The testbench patch ``eco/irq_register_tb.patch`` holds ``irq`` to the cycle in every
@@ -588,7 +699,7 @@ must stay 1. The final bench runs ``+test=irq`` after the busy run, in one simul
 so it keeps twelve runs. All twelve fail on release 1.0's RTL and pass on the patched
 RTL (Monteria-MXU Runs, record of runs 24 to 27, section 7).
 
-5.4 Sign-off and figures
+6.4 Sign-off and figures
 ------------------------
 
 The tile and the changed engine gave SIGNOFF PASS in run 26 (``make signoff
@@ -606,7 +717,7 @@ specification's, and measured figures name their run. The tile and the changed e
 were signed off in run 26, whose tile figures equal those of release 1.0 (run 20), and
 the checks of ``make checks`` ran on the changed engine in the same ``make signoff``.
 Run 42 rebuilt all three release layouts byte for byte with the shared scripts of
-section 4.6, and release 2.0's release run (run 49) and release 1.2's (run 69) rebuilt
+section 5.6, and release 2.0's release run (run 49) and release 1.2's (run 69) rebuilt
 and signed off both levels again with the release bars, every figure below that they
 measured as given.
 
@@ -694,27 +805,22 @@ measured as given.
 
 The tile's mutant figure is that of the release bars, with which the release is signed
 off. They count the engine testbench alone, and tile mutants 93, 102 and 106 survive it
-(section 9). Without them the tile testbench also counts, and the tile catches 20 of 20
+(section 10). Without them the tile testbench also counts, and the tile catches 20 of 20
 in control (run 26).
 
-5.5 Rebuilding releases 1.0 and 1.1
------------------------------------
+6.5 Rebuilding earlier releases
+-------------------------------
 
-Release 1.1 stays buildable from this tree, where ``make tile``, ``make eco`` and
-``make views`` build it as released (run 42 rebuilt its layouts byte for byte), and
-``make signoff`` signs it off before the grade, as release 2.0's release run (run 49)
-did with its recorded figures, and from its own commit, ``git checkout 424b8af`` and
-``make signoff``, as run 27 did. Release 1.0 stays
-buildable in two ways:
+Each earlier release rebuilds from its own commit with ``make signoff``: release 1.0 at
+``6dc9063`` (as run 23 did), release 1.1 at ``424b8af`` (run 27), release 2.0 at
+``ca6f62e`` (run 49) and release 1.2 at ``feb2034`` (run 69). Release 1.3's ECO runs at
+``01c8f4d`` with ``make width-signoff``, on release 1.2's engine, which ``make spare-top``
+builds there. In the current tree ``make tile`` and ``make top`` build release 1.0's
+levels from the fixed sources, for the current engines' pins and the drop-in check, so
+they are not release 1.0's layouts, and ``make eco`` applies the ``irq`` ECO to that
+engine, which is no product.
 
-* From this tree, ``make top`` and ``make top-views`` build release 1.0's engine and
-  its views in ``build/mxu_top/``, which is the ECO's start, and ``make signoff
-  CHECK_ENGINE=release`` signs off the tile and release 1.0's engine
-  (``signoff/mxu_top.toml``) and runs ``make checks`` on it.
-* From its own commit, ``git checkout 6dc9063`` and ``make signoff`` rebuild release
-  1.0 exactly as run 23 did.
-
-6 Contents
+7 Contents
 ==========
 
 The repository holds everything that the release is built from. The parts are listed
@@ -732,13 +838,17 @@ Reference model      ``model/mxu_model.py``, bit-exact results and cycle counts,
 Constraints          ``constraints/``, by level and mode
 Flow                 ``flow/``, one Tcl script a stage from synthesis to the ECO stage, GDS and
                      views, driven by make
-Release 1.1 change   ``eco/``: the RTL and testbench patches, the ECO script
-                     ``irq_register.tcl`` and its make rules ``eco.mk``
+Patches and ECOs     ``eco/``: the ``irq`` RTL and testbench patches and the stream reset
+                     testbench patch, which make applies to a copy for the current
+                     engines, and the ECO scripts and make rules of releases 1.1 and 1.3,
+                     which the build no longer runs
+Spare-cell levels    ``flow/grade_spare/``, release 1.4's settings by stage, which make
+                     reads with ``GRADE=spare``
 1.1 GHz grade        ``flow/grade_1100/``, the grade's settings by stage, which make reads
                      with ``GRADE=1100``
 Sign-off             ``signoff/``, the locked limits and each level's configuration, with
-                     ``mxu_top_eco.toml`` for the changed engine and ``mxu_tile_1100.toml``
-                     and ``mxu_top_1100.toml`` for the grade
+                     ``mxu_tile_spare.toml`` and ``mxu_top_spare.toml`` for release 1.4 and
+                     ``mxu_tile_1100.toml`` and ``mxu_top_1100.toml`` for release 2.1
 Own checks           ``scripts/``, run by ``make checks``
 Documents            The specification, Monteria-MXU Interface, the design review, the
                      integration notes and these notes
@@ -746,12 +856,12 @@ Records              ``runs/``, the table of runs, a record of each run that dec
                      something, and ``runs/signoff.csv``
 ==================== ===========================================================================
 
-Nothing built is kept in the repository. ``make views`` builds the hand-off views of the
-tile and of the changed engine, and ``make signoff`` rebuilds the tile, release 1.0's
-engine and the ECO, runs sign-off on the tile and the changed engine and then the own
-checks on the changed engine.
+Nothing built is kept in the repository. ``make spare-views`` and ``make grade-views``
+build the hand-off views of the current levels, and ``make signoff`` rebuilds release
+1.0's tile and engine from the current sources and then both current products' levels,
+runs sign-off on them and then each product's own checks.
 
-7 Views
+8 Views
 =======
 
 The views that ``make views`` builds for each level of release 1.1 are listed below.
@@ -774,7 +884,7 @@ SDC              ``mxu_tile_func_ss.sdc`` and the other     ``mxu_top_func_ss.sd
                  five of func and shift at SS, TT and FF    five of func and shift at SS, TT and FF
 ================ ========================================== ==========================================
 
-8 Changes in release 1.0 since its first sign-off
+9 Changes in release 1.0 since its first sign-off
 =================================================
 
 The first sign-off (runs 11 and 12) was followed by the changes below. None changed the
@@ -794,10 +904,10 @@ RTL or the architecture, and each finding is entered in the design review, secti
   and runs jobs in test mode. A tile testbench drives the tile's own ports.
 * CI runs coverage.
 
-9 Known limitations
-===================
+10 Known limitations
+====================
 
-These limits of releases 1.1 and 1.2 and of the 1.1 GHz grade are known:
+These limits of the current releases 1.4 and 2.1 are known:
 
 * ``fakeram_256x128`` has a typical timing view only and no layout in the kit. Every
   timing figure through an SRAM is an estimate, and the engine's GDS leaves each SRAM
@@ -824,27 +934,28 @@ These limits of releases 1.1 and 1.2 and of the 1.1 GHz grade are known:
   floorplan check's 60% bar, because the outline may not grow, and leaks 44.8 uW at TT
   against 10.4 uW at 1.0 GHz, from its 2,237 SLVT cells (run 35). Its accumulator loop
   keeps +13.5 ps and its scan enables +6.8 ps at SS (run 35).
-* The grade engine's SRAM clock pins are 18.2 to 44.7 ps ahead of its registers at SS,
-  against about 40 ps planned, because its tree was built anew (run 39). Sign-off met
+* The grade engine's SRAM clock pins are 31.5 to 53.9 ps ahead of its registers at SS,
+  against about 40 ps planned, because its tree is built apart from release 1.4's
+  (run 93). Sign-off met
   hold at FF on every SRAM input.
 * Two make runs in one build folder race on the stage keys, so the flow must run one
   make at a time.
 
-10 Open items
+11 Open items
 =============
 
-Nothing stands in ``signoff/pending``. The limits of section 9 stay open, and these
+Nothing stands in ``signoff/pending``. The limits of section 10 stay open, and these
 items are open as well:
 
 * A spare costs a fix its wire, about 100 ps at SS for an RVT x1 gate 18 um away. The
   tile's column paths keep 38 to 83 ps, so a fix inside a column can use a spare only
   within a few um of the path (Monteria-MXU Specification, section 13.2, and
   Monteria-MXU Design Review, finding P1).
-* The engine's registers lie up to 41.8 um from the nearest spare of a type (run 61).
+* The engine's registers lie up to 42.2 um from the nearest spare of a type (run 93).
   The plan's limit is 50 um, set from the trial, because 20 clusters cannot come closer
   over the west and east regions.
 * The spare engine's activation hop from the launch registers into tile 0 keeps
-  203.6 ps of setup in flat timing, against 259.5 ps in release 1.1.
+  219.4 ps of setup in flat timing (run 93), against 259.5 ps in release 1.1.
 * The grade's first layouts (runs 31 and 32) were made before its closure plan
   (Monteria-MXU Specification, section 12) was written and reviewed. The review's
   findings (Monteria-MXU Design Review, section 5) asked for no change of the plan's
@@ -875,10 +986,20 @@ items are open as well:
   cannot be made to fail by an RTL change, and about half of the others were seen
   failing only with the checks ahead of them let pass in a scratch copy of the bench
   (Monteria-MXU Runs, record of release 1.1, section 10).
-* Release 1.3's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout of a release commit beside the locked limits, has not been made. Its level
-  was signed off with the release bars in the working build (run 81), and ``make
-  signoff`` with the part of release 1.3 has not run as a whole.
+* The stream reset test checks that the three handshakes hold between ``clk`` edges in
+  its twelve trials only, with no monitor of that rule in every run, and the content of
+  beats and words that move at the two edges before the ports close is not checked.
+  The region test takes the cycle of the set's plane from Monteria-MXU Specification,
+  section 4.2, and checks its words against the bench's own sums, which were compared
+  with the reference model once, outside sign-off (392 words).
+* The latency table of Monteria-MXU Interface, section 3.4, was measured in RTL
+  simulation of six bench runs with the crossings' phase of the bench, and its counts
+  need crossing paths under half a ``clk`` period. No check reports the current engines'
+  crossing paths (Monteria-MXU Design Review, finding X3).
+* Release 1.3 was not released, so its release run was not made. Its level was signed
+  off with the release bars in the working build (run 81), and ``make signoff`` with
+  the part of release 1.3 did not run as a whole. It and the three items below stand at
+  commit ``01c8f4d``.
 * The release 1.3 testbench runs its full-width test inside two of the twelve runs,
   after ``regs`` and after ``resets`` with seed 2, because sign-off takes at most
   twelve. It does not test full-width loads with gaps in the weight stream, loads of

@@ -215,7 +215,7 @@ reaches the pin 118 ps earlier at SS and 16 ps earlier at FF, since it now passe
 flip-flop, an inverter and the port buffer instead of the status registers' OR.
 
 ``make eco-picture eco-closeup`` then drew the changed engine and the close-up of its
-change, which Monteria-MXU Release Notes, section 5.2, shows.
+change, which Monteria-MXU Release Notes, section 6.2, shows.
 
 5 CI
 ====

@@ -101,6 +101,15 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 83 Width part, release bars    sign-off  +23.0    0        +13.4 0        0   22,395 3,229    width_eco
 84 CI, README commit           CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      width_eco
 85 Release 1.1 and 1.2 checks  checks    +26.6    n/a      +13.0 n/a      n/a n/a    n/a      width_eco
+86 Fixed engines and checks    checks    +26.6    n/a      +13.0 0        0   22,064 3,217    reset_fixes
+87 Bench with the new tests    sign-off  n/a      n/a      n/a   n/a      n/a n/a    n/a      reset_fixes
+88 Release run, stopped        layout    n/r      n/r      n/r   n/r      n/r n/r    n/r      reset_fixes
+89 CI, eddc28c                 CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      reset_fixes
+90 Engine figures recorded     sign-off  +23.2    0        +13.1 0        0   22,064 3,217    reset_fixes
+91 Release run, gatesim fail   sign-off  +6.8     0        +11.2 0        0   19,114 2,923    reset_fixes
+92 Gatesim, fixed bench        sign-off  n/a      n/a      n/a   n/a      n/a n/a    n/a      reset_fixes
+93 Releases 1.4 and 2.1        sign-off  +23.2    0        +13.1 0        0   22,064 3,217    reset_fixes
+94 CI, 2822b0a                 CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      reset_fixes
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -187,6 +196,20 @@ Notes on the columns:
   sign-off and ``make width-checks``. Row 84 is CI on ``874e7aa``, beside
   row 83. Row 85 ran ``make checks`` and ``make spare-checks`` with the scripts
   that release 1.3 changed, and gives the spare engine's flat figures.
+* Rows 86 to 94 are releases 1.4 and 2.1, the spare-cell engine and the
+  grade's engine laid out again from sources with the region hold and the
+  stream reset gating fixed. Row 86 built every level on a new machine and
+  ran ``make spare-checks`` and ``make grade-checks``, with the spare
+  engine's flat figures and routed cells. Row 87 ran the bench through
+  sign-off on the spare levels. Row 88 was a release run stopped in its
+  builds, because the recorded excepted endpoints had moved 3.5%. Row 90
+  recorded the engines' figures with ``--only``, and gives the spare engine's.
+  Row 91 is a release run of ``2d938c1`` that failed on the grade tile's
+  gate-level simulation from all ones, with the grade tile's figures. Row 92
+  ran that check on the spare tile and engine with the fixed bench. Row 93 is
+  the release run of ``2822b0a``, with the spare engine's figures.
+  The grade engine gave +31.0 ps, +13.8 ps, 22,416 cells and 3,238 um2, and
+  the tiles equal rows 62 and 35. Rows 89 and 94 are CI in fresh clones.
 * The testbench's cycle-count checks and the answers to the surviving
   mutants ran on the RTL outside these rows; their record is
   closure_tests.
