@@ -280,7 +280,7 @@ last beat                                                        ``aclk`` edge
 ``clk`` edge that writes a DRAIN    JOB_DONE set                 7 ``clk`` cycles, then the 3rd or 4th
 job's last word into the output                                  ``aclk`` edge
 buffer
-``clk`` edge at which the weight    JOB_DONE set                 17 ``clk`` cycles, then the 3rd or 4th
+``clk`` edge at which the weight    JOB_DONE set                 16 ``clk`` cycles, then the 3rd or 4th
 SRAMs read the last plane of a job                               ``aclk`` edge
 without DRAIN
 =================================== ============================ ==========================================
