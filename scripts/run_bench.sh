@@ -8,7 +8,8 @@
 #   RUN is a plusargs entry such as "+test=resets +seed=2"; with none, every
 #   entry of the run list below is run. BENCH_BUILD overrides the build folder
 #   and BENCH_SOURCES the folder that holds rtl/ and tb/, by default the
-#   patched copy that make eco-src writes.
+#   patched copy that make eco-src writes. BENCH_PERIOD sets the clk period
+#   in ns (1.0 by default).
 
 set -euo pipefail
 
@@ -92,7 +93,7 @@ for run in "${runs[@]}"; do
   log="$build/${name//[=,]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/mxu_tb" $run +period_ns=1.0 > "$log" 2>&1 || true
+  "$build/obj/mxu_tb" $run +period_ns=${BENCH_PERIOD:-1.0} > "$log" 2>&1 || true
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   last=$(grep -E 'BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
