@@ -154,6 +154,15 @@ Liberty models within 5.6 ps and 5.2 ps of their routed netlists, on the setup o
 0.1 ps the more optimistic (run 86). The models have no arc from ``rst_n``. The scan
 chains and spare-cell maps are those of the new layouts.
 
+2.6 Documents corrected after the release commit
+------------------------------------------------
+
+The latency table of Monteria-MXU Interface, section 3.4, now gives 16 ``clk`` cycles
+from the weight SRAMs' read of a job's last plane to the done event of a job without
+DRAIN, then the 3rd or 4th ``aclk`` edge. At the release commit it gave 17, so JOB_DONE
+of such a job can be set one ``aclk`` edge before that table allowed. The engines are
+unchanged, and every other row held in the measurement (run 95).
+
 3 Release 1.3, LOAD.FULL_WIDTH
 ==============================
 
@@ -849,7 +858,8 @@ Spare-cell levels    ``flow/grade_spare/``, release 1.4's settings by stage, whi
 Sign-off             ``signoff/``, the locked limits and each level's configuration, with
                      ``mxu_tile_spare.toml`` and ``mxu_top_spare.toml`` for release 1.4 and
                      ``mxu_tile_1100.toml`` and ``mxu_top_1100.toml`` for release 2.1
-Own checks           ``scripts/``, run by ``make checks``
+Own checks           ``scripts/``, run by ``make checks``, with the testbench's runner
+                     ``run_bench.sh`` and the latency probe ``latency_probe.sh``
 Documents            The specification, Monteria-MXU Interface, the design review, the
                      integration notes and these notes
 Records              ``runs/``, the table of runs, a record of each run that decided
@@ -992,10 +1002,11 @@ items are open as well:
   The region test takes the cycle of the set's plane from Monteria-MXU Specification,
   section 4.2, and checks its words against the bench's own sums, which were compared
   with the reference model once, outside sign-off (392 words).
-* The latency table of Monteria-MXU Interface, section 3.4, was measured in RTL
-  simulation of six bench runs with the crossings' phase of the bench, and its counts
-  need crossing paths under half a ``clk`` period. No check reports the current engines'
-  crossing paths (Monteria-MXU Design Review, finding X3).
+* The latency table of Monteria-MXU Interface, section 3.4, was measured by
+  ``scripts/latency_probe.sh`` in RTL simulation of the twelve bench runs at both clock
+  rates, with the bench's own clock phases (run 95). No bench run checks it, and its
+  counts need crossing paths under half a ``clk`` period. No check reports the current
+  engines' crossing paths (Monteria-MXU Design Review, finding X3).
 * Release 1.3 was not released, so its release run was not made. Its level was signed
   off with the release bars in the working build (run 81), and ``make signoff`` with
   the part of release 1.3 did not run as a whole. It and the three items below stand at

@@ -110,6 +110,7 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 92 Gatesim, fixed bench        sign-off  n/a      n/a      n/a   n/a      n/a n/a    n/a      reset_fixes
 93 Releases 1.4 and 2.1        sign-off  +23.2    0        +13.1 0        0   22,064 3,217    reset_fixes
 94 CI, 2822b0a                 CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      reset_fixes
+95 Latency probe, RTL          function  n/a      n/a      n/a   n/a      n/a n/a    n/a      latency_table
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -210,6 +211,9 @@ Notes on the columns:
   the release run of ``2822b0a``, with the spare engine's figures.
   The grade engine gave +31.0 ps, +13.8 ps, 22,416 cells and 3,238 um2, and
   the tiles equal rows 62 and 35. Rows 89 and 94 are CI in fresh clones.
+* Row 95 ran ``scripts/latency_probe.sh`` on the engine sources of
+  ``2822b0a`` at 1.0 GHz and 1.1 GHz, and measured the latency table of
+  the interface.
 * The testbench's cycle-count checks and the answers to the surviving
   mutants ran on the RTL outside these rows; their record is
   closure_tests.

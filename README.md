@@ -107,7 +107,7 @@ Monteria-MXU Release Notes, sections 10 and 11, give each in full.
 | Grade | The tile leaks 44.8 uW at TT against 10.4 uW at 1.0 GHz, from its 2,237 SLVT cells (run 35). |
 | Verification | Engine mutant 1 (`act_has_block` kept after a job) survives, because no activation bank is full between one job's last read and the next start. |
 | Verification | Tile mutants 93, 102 and 106 are caught only by the tile testbench, which sign-off counts without `--release`. |
-| Verification | The output stage's latencies (Monteria-MXU Specification, section 4.2) come from the RTL's port timing and were not derived independently, and jobs whose sets are shorter than `16*C` cycles have no stated count. The latency table of Monteria-MXU Interface, section 3.4, was measured in RTL simulation. |
+| Verification | The output stage's latencies (Monteria-MXU Specification, section 4.2) come from the RTL's port timing and were not derived independently, and jobs whose sets are shorter than `16*C` cycles have no stated count. The latency table of Monteria-MXU Interface, section 3.4, was measured in RTL simulation (`scripts/latency_probe.sh`, run 95), and no bench run checks it. |
 | Verification | The `irq` checks hold some rises only to stay at 1 and take the reset edge from the interface, and three of them no RTL change can fail. |
 | Verification | The stream reset test checks that the handshakes hold between `clk` edges in its twelve trials only, and does not check the content of beats and words that move at the two edges before the ports close. The region test takes the plane's cycle from the specification and checks its words against the bench's own sums, which were compared with the reference model once, outside sign-off. |
 | Verification | The latency table's counts need crossing paths under half a `clk` period, and no check reports the current engines' crossing paths (Monteria-MXU Design Review, finding X3). |
@@ -137,6 +137,7 @@ writes to `build/mxu_top_eco/src/`.
 | `make scan-hops` | Buffers, hold buffers, latches and lengths of the engine's scan hops |
 | `make ci` | The test command that CI runs (see below) |
 | `scripts/run_bench.sh` | The engine testbench's twelve runs in Verilator, on the patched copy of `build/mxu_top_eco/src/` |
+| `scripts/latency_probe.sh` | Counts by value the latencies of Monteria-MXU Interface, section 3.4, over the twelve runs at 1.0 GHz and 1.1 GHz, with a probe in a copy of the testbench |
 | `python3 model/mxu_model.py tests/cases/NAME` | Replays a test case through the reference model |
 
 `build/` may be a link to a folder elsewhere. A fresh checkout creates it.
@@ -193,5 +194,6 @@ SIGNOFF PASS counts. Verilator, OpenROAD and KLayout do the rest.
 - `runs/runs.rst`: every run with its figures, and a record of each run that
   decided something (`runs/eco_irq.rst` for release 1.1, `runs/grade_1100.rst`
   for the grade, `runs/spare_cells.rst` for release 1.2, `runs/width_eco.rst`
-  for release 1.3 and `runs/reset_fixes.rst` for releases 1.4 and 2.1).
+  for release 1.3, `runs/reset_fixes.rst` for releases 1.4 and 2.1, and
+  `runs/latency_table.rst` for the interface's latency table).
 - `model/mxu_model.py`: the bit-exact reference model, a hand-off item.
