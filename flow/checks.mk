@@ -29,6 +29,10 @@ CHECK_PLANE_LIMIT   := 11
 CHECK_PLANE_STATED  := 9
 CHECK_TILES         := 8
 
+# The interface's latency counts need every path between clk and aclk under
+# this share of the clk period, in percent
+CHECK_CROSSING_SHARE := 50
+
 # The spare-cell plan's limits: clusters of each level, the largest distance
 # in um from a register to the nearest spare of each type, and the largest
 # distance in um of a cluster's cell from its centroid
@@ -71,7 +75,7 @@ TOP_SIGNOFF_FILES   := $(CHECK_TOP_NETLIST) $(call check_top_spef,ss) $(call che
 # Checks
 # ---------------------------------------------------------------------------
 
-CHECKS := flat-ss flat-ff skew-ss skew-ff hold-buffers vt-mix plane-latency \
+CHECKS := flat-ss flat-ff skew-ss skew-ff hold-buffers vt-mix plane-latency crossings \
           scan-shift reset-four-state floorplan-tile floorplan-top $(if $(GRADE),drop-in) \
           $(if $(TILE_SPARE_CELLS),spare-cells)
 
@@ -124,6 +128,14 @@ check-plane-latency:
 	  PLANE_LIBS='$(SLOW_LIBS) $(CHECK_SRAM_LIB)' \
 	  PLANE_TILE_NETLIST=$(CHECK_TILE_NETLIST) PLANE_TOP_NETLIST=$(CHECK_TOP_SYNTH) \
 	  sta -no_splash -threads $(CHECKS_THREADS) -exit scripts/plane_latency.tcl)
+
+# Paths between clk and aclk, on the engine with the tile's SS model
+check-crossings:
+	$(call run_check,crossings,CROSSING_SHARE=$(CHECK_CROSSING_SHARE) \
+	  CROSSING_LIBS='$(TOP_SLOW_LIBS)' \
+	  CROSSING_NETLIST=$(CHECK_TOP_NETLIST) CROSSING_SPEF=$(call check_top_spef,ss) \
+	  CROSSING_SDC=$(TOP_SDC) \
+	  sta -no_splash -threads $(CHECKS_THREADS) -exit scripts/crossing_paths.tcl)
 
 # Scan shift through every chain of the tile and of the engine
 check-scan-shift:
