@@ -489,11 +489,12 @@ X2   Interface section 5.3 gives the fourth   minor     Section 5.3 now gives th
      ready outputs, and specification                   not restated.
      sections 1.3 and 6.6 imply an earlier
      one.
-X3   The latency table of interface section   minor     The table states that its counts need    Not covered: no check reports the crossing
-     3.4 holds only for crossing paths                  paths under half a period. The 1.0 ns    paths of the current engines
-     under half a period, and a path near               bound stays, because the wires are far
-     the 1.0 ns bound could also let a done             shorter.
-     toggle reach ``aclk`` before the reset.
+X3   The latency table of interface section   minor     The table states that its counts are of  Crossing check of ``make checks``, run 97:
+     3.4 holds only for crossing paths under            edges at the registers and need paths    longest path 341.5 ps at 1.0 GHz and 295.9 ps
+     half a period, and a path near the                 under half a period, and how the clocks' at 1.1 GHz
+     1.0 ns bound could also let a done                 insertion delays move them at the ports.
+     toggle reach ``aclk`` before the reset.            The 1.0 ns bound stays, because the
+                                                        wires are far shorter.
 X4   "0 from the second edge" reads one way   minor     Interface section 5.2 and integration    ``+stream_reset_after`` and the port rule of
      for the streams and another for the                notes section 3.4 say after which edge   every run, run 93
      AXI4-Lite port.                                    each port closes and at which a

@@ -265,7 +265,10 @@ tile's LEF obstructs M1 to M6 over its outline, and its supply pins are its M6 s
 ``clk`` (1.0 GHz) enters on M7 on the north edge above the channel between tiles 3 and
 4, and ``aclk`` (500 MHz) on M5 over the west region. ``aclk`` is asynchronous to
 ``clk``, and every crossing between them is inside the engine. In scan shift both
-clocks run at 100 MHz.
+clocks run at 100 MHz. ``clk`` reaches the engine's registers about 300 ps later than
+``aclk``, so counted at the pins the latencies between the register file and the
+streams can be one edge shorter or longer than their table (Monteria-MXU Interface,
+section 3.4).
 
 The chip's tree drives each clock pin, and the engine's own tree carries it to the
 registers. The insertion delay from each pin to the engine's registers is listed below

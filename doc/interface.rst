@@ -285,9 +285,14 @@ SRAMs read the last plane of a job                               ``aclk`` edge
 without DRAIN
 =================================== ============================ ==========================================
 
-The counts hold while each crossing path is shorter than half a ``clk`` period. The
-constraints bound these paths to 1.0 ns, and the routed grade engine's longest took
-314 ps (Monteria-MXU Specification, section 12.1).
+The counts are of edges at the registers, as RTL simulation shows them, and hold while
+each crossing path is shorter than half a ``clk`` period. The constraints bound these
+paths to 1.0 ns, and the project's crossing check holds them to half a period. At the
+clock ports, ``clk`` reaches the engine's registers about 300 ps later than ``aclk``.
+Counted from the ports' edges, a request can therefore be taken one ``clk`` edge earlier
+than listed (the 4th edge for the first ready), and a done event can be seen one
+``aclk`` edge later (the 5th). Monteria-MXU Specification, section 12.1, gives the
+measured paths and offsets.
 
 Throughput is given as ``plane_rate = ideal_cycles / cycles``. ``ideal_cycles``
 is the sum of w over every group of every pixel set of the job. ``cycles`` is the

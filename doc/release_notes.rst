@@ -163,6 +163,14 @@ DRAIN, then the 3rd or 4th ``aclk`` edge. At the release commit it gave 17, so J
 of such a job can be set one ``aclk`` edge before that table allowed. The engines are
 unchanged, and every other row held in the measurement (run 95).
 
+The same section now says that its counts are of edges at the registers, and that at
+the ports a request can be taken one ``clk`` edge earlier and a done event seen one
+``aclk`` edge later, because ``clk`` reaches the registers about 300 ps after ``aclk``.
+``make checks`` gained a check that holds every path between the clocks to half a
+``clk`` period and reports these offsets (Monteria-MXU Specification, section 12.1).
+Both engines passed it, and ``make spare-checks`` and ``make grade-checks`` passed as a
+whole with it (run 97). It did not run in the release run.
+
 3 Release 1.3, LOAD.FULL_WIDTH
 ==============================
 
@@ -1004,9 +1012,12 @@ items are open as well:
   with the reference model once, outside sign-off (392 words).
 * The latency table of Monteria-MXU Interface, section 3.4, was measured by
   ``scripts/latency_probe.sh`` in RTL simulation of the twelve bench runs at both clock
-  rates, with the bench's own clock phases (run 95). No bench run checks it, and its
-  counts need crossing paths under half a ``clk`` period. No check reports the current
-  engines' crossing paths (Monteria-MXU Design Review, finding X3).
+  rates, with the bench's own clock phases (run 95). No bench run checks it.
+* The latency table counts edges at the registers. At the ports, the clocks' insertion
+  delays let a request be taken one ``clk`` edge earlier and a done event be seen one
+  ``aclk`` edge later (Monteria-MXU Interface, section 3.4). This is derived from the
+  offsets that the crossing check reports (run 97), and no simulation with the layout's
+  delays shows it.
 * Release 1.3 was not released, so its release run was not made. Its level was signed
   off with the release bars in the working build (run 81), and ``make signoff`` with
   the part of release 1.3 did not run as a whole. It and the three items below stand at

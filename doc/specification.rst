@@ -978,8 +978,25 @@ up the 91 ps, from 550 to 459 ps. At 1.0 GHz the ``w_`` paths kept 58.3 ps and t
 ``e_`` paths 125.9 ps, so this split leaves the ``w_`` ends to layout repair, which
 closes them (section 12.7). A balanced split of 568 and 371 ps would leave both sides
 about 46 ps, and is the alternative if a layout cannot close the ``w_`` side.
-The crossing wires between ``clk`` and ``aclk`` take at most 314 ps at SS in the grade's
-engine, well inside one ``clk`` period, so the cycle counts of section 6.6 hold.
+
+The longest path between ``clk`` and ``aclk`` takes 341.5 ps at SS in the 1.0 GHz
+engine and 295.9 ps in the grade's, inside half a ``clk`` period, so the cycle counts of
+section 6.6 hold at the registers (``make checks``, run 97). Counted from the clock
+ports, a crossing also moves by the difference of the two clocks' insertion delays. The
+offset, the data's arrival less the capturing register's clock arrival, is listed below.
+
+=========================== ======================== ========================
+Direction                   1.0 GHz engine           1.1 GHz engine
+=========================== ======================== ========================
+``aclk`` to ``clk``         -185.5 to +31.2 ps       -158.2 to +4.7 ps
+``clk`` to ``aclk``         +437.6 to +523.4 ps      +396.3 to +560.1 ps
+=========================== ======================== ========================
+
+The request toggles' synchronizers have the lowest offsets, so at the ports a ``clk``
+edge less than 185.5 ps before the ``aclk`` edge of a request can take it. The done
+toggles arrive 416 to 446 ps after their ``clk`` edge, so an ``aclk`` edge in between
+misses them. Monteria-MXU Interface, section 3.4, states what this does to its latency
+table.
 
 12.2 Path classes
 -----------------

@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. latency_table.rst
-.. Run record of the interface latency table
+.. Run record of the latency table and the crossing paths
 .. ===========================================================================
 
-===========================================
-Run 95: latency table of the interface
-===========================================
+=======================================================
+Runs 95 to 98: latency table and crossing paths
+=======================================================
 
 The latency table of Monteria-MXU Interface, section 3.4, gave 17 ``clk`` cycles from the
 weight SRAMs' read of a job's last plane to the done event of a job without DRAIN. The
@@ -62,7 +62,61 @@ The probe exits with 1 where a latency is never seen. A copy of the script that 
 asked for a row that no run prints gave "never seen" for it at both rates and exit 1,
 with the same counts as above for every other row.
 
-3 Not run or not checked
+3 Crossing paths (run 97)
+=========================
+
+The table's counts need every path between ``clk`` and ``aclk`` under half a ``clk``
+period (Monteria-MXU Design Review, finding X3), and no check had reported these paths
+on the current engines. ``scripts/crossing_paths.tcl`` now runs in ``make checks``. It
+times the routed engine at SS with the tile's SS model and holds the longest path of
+each direction, as the constraints' 1.0 ns bound times it, to half the ``clk`` period of
+the SDC. With the share set to 20% it failed with exit 1 on the 1.0 GHz engine, and an
+unexpected warning in the grade's report failed it as an unparsed line.
+
+Reading the paths showed a second effect. The check also reports each crossing's offset
+at the clock ports: the data's arrival less the capturing register's clock arrival.
+``clk`` reaches the control registers about 390 ps after its port and ``aclk`` about
+75 ps after its port, in the 1.0 GHz engine. The request toggles therefore arrive about
+185 ps before the ``clk`` edge at the ports, and the done toggles about 440 ps after
+their ``clk`` edge. Counted
+from the ports' edges, a request can be taken one ``clk`` edge earlier than the table
+gives and a done event seen one ``aclk`` edge later. Monteria-MXU Interface, section
+3.4, now says that its counts are of edges at the registers, and what the ports see.
+
+The check's lines from ``make spare-checks`` and ``make grade-checks`` are listed below.
+
+.. code-block:: text
+
+   clk period 1000.0 ps, limit 500.0 ps (50%)
+   PASS  clk to aclk: 4 endpoints, longest 206.0 ps to u_control.u_clk_reset_sync.stage1$_DFF_P_/D
+   PASS  aclk to clk: 33 endpoints, longest 341.5 ps to u_control.job_channel_groups[1]$_DFFE_PP_/D
+   clk to aclk offsets: 437.6 ps at u_control.u_job_done_sync.stage1$_DFF_P_/D to 523.4 ps at u_control.u_clk_reset_sync.stage1$_DFF_P_/D
+   aclk to clk offsets: -185.5 ps at u_control.u_job_request_sync.stage1$_DFF_P_/D to 31.2 ps at u_control.job_channel_groups[1]$_DFFE_PP_/D
+   CROSSING PATHS PASS
+
+.. code-block:: text
+
+   clk period 909.0 ps, limit 454.5 ps (50%)
+   PASS  clk to aclk: 4 endpoints, longest 261.4 ps to u_control.u_clk_reset_sync.stage1$_DFF_P_/D
+   PASS  aclk to clk: 33 endpoints, longest 295.9 ps to u_control.job_k_blocks[1]$_DFFE_PP_/D
+   clk to aclk offsets: 396.3 ps at u_control.u_engine_idle_sync.stage1$_DFF_P_/D to 560.1 ps at u_control.u_clk_reset_sync.stage1$_DFF_P_/D
+   aclk to clk offsets: -158.2 ps at u_control.u_job_request_sync.stage1$_DFF_P_/D to 4.7 ps at u_control.job_k_blocks[1]$_DFFE_PP_/D
+   CROSSING PATHS PASS
+
+Run 97 ran ``make GRADE=spare checks`` and ``make GRADE=1100 checks`` on the working
+build, whose layouts equal the release run's, with the scripts of ``17d118a``. Both
+gave CHECKS PASS, with 14 and 13 checks passing. The longest paths end at the job
+fields, which BUSY holds stable while the ``clk`` side reads them (Monteria-MXU
+Specification, section 6.6). In a timing session of the same 1.0 GHz engine, the four
+toggles' paths took 124.6 to 132.4 ps.
+
+4 CI (run 96)
+=============
+
+CI passed in a fresh clone with an empty HOME in 724 s on ``ac4c6ab``, the latency
+table's correction (run 96).
+
+5 Not run or not checked
 ========================
 
 * The probe measures and compares with nothing, and no bench run checks the table, so
@@ -70,5 +124,8 @@ with the same counts as above for every other row.
 * The 6th ``clk`` edge and the 4th ``aclk`` edge come where the first synchronizer
   stage misses a change, which RTL simulation does not show. They were not seen.
 * The probe ran on the RTL only, with the bench's own clock phases, and not on a
-  netlist. The crossing paths of the current engines are still not reported against the
-  half period that the counts need (Monteria-MXU Design Review, finding X3).
+  netlist.
+* The counts at the ports are derived from the crossing check's offsets. No simulation
+  with the layout's delays was run.
+* The crossing check holds the paths at SS only, where they are longest, and did not
+  run in the release run of releases 1.4 and 2.1.

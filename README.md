@@ -110,7 +110,7 @@ Monteria-MXU Release Notes, sections 10 and 11, give each in full.
 | Verification | The output stage's latencies (Monteria-MXU Specification, section 4.2) come from the RTL's port timing and were not derived independently, and jobs whose sets are shorter than `16*C` cycles have no stated count. The latency table of Monteria-MXU Interface, section 3.4, was measured in RTL simulation (`scripts/latency_probe.sh`, run 95), and no bench run checks it. |
 | Verification | The `irq` checks hold some rises only to stay at 1 and take the reset edge from the interface, and three of them no RTL change can fail. |
 | Verification | The stream reset test checks that the handshakes hold between `clk` edges in its twelve trials only, and does not check the content of beats and words that move at the two edges before the ports close. The region test takes the plane's cycle from the specification and checks its words against the bench's own sums, which were compared with the reference model once, outside sign-off. |
-| Verification | The latency table's counts need crossing paths under half a `clk` period, and no check reports the current engines' crossing paths (Monteria-MXU Design Review, finding X3). |
+| Verification | The latency table counts edges at the registers. At the ports, the clocks' insertion delays let a request be taken one `clk` edge earlier and a done event be seen one `aclk` edge later (Monteria-MXU Interface, section 3.4). This is derived from the offsets that the crossing check reports (run 97), and no simulation with the layout's delays shows it. |
 | Verification | The engines' netlists were simulated at gate level only by the sign-off command's own `gatesim` check. |
 | Layout | The engine's clock insertion is about 356 ps at SS, set by the H-tree's 400 um trunks from the middle pin. |
 | Layout | The ECO stage counts a hold end as failing below 3 ps, because its extraction read FF hold up to 2.5 ps more optimistic than sign-off's (run 17). Its slew, capacitance and fanout repair in the mode scenes has not yet met a layout that needed it. |
@@ -132,7 +132,7 @@ writes to `build/mxu_top_eco/src/`.
 | `make grade-TARGET` | Release 2.1: the same targets for the 1.1 GHz grade, in `build/mxu_tile_1100/` and `build/mxu_top_1100/` (`grade-tile`, `grade-top`, `grade-views`, `grade-views-compare`, `grade-checks`, `grade-signoff`) |
 | `make tile`, `make top` | Release 1.0's tile and engine, built from the current sources, whose pins the current engines take and whose views the drop-in check compares with; `make top-views` and `make top-views-compare` for their views |
 | `make views` | Hand-off views of a level pair (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and SDC for each mode and corner), with the spare-cell maps for release 1.4 (`make spare-views`, `make grade-views`) |
-| `make checks` | The project's own checks of the targets that the sign-off command does not measure (`make spare-checks`, `make grade-checks`), the drop-in comparison and, for release 1.4, the spare-cell check included |
+| `make checks` | The project's own checks of the targets that the sign-off command does not measure (`make spare-checks`, `make grade-checks`), the crossing paths against half a `clk` period, the drop-in comparison and, for release 1.4, the spare-cell check included |
 | `make signoff` | Release 1.0's tile and engine from RTL to GDS, then the two current products side by side, each with its log in its checks folder: `signoff run` on both levels with the product's checks. The parts build one at a time and run one sign-off at a time. `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make scan-hops` | Buffers, hold buffers, latches and lengths of the engine's scan hops |
 | `make ci` | The test command that CI runs (see below) |
@@ -195,5 +195,5 @@ SIGNOFF PASS counts. Verilator, OpenROAD and KLayout do the rest.
   decided something (`runs/eco_irq.rst` for release 1.1, `runs/grade_1100.rst`
   for the grade, `runs/spare_cells.rst` for release 1.2, `runs/width_eco.rst`
   for release 1.3, `runs/reset_fixes.rst` for releases 1.4 and 2.1, and
-  `runs/latency_table.rst` for the interface's latency table).
+  `runs/latency_table.rst` for the latency table and the crossing paths).
 - `model/mxu_model.py`: the bit-exact reference model, a hand-off item.
