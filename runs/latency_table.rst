@@ -110,11 +110,12 @@ fields, which BUSY holds stable while the ``clk`` side reads them (Monteria-MXU
 Specification, section 6.6). In a timing session of the same 1.0 GHz engine, the four
 toggles' paths took 124.6 to 132.4 ps.
 
-4 CI (run 96)
-=============
+4 CI (runs 96 and 98)
+=====================
 
 CI passed in a fresh clone with an empty HOME in 724 s on ``ac4c6ab``, the latency
-table's correction (run 96).
+table's correction (run 96), and in 728 s on ``cd455fd``, with the crossing check
+and the documents (run 98).
 
 5 Not run or not checked
 ========================

@@ -113,6 +113,7 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 95 Latency probe, RTL          function  n/a      n/a      n/a   n/a      n/a n/a    n/a      latency_table
 96 CI, ac4c6ab                 CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      latency_table
 97 Checks with crossing paths  checks    +26.6    n/a      +13.0 n/a      n/a n/a    n/a      latency_table
+98 CI, cd455fd                 CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      latency_table
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -215,7 +216,7 @@ Notes on the columns:
   the tiles equal rows 62 and 35. Rows 89 and 94 are CI in fresh clones.
 * Row 95 ran ``scripts/latency_probe.sh`` on the engine sources of
   ``2822b0a`` at 1.0 GHz and 1.1 GHz, and measured the latency table of
-  the interface. Row 96 is CI in a fresh clone. Row 97 ran ``make
+  the interface. Rows 96 and 98 are CI in fresh clones. Row 97 ran ``make
   spare-checks`` and ``make grade-checks`` with the crossing check added,
   and gives the spare engine's flat figures.
 * The testbench's cycle-count checks and the answers to the surviving

@@ -73,7 +73,9 @@ feed points. At the ports only the stream handshakes' timing in an `rst_n`
 reset changes (Monteria-MXU Integration Notes, section 10). In their release
 run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
 commit, all four levels gave SIGNOFF PASS with the release bars and the
-recorded figures, and every own check of both products passed.
+recorded figures, and every own check of both products passed. The documents
+were corrected after that commit, and `make checks` gained a check of the
+crossing paths (Monteria-MXU Release Notes, section 2.6).
 
 Release 1.3, LOAD.FULL_WIDTH made in the metal layers of release 1.2's
 engine, was signed off in the working build (runs 79 to 83) but not
