@@ -169,7 +169,10 @@ the ports a request can be taken one ``clk`` edge earlier and a done event seen 
 ``make checks`` gained a check that holds every path between the clocks to half a
 ``clk`` period and reports these offsets (Monteria-MXU Specification, section 12.1).
 Both engines passed it, and ``make spare-checks`` and ``make grade-checks`` passed as a
-whole with it (run 97). It did not run in the release run.
+whole with it (run 97). ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of ``c17dd9f``, which runs it, gave SIGNOFF PASS at all four levels, CHECKS PASS for
+both products and DESIGN SIGNED OFF, with layouts equal to the release run's byte for
+byte (run 99).
 
 3 Release 1.3, LOAD.FULL_WIDTH
 ==============================

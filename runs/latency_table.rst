@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 =======================================================
-Runs 95 to 98: latency table and crossing paths
+Runs 95 to 99: latency table and crossing paths
 =======================================================
 
 The latency table of Monteria-MXU Interface, section 3.4, gave 17 ``clk`` cycles from the
@@ -117,7 +117,30 @@ CI passed in a fresh clone with an empty HOME in 724 s on ``ac4c6ab``, the laten
 table's correction (run 96), and in 728 s on ``cd455fd``, with the crossing check
 and the documents (run 98).
 
-5 Not run or not checked
+5 Clean-checkout make signoff (run 99)
+======================================
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``c17dd9f`` beside the
+locked limits, with an empty build folder, rebuilt every level and ran the sign-off
+command and both products' checks, the crossing check included, in 10,397 s. Every
+level's GDS equals the working build's, and so the release run's, byte for byte. Its
+summary is listed below.
+
+.. code-block:: text
+
+   mxu_tile_1100    SIGNOFF PASS mxu_tile_1100: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   mxu_top_1100     SIGNOFF PASS mxu_top_1100: 31 passed; not applicable: frozen, antenna, rebuilt
+   mxu_tile_spare   SIGNOFF PASS mxu_tile_spare: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   mxu_top_spare    SIGNOFF PASS mxu_top_spare: 31 passed; not applicable: frozen, antenna, rebuilt
+   checks_1100      CHECKS PASS
+   checks_spare     CHECKS PASS
+   DESIGN SIGNED OFF
+
+The engines gave +23.2 ps and +13.1 ps (1.0 GHz) and +31.0 ps and +13.8 ps (1.1 GHz),
+128.65 mW and 137.65 mW on the workload, as in run 93, and the crossing check gave the
+lines of section 3 for both.
+
+6 Not run or not checked
 ========================
 
 * The probe measures and compares with nothing, and no bench run checks the table, so
@@ -128,5 +151,5 @@ and the documents (run 98).
   netlist.
 * The counts at the ports are derived from the crossing check's offsets. No simulation
   with the layout's delays was run.
-* The crossing check holds the paths at SS only, where they are longest, and did not
-  run in the release run of releases 1.4 and 2.1.
+* The crossing check holds the paths at SS only, where they are longest. It did not
+  run in the release run of releases 1.4 and 2.1 (run 93), only in run 99.

@@ -114,6 +114,7 @@ No Run                         Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Ce
 96 CI, ac4c6ab                 CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      latency_table
 97 Checks with crossing paths  checks    +26.6    n/a      +13.0 n/a      n/a n/a    n/a      latency_table
 98 CI, cd455fd                 CI        n/a      n/a      n/a   n/a      n/a n/a    n/a      latency_table
+99 Clean make signoff, c17dd9f sign-off  +23.2    0        +13.1 0        0   22,064 3,217    latency_table
 == =========================== ========= ======== ======== ===== ======== === ====== ======== ======================
 
 Notes on the columns:
@@ -218,7 +219,9 @@ Notes on the columns:
   ``2822b0a`` at 1.0 GHz and 1.1 GHz, and measured the latency table of
   the interface. Rows 96 and 98 are CI in fresh clones. Row 97 ran ``make
   spare-checks`` and ``make grade-checks`` with the crossing check added,
-  and gives the spare engine's flat figures.
+  and gives the spare engine's flat figures. Row 99 is ``make signoff``
+  with the release bars from a clean checkout of ``c17dd9f``, with the
+  spare engine's figures.
 * The testbench's cycle-count checks and the answers to the surviving
   mutants ran on the RTL outside these rows; their record is
   closure_tests.

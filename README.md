@@ -75,7 +75,9 @@ run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
 commit, all four levels gave SIGNOFF PASS with the release bars and the
 recorded figures, and every own check of both products passed. The documents
 were corrected after that commit, and `make checks` gained a check of the
-crossing paths (Monteria-MXU Release Notes, section 2.6).
+crossing paths (Monteria-MXU Release Notes, section 2.6). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of `c17dd9f`, with that check,
+gave the same verdicts and layouts (run 99).
 
 Release 1.3, LOAD.FULL_WIDTH made in the metal layers of release 1.2's
 engine, was signed off in the working build (runs 79 to 83) but not
